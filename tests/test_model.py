@@ -1,0 +1,252 @@
+"""Checks of the reference model and of the committed cases."""
+
+import re
+import sys
+from functools import cache
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+sys.path.insert(0, str(ROOT / "tests"))
+
+import cdr_model as model  # noqa: E402
+import gen_cases  # noqa: E402
+
+CASES = {case.name: case for case in gen_cases.CASES}
+
+# the definition's loop and adaptation delays, in words
+LOOP_DELAY = 9
+ADAPT_DELAY = 12
+
+
+@cache
+def built(name):
+    return gen_cases.build(CASES[name])
+
+
+def pack(samples):
+    return sum(value << (8 * i) for i, value in enumerate(samples))
+
+
+# reset values
+
+def test_reset_values_match_package():
+    text = (ROOT / "rtl" / "cdr_pkg.sv").read_text()
+
+    def value(name):
+        match = re.search(rf"\b{name}\s*=\s*(.+?);", text)
+        assert match, name
+        expression = match.group(1)
+        if expression.isdigit():
+            return int(expression)
+        fields = re.findall(r"(\d+)'([dhb])([0-9a-fA-F_]+)", expression)
+        bases = {"d": 10, "h": 16, "b": 2}
+        result = 0
+        for width, base, digits in fields:
+            result = (result << int(width)) | int(digits.replace("_", ""), bases[base])
+        return result
+
+    config = model.Config()
+    registers = config.registers()
+    assert value("PERIOD_RESET") == config.period
+    assert value("KP_RESET") == config.kp
+    assert value("KI_RESET") == config.ki
+    assert value("LOOP_EN_RESET") == config.loop_en
+    assert value("THRESH_RESET") == registers[model.THRESH]
+    assert value("KA_RESET") == config.ka
+    assert value("LEVELS_RESET") == registers[model.LEVELS]
+    assert value("XTABLE_RESET") == config.xtable
+    assert value("WIN_LO_RESET") == registers[model.WIN_LO]
+    assert value("WIN_HI_RESET") == registers[model.WIN_HI]
+    assert value("BIN_SHIFT_RESET") == config.bin_shift
+    assert value("UI_SLOTS") == model.UI_SLOTS
+    assert value("LOOP_WORDS") == model.LOOP_WORDS == LOOP_DELAY
+    assert value("ADAPT_WORDS") == model.ADAPT_WORDS == ADAPT_DELAY
+
+
+# per-case totals
+
+@pytest.mark.parametrize("name", CASES)
+def test_one_beat_per_word_with_instants(name):
+    _, words, result = built(name)
+    with_instants = [trace for trace in result.trace if trace["instants"]]
+    assert len(result.beats) == len(with_instants)
+    for beat, trace in zip(result.beats, with_instants):
+        assert beat >> 60 == (1 << trace["instants"]) - 1
+        assert (beat >> 44) & 0xFFFF == trace["word"] & 0xFFFF
+
+
+@pytest.mark.parametrize("name", CASES)
+def test_bins_and_counters_add_up_to_hits(name):
+    _, _, result = built(name)
+    total = sum(sum(bank.bins) + bank.below + bank.above for bank in result.banks)
+    assert total == result.hits
+    assert result.hits == len(result.transitions)
+
+
+def test_every_binning_path_is_taken():
+    paths = set()
+    for name in CASES:
+        config, _, result = built(name)
+        for _, _, tie, _, _, kind in result.transitions:
+            if kind == "above":
+                paths.add("above window" if tie >= config.win_hi else "above last bin")
+            else:
+                paths.add("below" if kind == "below" else "bin")
+    assert paths == {"bin", "below", "above window", "above last bin"}
+
+
+def test_committed_cases_are_current(tmp_path):
+    for name, case in CASES.items():
+        gen_cases.write_case(case, tmp_path / name)
+        for path in sorted((tmp_path / name).iterdir()):
+            committed = ROOT / "tests" / "cases" / name / path.name
+            assert committed.read_bytes() == path.read_bytes(), f"{name}/{path.name}"
+
+
+# hand-worked transition
+
+def test_hand_worked_crossing():
+    # T = 4.25: instants at 0, 4.25, 8.5 and 12.75 samples (p6 0, 272, 544, 816)
+    config = model.Config(period=4 * model.ONE + model.ONE // 4, loop_en=0)
+    word = pack([32, 32, 32, 32, 32, 50, 80, 100] + [100] * 8)
+    result = model.run(config, [word])
+
+    # slot 1: y = 64*32 + 16*(50 - 32) = 2336, level 0; slot 2: y = 6400, level 1
+    assert [slot[1:] for slot in result.trace[0]["slots"]] == [(2048, 0), (2336, 0), (6400, 1), (6400, 1)]
+
+    # 0>1 on T0 = 64: pairs 4..8, first rising pair j = 5 (50, 80)
+    # frac = floor(64*14/30) = 29, x6 = 349, TIE = 2*349 - 272 - 544 = -118
+    assert result.hits == 1
+    assert result.transitions[0][:4] == (0, 0, -118, False)
+
+    # e = -(2336 + 6400 - 128*64) = -544
+    assert result.trace[0]["error"] == -544
+
+    # bin (-118 + 512) >> 2 = 98
+    assert result.banks[0].bins[98] == 1
+    assert sum(sum(bank.bins) for bank in result.banks) == 1
+    assert result.beats == [(0xF << 60) | (816 << 33) | (544 << 22) | (272 << 11)]
+
+
+# crossing table
+
+def test_symmetric_flags_of_xtable_case():
+    default = [True, False, True, True, True, False, False, True, True, True, False, True]
+    assert model.symmetric_flags(model.Config().xtable) == default
+
+    split = list(default)
+    split[2] = False
+    split[9] = False
+    assert model.symmetric_flags(gen_cases.XTABLE_SPLIT) == split
+
+    config, _, result = built("xtable")
+    assert config.xtable == gen_cases.XTABLE_SPLIT
+    crossings = [hit for hit in result.transitions if hit[1] in (2, 9)]
+    assert crossings and all(hit[4] == 0 for hit in crossings)
+    never_crossed = [hit for hit in result.transitions if hit[1] == 1]
+    assert never_crossed and all(hit[3] and hit[2] == 0 for hit in never_crossed)
+    assert result.nocross == len(never_crossed)
+
+
+# bank counters
+
+def test_bin_saturates():
+    bank = model.Bank()
+    bank.bins[7] = model.COUNT_MAX - 1
+    bank.below = model.COUNT_MAX
+
+    tie = -512 + 4 * 7
+    assert bank.add(tie, -512, 512, 2) == 7
+    assert bank.bins[7] == model.COUNT_MAX
+    assert bank.add(tie, -512, 512, 2) == 7
+    assert bank.bins[7] == model.COUNT_MAX
+
+    assert bank.add(-513, -512, 512, 2) == "below"
+    assert bank.below == model.COUNT_MAX
+    assert bank.add(512, -512, 512, 2) == "above"
+    assert bank.above == 1
+
+
+# loop and adaptation delays
+
+def test_loop_correction_lands_on_word_nine():
+    config, _, result = built("random_t4")
+    period = config.period
+    for w in range(LOOP_DELAY):
+        trace = result.trace[w]
+        assert trace["period"] == period
+        following = trace["position"] + trace["instants"] * period - 16 * model.ONE
+        if w + 1 == LOOP_DELAY:
+            _, _, correction, loop_period = result.updates[0]
+            assert correction != 0
+            following += correction
+            assert result.trace[w + 1]["period"] == loop_period
+        assert result.trace[w + 1]["position"] == following
+
+
+def test_level_update_lands_on_word_twelve():
+    config, _, result = built("adapt")
+    start = tuple((64 * config.levels[j] + 64 * config.levels[j + 1]) >> 7 for j in range(3))
+    for w in range(ADAPT_DELAY):
+        assert result.trace[w]["thresholds"] == start
+    assert result.trace[ADAPT_DELAY]["thresholds"] != start
+
+
+# case properties
+
+@pytest.mark.parametrize("name", ["random_t4", "offset_step", "t4_cross", "t16", "alt03", "adapt", "xtable"])
+def test_tie_histograms_centred(name):
+    # A threshold offset moves a rising type and its falling type apart, so the sampling phase is
+    # judged on each pair together and each type alone gets twice the margin. A loop that slips
+    # cycles also gives a mean near zero, which the spread catches.
+    config, words, result = built(name)
+    symmetric = model.symmetric_flags(config.xtable)
+    ui = config.period / model.ONE * 128
+    tail = len(words) - 400
+    ties = {}
+    for word, bank, tie, nocross, _, _ in result.transitions:
+        if word >= tail and symmetric[bank] and not nocross:
+            ties.setdefault(bank, []).append(tie)
+    assert ties
+    pairs = {}
+    for bank, values in ties.items():
+        mean = sum(values) / len(values)
+        spread = (sum((value - mean) ** 2 for value in values) / len(values)) ** 0.5
+        assert abs(mean) < 0.1 * ui, f"bank {bank}"
+        assert spread < 0.15 * ui, f"bank {bank}"
+        pairs.setdefault(frozenset(model.TYPES[bank]), []).extend(values)
+    for levels, values in pairs.items():
+        assert abs(sum(values) / len(values)) < 0.05 * ui, f"levels {sorted(levels)}"
+
+
+def test_random_t4_takes_four_instants_a_word():
+    _, words, result = built("random_t4")
+    instants = sum(trace["instants"] for trace in result.trace)
+    assert instants / len(words) >= 3.99
+    assert result.slips == 0
+
+
+def test_t4_cross_moves_across_minus_one_and_slips():
+    _, _, result = built("t4_cross")
+    limit = -model.ONE
+    down = up = 0
+    for before, after in zip(result.trace, result.trace[1:]):
+        if after["slip"]:
+            continue
+        down += before["position"] >= limit > after["position"]
+        up += before["position"] < limit <= after["position"]
+    assert down >= 1 and up >= 1
+    assert result.slips >= 1
+
+
+def test_phase_step_moves_the_pair_of_its_word():
+    case = CASES["offset_step"]
+    _, _, result = built("offset_step")
+    _, _, reference = gen_cases.build(case, stepped=False)
+    pair = case.waveform.step_word // 2
+    assert result.updates[:pair] == reference.updates[:pair]
+    assert result.updates[pair][2:] != reference.updates[pair][2:]
+    assert gen_cases.first_moved_update(case, result) == pair
