@@ -1,0 +1,571 @@
+Vistula-CDR specification
+=========================
+
+Vistula-CDR is the PAM4 clock-recovery engine of the oscilloscope's analysis
+ASIC. It replays a record from acquisition memory at 16 8-bit samples a clk
+cycle, recovers the symbol clock with a Mueller-Muller phase detector and a
+second-order loop, and returns the recovered UI instants on an edge-time stream.
+It also keeps twelve histograms of time-interval error (TIE), one for each
+transition type, which the host reads over APB. The block is one flat level,
+``vistula_cdr``, in ASAP7 at 1.125 GHz, with about 50,000 placed cells and 12
+fakeregfile_128x64 macros. Ports and registers are specified in the interface
+specification.
+
+Data path
+---------
+
+A sample word is captured in the input buffer, whose eight entries are the port
+registers, and the core takes at most one word a cycle. Every step of the core
+is one edge of its gated clock ``gclk``. The core advances in a cycle only when
+all of these hold:
+
+* It has a record word and the engine is running, or an empty word is needed
+  (during a drain, an idle commit or the START sequence).
+* The edge buffer has room for every beat in flight plus one.
+* Every histogram queue is at or below ``QUEUE_START``.
+
+In any other cycle the core's clock gates stay closed. The divider that makes
+``clk_div2`` and ``clk_div4`` is clocked by ``gclk`` as well, so the divided
+clocks count core advances rather than clk cycles. The loop filter therefore
+sees two words an update and the adaptation four, whatever the stalls, and a
+record with a given configuration gives the same beats, bins and counters under
+any backpressure. Core outputs hold between advances. The hit and beat
+consumers take them only in the cycle after an advance (``adv_q``, the advance
+registered on the free clk), so a held output is never taken twice. At full rate
+the core advances every cycle.
+
+An empty word carries no samples and changes no state (P, T, loop, levels,
+history or counters). It only moves the pipeline. After a record ends the core
+advances on empty words until every taken word has left the core, its hits are
+written to the banks and its beats are in the edge buffer, and then reports
+IDLE.
+
+Record word w enters the core's first stage at the ``gclk`` edge after which the
+divider phase is (w + 1) mod 4. ``clk_div2`` is phase bit 0 and ``clk_div4``
+phase bit 1, so ``clk_div2`` rises as each even word enters and ``clk_div4`` as
+each word 4g + 1 enters. Pair m is words 2m and 2m + 1, and group g is words 4g
+to 4g + 3. START brings the phase to 0 with empty words, then holds
+``core_init`` for 8 edges with the gate open, which returns the phase to 0,
+and then admits word 0.
+
+==========================  ==============================  =========  ===================================================
+Unit                        Module                          Clock      Function
+==========================  ==============================  =========  ===================================================
+Input and advance control   ``cdr_input``, ``cdr_advance``  clk        8-word buffer, ``smp_ready``, records, gates
+Phase accumulator           ``cdr_phase``                   gclk       P, T, up to four instants a word
+Interpolators (4)           ``cdr_interp``                  gclk       sample value and decision at each instant
+Slicer                      ``cdr_slicer``                  gclk       48 comparators, crossing search, four dividers
+Classifier, phase detector  ``cdr_classify``,               gclk       type, symmetric flag, MM error, word sum
+                            ``cdr_phase_detect``
+Loop filter                 ``cdr_loop``                    clk_div2   proportional and integral paths
+Threshold adaptation        ``cdr_adapt``                   clk_div4   level means and threshold midpoints
+Binning                     ``cdr_bin``                     clk        bin, below or above, routing to 12 banks
+Histogram banks (12)        ``cdr_hist_bank``               clk        queue, merge, read-modify-write, clear, readout
+Edge output                 ``cdr_edge_out``                clk        16-beat buffer, ``edg_*`` stream
+APB and configuration       ``cdr_apb``,                    pclk, clk  registers, command and readout handshakes
+                            ``cdr_config_sync``
+Clocks and resets           ``cdr_clocks``, ``cdr_resets``  all        scan muxes, core gate, divider, synchronizers
+==========================  ==============================  =========  ===================================================
+
+Clock gates, clock muxes, synchronizers and the macros stand behind the
+wrappers ``cdr_clock_gate``, ``cdr_clock_mux``, ``cdr_sync`` and
+``cdr_hist_ram``. The number of UI slots a word, ``UI_SLOTS``, is 4. The
+throughput target needs 4, because 16 samples at four samples a UI hold four UI.
+
+Positions and instants
+~~~~~~~~~~~~~~~~~~~~~~
+
+Positions and periods are in samples. The position P of the first UI instant of
+a word, relative to the word's sample 0, is 22-bit signed with 16 fractional
+bits. The UI period T is 20-bit unsigned with 16 fractional bits and is held in
+[4.0, 16 − 2^-16]. The data path uses 6 fractional bits, p6 = p >>> 10 (floor).
+
+For word w the phase accumulator forms p_k = P + k·T(w) for k = 0 to 4, exactly.
+Instant k (k ≤ 3) is valid when p_k < 15, the valid instants form a prefix, and
+n is their number. The next word starts from the first instant that was not
+taken::
+
+    next = p_n - 16                    (p_4 = P + 4·T(w) when n = 4)
+    next = next + corr_m               if word w + 1 = 2m + 9
+    if next < -5:  next = next + T(w + 1),  SLIPS = SLIPS + 1
+    P(w + 1) = next
+
+This is the carry rule. A word takes at most four instants, and a fifth that
+falls inside it is carried into the next word as that word's instant 0. The
+bounds follow from the rule. With n = 4, next = P + 4T − 16 ≥ −5 because P ≥ −5
+and T ≥ 4. With n < 4, p_n ≥ 15, so next ≥ −1. A correction of at most half a
+sample can bring next to −5.5, and the slip rule then lifts it to at least −1.5.
+From above, p_n = p_(n−1) + T < 31, so next < 15 and at most 15.5 after a
+correction. P therefore lies in [−5, 15.5), a P in [15, 15.5) gives a word with
+no instant, and every valid instant lies in [−5, 15). A slip drops one instant,
+so a symbol is skipped rather than taken twice. Slips only occur with T below
+4.125, because they need n = 4 and p_4 < 11.5.
+
+The recurrence from P through the instants and their count to the next P is a
+one-cycle loop that cannot be pipelined, so ``cdr_phase`` is designed and timed
+first.
+
+The example below runs at T = 4.0, the throughput case of review finding R1.
+Word 5 receives a loop correction of −1/32 sample.
+
+====  =========  =======================================  ======  ==========  =========
+Word  P          Instants                                 p_4     Correction  Next P
+====  =========  =======================================  ======  ==========  =========
+4     −0.984375  −0.984, 3.016, 7.016, 11.016             15.016  −0.03125    −1.015625
+5     −1.015625  −1.016, 2.984, 6.984, 10.984             14.984              −1.015625
+6     −1.015625  −1.016, 2.984, 6.984, 10.984             14.984              −1.015625
+====  =========  =======================================  ======  ==========  =========
+
+In word 5 the instant at 14.984 is a fifth one. It is not taken there but
+becomes instant 0 of word 6 at −1.016, so no UI is lost or repeated. That
+instant has p6 = −65, hence i = −2 and f = 63, and it interpolates between
+samples −2 and −1 of the previous word. Word 5 sends the beat
+0xF000557E6FC5FFBF (mask 0xF, sequence number 5, positions −65, 191, 447 and 703
+in 1/64 sample). If the loop keeps pushing P down, a word with P = −4.75 that
+receives a correction of −0.5 computes next = −5.25. That instant is dropped,
+the next word starts at −1.25 and SLIPS counts one.
+
+Interpolation and decision
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each valid instant is interpolated from the sample window s[−32..15], where
+s[0..15] is the current word and s[−16..−1] and s[−32..−17] are the two words
+before it (zeros after START). With i = p6 >>> 6 (−5 to 14) and f = p6 & 63::
+
+    y = 64·s[i] + f·(s[i+1] - s[i])            (1/64 units, 0 to 16320)
+    d = [y >= 64·T0] + [y >= 64·T1] + [y >= 64·T2]
+
+The thresholds are the set Θ(w) = (T0, T1, T2) of the word w that holds the
+instant. Each word carries its own set through the pipeline.
+
+Transitions and types
+~~~~~~~~~~~~~~~~~~~~~
+
+Symbols are ordered across words, and the first instant of a record has no
+predecessor. Every instant whose decision d differs from the previous symbol's
+d_prev makes a transition of type (a, b) = (d_prev, d) and one histogram hit.
+The bank index is 3a + b when b < a and 3a + b − 1 otherwise, so banks 0 to 11
+hold 0>1, 0>2, 0>3, 1>0, 1>2, 1>3, 2>0, 2>1, 2>3, 3>0, 3>1 and 3>2.
+
+The crossing table XTABLE gives each bank a 2-bit threshold select,
+sel = XTABLE[2·bank+1 : 2·bank], where 0, 1 and 2 choose T0, T1 and T2 and 3
+is read as 2. By default 0↔1 crosses on T0, 1↔2 and 0↔3 on T1, 2↔3 and 1↔3 on
+T2, and 0↔2 on T0. A type is symmetric when its selected threshold is the middle
+one for its levels, that is T0 for {0, 1}, T1 for {1, 2} and {0, 3}, and T2 for
+{2, 3}. The flag is derived from the table, so a changed table takes a type out
+of the phase detector. The types {0, 2} and {1, 3} are never symmetric.
+
+Crossings and TIE
+~~~~~~~~~~~~~~~~~
+
+Let a6 be the previous instant and b6 this instant, both in the current word's
+frame (an instant of word w − 1 sits at its own p6 − 1024, of word w − 2 at
+p6 − 2048). Each sample is compared with the selected threshold c_i taken from
+the set of the word that holds sample i, f[i] = (s[i] ≥ c_i). These are the 48
+comparators, 16 samples against three thresholds, and each word keeps its flags
+with its own set. The slicer searches the sample pairs (j, j + 1) for j from
+a6 >>> 6 to ((b6 + 63) >>> 6) − 1. A rising type flags a pair with !f[j] and
+f[j+1], a falling type one with f[j] and !f[j+1], and the lowest flagged j wins.
+With c the selected threshold from the set of the word that holds sample j::
+
+    rising:   num = c - s[j],  den = s[j+1] - s[j]
+    falling:  num = s[j] - c,  den = s[j] - s[j+1]
+    frac = 0 if den <= 0 or num <= 0, else min(63, floor(64·num / den))
+    x6   = 64·j + frac
+    TIE  = 2·x6 - a6 - b6                  (13-bit signed, 1/128 sample)
+
+TIE is the crossing time less the midpoint of the two instants. If no pair is
+flagged, the hit is still made with TIE = 0 and NOCROSS counts it. Four
+pipelined dividers, one a slot, compute the fractions.
+
+The clamp and the choice of set matter only where a transition spans a
+threshold update. Take a rising 0>1 edge with s[−2] = 70 and s[−1] = 102 in the
+previous word, whose T0 is 100, and s[0] = 130 in the current word, whose T0 is
+104, with a6 = −256 and b6 = 0. The flags give f[−2] = 0 and f[−1] = 1, so j =
+−2, and the fraction uses T0 = 100, which gives floor(64·30/32) = 60, x6 = −68
+and TIE = 120. Had the divider used the newer set, 64·34/32 = 68 would not fit
+in six bits.
+
+Phase detector and loop filter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A symmetric transition gives the Mueller-Muller error::
+
+    e = -s·wgt·(y_prev + y - 128·c)
+
+Here s is +1 for a rising and −1 for a falling type, wgt is 3 for 0↔3 and 1
+otherwise, and c is the selected threshold from Θ(w) of the word of this
+instant. Other transitions give e = 0. This is e = y[k]·d[k−1] − y[k−1]·d[k]
+with the levels centred on c. The word sum WS(w) adds the errors decided in word
+w, and pair m gives E_m = WS(2m) + WS(2m + 1), 22-bit signed. A lone word at the
+end of a record never completes its pair and makes no update.
+
+The loop filter runs once a ``clk_div2`` cycle. With LOOP_EN set::
+
+    corr_m = clamp(E_m >>> KP, -32768, 32768)
+    T_m'   = clamp(T + (E_m >>> KI), 4·2^16, 16·2^16 - 1)
+
+With LOOP_EN clear, corr_m = 0 and T is unchanged. The update from pair m
+applies from word 2m + 9 (``LOOP_WORDS``). T(w) = T_m' for w ≥ 2m + 9 until the
+next update, and corr_m is added to P(2m + 9) in the carry rule. The correction
+is limited to half a sample an update. Because the delay is counted in words, it
+holds under stalls, and at full rate it gives the loop latency of 10 clk cycles
+derived under Sizes and margins.
+
+Threshold adaptation
+~~~~~~~~~~~~~~~~~~~~
+
+The four levels L[0..3] are 14-bit unsigned in 1/64 units and START sets them
+to 64·LEVELS[d]. Over group g every instant adds y to SUM[d] and 1 to CNT[d] for
+its decision d. At the end of the group, with ADAPT_EN set::
+
+    L[d] = clamp(L[d] + ((SUM[d] - CNT[d]·L[d]) >>> KA), 0, 16320)
+
+With ADAPT_EN set, Θ(w) holds the midpoints Tj = (L[j] + L[j+1]) >> 7, computed
+from the levels after the updates of every group g with 4g + 12 ≤ w
+(``ADAPT_WORDS``). From START until the first update they come from the initial
+levels. With ADAPT_EN clear, Θ(w) is the THRESH register. The update of group g
+first applies to word 4g + 12, the first word of group g + 3, so a set always
+covers a whole group. That leaves nine words after the group's last word, one
+more than the loop has, and the extra word is used for the midpoints.
+
+Beats and binning
+~~~~~~~~~~~~~~~~~
+
+A word with at least one instant sends one edge beat with a slot mask, its
+record word index modulo 2^16 and its instants' p6 as 11-bit two's complement
+(5 integer and 6 fractional bits, which covers [−5, 15)). A word with no
+instant sends nothing. The interface specification gives the bit layout.
+
+Every transition makes a hit with its bank and TIE. The bank bins it::
+
+    TIE <  WIN_LO                          below counter
+    TIE >= WIN_HI                          above counter
+    bin = (TIE - WIN_LO) >> BIN_SHIFT      above counter if bin > 255
+
+Bins and the below and above counters are 32-bit and saturate at 2^32 − 1. Bin
+b sits in macro word b/2, in bits 31:0 for even b and 63:32 for odd b. The
+defaults (WIN_LO = −512, WIN_HI = 512, BIN_SHIFT = 2) give 256 bins of 1/32
+sample over ±4 samples, one UI either side at T = 4.0.
+
+A bank takes up to two hits a cycle, since a type recurs at most every other
+UI. Two hits to one macro word merge into one entry with an increment of 0 to 3
+on each half. Other hits enter the queue, and a new hit merges with the queue's
+tail only while neither half's increment would pass 3. The read-modify-write
+reads at one edge and writes the sum at the next, and a read of the word being
+written takes the forwarded sum. The macro model returns X on a read that meets
+a write to the same word, so any reliance on the macro's collision behaviour
+fails in simulation. A readout takes the read port for one cycle ahead of the
+queue. A clear writes zeros to all 128 words and holds the queue meanwhile.
+
+Sizes and margins
+-----------------
+
+Loop latency
+~~~~~~~~~~~~
+
+Loop latency runs from the port register of word 2m, the first word of a pair,
+to the core's first-stage register of word 2m + 9, the first word that uses the
+pair's correction. Word 2m enters the first stage one cycle after its capture,
+and at full rate word 2m + 9 follows 9 edges later, so the latency is 10 clk
+cycles, the most the requirements allow. The budget is below. The pair sum cannot
+start before the pair's second word has its word sum, one cycle behind the
+first word, and that cycle appears as its own row.
+
+.. note::
+
+   The register column is filled in from the core RTL once its pipeline is
+   final. Until then the stage counts are the plan's budget.
+
+==================================  ======  =========  ============================
+Step                                Cycles  Edge       Register (from the core RTL)
+==================================  ======  =========  ============================
+Port register to core first stage   1       1          (to be filled)
+Second word of the pair enters      1       2          (to be filled)
+Interpolation                       2       4          (to be filled)
+Decision                            1       5          (to be filled)
+MM error and word sum               1       6          (to be filled)
+Pair sum                            1       7          (to be filled)
+Loop update on ``clk_div2``         2       9          (to be filled)
+Return to clk and new P             1       10         (to be filled)
+==================================  ======  =========  ============================
+
+The loop's ``clk_div2`` edge comes as word 2m + 8 enters, two edges after the
+pair sum, and P(2m + 9) is formed in the following cycle. The bench measures
+the latency with a phase step. Beats and hits leave the core ``CORE_DEPTH`` = 12
+edges after their word entered.
+
+History depths
+~~~~~~~~~~~~~~
+
+An instant can sit as early as −5, and its interpolation reads s[i] with
+i ≥ −5, so the interpolators keep the previous word's last five samples. The
+slicer needs every sample between a transition's two instants. The later
+instant can be at −5 and the earlier one up to T + 0.5 < 16.5 samples before
+it, so the search can start at sample −22. That sample lies in the word before
+the previous one, and the slicer therefore keeps two previous words with their
+flags and threshold sets. After a slip the gap is up to 2T + 0.5, which the
+same two words cover because slips only occur below T = 4.125.
+
+Histogram queues
+~~~~~~~~~~~~~~~~
+
+Once a queue is above its start threshold it must still take every hit that can
+arrive before the core stops, even when the bank is not draining (during a
+clear or behind readouts). Each word brings at most two entries a bank. The
+words that can still arrive are those between the core's input and the queue
+(``CORE_DEPTH`` + ``BIN_DEPTH``) and two more for the bank's input register and
+the registered ``queue_high``. The package sets::
+
+    QUEUE_START = 4
+    QUEUE_DEPTH = QUEUE_START + 2·(CORE_DEPTH + BIN_DEPTH + 2) = 36
+
+The words inside the core are counted although the gated core holds them while
+it is stopped, so the depth has margin and no queue can overflow from any state.
+The start threshold sets the throughput cost. On random PAM4 about one word in
+nine leaves an entry queued for a cycle, so a threshold of 0 or 1 would stall
+the core about once in nine words (3.6 UI a cycle). With a threshold of 4 a
+queue stops the core only after several two-hit words to one bank in close
+succession, which is rare on random PAM4. The sustained run prints QSTALL to
+show what remains.
+
+Input and edge buffers
+~~~~~~~~~~~~~~~~~~~~~~
+
+``smp_ready`` comes from a flop, so the buffer must take the word that arrives
+in the cycle after it falls. Two entries are enough for full rate. The other six
+let the buffer ride through short core stops without dropping ``smp_ready``.
+
+The edge buffer holds ``EDGE_DEPTH`` = 16 beats. Its count is registered, so a
+beat made at one advance is in flight for one cycle before the count includes
+it. The core advances only while the free entries cover the beats in flight plus
+one, and every advance is counted as a beat whether or not it makes one, so the
+buffer can never overflow. At full rate with ``edg_ready`` high it holds one or
+two beats and never stops the core. The remaining entries absorb short stalls
+of the edge stream.
+
+Clocks, modes and resets
+------------------------
+
+=========  ============================================  =========  ==========================  =================
+Clock      Source                                        Period     Domain                      Setup uncertainty
+=========  ============================================  =========  ==========================  =================
+clk        port, north                                   888.9 ps   most logic, macro ports     26.7 ps
+clk_div2   divider flop on ``gclk``, then its clock mux  1777.8 ps  loop filter                 53.3 ps
+clk_div4   divider flop on ``gclk``, then its clock mux  3555.6 ps  threshold adaptation        106.7 ps
+pclk       port, north                                   10 ns      APB registers               300 ps
+scan_clk   port, north                                   10 ns      every flop in shift         300 ps
+=========  ============================================  =========  ==========================  =================
+
+Hold uncertainty is 8 ps on every clock. The divided clocks are created on their
+clock-mux outputs, never on the divider flop. Their edges coincide with clk
+edges, and a stall only lengthens their periods, so every path among clk,
+``clk_div2`` and ``clk_div4`` is timed as a synchronous single-cycle path. No
+false path and no multicycle path is planned between them. A multicycle path
+added later needs an RTL enable, a reason in the SDC and a proof or bench
+assertion. ``pclk`` is asynchronous to all others. Its crossings use
+synchronizers and held, qualified data, bounded by ``set_max_delay`` with
+``set_false_path -hold``.
+
+=====  =============  ===========  =====================================================
+Mode   ``scan_mode``  ``scan_en``  Clocks
+=====  =============  ===========  =====================================================
+func   0              0            clk, clk_div2, clk_div4, pclk
+shift  1              1            scan_clk only, selected by every clock-root mux
+=====  =============  ===========  =====================================================
+
+In shift, ``scan_mode`` holds every reset inactive and each clock gate is
+enabled through its test input, ``scan_en``.
+
+Reset sequence
+~~~~~~~~~~~~~~
+
+``rst_n`` resets the engine (clk, ``clk_div2`` and ``clk_div4``) and
+``presetn`` the APB registers. Both are synchronized with asynchronous assertion
+and synchronous release. Every core and bank clock gate is open while a
+functional reset is asserted, because a gated register would otherwise never
+see its synchronous reset. The divider flops have asynchronous resets and stop
+the divided clocks while the engine is in reset. The clk end of every pclk
+handshake is reset by either reset, so a reset of one side never leaves a stale
+request. After ``rst_n`` rises the sequence is:
+
+=============================================================  =============
+Step                                                           clk cycles
+=============================================================  =============
+``rst_n`` release through the engine synchronizer              2
+divider released                                               1
+functional resets held with every gate open (two clk_div4      8
+periods, so divided-clock flops see reset edges)
+banks clear themselves                                         128
+ENGINE_READY reaches the pclk side                             up to 3 pclk
+=============================================================  =============
+
+The minimum length of ``rst_n`` is set by the command and readout handshakes.
+Their pclk end must see the engine reset, drop its request and clear CMD_BUSY,
+and the withdrawn request must reach the clk end before the clk end leaves
+reset, or the clk end would take a stale command. Counted from the fall of
+``rst_n`` in the worst case:
+
+================================================================  ============
+Event                                                             By clk cycle
+================================================================  ============
+engine synchronizer asserts, gates open, clk flops reset          2
+pclk end sees the engine reset (three pclk edges)                 34
+pclk end drops its request and CMD_BUSY (one more pclk edge)      45
+withdrawn request reaches the clk end through its synchronizer    48
+================================================================  ============
+
+The clk end stays in reset for the pulse plus the 11 cycles of the release
+steps, so a pulse of 37 cycles would do. We set the minimum at 64 clk cycles
+(57 ns) so that the handshake has ended at both ends while ``rst_n`` is still
+low, without relying on the release steps, with 16 cycles in hand.
+
+``presetn`` must stay low for 4 pclk cycles. The APB registers take their reset
+at the first pclk edge. ``presetn`` reaches the clk end of each handshake
+through a clk synchronizer within a fraction of a pclk cycle, and the clk end
+drops any request or response it holds. That change must then pass the two-flop
+pclk synchronizer back before the pclk end leaves reset, so that it does not
+see a stale acknowledge. The sum is 1 + 1 + 2 = 4 pclk cycles.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline comes from the first synthesis and is fixed at RTL freeze::
+
+    core area = (standard-cell area + 12 × 280.9 um²) / 0.52,  width : height = 1.6 : 1
+
+Here 280.9 um² is one macro (8.36 × 33.6 um) and 0.52 the starting
+utilization. The estimate of 6,000 um² of cells gives a core of 18,021 um², about
+170 × 106 um.
+
+.. note::
+
+   To be filled after the first synthesis. The standard-cell area is (to be
+   filled) um², which gives a core of (to be filled) × (to be filled) um.
+
+Placement
+~~~~~~~~~
+
+The data flows from west to east. The west third holds the input buffer at the
+sample pins, then the slicer, the interpolators and the dividers. The sample
+window register is replicated for the comparators, the interpolators and the
+crossing selectors, since each sample bit has about 20 loads. The centre holds
+the phase accumulator, classifier, phase detector, loop filter, adaptation, TIE
+and hit routing. The clock root, its scan mux and the divider sit under the clk
+pin near the north centre, with the APB registers beside them.
+
+The macros fill the east in two rows of six. The north row is flush with the
+north core edge and the south row with the south edge. Each row holds three
+facing pairs, MY then R0 from west to east, so that the two banks' M4 pins face
+a shared 10 um channel. The channel holds the pair's read-modify-write logic and
+room for hold buffers. A pair is 8.36 + 10 + 8.36 = 26.72 um wide, so the
+macro field is 80.2 um wide and 67.2 um high, which leaves a band of 38.8 um
+between the rows at the estimate. The queues, counters and edge buffer fill
+that band. At the estimate the macro field takes the east 47% of the width.
+
+Pins
+~~~~
+
+=====  ===================================================  ====  ======
+Edge   Ports                                                Pins  Layers
+=====  ===================================================  ====  ======
+West   ``smp_data``, ``smp_valid``, ``smp_ready``           130   M4
+East   ``edg_data``, ``edg_valid``, ``edg_ready``           66    M4
+North  APB, ``clk``, ``rst_n``, ``pclk``, ``presetn``,      90    M5
+       ``scan_clk``
+South  ``scan_mode``, ``scan_en``, ``scan_in``,             34    M5
+       ``scan_out``
+=====  ===================================================  ====  ======
+
+The east pins sit in the band between the macro rows, next to the edge buffer.
+The north pins sit west of the macro field. No pin is on M7.
+
+Routing and power grid
+~~~~~~~~~~~~~~~~~~~~~~
+
+Routing uses M1 to M7. The chip's global buses take a third of the M7 tracks in
+three vertical corridors, each one ninth of the core width and centred at 1/6,
+1/2 and 5/6 of it (at the estimate 18.9 um wide, centred at 28.3, 84.9 and
+141.5 um). They carry no wire, via or pin of the block and are routing
+obstructions from the floorplan on.
+
+The grid has M1 and M2 rails on the cell rows, M5 and M6 straps, and M7 straps
+outside the corridors, which are the block's supply pins. Each macro's M4
+supply pins are strapped on M5 across the macro. The static drop must stay at
+or below 3% a rail at the workload's power, with 2.0 mW added for each macro.
+
+Clock trees
+-----------
+
+==============================================================  ===============
+Target                                                          Value
+==============================================================  ===============
+Insertion delay of clk, from the clk port                       350 ps or less
+Insertion delay of the divided clocks, from the clk port        420 ps or less
+Skew within each domain                                         80 ps or less
+Skew between clk and each divided clock at every crossing flop  80 ps or less
+Port registers against the mean clk arrival (tree target)       ±40 ps
+SLVT share of all cells                                         32% or less
+==============================================================  ===============
+
+Sign-off holds every port register within 44 ps (5% of the period) of the mean
+clk arrival at SS and FF. Most flops sit behind the core's gates and set that
+mean, so the tree script aims at ±40 ps for the port registers. The divided
+domains are small and central, so their trees are short, and delay at their
+roots brings their leaves within 80 ps of clk's. Clock buffers are SLVT. Trunks
+run on M5 and M6 with a non-default rule and on M7 outside the corridors. A
+macro clock pin loads 25 fF, about fifty times a flop, so each macro's two
+clock pins get their own BUFx12-class driver after the bank's clock gate,
+placed at the pins, and the bank's flops sit on separate leaves. In shift the
+four trees are balanced as well. The pclk tree gets root delay up to clk's
+insertion, and the ``scan_clk`` inputs of the divided-clock muxes carry a delay
+equal to the divider stage, because the ASAP7 scan flop keeps its D-pin hold
+check in shift. Any hold exception left in shift names its endpoints with this
+reason. Project scripts measure skew, insertion delay and the SLVT share at SS
+and FF on the final layout.
+
+Port budgets
+------------
+
+Budgets count from the mean clk (or pclk) arrival at the block's registers,
+which the chip balances with the acquisition memory controller. No port is
+timed to a divided clock. Every input is driven by BUFx4_ASAP7_75t_L.
+
+========================================  =====  ============  ========  ===========
+Ports                                     Mode   External      Load      Left inside
+========================================  =====  ============  ========  ===========
+``smp_data``, ``smp_valid`` (in)          func   360 ps                  502 ps
+``smp_ready`` (out)                       func   360 ps        3 fF      502 ps
+``edg_data``, ``edg_valid`` (out)         func   445 ps        10 fF     417 ps
+``edg_ready`` (in)                        func   445 ps                  417 ps
+APB inputs                                func   5 ns                    4.7 ns
+``prdata``, ``pready``, ``pslverr``       func   5 ns          5 fF      4.7 ns
+``scan_in`` (in), ``scan_out`` (out)      shift  5 ns          5 fF      4.7 ns
+every other port                          shift  5 ns                    4.7 ns
+========================================  =====  ============  ========  ===========
+
+The time left is the period less 3% setup uncertainty and the external delay.
+It has to cover the wire from the pin, the clock offset of the port register
+and its setup, or its clock-to-output and the wire to the pin. In func the scan
+ports are budgeted at half the period. Every output comes straight from a flop
+and no path joins two ports, because no such path fits. From APB input to APB
+output only 10 − 0.3 − 5 − 5 = −0.3 ns would be left, from ``edg_ready`` to
+``edg_valid`` 888.9 − 26.7 − 445 − 445 = −27.8 ps, and every port pair in shift
+misses by 0.3 ns. The APB slave therefore decodes in the setup phase and
+registers ``prdata``, ``pready`` and ``pslverr``.
+
+Scan
+----
+
+Scan is full and uses ASAP7's SDFH flops, which have a QN output only, so every
+chain inverts at each flop and the shift simulation accounts for the parity.
+There are 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, each within one
+clock tree: 13 on clk and one each on ``clk_div2``, ``clk_div4`` and ``pclk``. No
+lockup latch is needed. Scan flops are swapped in after the floorplan and
+stitched by location after a first global placement. Only the reset
+synchronizers and the divider flops, which have asynchronous resets, stay out
+of the chains. Every other flop has a synchronous reset or none. Data registers
+have none, and valids, counters and state have one.
