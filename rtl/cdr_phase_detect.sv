@@ -1,0 +1,83 @@
+// Mueller-Muller phase detector
+//
+// For every symmetric transition the two interpolated levels around it are added
+// and centred on the transition's threshold in the decision cycle. The next cycle
+// weights that by 3 for a 0-3 transition, signs it by the direction and adds the
+// slots into the word's error sum, which the loop filter registers.
+module cdr_phase_detect (
+  input  logic                                gclk,
+  input  logic [cdr_pkg::UI_SLOTS-1:0]        instant_valid,
+  input  logic [cdr_pkg::UI_SLOTS-1:0][13:0]  level,
+  input  logic [cdr_pkg::UI_SLOTS-1:0][1:0]   select_now,
+  input  logic [23:0]                         thresholds,
+  input  logic [cdr_pkg::UI_SLOTS-1:0]        symmetric_3,
+  input  logic [cdr_pkg::UI_SLOTS-1:0]        rising_3,
+  input  logic [cdr_pkg::UI_SLOTS-1:0]        triple_3,
+  output logic signed [19:0]                  word_sum
+);
+
+  localparam int S = cdr_pkg::UI_SLOTS;
+
+  function automatic logic [7:0] threshold_of(input logic [23:0] set, input logic [1:0] select);
+    logic [7:0] chosen;
+    case (select)
+      2'd0: chosen = set[7:0];
+      2'd1: chosen = set[15:8];
+      default: chosen = set[23:16];
+    endcase
+    return chosen;
+  endfunction
+
+  logic [13:0]              last_level;
+  logic [13:0]              final_level;
+  logic [S-1:0][13:0]       previous_level;
+  logic [S-1:0][7:0]        centre;
+  logic signed [16:0]       centred [S];
+  logic signed [16:0]       centred_3 [S];
+  logic signed [19:0]       error [S];
+
+  // level before each slot
+  always_comb begin
+    final_level = last_level;
+    for (int k = 0; k < S; k++) begin
+      if (instant_valid[k])
+        final_level = level[k];
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (instant_valid[0])
+      last_level <= final_level;
+  end
+
+  // levels centred on the crossing threshold
+  for (genvar k = 0; k < S; k++) begin : g_centre
+    if (k == 0) begin : g_first
+      assign previous_level[k] = last_level;
+    end else begin : g_next
+      assign previous_level[k] = level[k-1];
+    end
+    assign centre[k] = threshold_of(thresholds, select_now[k]);
+    assign centred[k] = {3'b000, previous_level[k]} + {3'b000, level[k]} - {2'b00, centre[k], 7'b0000000};
+
+    always_ff @(posedge gclk) begin
+      centred_3[k] <= centred[k];
+    end
+  end
+
+  // weight, sign and word sum
+  for (genvar k = 0; k < S; k++) begin : g_error
+    logic signed [19:0] single;
+    logic signed [19:0] weighted;
+    assign single = {{3{centred_3[k][16]}}, centred_3[k]};
+    assign weighted = triple_3[k] ? single + (single <<< 1) : single;
+    assign error[k] = !symmetric_3[k] ? '0 : rising_3[k] ? -weighted : weighted;
+  end
+
+  always_comb begin
+    word_sum = '0;
+    for (int k = 0; k < S; k++)
+      word_sum = word_sum + error[k];
+  end
+
+endmodule
