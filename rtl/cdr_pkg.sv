@@ -11,8 +11,8 @@ package cdr_pkg;
 
   // Histogram queue
   // Above the start threshold the queue must still take two entries for every
-  // word between the core's input and the queue, plus the bank's input and
-  // queue registers.
+  // word between the core's input and the queue, for the word that crosses the
+  // threshold and for the word in the bank's input register.
   localparam int QUEUE_START = 4;
   localparam int QUEUE_DEPTH = QUEUE_START + 2 * (CORE_DEPTH + BIN_DEPTH + 2);
 
