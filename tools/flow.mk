@@ -1,0 +1,17 @@
+# Tool command lines of the flow, included by the top Makefile
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+THREADS ?= 4
+
+# Synthesis: SYNTHESIZE OUT_DIR SDC RTL_FILES..
+SYNTH_SCRIPT ?= tools/synth.tcl
+SYNTHESIZE = $(GATESYN) --run-record $(FLOW_BUILD)/synth/run.json $(SYNTH_SCRIPT)
+
+# Layout stages of OpenROAD-flow-scripts, run by laypnr
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_BUILD=$(FLOW_BUILD) WORK_HOME=$(FLOW_BUILD)/orfs \
+    OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
+
+# One of the flow's own Tcl scripts on a database
+LAYOUT_TCL = $(LAYPNR) -threads $(THREADS) -exit
