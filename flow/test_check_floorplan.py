@@ -1,0 +1,65 @@
+#!/usr/bin/env python3
+"""The floorplan check must fail on bad inputs: a macro turned the wrong way, a
+missing DEF and a DEF cut short. It runs on the flow's placed DEF."""
+
+import os
+import re
+import subprocess
+import sys
+import tempfile
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CHECK = os.path.join(ROOT, "flow", "check_floorplan.py")
+
+
+def run(def_file, netlist, config):
+    result = subprocess.run([sys.executable, CHECK, "--def", def_file, "--netlist", netlist, "--config", config],
+                            capture_output=True, text=True)
+    return result.returncode, result.stdout
+
+
+def main():
+    build = os.environ.get("FLOW_BUILD", os.path.join(ROOT, "build", "flow"))
+    placed = os.path.join(build, "place", "vistula_cdr.def")
+    netlist = os.path.join(build, "synth", "vistula_cdr.v")
+    config = os.path.join(ROOT, "flow", "config.mk")
+    if not os.path.isfile(placed):
+        print(f"{placed} is missing: run make place first")
+        print("0 passed, 1 failed")
+        return 1
+    with open(placed) as text:
+        layout = text.read()
+
+    cases = []
+    with tempfile.TemporaryDirectory() as scratch:
+        # One macro mirrored the other way
+        turned, count = re.subn(r"(fakeregfile_128x64 \+ (?:FIXED|PLACED) \( \d+ \d+ \) )(FN|N) ;",
+                                lambda m: m.group(1) + ("N" if m.group(2) == "FN" else "FN") + " ;",
+                                layout, count=1)
+        rotated = os.path.join(scratch, "rotated.def")
+        with open(rotated, "w") as out:
+            out.write(turned)
+        code, output = run(rotated, netlist, config)
+        cases.append(("rotated macro", count == 1 and code == 1 and
+                      re.search(r"^FAIL  (north|south) row orientation", output, re.M) is not None))
+
+        # No DEF at all
+        code, output = run(os.path.join(scratch, "absent.def"), netlist, config)
+        cases.append(("missing DEF", code == 1 and "missing" in output))
+
+        # A DEF cut off inside its components
+        cut = os.path.join(scratch, "cut.def")
+        with open(cut, "w") as out:
+            out.write(layout[:layout.index("COMPONENTS") + 4000])
+        code, output = run(cut, netlist, config)
+        cases.append(("DEF cut short", code == 1 and "FAIL  input" in output))
+
+    for name, passed in cases:
+        print(f"{'PASS' if passed else 'FAIL'}  {name}")
+    failed = sum(1 for _, passed in cases if not passed)
+    print(f"{len(cases) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
