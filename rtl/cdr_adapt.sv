@@ -1,15 +1,16 @@
 // Threshold adaptation
 //
-// The levels and decisions of a four-word group are summed per decided level on
-// gclk, and the deviation of each sum from its level is formed once the group's
-// last word is in. The levels step by that deviation at the next clk_div4 edge,
-// and their midpoints become the thresholds at the group boundary after that, so
-// that group g first steers word 4g+12.
+// The levels and decisions of a word are summed per decided level and added into
+// the group sums on gclk. Once the group's last word is in, the sums are held, and
+// the deviation of each from its level is formed and scaled over the next three
+// edges. The levels step by it at the following clk_div4 edge, and their midpoints
+// become the threshold set of the word entering the decision stage next, so that
+// group g first steers word 4g+12.
 module cdr_adapt (
   input  logic                                gclk,
   input  logic                                clk_div4,
   input  logic                                core_rst,
-  input  logic                                word_valid,
+  input  logic                                word_valid_1,
   input  logic [cdr_pkg::UI_SLOTS-1:0][13:0]  level_2,
   input  logic [cdr_pkg::UI_SLOTS-1:0]        instant_valid_3,
   input  logic [cdr_pkg::UI_SLOTS-1:0][1:0]   decision_3,
@@ -17,24 +18,29 @@ module cdr_adapt (
   input  logic [3:0]                          ka,
   input  logic [23:0]                         fixed_thresholds,
   input  logic [31:0]                         start_levels,
-  output logic [23:0]                         thresholds
+  output logic [23:0]                         thresholds_2
 );
 
   localparam int S = cdr_pkg::UI_SLOTS;
   localparam logic [13:0] LEVEL_MAX = 14'd16320;
-  localparam logic signed [20:0] LEVEL_LIMIT = 21'sd16320;
+  localparam logic signed [19:0] LEVEL_LIMIT = 20'sd16320;
 
   logic [S-1:0][13:0]  level_3;
   logic                div4_toggle;
   logic                div4_seen;
-  logic                group_second;
-  logic                group_last;
+  logic [1:0]          group_word;
   logic [3:0][15:0]    word_total;
   logic [3:0][2:0]     word_count;
+  logic [3:0][15:0]    word_total_4;
+  logic [3:0][2:0]     word_count_4;
   logic [3:0][17:0]    group_total;
   logic [3:0][4:0]     group_count;
-  logic signed [19:0]  deviation [4];
-  logic signed [20:0]  stepped [4];
+  logic [3:0][17:0]    held_total;
+  logic [3:0][4:0]     held_count;
+  logic [3:0][17:0]    product;
+  logic signed [18:0]  deviation [4];
+  logic signed [18:0]  step [4];
+  logic signed [19:0]  stepped [4];
   logic [3:0][13:0]    target;
   logic [3:0][13:0]    start_target;
   logic [23:0]         midpoints;
@@ -44,8 +50,8 @@ module cdr_adapt (
     level_3 <= level_2;
   end
 
-  // Group position from the clk_div4 edges: the edge at which word 4g+1 enters is
-  // a clk_div4 edge, so group_last is high in the cycle before word 4g+4 enters.
+  // Position in its group of the word in the first stage. The edge at which word
+  // 4g+1 enters is a clk_div4 edge, and the toggle seen after it sets the count.
   always_ff @(posedge clk_div4) begin
     if (core_rst)
       div4_toggle <= 1'b0;
@@ -56,12 +62,10 @@ module cdr_adapt (
   always_ff @(posedge gclk) begin
     if (core_rst) begin
       div4_seen <= 1'b0;
-      group_second <= 1'b0;
-      group_last <= 1'b0;
+      group_word <= 2'd3;
     end else begin
       div4_seen <= div4_toggle;
-      group_second <= div4_toggle != div4_seen;
-      group_last <= group_second;
+      group_word <= div4_toggle != div4_seen ? 2'd2 : group_word + 2'd1;
     end
   end
 
@@ -79,42 +83,60 @@ module cdr_adapt (
     end
   end
 
-  // Word 4g is in the sum stage when word 4g+4 enters, so the group sums restart
-  // at that edge and hold the whole of group g-1 just before it.
+  always_ff @(posedge gclk) begin
+    word_total_4 <= word_total;
+    word_count_4 <= word_count;
+  end
+
+  // Word 4g reaches the group sums as word 4g+4 leaves the first stage, so the
+  // sums restart at that edge and the whole of group g-1 is held there.
   always_ff @(posedge gclk) begin
     for (int d = 0; d < 4; d++) begin
       if (core_rst) begin
         group_total[d] <= '0;
         group_count[d] <= '0;
-      end else if (group_last) begin
-        group_total[d] <= {2'b00, word_total[d]};
-        group_count[d] <= {2'b00, word_count[d]};
+        held_total[d] <= '0;
+        held_count[d] <= '0;
+      end else if (group_word == 2'd0) begin
+        group_total[d] <= {2'b00, word_total_4[d]};
+        group_count[d] <= {2'b00, word_count_4[d]};
+        held_total[d] <= group_total[d];
+        held_count[d] <= group_count[d];
       end else begin
-        group_total[d] <= group_total[d] + {2'b00, word_total[d]};
-        group_count[d] <= group_count[d] + {2'b00, word_count[d]};
+        group_total[d] <= group_total[d] + {2'b00, word_total_4[d]};
+        group_count[d] <= group_count[d] + {2'b00, word_count_4[d]};
       end
     end
   end
 
-  // The deviation is loaded only at the edge that closes a group, so it holds
-  // steady over the clk_div4 edge that reads it.
+  // Deviation from the level. The product waits for the level update of the group
+  // before, which lands at the clk_div4 edge that the sums are held at.
   always_ff @(posedge gclk) begin
     for (int d = 0; d < 4; d++) begin
-      if (group_last)
-        deviation[d] <= {2'b00, group_total[d]} - {15'd0, group_count[d]} * {6'd0, target[d]};
+      product[d] <= {13'd0, held_count[d]} * {4'd0, target[d]};
+      deviation[d] <= $signed({1'b0, held_total[d]}) - $signed({1'b0, product[d]});
+    end
+  end
+
+  // The step is loaded only at the edge before the clk_div4 edge that reads it,
+  // so it holds steady over that edge.
+  always_ff @(posedge gclk) begin
+    for (int d = 0; d < 4; d++) begin
+      if (group_word == 2'd3)
+        step[d] <= deviation[d] >>> ka;
     end
   end
 
   // level update
   for (genvar d = 0; d < 4; d++) begin : g_step
-    assign stepped[d] = {7'd0, target[d]} + {deviation[d][19], deviation[d] >>> ka};
+    assign stepped[d] = $signed({6'd0, target[d]}) + {step[d][18], step[d]};
   end
 
   always_ff @(posedge clk_div4) begin
     for (int d = 0; d < 4; d++) begin
       if (core_rst)
         target[d] <= start_target[d];
-      else if (adapt_en && stepped[d] < 21'sd0)
+      else if (adapt_en && stepped[d] < 20'sd0)
         target[d] <= '0;
       else if (adapt_en && stepped[d] > LEVEL_LIMIT)
         target[d] <= LEVEL_MAX;
@@ -137,11 +159,14 @@ module cdr_adapt (
     assign start_midpoints[8*j +: 8] = 8'(start_pair >> 7);
   end
 
+  // The set is loaded straight into the decision stage, since nothing before it
+  // reads the thresholds. Word 4g+12 enters that stage two edges after the level
+  // update of group g.
   always_ff @(posedge gclk) begin
     if (core_rst)
-      thresholds <= adapt_en ? start_midpoints : fixed_thresholds;
-    else if (group_last && word_valid)
-      thresholds <= adapt_en ? midpoints : fixed_thresholds;
+      thresholds_2 <= adapt_en ? start_midpoints : fixed_thresholds;
+    else if (group_word == 2'd1 && word_valid_1)
+      thresholds_2 <= adapt_en ? midpoints : fixed_thresholds;
   end
 
 endmodule

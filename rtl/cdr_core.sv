@@ -47,12 +47,10 @@ module cdr_core (
   logic [23:0] crossing_table;
 
   // pipeline
-  logic [6:0]             word_valid_stage;
+  logic [8:0]             word_valid_stage;
   logic [15:0][7:0]       current;
   logic [4:0][7:0]        earlier;
   logic [20:0][7:0]       window;
-  logic [23:0]            thresholds_0;
-  logic [23:0]            thresholds_1;
   logic [23:0]            thresholds_2;
   logic [23:0]            thresholds_3;
   logic [S-1:0][10:0]     position_now;
@@ -62,19 +60,24 @@ module cdr_core (
   logic [S-1:0][10:0]     position_4;
   logic [S-1:0][10:0]     position_5;
   logic [S-1:0][10:0]     position_6;
+  logic [S-1:0][10:0]     position_7;
+  logic [S-1:0][10:0]     position_8;
   logic [S-1:0]           instant_valid_1;
   logic [S-1:0]           instant_valid_2;
   logic [S-1:0]           instant_valid_3;
   logic [S-1:0]           instant_valid_4;
   logic [S-1:0]           instant_valid_5;
   logic [S-1:0]           instant_valid_6;
+  logic [S-1:0]           instant_valid_7;
+  logic [S-1:0]           instant_valid_8;
   logic                   slip_1;
-  logic [6:2]             slip_stage;
+  logic [8:2]             slip_stage;
   logic [15:0]            sequence_number;
 
   // unit connections
   logic [19:0]            loop_period;
-  logic [19:0]            next_period;
+  logic [21:0]            loop_period_triple;
+  logic [20:0]            next_jump;
   logic signed [16:0]     next_correction;
   logic [S-1:0][13:0]     level_2;
   logic [S-1:0][1:0]      decision;
@@ -120,27 +123,26 @@ module cdr_core (
     if (core_rst)
       word_valid_stage <= '0;
     else
-      word_valid_stage <= {word_valid_stage[5:0], word_valid};
+      word_valid_stage <= {word_valid_stage[7:0], word_valid};
   end
 
   always_ff @(posedge gclk) begin
-    thresholds_1 <= thresholds_0;
-    thresholds_2 <= thresholds_1;
     thresholds_3 <= thresholds_2;
   end
 
   // phase accumulator and loop
   cdr_phase u_phase (
-    .gclk            (gclk),
-    .core_rst        (core_rst),
-    .word_valid_0    (word_valid_stage[0]),
-    .loop_period     (loop_period),
-    .next_period     (next_period),
-    .next_correction (next_correction),
-    .position_now    (position_now),
-    .position_1      (position_1),
-    .instant_valid_1 (instant_valid_1),
-    .slip_1          (slip_1)
+    .gclk               (gclk),
+    .core_rst           (core_rst),
+    .word_valid_0       (word_valid_stage[0]),
+    .loop_period        (loop_period),
+    .loop_period_triple (loop_period_triple),
+    .next_jump          (next_jump),
+    .next_correction    (next_correction),
+    .position_now       (position_now),
+    .position_1         (position_1),
+    .instant_valid_1    (instant_valid_1),
+    .slip_1             (slip_1)
   );
 
   cdr_loop u_loop (
@@ -154,7 +156,8 @@ module cdr_core (
     .loop_en         (loop_en),
     .start_period    (cfg_period),
     .period          (loop_period),
-    .next_period     (next_period),
+    .period_triple   (loop_period_triple),
+    .next_jump       (next_jump),
     .next_correction (next_correction)
   );
 
@@ -202,7 +205,7 @@ module cdr_core (
     .gclk             (gclk),
     .clk_div4         (clk_div4),
     .core_rst         (core_rst),
-    .word_valid       (word_valid),
+    .word_valid_1     (word_valid_stage[1]),
     .level_2          (level_2),
     .instant_valid_3  (instant_valid_3),
     .decision_3       (decision_3),
@@ -210,7 +213,7 @@ module cdr_core (
     .ka               (ka),
     .fixed_thresholds (fixed_thresholds),
     .start_levels     (cfg_levels),
-    .thresholds       (thresholds_0)
+    .thresholds_2     (thresholds_2)
   );
 
   // crossings
@@ -241,6 +244,8 @@ module cdr_core (
     position_4 <= position_3;
     position_5 <= position_4;
     position_6 <= position_5;
+    position_7 <= position_6;
+    position_8 <= position_7;
   end
 
   always_ff @(posedge gclk) begin
@@ -250,6 +255,8 @@ module cdr_core (
       instant_valid_4 <= '0;
       instant_valid_5 <= '0;
       instant_valid_6 <= '0;
+      instant_valid_7 <= '0;
+      instant_valid_8 <= '0;
       slip_stage <= '0;
     end else begin
       instant_valid_2 <= instant_valid_1;
@@ -257,14 +264,16 @@ module cdr_core (
       instant_valid_4 <= instant_valid_3;
       instant_valid_5 <= instant_valid_4;
       instant_valid_6 <= instant_valid_5;
-      slip_stage <= {slip_stage[5:2], slip_1};
+      instant_valid_7 <= instant_valid_6;
+      instant_valid_8 <= instant_valid_7;
+      slip_stage <= {slip_stage[7:2], slip_1};
     end
   end
 
   // output stage
   for (genvar k = 0; k < 4; k++) begin : g_beat
     if (k < S) begin : g_slot
-      assign beat_positions[k] = instant_valid_6[k] ? position_6[k] : '0;
+      assign beat_positions[k] = instant_valid_8[k] ? position_8[k] : '0;
     end else begin : g_unused
       assign beat_positions[k] = '0;
     end
@@ -273,18 +282,18 @@ module cdr_core (
   always_ff @(posedge gclk) begin
     if (core_rst)
       sequence_number <= '0;
-    else if (word_valid_stage[6])
+    else if (word_valid_stage[8])
       sequence_number <= sequence_number + 16'd1;
   end
 
   always_ff @(posedge gclk) begin
-    beat_data <= {4'(instant_valid_6), sequence_number, beat_positions[3], beat_positions[2], beat_positions[1], beat_positions[0]};
+    beat_data <= {4'(instant_valid_8), sequence_number, beat_positions[3], beat_positions[2], beat_positions[1], beat_positions[0]};
     if (core_rst) begin
       beat_valid <= 1'b0;
       slip <= 1'b0;
     end else begin
-      beat_valid <= instant_valid_6[0];
-      slip <= slip_stage[6];
+      beat_valid <= instant_valid_8[0];
+      slip <= slip_stage[8];
     end
   end
 
@@ -303,6 +312,6 @@ module cdr_core (
   end
 
   assign cur_period = loop_period;
-  assign cur_thresh = thresholds_0;
+  assign cur_thresh = thresholds_2;
 
 endmodule

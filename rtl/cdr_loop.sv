@@ -1,10 +1,11 @@
 // Loop filter
 //
 // The error sums of a word pair are added on gclk as the pair's second word sum is
-// formed, taken over at the next clk_div2 edge, and the second-order update loads
-// the loop period at the clk_div2 edge after that. The same update is registered
-// on gclk one edge earlier, so that the phase accumulator can prepare its
-// operands for the word that takes the correction.
+// formed. The shifts by KP and KI are applied on the way into the clk_div2 stage,
+// and the second-order update loads the loop period at the clk_div2 edge after
+// that. The same update is registered on gclk one edge earlier, together with the
+// next period plus the correction, so that the phase accumulator can prepare its
+// operands for the word that takes the correction with two-operand sums only.
 module cdr_loop (
   input  logic                 gclk,
   input  logic                 clk_div2,
@@ -16,7 +17,8 @@ module cdr_loop (
   input  logic                 loop_en,
   input  logic [19:0]          start_period,
   output logic [19:0]          period,
-  output logic [19:0]          next_period,
+  output logic [21:0]          period_triple,
+  output logic [20:0]          next_jump,
   output logic signed [16:0]   next_correction
 );
 
@@ -30,18 +32,24 @@ module cdr_loop (
   logic               first_valid;
   logic signed [21:0] pair_total;
   logic               pair_total_valid;
-  logic signed [21:0] pair_sum;
-  logic               pair_valid;
-  logic               update;
   logic signed [21:0] proportional;
   logic signed [21:0] integral;
+  logic               correction_low;
+  logic               correction_high;
+  logic signed [16:0] correction_clamped;
+  logic signed [21:0] integral_step;
+  logic signed [16:0] correction_step;
+  logic               pair_valid;
+  logic               update;
   logic signed [22:0] period_sum;
   logic               period_low;
   logic               period_high;
-  logic               correction_low;
-  logic               correction_high;
   logic [19:0]        updated_period;
   logic signed [16:0] updated_correction;
+  logic signed [16:0] jump_correction;
+  logic signed [22:0] jump_correction_wide;
+  logic [20:0]        jump_sum;
+  logic [20:0]        updated_jump;
   logic               div2_toggle;
   logic               div2_seen;
   logic [19:0]        period_floor;
@@ -82,25 +90,34 @@ module cdr_loop (
     end
   end
 
+  // Shifts and the correction clamp, a cycle ahead of the update
+  assign proportional = pair_total >>> kp;
+  assign integral = pair_total >>> ki;
+  assign correction_low = proportional[21] & (proportional[20:15] != 6'h3F);
+  assign correction_high = !proportional[21] & ((proportional[20:16] != 5'd0) | (proportional[15] & (proportional[14:0] != 15'd0)));
+
+  always_comb begin
+    correction_clamped = proportional[16:0];
+    if (correction_low)
+      correction_clamped = CORRECTION_MIN;
+    else if (correction_high)
+      correction_clamped = CORRECTION_MAX;
+  end
+
   always_ff @(posedge clk_div2) begin
-    pair_sum <= pair_total;
+    integral_step <= integral;
+    correction_step <= correction_clamped;
     if (core_rst)
       pair_valid <= 1'b0;
     else
       pair_valid <= pair_total_valid;
   end
 
-  // second-order update
+  // second-order update, period clamp decoded from the upper bits
   assign update = pair_valid & loop_en;
-  assign proportional = pair_sum >>> kp;
-  assign integral = pair_sum >>> ki;
-  assign period_sum = {3'b000, period} + {integral[21], integral};
-
-  // clamps, decoded from the upper bits
+  assign period_sum = {3'b000, period} + {integral_step[21], integral_step};
   assign period_low = period_sum[22] | (period_sum[21:18] == 4'd0);
   assign period_high = !period_sum[22] & (period_sum[21:20] != 2'd0);
-  assign correction_low = proportional[21] & (proportional[20:15] != 6'h3F);
-  assign correction_high = !proportional[21] & ((proportional[20:16] != 5'd0) | (proportional[15] & (proportional[14:0] != 15'd0)));
 
   always_comb begin
     updated_period = period;
@@ -112,34 +129,44 @@ module cdr_loop (
       updated_period = period_sum[19:0];
   end
 
+  assign updated_correction = update ? correction_step : '0;
+
+  // The correction belongs to the word step after a clk_div2 edge only. It is
+  // registered at the gclk edge before that clk_div2 edge and zero at all others.
+  // The jump adds it to each arm of the period clamp rather than after it.
+  assign jump_correction = pair_second ? updated_correction : '0;
+  assign jump_correction_wide = {{6{jump_correction[16]}}, jump_correction};
+  assign jump_sum = 21'(period_sum + jump_correction_wide);
+
   always_comb begin
-    updated_correction = '0;
-    if (update && correction_low)
-      updated_correction = CORRECTION_MIN;
-    else if (update && correction_high)
-      updated_correction = CORRECTION_MAX;
+    updated_jump = 21'(period);
+    if (update && period_low)
+      updated_jump = 21'({3'b000, PERIOD_MIN} + jump_correction_wide);
+    else if (update && period_high)
+      updated_jump = 21'({3'b000, PERIOD_MAX} + jump_correction_wide);
     else if (update)
-      updated_correction = proportional[16:0];
+      updated_jump = jump_sum;
   end
 
   assign period_floor = start_period < PERIOD_MIN ? PERIOD_MIN : start_period;
 
   always_ff @(posedge clk_div2) begin
-    if (core_rst)
+    if (core_rst) begin
       period <= period_floor;
-    else
+      period_triple <= {2'b00, period_floor} + {1'b0, period_floor, 1'b0};
+    end else begin
       period <= updated_period;
+      period_triple <= {2'b00, updated_period} + {1'b0, updated_period, 1'b0};
+    end
   end
 
-  // The correction belongs to the word step after a clk_div2 edge only. It is
-  // registered at the gclk edge before that clk_div2 edge and zero at all others.
   always_ff @(posedge gclk) begin
     if (core_rst) begin
-      next_period <= period_floor;
+      next_jump <= {1'b0, period_floor};
       next_correction <= '0;
     end else begin
-      next_period <= updated_period;
-      next_correction <= pair_second ? updated_correction : '0;
+      next_jump <= updated_jump;
+      next_correction <= jump_correction;
     end
   end
 

@@ -4,15 +4,16 @@
 // in 16 fractional bits. The word's instants P + k*T and the next word's P are
 // formed in one cycle, a recurrence that cannot be pipelined. Every operand other
 // than P is therefore prepared a cycle ahead from the loop's registers (period
-// multiples, instant limits, the step to the next word for each instant count with
-// the loop correction folded in), which leaves two-operand sums, compares and a
-// one-hot pick in the cycle itself.
+// multiples, instant limits, the slip bound, the step to the next word for each
+// instant count with the loop correction folded in), which leaves two-operand
+// sums, compares and a priority pick in the cycle itself.
 module cdr_phase (
   input  logic                                 gclk,
   input  logic                                 core_rst,
   input  logic                                 word_valid_0,
   input  logic [19:0]                          loop_period,
-  input  logic [19:0]                          next_period,
+  input  logic [21:0]                          loop_period_triple,
+  input  logic [20:0]                          next_jump,
   input  logic signed [16:0]                   next_correction,
   output logic [cdr_pkg::UI_SLOTS-1:0][10:0]   position_now,
   output logic [cdr_pkg::UI_SLOTS-1:0][10:0]   position_1,
@@ -37,51 +38,49 @@ module cdr_phase (
     return m;
   endfunction
 
-  logic [21:0]        period_triple_now;
   logic signed [23:0] correction_now;
-  logic signed [23:0] step_now [1:S];
+  logic signed [23:0] step_now [S+1];
 
   logic signed [21:0] position;
   logic signed [23:0] position_wide;
   logic [19:0]        period;
   logic [21:0]        period_triple;
-  logic signed [16:0] correction;
   logic signed [23:0] limit [1:S-1];
-  logic signed [23:0] step [1:S];
-  logic signed [23:0] step_slip;
+  logic signed [23:0] slip_bound;
+  logic signed [21:0] step [S+1];
+  logic signed [21:0] step_slip;
 
   logic signed [23:0] instant [S];
-  logic signed [23:0] candidate [S+1];
-  logic signed [23:0] candidate_slip;
+  logic signed [21:0] candidate [S+1];
+  logic signed [21:0] candidate_slip;
   logic               slip_check;
   logic [S-1:0]       in_word;
-  logic [S:0]         count_select;
-  logic signed [23:0] next_position;
+  logic signed [21:0] next_position;
 
   // Operands of the word entering at the next edge. In the cycle before it,
-  // loop_period is that word's T, while next_period and next_correction belong
+  // loop_period is that word's T, while next_jump and next_correction belong
   // to the step after it, to the following word.
-  assign period_triple_now = {2'b00, loop_period} + {1'b0, loop_period, 1'b0};
   assign correction_now = {{7{next_correction[16]}}, next_correction};
 
-  for (genvar k = 1; k <= S; k++) begin : g_step_now
-    assign step_now[k] = multiple(k, loop_period, period_triple_now) + correction_now - WORD_SPAN;
+  for (genvar k = 0; k <= S; k++) begin : g_step_now
+    assign step_now[k] = multiple(k, loop_period, loop_period_triple) + correction_now - WORD_SPAN;
   end
 
-  // An even multiple of T leaves an even limit, which is kept halved.
+  // An even multiple of T leaves an even limit, which is kept halved. The steps
+  // are kept to the width of P, since the step that is taken lands in its range.
   always_ff @(posedge gclk) begin
     period <= loop_period;
-    period_triple <= period_triple_now;
-    correction <= next_correction;
+    period_triple <= loop_period_triple;
     for (int k = 1; k < S; k++) begin
       if (k % 2 == 0)
-        limit[k] <= (INSTANT_LIMIT - multiple(k, loop_period, period_triple_now)) >>> 1;
+        limit[k] <= (INSTANT_LIMIT - multiple(k, loop_period, loop_period_triple)) >>> 1;
       else
-        limit[k] <= INSTANT_LIMIT - multiple(k, loop_period, period_triple_now);
+        limit[k] <= INSTANT_LIMIT - multiple(k, loop_period, loop_period_triple);
     end
-    for (int k = 1; k <= S; k++)
-      step[k] <= step_now[k];
-    step_slip <= step_now[S] + {4'd0, next_period};
+    for (int k = 0; k <= S; k++)
+      step[k] <= step_now[k][21:0];
+    step_slip <= 22'(multiple(S, loop_period, loop_period_triple) - WORD_SPAN + {3'd0, next_jump});
+    slip_bound <= POSITION_MIN + WORD_SPAN - multiple(S, loop_period, loop_period_triple) - correction_now;
   end
 
   // instants, candidates and compares, all in parallel
@@ -100,31 +99,23 @@ module cdr_phase (
     end
   end
 
-  assign candidate[0] = position_wide + {{7{correction[16]}}, correction} - WORD_SPAN;
-  for (genvar k = 1; k <= S; k++) begin : g_candidate
-    assign candidate[k] = position_wide + step[k];
+  for (genvar k = 0; k <= S; k++) begin : g_candidate
+    assign candidate[k] = position + step[k];
   end
 
-  assign candidate_slip = position_wide + step_slip;
-  assign slip_check = position_wide + step[S] - POSITION_MIN < 24'sd0;
+  assign candidate_slip = position + step_slip;
+  assign slip_check = position_wide < slip_bound;
 
-  // The instants of a word form a prefix, so the count decodes one-hot.
-  assign count_select[0] = !in_word[0];
-  for (genvar k = 1; k < S; k++) begin : g_count
-    assign count_select[k] = in_word[k-1] & !in_word[k];
-  end
-  assign count_select[S] = in_word[S-1];
-
+  // The instants of a word form a prefix, so the last one in the word picks the
+  // step, and each compare drives its own level of the pick.
   always_comb begin
-    next_position = '0;
+    next_position = candidate[0];
     for (int k = 0; k < S; k++) begin
-      if (count_select[k])
-        next_position = next_position | candidate[k];
+      if (in_word[k])
+        next_position = candidate[k+1];
     end
-    if (count_select[S] && slip_check)
-      next_position = next_position | candidate_slip;
-    if (count_select[S] && !slip_check)
-      next_position = next_position | candidate[S];
+    if (in_word[S-1] && slip_check)
+      next_position = candidate_slip;
   end
 
   // recurrence
@@ -132,7 +123,7 @@ module cdr_phase (
     if (core_rst)
       position <= '0;
     else if (word_valid_0)
-      position <= next_position[21:0];
+      position <= next_position;
   end
 
   // instants of the word, 6 fractional bits
@@ -150,7 +141,7 @@ module cdr_phase (
       slip_1 <= 1'b0;
     end else begin
       instant_valid_1 <= word_valid_0 ? in_word : '0;
-      slip_1 <= word_valid_0 & count_select[S] & slip_check;
+      slip_1 <= word_valid_0 & in_word[S-1] & slip_check;
     end
   end
 

@@ -18,20 +18,10 @@ module cdr_phase_detect (
 
   localparam int S = cdr_pkg::UI_SLOTS;
 
-  function automatic logic [7:0] threshold_of(input logic [23:0] set, input logic [1:0] select);
-    logic [7:0] chosen;
-    case (select)
-      2'd0: chosen = set[7:0];
-      2'd1: chosen = set[15:8];
-      default: chosen = set[23:16];
-    endcase
-    return chosen;
-  endfunction
-
   logic [13:0]              last_level;
   logic [13:0]              final_level;
   logic [S-1:0][13:0]       previous_level;
-  logic [S-1:0][7:0]        centre;
+  logic [S-1:0][14:0]       level_pair;
   logic signed [16:0]       centred [S];
   logic signed [16:0]       centred_3 [S];
   logic signed [19:0]       error [S];
@@ -50,15 +40,29 @@ module cdr_phase_detect (
       last_level <= final_level;
   end
 
-  // levels centred on the crossing threshold
+  // Levels centred on each of the three thresholds, picked by the transition's
+  // select, which comes late from the decision and the crossing table.
   for (genvar k = 0; k < S; k++) begin : g_centre
+    logic signed [16:0] centred_on [3];
+
     if (k == 0) begin : g_first
       assign previous_level[k] = last_level;
     end else begin : g_next
       assign previous_level[k] = level[k-1];
     end
-    assign centre[k] = threshold_of(thresholds, select_now[k]);
-    assign centred[k] = {3'b000, previous_level[k]} + {3'b000, level[k]} - {2'b00, centre[k], 7'b0000000};
+    assign level_pair[k] = {1'b0, previous_level[k]} + {1'b0, level[k]};
+
+    for (genvar t = 0; t < 3; t++) begin : g_threshold
+      assign centred_on[t] = {2'b00, level_pair[k]} - {2'b00, thresholds[8*t +: 8], 7'b0000000};
+    end
+
+    always_comb begin
+      case (select_now[k])
+        2'd0: centred[k] = centred_on[0];
+        2'd1: centred[k] = centred_on[1];
+        default: centred[k] = centred_on[2];
+      endcase
+    end
 
     always_ff @(posedge gclk) begin
       centred_3[k] <= centred[k];

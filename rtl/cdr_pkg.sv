@@ -4,7 +4,7 @@ package cdr_pkg;
   localparam int UI_SLOTS = 4;
 
   // Core pipeline: gclk edges from a word entering the first stage to its beat and hits in the output registers
-  localparam int CORE_DEPTH = 7;
+  localparam int CORE_DEPTH = 9;
 
   // Binning: clk edges from adv_q to the registered bank hits
   localparam int BIN_DEPTH = 2;

@@ -4,8 +4,9 @@
 // flags are kept for two earlier words, since a crossing can lie up to T + 5
 // samples before its transition's instant. For each transition the lowest sample
 // pair between the two instants whose flags change in the transition's direction
-// at its selected threshold is searched, and a pipelined divider interpolates the
-// crossing to 6 fractional bits for the time-interval error.
+// at its selected threshold is searched. A divider pipelined over three stages
+// interpolates the crossing to 6 fractional bits, and the time-interval error
+// follows in a stage of its own.
 module cdr_slicer (
   input  logic                                gclk,
   input  logic                                core_rst,
@@ -93,7 +94,17 @@ module cdr_slicer (
   logic [S-1:0]            found_6;
   logic [S-1:0]            transition_6;
   logic [S-1:0][3:0]       bank_6;
-  logic [5:0]              fraction [S];
+
+  logic signed [12:0]      base_7 [S];
+  logic [S-1:0]            found_7;
+  logic [S-1:0]            transition_7;
+  logic [S-1:0][3:0]       bank_7;
+
+  logic signed [12:0]      base_8 [S];
+  logic [S-1:0]            found_8;
+  logic [S-1:0]            transition_8;
+  logic [S-1:0][3:0]       bank_8;
+  logic [5:0]              fraction_8 [S];
 
   // sample delay to the comparators and the crossing selectors
   always_ff @(posedge gclk) begin
@@ -266,13 +277,13 @@ module cdr_slicer (
       transition_5 <= transition_4;
   end
 
-  // fraction and time-interval error
+  // fraction, three stages
   for (genvar k = 0; k < S; k++) begin : g_divider
     cdr_divider u_divider (
       .gclk        (gclk),
       .numerator   (numerator_5[k]),
       .denominator (denominator_5[k]),
-      .fraction    (fraction[k])
+      .fraction    (fraction_8[k])
     );
   end
 
@@ -280,22 +291,34 @@ module cdr_slicer (
     base_6 <= base_5;
     found_6 <= found_5;
     bank_6 <= bank_5;
-    if (core_rst)
+    base_7 <= base_6;
+    found_7 <= found_6;
+    bank_7 <= bank_6;
+    base_8 <= base_7;
+    found_8 <= found_7;
+    bank_8 <= bank_7;
+    if (core_rst) begin
       transition_6 <= '0;
-    else
+      transition_7 <= '0;
+      transition_8 <= '0;
+    end else begin
       transition_6 <= transition_5;
+      transition_7 <= transition_6;
+      transition_8 <= transition_7;
+    end
   end
 
+  // time-interval error
   always_ff @(posedge gclk) begin
     for (int k = 0; k < S; k++)
-      hit_tie[k] <= found_6[k] ? base_6[k] + {6'd0, fraction[k], 1'b0} : '0;
-    hit_bank <= bank_6;
+      hit_tie[k] <= found_8[k] ? base_8[k] + {6'd0, fraction_8[k], 1'b0} : '0;
+    hit_bank <= bank_8;
     if (core_rst) begin
       hit_valid <= '0;
       hit_nocross <= '0;
     end else begin
-      hit_valid <= transition_6;
-      hit_nocross <= transition_6 & ~found_6;
+      hit_valid <= transition_8;
+      hit_nocross <= transition_8 & ~found_8;
     end
   end
 
