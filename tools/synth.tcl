@@ -43,7 +43,14 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Instantiated clock gates stay, also those that are always open.
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 
-synthesize -effort high
+# Synthesis builds every path to just meet the clock, and placement then
+# spreads it by 15 to 30 ps either way. Aiming at 90% of the period left the
+# core's worst placed endpoint at +48 ps for 0.5% more area.
+set_layout_estimate -figures {aim 0.9}
+
+# The stages guide the equivalence check from the RTL to the placed netlist,
+# which does not finish without them. They leave the netlist unchanged.
+synthesize -effort high -stages $out_dir/stages
 
 report_results > $out_dir/results.txt
 report_estimate -path_count 10 > $out_dir/estimate.txt
