@@ -25,48 +25,51 @@ Runs are the testbench's ``+test`` names.
    R3, "With advance only on real words the last words of a record, their hits
    and beats stay in the core and the totals fall
    short.", "serious", "RECORD_LEN and DRAIN end a record, empty words then
-   flush the core, and STATUS.IDLE is set.", "Every run drains and checks bins
-   plus counters against the model."
+   flush the core, and STATUS.IDLE is set.", "Every run ends its records by
+   RECORD_LEN or DRAIN and checks the counters, bins and their sum against the
+   model."
    R4, "``rst_n`` falls in mid-traffic, the buffer empties and the gates stay
    closed, so gated registers never see their reset.", "serious", "Every core
    and bank clock gate is open while a functional reset is
-   asserted.", "``reset_engine``, ``reset_both``"
+   asserted.", "``reset_engine`` with the core stopped and in traffic,
+   ``reset_both``"
    R5, "In the alternating 0-3 pattern each +2 merges into a tail entry that
    waits behind a readout or clear, and the field wraps. A bin passes 2^32
    after 1.9 s.", "serious", "No merge past an increment of 3 on either half.
-   Bins and counters saturate at 2^32 − 1.", "``alt03`` with readouts and a
-   clear. Saturation has no test yet."
+   Bins and counters saturate at 2^32 − 1.", "``alt03`` with readouts,
+   ``readout`` with a clear. Saturation is tested on the model only."
    R6, "Locked at T = 4.0 near P = −0.80 the first position is negative, and
    signed 4.6 cannot code 11.2.", "moderate", "11-bit two's complement
    positions with 6 fractional bits and a 16-bit sequence
-   number.", "``t4_cross``, and ``misc`` on the T near 16 case"
+   number.", "``t4_cross``, and ``misc`` on the t16 case"
    R7, "A 16-entry queue behind an 11-word hit path leaves a start threshold of
-   0 or 1, so one word in nine stalls (3.6 UI a cycle).", "moderate", "36
+   0 or 1, so one word in nine stalls (3.6 UI a cycle).", "moderate", "30
    entries and a start threshold of 4, derived from the hit path.", "``workload``
-   prints ``ui_per_cycle`` and QSTALL, ``alt03``"
+   prints ``ui_per_cycle`` and QSTALL, ``alt03`` prints QSTALL"
    R8, "The self-clear runs to about cycle 138 after ``rst_n`` while APB sees
    the release by cycle 44, so a read at cycle 50 returns a stale
    count.", "moderate", "The self-clear is part of the reset. Engine-side reads
-   end with ``pslverr`` until ENGINE_READY rises.", "``reset_engine`` reads in
-   the first cycle after each of the two."
+   end with ``pslverr`` until ENGINE_READY rises.", "``reset_engine`` and
+   ``reset_both`` read in the first pclk cycle after each of the two."
    R9, "In shift the scan flop keeps its D-pin hold arc, so a pclk register
    into its clk copy needs about 250 ps of hold delay on a few hundred
    bits.", "moderate", "All four trees balanced in shift (pclk root delay,
-   divider-stage delay on the divided muxes' ``scan_clk`` inputs).", "Shift
-   hold at FF in sign-off and the hold-buffer count. Not run yet."
+   divider-stage delay on the divided muxes' ``scan_clk`` inputs).", "Sign-off's
+   slack check in shift at FF. Not yet run on a routed layout."
    R10, "No port-to-port path fits (APB 10 − 0.3 − 5 − 5 = −0.3 ns, and every
    pair in shift misses by 0.3 ns).", "moderate", "Every output from a flop, no
    path joins two ports, APB decoded in the setup phase.", "Sign-off port
-   timing in func and shift. Not run yet."
+   timing in func and shift. Not yet run on a routed layout."
    R11, "Sign-off holds port registers within 44 ps of the clk mean, but the
    plan set only 80 ps, so a tree 60 ps early passes the plan and
-   fails.", "moderate", "The tree targets ±40 ps for port registers.", "The
-   project's skew script and sign-off's clock check. Not run yet."
+   fails.", "moderate", "The tree targets ±40 ps for port registers.", "Sign-off's
+   clocks check and the clock report (``make clock_reports``). Not yet run on a
+   routed layout."
    R12, "A bank gate driving two 25 fF macro clock pins and about 80 flops
    gives about 85 ps of clock slew at TT, against 60 ps.", "moderate", "Each
    macro's clock pins get their own BUFx12-class driver at the pins, and the
-   bank's flops separate leaves.", "Sign-off's clock and electrical checks. Not
-   run yet."
+   bank's flops separate leaves.", "Sign-off's clocks and electrical checks.
+   Not yet run on a routed layout."
    S1, "With the core idle ``clk_div4`` stops, so a configuration written
    before a record never commits, the first four words use the old T and
    thresholds, and a second write hangs the bus.", "serious", "A COMMIT while
@@ -76,14 +79,22 @@ Runs are the testbench's ``+test`` names.
    levels and symbol, adding a false transition and shifting pairs and
    groups.", "serious", "START initialises P, T, loop, levels, history and word
    grouping, and ``smp_ready`` stays low from a record's end to the next
-   START.", "``stalls`` replays its record twice without a reset between. Not
-   written yet."
+   START.", "``commit`` plays the adapt case twice without a reset between,
+   with configuration writes during the first."
    S3, "A 0>1 edge spans an update of T0 from 100 to 104. The divider used the
    new T0 on the old flags and 34/32 wrapped, a sample
    early.", "moderate", "Each word's threshold set travels with its flags, the
    fraction uses the set of the word holding the earlier sample, clamped to 0
-   to 63/64, and no flagged pair gives TIE 0, counted in NOCROSS.", "``adapt``"
+   to 63/64, and no flagged pair gives TIE 0, counted in NOCROSS.", "``adapt``,
+   and ``misc`` on the xtable case for NOCROSS"
    S4, "With 0>3 crossing at T0 and 3>0 at T2 neither is symmetric, but the
    fixed list passed both, and both give e = −384, pulling the loop off
    phase.", "serious", "The symmetric flag is derived from the crossing
    table.", "``misc`` on the xtable case"
+
+Status
+------
+
+The four cases of the second review are fixed in the RTL. S1 and S2 are shown
+by the ``commit`` run, S3 by ``adapt`` and by ``misc`` on the xtable case, and
+S4 by ``misc`` on the xtable case.

@@ -126,7 +126,7 @@ Address                 Name         Access  Reset       Fields
 0x0008                  STATUS       RO      0x00000003  0 ENGINE_READY, 1 IDLE, 2 CMD_BUSY, 3 CLEAR_BUSY,
                                                          4 RUNNING
 0x0010                  PERIOD       RW      0x00040000  19:0 T, unsigned 4.16 samples
-0x0014                  LOOP         RW      0x00010C04  4:0 KP, 12:8 KI, 16 LOOP_EN
+0x0014                  LOOP         RW      0x00010600  4:0 KP, 12:8 KI, 16 LOOP_EN
 0x0018                  THRESH       RW      0x00C08040  7:0 T0, 15:8 T1, 23:16 T2
 0x001C                  ADAPT        RW      0x00000400  0 ADAPT_EN, 11:8 KA
 0x0020                  LEVELS       RW      0xE0A06020  7:0 L0, 15:8 L1, 23:16 L2, 31:24 L3
@@ -237,13 +237,14 @@ Where requests meet
    * - Readout against a clear
      - The value returned is either the one before the clear or 0.
    * - CLEAR during a record
-     - Hits already written are zeroed. Hits waiting in a queue or the pipeline
-       are counted after the clear, and which word is the first counted is not
-       defined. HITS is not cleared, so the totals add up only for a clear while
-       IDLE.
+     - Every hit that has reached a bank when the clear starts is erased, the
+       ones waiting in its queue included. Hits still in the core or in binning
+       wait in the queue and are counted after the clear, and which word is the
+       first counted is not defined. HITS is not cleared, so the totals add up
+       only for a clear while IDLE.
    * - CLEAR while CLEAR_BUSY is 1
-     - The clear ends with every bin and counter at 0 and the waiting hits
-       counted after it.
+     - ``pslverr`` if CMD_BUSY is 1. Otherwise the clear starts again and ends
+       with every bin and counter at 0 and the later hits counted after it.
    * - COMMIT against a running record
      - Applied at the next group boundary. Words in the pipeline may see a mix
        of fields. A second COMMIT before the first is applied replaces it.

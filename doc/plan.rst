@@ -21,7 +21,7 @@ all of these hold:
 
 * It has a record word and the engine is running, or an empty word is needed
   (during a drain, an idle commit or the START sequence).
-* The edge buffer has room for every beat in flight plus one.
+* The edge buffer has room for every record word in the core plus one.
 * Every histogram queue is at or below ``QUEUE_START``.
 
 In any other cycle the core's clock gates stay closed. The divider that makes
@@ -45,8 +45,8 @@ divider phase is (w + 1) mod 4. ``clk_div2`` is phase bit 0 and ``clk_div4``
 phase bit 1, so ``clk_div2`` rises as each even word enters and ``clk_div4`` as
 each word 4g + 1 enters. Pair m is words 2m and 2m + 1, and group g is words 4g
 to 4g + 3. START brings the phase to 0 with empty words, then holds
-``core_init`` for 8 edges with the gate open, which returns the phase to 0,
-and then admits word 0.
+the core's reset (``core_rst``) for 8 edges with the gate open, which returns
+the phase to 0, and then admits word 0.
 
 ==========================  ==============================  =========  ===================================================
 Unit                        Module                          Clock      Function
@@ -67,10 +67,14 @@ APB and configuration       ``cdr_apb``,                    pclk, clk  registers
 Clocks and resets           ``cdr_clocks``, ``cdr_resets``  all        scan muxes, core gate, divider, synchronizers
 ==========================  ==============================  =========  ===================================================
 
-Clock gates, clock muxes, synchronizers and the macros stand behind the
-wrappers ``cdr_clock_gate``, ``cdr_clock_mux``, ``cdr_sync`` and
-``cdr_hist_ram``. The number of UI slots a word, ``UI_SLOTS``, is 4. The
-throughput target needs 4, because 16 samples at four samples a UI hold four UI.
+Clock gates, clock muxes, clock delays, synchronizers and the macros stand
+behind the wrappers ``cdr_clock_gate``, ``cdr_clock_mux``, ``cdr_clock_delay``,
+``cdr_sync``, ``cdr_reset_sync`` and ``cdr_hist_ram``. The reset synchronizer
+asserts asynchronously and releases at the second clock edge. The clock delay
+is three buffers that match the divider stage (see Clock trees). The ASAP7
+libraries have no MUX2 cell, so the clock mux is an AO22 cell with an inverted
+select. The number of UI slots a word, ``UI_SLOTS``, is 4. The throughput
+target needs 4, because 16 samples at four samples a UI hold four UI.
 
 Positions and instants
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -212,6 +216,14 @@ is limited to half a sample an update. Because the delay is counted in words, it
 holds under stalls, and at full rate it gives the loop latency of 10 clk cycles
 derived under Sizes and margins.
 
+LOOP resets to KP = 0, KI = 6 and LOOP_EN = 1. A phase error of one sample
+gives the detector about 6,000 to 7,000 units a pair, and the correction is
+counted in 2^-16 samples, so even KP = 0, the strongest setting, corrects only
+about a tenth of the error a pair at T = 4. That gain is already near the
+stability limit of a loop with a 9-word delay. The loop's pull-in range is
+about 0.15% in frequency, so PERIOD must be programmed within 0.15% of the
+record's UI. The offset record of the ``phase_step`` run is 0.1% off.
+
 Threshold adaptation
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -227,7 +239,9 @@ from the levels after the updates of every group g with 4g + 12 ≤ w
 levels. With ADAPT_EN clear, Θ(w) is the THRESH register. The update of group g
 first applies to word 4g + 12, the first word of group g + 3, so a set always
 covers a whole group. That leaves nine words after the group's last word, one
-more than the loop has, and the extra word is used for the midpoints.
+more than the loop has, and the schedule under Sizes and margins uses all of
+them. A COMMIT that changes THRESH or ADAPT_EN during a record applies from the
+word 4g that enters at the commit's group boundary.
 
 Beats and binning
 ~~~~~~~~~~~~~~~~~
@@ -256,7 +270,10 @@ reads at one edge and writes the sum at the next, and a read of the word being
 written takes the forwarded sum. The macro model returns X on a read that meets
 a write to the same word, so any reliance on the macro's collision behaviour
 fails in simulation. A readout takes the read port for one cycle ahead of the
-queue. A clear writes zeros to all 128 words and holds the queue meanwhile.
+queue. A clear erases every hit that has reached the bank when it starts, in
+the input register and the queue included, and zeroes the below and above
+counters. It then writes zeros to all 128 words while the queue holds the later
+hits, which are counted after the clear.
 
 Sizes and margins
 -----------------
@@ -265,35 +282,53 @@ Loop latency
 ~~~~~~~~~~~~
 
 Loop latency runs from the port register of word 2m, the first word of a pair,
-to the core's first-stage register of word 2m + 9, the first word that uses the
-pair's correction. Word 2m enters the first stage one cycle after its capture,
-and at full rate word 2m + 9 follows 9 edges later, so the latency is 10 clk
-cycles, the most the requirements allow. The budget is below. The pair sum cannot
-start before the pair's second word has its word sum, one cycle behind the
-first word, and that cycle appears as its own row.
+to the phase accumulator's P of word 2m + 9, the first word that uses the
+pair's correction. The table counts clk edges at full rate from the one that
+loads word 2m into its port register. From edge 3 on it follows the pair's
+second word, because the pair sum waits for that word's sum.
 
-.. note::
+====  ============================================  ======================  ===================
+Edge  Stage                                         Clock                   Register
+====  ============================================  ======================  ===================
+1     word 2m enters the core's first stage, P(2m)  ``gclk``                ``position``
+2     second word of the pair enters                ``gclk``                ``current``
+3     interpolation, sample pick                    ``gclk``                ``sample_low``
+4     interpolation, level                          ``gclk``                ``level``
+5     decision, type and centred levels             ``gclk``                ``centred_3``
+6     MM error, word sum and pair sum               ``gclk``                ``pair_total``
+7     KP and KI shifts, correction clamp            ``clk_div2``            ``correction_step``
+8     period update and jump to the next word       ``gclk``                ``next_jump``
+9     phase operands and loop period                ``gclk``, ``clk_div2``  ``step``, ``period``
+10    new P                                         ``gclk``                ``position``
+====  ============================================  ======================  ===================
 
-   The register column is filled in from the core RTL once its pipeline is
-   final. Until then the stage counts are the plan's budget.
+The two ``clk_div2`` edges come as words 2m + 6 and 2m + 8 enter. Word 2m + 9
+enters at edge 10 with its P already corrected, so the latency is 10 clk
+cycles, which is the limit. The ``phase_step`` run measures it. Beats and hits
+leave the core ``CORE_DEPTH`` = 9 edges after their word entered.
 
-==================================  ======  =========  ============================
-Step                                Cycles  Edge       Register (from the core RTL)
-==================================  ======  =========  ============================
-Port register to core first stage   1       1          (to be filled)
-Second word of the pair enters      1       2          (to be filled)
-Interpolation                       2       4          (to be filled)
-Decision                            1       5          (to be filled)
-MM error and word sum               1       6          (to be filled)
-Pair sum                            1       7          (to be filled)
-Loop update on ``clk_div2``         2       9          (to be filled)
-Return to clk and new P             1       10         (to be filled)
-==================================  ======  =========  ============================
+Adaptation delay
+~~~~~~~~~~~~~~~~
 
-The loop's ``clk_div2`` edge comes as word 2m + 8 enters, two edges after the
-pair sum, and P(2m + 9) is formed in the following cycle. The bench measures
-the latency with a phase step. Beats and hits leave the core ``CORE_DEPTH`` = 12
-edges after their word entered.
+The adaptation of group g is timed in the same way, with edge 4g + k being the
+one at which word 4g + k enters the core at full rate.
+
+================  =========================================================
+Edge              Stage
+================  =========================================================
+4g + 4 to 4g + 7  level sums of each word, by decision
+4g + 5 to 4g + 8  group sums
+4g + 9            group sums held
+4g + 10           product CNT·L
+4g + 11           deviation SUM − CNT·L
+4g + 12           step, shifted by KA
+4g + 13           levels, on ``clk_div4``
+4g + 14           thresholds into the decision stage with word 4g + 12
+================  =========================================================
+
+The product uses the levels of group g − 1, which change at edge 4g + 9. Word
+4g + 12 is the first whose decisions see the levels of group g, as specified
+under Threshold adaptation.
 
 History depths
 ~~~~~~~~~~~~~~
@@ -310,15 +345,18 @@ same two words cover because slips only occur below T = 4.125.
 Histogram queues
 ~~~~~~~~~~~~~~~~
 
-Once a queue is above its start threshold it must still take every hit that can
-arrive before the core stops, even when the bank is not draining (during a
-clear or behind readouts). Each word brings at most two entries a bank. The
-words that can still arrive are those between the core's input and the queue
-(``CORE_DEPTH`` + ``BIN_DEPTH``) and two more for the bank's input register and
-the registered ``queue_high``. The package sets::
+A queue at its start threshold must still take every hit that can arrive
+before the core stops. No entry is assumed to drain, because a clear holds the
+queue for 128 cycles, and each word can add two entries to a bank. The hits
+still to come belong to the ``CORE_DEPTH`` + ``BIN_DEPTH`` words between the
+core's input and the bank and to two more words, the one whose entries take the
+queue across the threshold and the one in the bank's input register. The
+package sets::
 
+    CORE_DEPTH  = 9
+    BIN_DEPTH   = 2
     QUEUE_START = 4
-    QUEUE_DEPTH = QUEUE_START + 2·(CORE_DEPTH + BIN_DEPTH + 2) = 36
+    QUEUE_DEPTH = QUEUE_START + 2·(CORE_DEPTH + BIN_DEPTH + 2) = 30
 
 The words inside the core are counted although the gated core holds them while
 it is stopped, so the depth has margin and no queue can overflow from any state.
@@ -326,8 +364,8 @@ The start threshold sets the throughput cost. On random PAM4 about one word in
 nine leaves an entry queued for a cycle, so a threshold of 0 or 1 would stall
 the core about once in nine words (3.6 UI a cycle). With a threshold of 4 a
 queue stops the core only after several two-hit words to one bank in close
-succession, which is rare on random PAM4. The sustained run prints QSTALL to
-show what remains.
+succession, which is rare on random PAM4. The ``workload`` run prints QSTALL
+to show what remains.
 
 Input and edge buffers
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -338,9 +376,9 @@ let the buffer ride through short core stops without dropping ``smp_ready``.
 
 The edge buffer holds ``EDGE_DEPTH`` = 16 beats. Its count is registered, so a
 beat made at one advance is in flight for one cycle before the count includes
-it. The core advances only while the free entries cover the beats in flight plus
-one, and every advance is counted as a beat whether or not it makes one, so the
-buffer can never overflow. At full rate with ``edg_ready`` high it holds one or
+it. The core advances only while the free entries cover the record words in
+the core plus one, and every record word is counted as a beat whether or not it
+makes one, so the buffer can never overflow. Empty words make no beat. At full rate with ``edg_ready`` high it holds one or
 two beats and never stops the core. The remaining entries absorb short stalls
 of the edge stream.
 
@@ -392,8 +430,8 @@ request. After ``rst_n`` rises the sequence is:
 =============================================================  =============
 Step                                                           clk cycles
 =============================================================  =============
-``rst_n`` release through the engine synchronizer              2
-divider released                                               1
+``rst_n`` release through the engine synchronizer, which        2
+also releases the divider
 functional resets held with every gate open (two clk_div4      8
 periods, so divided-clock flops see reset edges)
 banks clear themselves                                         128
@@ -415,8 +453,8 @@ pclk end drops its request and CMD_BUSY (one more pclk edge)      45
 withdrawn request reaches the clk end through its synchronizer    48
 ================================================================  ============
 
-The clk end stays in reset for the pulse plus the 11 cycles of the release
-steps, so a pulse of 37 cycles would do. We set the minimum at 64 clk cycles
+The clk end stays in reset for the pulse plus the 10 cycles of the release
+steps, so a pulse of 38 cycles would do. We set the minimum at 64 clk cycles
 (57 ns) so that the handshake has ended at both ends while ``rst_n`` is still
 low, without relying on the release steps, with 16 cycles in hand.
 
@@ -522,9 +560,9 @@ clock pins get their own BUFx12-class driver after the bank's clock gate,
 placed at the pins, and the bank's flops sit on separate leaves. In shift the
 four trees are balanced as well. The pclk tree gets root delay up to clk's
 insertion, and the ``scan_clk`` inputs of the divided-clock muxes carry a delay
-equal to the divider stage, because the ASAP7 scan flop keeps its D-pin hold
-check in shift. Any hold exception left in shift names its endpoints with this
-reason. Project scripts measure skew, insertion delay and the SLVT share at SS
+equal to the divider stage (three buffers in ``cdr_clock_delay``), because the
+ASAP7 scan flop keeps its D-pin hold check in shift. Any hold exception left in
+shift names its endpoints with this reason. Project scripts measure skew, insertion delay and the SLVT share at SS
 and FF on the final layout.
 
 Port budgets
