@@ -1,0 +1,104 @@
+# The project's own checks, included by the top Makefile
+
+CHECKS_BUILD ?= $(CURDIR)/build/checks
+REPORTS ?= $(CURDIR)/build/reports
+OPENROAD ?= openroad
+
+# Netlist of the stage that equivalence, scan flush and the reset run read
+CHECK_STAGE ?= place
+NETLIST ?= $(FLOW_BUILD)/$(CHECK_STAGE)/vistula_cdr.v
+
+.PHONY: equiv scan_flush xcheck clock_reports checks_test
+
+# Netlist of a layout stage
+$(FLOW_BUILD)/%/vistula_cdr.v: $(FLOW_BUILD)/%/vistula_cdr.odb
+	ODB_FILE=$< VERILOG_FILE=$@ $(LAYOUT_TCL) flow/write_verilog.tcl > $(@D)/write_verilog.log 2>&1 || \
+	    { tail -20 $(@D)/write_verilog.log; exit 1; }
+
+# Equivalence of the netlist and the RTL
+# The checker refuses paths through a link and inputs in its own folder, so it
+# runs in the real folder behind build/ with its inputs in in/.
+EQUIV_DIR = $(CHECKS_BUILD)/equiv
+
+equiv: $(NETLIST) $(SYNTH_NETLIST)
+	@test -d $(FLOW_BUILD)/synth/stages || { echo "equiv: synthesis left no stages in $(FLOW_BUILD)/synth"; exit 1; }
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(EQUIV_REFERENCE) -o $(EQUIV_DIR)/in/reference.v --findings $(EQUIV_DIR)/reference_findings.txt \
+	    $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	python3 checks/drop_ports.py $(NETLIST) $(EQUIV_DIR)/in/netlist.v --top vistula_cdr --port scan_out
+	cp -r $(FLOW_BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	$(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+	@cd $$(realpath $(EQUIV_DIR)) && { $(EQUIV_CHECK) job.yaml > run.log 2>&1; status=$$?; tail -n 2 run.log; \
+	    if [ $$status -ne 0 ]; then echo "equiv: $(NETLIST) is not proven equal to the RTL (exit $$status)"; exit 1; fi; }
+	@echo "equiv: $(NETLIST) equals the RTL"
+
+# Cell models for the netlist simulations
+CELL_MODEL_FILE = $(CHECKS_BUILD)/cells/cells.v
+
+$(CELL_MODEL_FILE): tools/checks.mk
+	@mkdir -p $(@D)
+	$(CELL_MODELS) -o $@ > $(@D)/models.log 2>&1 || { tail -20 $(@D)/models.log; exit 1; }
+
+# Scan shift through every chain, with the chains traced in the netlist
+SCAN_DIR = $(CHECKS_BUILD)/scan_flush
+
+scan_flush: $(NETLIST) $(CELL_MODEL_FILE)
+	@mkdir -p $(SCAN_DIR)
+	python3 checks/scan_chains.py $(NETLIST) --top vistula_cdr $(addprefix --lef ,$(CELL_LEFS)) \
+	    --json $(SCAN_DIR)/chains.json --plusargs $(SCAN_DIR)/chains.f
+	printf '%s\n' $(CELL_MODEL_FILE) $(GATE_MODELS) $(NETLIST) checks/scan_flush_tb.sv > $(SCAN_DIR)/files.f
+	@$(SIMULATE) $(SCAN_DIR)/files.f -f $(SCAN_DIR)/chains.f --top scan_flush_tb +seed=1 > $(SCAN_DIR)/sim.log 2>&1; \
+	    status=$$?; grep -E '^(chain|SCAN FLUSH)' $(SCAN_DIR)/sim.log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^SCAN FLUSH PASS$$' $(SCAN_DIR)/sim.log; then \
+	        echo "scan_flush: failed, see $(SCAN_DIR)/sim.log"; exit 1; fi
+
+# Four-state reset run on the RTL and on the netlist
+XCHECK_DIR = $(CHECKS_BUILD)/xcheck
+
+xcheck: $(NETLIST) $(CELL_MODEL_FILE)
+	@mkdir -p $(XCHECK_DIR)
+	printf '%s\n' $(CELL_MODEL_FILE) $(GATE_MODELS) $(RTL_FILES) checks/xcheck_tb.sv > $(XCHECK_DIR)/rtl.f
+	printf '%s\n' $(CELL_MODEL_FILE) $(GATE_MODELS) $(NETLIST) checks/xcheck_tb.sv > $(XCHECK_DIR)/netlist.f
+	@failed=0; for design in rtl netlist; do \
+	    $(SIMULATE) $(XCHECK_DIR)/$$design.f --top xcheck_tb > $(XCHECK_DIR)/$$design.log 2>&1; status=$$?; \
+	    echo "$$design: $$(grep -E 'XCHECK|known' $(XCHECK_DIR)/$$design.log | tr '\n' ' ')"; \
+	    if [ $$status -ne 0 ] || ! grep -q '^XCHECK PASS$$' $(XCHECK_DIR)/$$design.log; then failed=1; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "xcheck: failed, see $(XCHECK_DIR)"; exit 1; fi
+
+# Clock reports of the newest layout with clock trees, one session a corner
+CLOCK_DEF ?= $(firstword $(wildcard $(FLOW_BUILD)/final/vistula_cdr.def $(FLOW_BUILD)/route/vistula_cdr.def \
+    $(FLOW_BUILD)/cts/vistula_cdr.def))
+SPEF_DIR ?= $(CURDIR)/build/signoff/vistula_cdr/parasitics
+CLOCK_CORNERS = slow fast
+
+# The reports are made afresh on every call, since the parasitics may have changed.
+$(REPORTS)/clock_%.txt: FORCE
+	@test -n "$(CLOCK_DEF)" || { echo "clock_reports: no layout with clock trees in $(FLOW_BUILD)"; exit 1; }
+	@mkdir -p $(@D)
+	CORNER=$* DEF_FILE=$(CLOCK_DEF) SDC_FILE=constraints/func.sdc SPEF_FILE=$(SPEF_DIR)/$*.spef REPORT_DIR=$(@D) \
+	    $(OPENROAD) -no_init -threads $(THREADS) -exit checks/clock_report.tcl > $(@D)/clock_$*.log 2>&1 || \
+	    { rm -f $@; tail -20 $(@D)/clock_$*.log; exit 1; }
+
+clock_reports: $(foreach corner,$(CLOCK_CORNERS),$(REPORTS)/clock_$(corner).txt)
+	python3 checks/clock_summary.py --reports $(REPORTS) --layout $(CLOCK_DEF) $(addprefix --corner ,$(CLOCK_CORNERS))
+
+# Bad-input tests of these scripts, on hand-made inputs and the RTL
+TEST_DIR = $(CHECKS_BUILD)/tests
+
+# expect_failure NAME, COMMAND, TEXT: COMMAND must fail, printing TEXT
+define expect_failure
+	@if $(2) > $(TEST_DIR)/$(1).log 2>&1; then echo "checks_test: $(1) passed a bad input"; exit 1; fi
+	@grep -q '$(3)' $(TEST_DIR)/$(1).log || { tail -5 $(TEST_DIR)/$(1).log; echo "checks_test: $(1) failed without '$(3)'"; exit 1; }
+	@echo "checks_test: $(1) fails as it should: $$(grep -m1 '$(3)' $(TEST_DIR)/$(1).log)"
+endef
+
+checks_test: $(CELL_MODEL_FILE)
+	python3 checks/tests/test_checks.py
+	@mkdir -p $(TEST_DIR)
+	@printf '%s\n' $(CELL_MODEL_FILE) $(GATE_MODELS) $(RTL_FILES) checks/scan_flush_tb.sv > $(TEST_DIR)/scan_rtl.f
+	$(call expect_failure,scan_flush_tb,$(SIMULATE) $(TEST_DIR)/scan_rtl.f -f tests/cases/checks/chains_rtl.f \
+	    --top scan_flush_tb,SCAN FLUSH FAIL: 16 of 16 chains)
+	@printf '%s\n' tests/cases/checks/xcheck_unknown.sv checks/xcheck_tb.sv > $(TEST_DIR)/xcheck_unknown.f
+	$(call expect_failure,xcheck_tb,$(SIMULATE) $(TEST_DIR)/xcheck_unknown.f --top xcheck_tb,XCHECK FAIL: 1 control outputs were unknown)

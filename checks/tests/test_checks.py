@@ -1,0 +1,154 @@
+#!/usr/bin/env python3
+"""Good and bad inputs for the scripts in checks/, on the hand-made cases in tests/cases/checks."""
+
+import json
+import os
+import shutil
+import subprocess
+import sys
+import tempfile
+import unittest
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+CASES = ROOT / "tests" / "cases" / "checks"
+LEF_DIR = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
+CELL_LEFS = [LEF_DIR / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL")]
+GOOD_LAYOUT = "build/flow/cts/vistula_cdr.def"
+
+
+def run(*command, **options):
+    return subprocess.run([str(word) for word in command], cwd=ROOT, capture_output=True, text=True, **options)
+
+
+class Folder(unittest.TestCase):
+    def setUp(self):
+        self.folder = Path(tempfile.mkdtemp(prefix="checks_test_"))
+
+    def tearDown(self):
+        shutil.rmtree(self.folder)
+
+    def assertFails(self, result, message):
+        self.assertNotEqual(result.returncode, 0, result.stdout)
+        self.assertIn(message, result.stderr + result.stdout)
+
+
+class DropPorts(Folder):
+    def test_drops_the_scan_outputs(self):
+        output = self.folder / "netlist.v"
+        result = run("python3", "checks/drop_ports.py", CASES / "chains.v", output, "--top", "chains", "--port",
+                     "scan_out")
+        self.assertEqual(result.returncode, 0, result.stderr)
+        text = output.read_text()
+        self.assertIn("wire [1:0] scan_out;", text)
+        self.assertNotIn("output [1:0] scan_out;", text)
+
+    def test_port_that_is_not_there(self):
+        result = run("python3", "checks/drop_ports.py", CASES / "chains.v", self.folder / "netlist.v", "--top",
+                     "chains", "--port", "scan_result")
+        self.assertFails(result, "has no port scan_result")
+
+    def test_missing_netlist(self):
+        result = run("python3", "checks/drop_ports.py", self.folder / "none.v", self.folder / "netlist.v", "--top",
+                     "chains", "--port", "scan_out")
+        self.assertFails(result, "cannot read the netlist")
+
+
+class ScanChains(Folder):
+    def trace(self, netlist, lefs=CELL_LEFS):
+        lef_args = [word for lef in lefs for word in ("--lef", lef)]
+        return run("python3", "checks/scan_chains.py", netlist, "--top", "chains", "--chains", "2", *lef_args,
+                   "--json", self.folder / "chains.json", "--plusargs", self.folder / "chains.f")
+
+    def test_lengths_and_inversions(self):
+        result = self.trace(CASES / "chains.v")
+        self.assertEqual(result.returncode, 0, result.stderr)
+        chains = json.loads((self.folder / "chains.json").read_text())
+        self.assertEqual([(chain["length"], chain["inversions"], chain["inverts"]) for chain in chains],
+                         [(2, 3, 1), (1, 1, 1)])
+        self.assertIn("+chain0_length=2 +chain0_inverts=1", (self.folder / "chains.f").read_text())
+
+    def test_fork(self):
+        self.assertFails(self.trace(CASES / "chains_fork.v"), "not one next stage")
+
+    def test_unreadable_statement(self):
+        self.assertFails(self.trace(CASES / "chains_unreadable.v"), "cannot read")
+
+    def test_missing_lef(self):
+        self.assertFails(self.trace(CASES / "chains.v", [self.folder / "none.lef"]), "cannot read")
+
+
+class ClockSummary(Folder):
+    def setUp(self):
+        super().setUp()
+        for name in ("clock_slow.txt", "crossing_paths_slow.txt"):
+            shutil.copy(CASES / "clock_good" / name, self.folder / name)
+
+    def edit(self, name, old, new, count=1):
+        path = self.folder / name
+        text = path.read_text()
+        self.assertIn(old, text)
+        path.write_text(text.replace(old, new, count))
+
+    def summary(self, layout=GOOD_LAYOUT):
+        return run("python3", "checks/clock_summary.py", "--reports", self.folder, "--corner", "slow",
+                   "--layout", layout)
+
+    def test_good_reports(self):
+        result = self.summary()
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("CLOCK REPORTS PASS", (self.folder / "clock_summary.txt").read_text())
+        self.assertIn("clk and clk_div2", (self.folder / "crossing_skew.txt").read_text())
+
+    def test_unreadable_line(self):
+        self.edit("clock_slow.txt", "slvt 30 cells 100", "slvt 30 of 100")
+        self.assertFails(self.summary(), "cannot read 'slvt 30 of 100'")
+
+    def test_missing_path_report(self):
+        (self.folder / "crossing_paths_slow.txt").unlink()
+        self.assertFails(self.summary(), "cannot read")
+
+    def test_reports_of_another_layout(self):
+        self.assertFails(self.summary("build/flow/final/vistula_cdr.def"), "not of build/flow/final")
+
+    def test_path_without_capture_edge(self):
+        self.edit("crossing_paths_slow.txt", "1777.78 1777.78   clock clk_div2 (rise edge)\n", "")
+        self.assertFails(self.summary(), "not a launch and a capture edge")
+
+    def test_multicycle_path(self):
+        self.edit("crossing_paths_slow.txt", "1777.78 1777.78   clock clk_div2 (rise edge)",
+                  "2666.67 2666.67   clock clk_div2 (rise edge)")
+        result = self.summary()
+        self.assertEqual(result.returncode, 1)
+        self.assertRegex(result.stdout, r"setup paths clk to clk_div2 single cycle +no multicycle path +slow"
+                                        r" +1 multicycle +FAIL")
+
+    def test_endpoint_that_a_false_path_removes(self):
+        text = (self.folder / "crossing_paths_slow.txt").read_text()
+        start = text.index("=== hold from clk to clk_div2")
+        end = text.index("=== setup from clk to clk_div4")
+        (self.folder / "crossing_paths_slow.txt").write_text(
+            text[:start] + "=== hold from clk to clk_div2\n\nNo paths found.\n\n" + text[end:])
+        result = self.summary()
+        self.assertEqual(result.returncode, 1)
+        self.assertRegex(result.stdout, r"hold paths clk to clk_div2 timed .* 0 endpoints, 1 untimed +FAIL")
+
+    def test_port_register_off_the_mean(self):
+        self.edit("clock_slow.txt", "latency 270.0 offset 10.0", "latency 310.0 offset 50.0")
+        result = self.summary()
+        self.assertEqual(result.returncode, 1)
+        self.assertRegex(result.stdout, r"port registers from mean clk arrival .* \+50\.0 ps over 2 +FAIL")
+
+
+class ClockReport(Folder):
+    def test_missing_layout(self):
+        if not shutil.which("openroad"):
+            self.fail("openroad is not installed")
+        environment = dict(os.environ, CORNER="slow", DEF_FILE=str(self.folder / "none.def"),
+                           SDC_FILE="constraints/func.sdc", REPORT_DIR=str(self.folder))
+        result = run("openroad", "-no_init", "-threads", "1", "-exit", "checks/clock_report.tcl", env=environment)
+        self.assertFails(result, "cannot read DEF_FILE")
+
+
+if __name__ == "__main__":
+    sys.exit(unittest.main(verbosity=2))
