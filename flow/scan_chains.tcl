@@ -140,3 +140,6 @@ foreach port {scan_en scan_mode} {
   insert_buffer -net [get_name [get_nets -of_objects [get_ports $port]]] \
       -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
+
+# The port and control buffers made here join the supply nets like every other cell
+global_connect
