@@ -50,6 +50,11 @@ module vistula_cdr_tb;
   localparam int ALL_BINS = BANKS * BINS;
   localparam int CONFIG_REGS = 10;
 
+  // Words that may still be binned with the old window after a COMMIT in a
+  // record: the input buffer, the core and the rest of a group
+  localparam int MIXED_WORDS = 8 + 12 + 4;
+  localparam int COMMIT_WORD = 400;
+
   // Limits of the bench's own waits
   localparam int APB_WAIT_LIMIT = 400;
   localparam int STATUS_POLLS = 4000;
@@ -182,7 +187,7 @@ module vistula_cdr_tb;
   endfunction
 
   // Case files
-  logic [31:0]  meta [8];
+  logic [31:0]  meta [10];
   logic [31:0]  cfg_mem [128];
   logic [127:0] word_mem [MAX_WORDS];
   logic [63:0]  beat_mem [MAX_WORDS];
@@ -214,7 +219,8 @@ module vistula_cdr_tb;
     bin_mem[ALL_BINS - 1] = 32'hDEAD_0001;
     count_mem[2 * BANKS - 1] = 32'hDEAD_0002;
     $readmemh({dir, "meta.hex"}, meta);
-    if (meta[0] == 0 || meta[0] > MAX_WORDS || meta[1] > MAX_WORDS || meta[2] > 64 || meta[5] == 32'hFFFF_FFFF) begin
+    if (meta[0] == 0 || meta[0] > MAX_WORDS || meta[1] > MAX_WORDS || meta[2] > 64 || meta[5] == 32'hFFFF_FFFF
+        || meta[8] == 32'hFFFF_FFFF || meta[9] == 32'hFFFF_FFFF) begin
       abort({"case ", name, ": meta.hex is incomplete or out of range"});
     end
     $readmemh({dir, "config.hex"}, cfg_mem);
@@ -805,6 +811,8 @@ module vistula_cdr_tb;
     do_expect(A_HITS, meta[3], {what, " HITS"});
     do_expect(A_SLIPS, meta[4], {what, " SLIPS"});
     do_expect(A_NOCROSS, meta[5], {what, " NOCROSS"});
+    do_expect(A_CUR_PERIOD, meta[8], {what, " CUR_PERIOD after the last complete pair"});
+    do_expect(A_CUR_THRESH, meta[9], {what, " CUR_THRESH of the last word"});
     add_expected();
     $display("%s: %0d words, %0d beats, %0d hits, %0d slips, %0d without crossing", what, meta[0], beat_next, meta[3], meta[4], meta[5]);
   endtask
@@ -1168,7 +1176,12 @@ module vistula_cdr_tb;
     play_case("random_t4", RANDOM, RANDOM, seed[0]);
     apb_read(A_QSTALL, stops);
     $display("stalls: %0d cycles for %0d words, %0d queue stop cycles", cycle - start, smp_total, stops);
-    readout("random_t4 with stalls");
+
+    // two hits a word to every bank in turn, at full rate so that the queues fill
+    play_case("level_pairs", FULL, FULL, 1'b0);
+    apb_read(A_QSTALL, stops);
+    $display("stalls: level_pairs brings the queue stop cycles to %0d", stops);
+    readout("random_t4 with stalls, then level_pairs");
   endtask
 
   task automatic test_reset_engine();
@@ -1560,7 +1573,13 @@ module vistula_cdr_tb;
     end_record("alt03");
     apb_read(A_QSTALL, stops);
     $display("alt03: %0d histogram reads during the record, %0d queue stop cycles", reader_reads, stops);
-    readout("alt03");
+
+    // START leaves the histograms alone, so nine alt12 records put 9216 hits
+    // into bin 1 of bank 4, which sets bit 13 of a macro word's odd half
+    for (int n = 0; n < 9; n++) begin
+      play_case("alt12", FULL, FULL, 1'b0);
+    end
+    readout("alt03 and nine alt12 records");
   endtask
 
   task automatic test_phase_step();
@@ -1590,8 +1609,51 @@ module vistula_cdr_tb;
     play_case("t16", FULL, FULL, 1'b0);
     play_case("xtable", LIGHT, LIGHT, 1'b1);
     play_case("no_trans", FULL, FULL, 1'b0);
-    readout("t16, xtable and no_trans");
+    play_case("split_window", LIGHT, LIGHT, 1'b0);
+    play_case("late_cross", FULL, FULL, 1'b1);
+    readout("t16, xtable, no_trans, split_window and late_cross");
   endtask
+
+  // Check after a COMMIT that moved the window below every TIE. No bin or
+  // BELOW counter holds more than the model's count for the old window, every
+  // hit missing there is counted ABOVE, and the moved hits cover those counted
+  // after the commit except the ones of words that may have seen the old window.
+  function automatic void check_moved(input string what, input longint later);
+    longint moved;
+    longint above;
+    longint model_above;
+    int     bad;
+    moved = 0;
+    above = 0;
+    model_above = 0;
+    bad = 0;
+    for (int k = 0; k < bin_count; k++) begin
+      if (got_bin[k] > exp_bin[k]) begin
+        bad++;
+        if (bad <= 4) begin
+          fail($sformatf("%s: bank %0d bin %0d holds %0d, above the %0d of the old window", what, k / BINS, k % BINS, got_bin[k], exp_bin[k]));
+        end
+      end else begin
+        moved = moved + longint'(exp_bin[k] - got_bin[k]);
+      end
+    end
+    for (int b = 0; b < bank_count; b++) begin
+      if (got_count[2 * b] > exp_count[2 * b]) begin
+        fail($sformatf("%s: bank %0d BELOW holds %0d, above the %0d of the old window", what, b, got_count[2 * b], exp_count[2 * b]));
+      end else begin
+        moved = moved + longint'(exp_count[2 * b] - got_count[2 * b]);
+      end
+      above = above + longint'(got_count[2 * b + 1]);
+      model_above = model_above + longint'(exp_count[2 * b + 1]);
+    end
+    if (above != model_above + moved) begin
+      fail($sformatf("%s: ABOVE counts %0d hits, but %0d left the bins and %0d were above the old window", what, above, moved, model_above));
+    end
+    if (moved > later || moved < later - 4 * MIXED_WORDS - model_above) begin
+      fail($sformatf("%s: %0d hits moved above the window, %0d were counted after the commit", what, moved, later));
+    end
+    $display("%s: %0d of the %0d hits counted after the commit moved above the window", what, moved, later);
+  endfunction
 
   task automatic test_commit();
     logic [31:0] status;
@@ -1700,6 +1762,28 @@ module vistula_cdr_tb;
     start_record();
     end_record("adapt, second record");
     readout("adapt twice");
+
+    // COMMIT in a record, with the words held back while it is written. Its
+    // window lies below every TIE and the other fields are those of START, so
+    // the beats and counters stay exact.
+    command(CMD_CLEAR);
+    wait_engine_ready();
+    clear_expected();
+    load_case("random_t4");
+    program_case(1'b0);
+    arm_streams(FULL, FULL);
+    smp_limit = COMMIT_WORD;
+    start_record();
+    wait_words(COMMIT_WORD);
+    repeat (100) @(posedge clk);
+    apb_read(A_HITS, data);
+    apb_write(A_WIN_LO, 32'h0000_F000);
+    apb_write(A_WIN_HI, 32'h0000_F000);
+    command(CMD_COMMIT);
+    smp_limit = MAX_WORDS;
+    end_record($sformatf("random_t4 with a COMMIT at word %0d", COMMIT_WORD));
+    read_histograms();
+    check_moved("COMMIT in a record", longint'(meta[3]) - longint'(data));
   endtask
 
   // Watchdog
@@ -1764,7 +1848,7 @@ module vistula_cdr_tb;
     counter_count = 2 * BANKS;
     bank_count = BANKS;
     bin_count = ALL_BINS;
-    meta_count = 8;
+    meta_count = 10;
     init_register_table();
     $timeformat(-9, 0, " ns", 0);
 

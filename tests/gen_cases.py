@@ -21,6 +21,16 @@ MAX_WRITES = 64
 # code 3 (read as T2), which it never crosses, so that every 0>2 hit is a NOCROSS hit.
 XTABLE_SPLIT = (model.Config().xtable & ~(3 << 2) & ~(3 << 4) & ~(3 << 18)) | (3 << 2) | (2 << 18)
 
+# Default table with 2>0 on T2 and 1>3 on T0, which neither type ever crosses, so that every hit
+# of them is a NOCROSS hit, one falling and one rising.
+XTABLE_MISSED = (model.Config().xtable & ~(3 << 12) & ~(3 << 10)) | (2 << 12)
+
+# 1>2 on T1, 2>1, 2>3, 3>1 and 3>2 on T2, all others on T0. With the late_cross thresholds 1>3
+# and 2>1 never cross.
+XTABLE_EDGES = (1 << 8) | (2 << 14) | (2 << 16) | (2 << 20) | (2 << 22)
+
+LEVEL_PAIRS = ((0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3))
+
 
 @dataclass
 class Waveform:
@@ -94,6 +104,16 @@ def make_samples(wave, words, seed, stepped=True):
     return np.clip(np.rint(value + noise), 0, 255).astype(int)
 
 
+def pair_pattern(words, ui):
+    # Each pair of levels alternates for a run of words, once from each level, so that every
+    # type falls on even and on odd slots.
+    half = round(words * 16 / ui) // 2
+    pattern = []
+    for a, b in LEVEL_PAIRS:
+        pattern += [a, b] * half + [b, a] * half
+    return tuple(pattern)
+
+
 def pack_words(samples):
     words = []
     for w in range(len(samples) // 16):
@@ -109,6 +129,17 @@ def build(case, stepped=True):
     words = pack_words(samples)
     config = model.Config(**case.config)
     return config, words, model.run(config, words)
+
+
+def final_period(config, result):
+    if result.updates:
+        return result.updates[-1][3]
+    return max(config.period, model.PERIOD_MIN)
+
+
+def final_thresholds(result):
+    thresholds = result.trace[-1]["thresholds"]
+    return thresholds[0] | (thresholds[1] << 8) | (thresholds[2] << 16)
 
 
 def first_moved_update(case, result):
@@ -146,6 +177,32 @@ CASES = [
     Case("no_trans", 64, 107, Waveform(ui=4.0, start=0.0, constant=2)),
     Case("xtable", 400, 108, Waveform(ui=6.5, start=0.3),
          {"period": round(6.5 * model.ONE), "xtable": XTABLE_SPLIT}),
+
+    # Every bank in turn takes two hits a word, in one macro word or in two, so that its queue
+    # fills, merges with its tail and reaches the merge limit. Bins of 1/8 sample against a jitter
+    # of 0.2 sample give both kinds of pair. As with alt03 the detector sees no error on an
+    # alternating pattern, so the loop is off.
+    Case("level_pairs", 960, 109, Waveform(ui=4.0, start=0.0, pattern=pair_pattern(80, 4.0), jitter=0.2),
+         {"loop_en": 0, "bin_shift": 4}),
+
+    # At 4.6 samples a UI the instants sweep the word, so slot 3 reaches past sample 14. The
+    # window starts at TIE 0, so that about half the hits of each type fall below it.
+    Case("split_window", 600, 110, Waveform(ui=4.6, start=0.5),
+         {"period": round(4.6 * model.ONE), "xtable": XTABLE_MISSED, "win_lo": 0, "win_hi": 256,
+          "bin_shift": 0}),
+
+    # Each threshold lies 8 from a level (T0 above level 0, T1 and T2 below levels 2 and 3) and the
+    # table picks it so that every direction has early and late crossings in a long UI, from
+    # sample -17 to sample 14 for slot 0, and a type that it never crosses. The detector would
+    # pull the phase off centre with these thresholds, so the loop is off.
+    Case("late_cross", 500, 111, Waveform(ui=15.9, start=0.5),
+         {"period": round(15.9 * model.ONE), "loop_en": 0, "thresh": (40, 152, 216), "xtable": XTABLE_EDGES,
+          "win_lo": -1024, "win_hi": 1024, "bin_shift": 3}),
+
+    # All 1>2 hits land in odd bin 1 (TIE -64 to 63), so that replays of the record take that bin
+    # past 2^13.
+    Case("alt12", 512, 112, Waveform(ui=4.0, start=0.0, pattern=(1, 2), jitter=0.02),
+         {"loop_en": 0, "win_lo": -192, "bin_shift": 7}),
 ]
 
 
@@ -172,6 +229,8 @@ def write_case(case, folder):
         result.nocross,
         first_moved_update(case, result),
         case.waveform.step_word if case.waveform.step_word >= 0 else NONE,
+        final_period(config, result),
+        final_thresholds(result),
     ]
 
     folder.mkdir(parents=True, exist_ok=True)

@@ -30,6 +30,22 @@ def pack(samples):
     return sum(value << (8 * i) for i, value in enumerate(samples))
 
 
+def slot_transitions(result):
+    # each transition with its word, slot and the p6 of its two instants in the word's frame
+    transitions = iter(result.transitions)
+    previous = None
+    for trace in result.trace:
+        for slot, (p6, _, d) in enumerate(trace["slots"]):
+            if previous is not None and previous[2] != d:
+                a6 = previous[1] - 1024 * (trace["word"] - previous[0])
+                yield trace["word"], slot, a6, p6, next(transitions)
+            previous = (trace["word"], p6, d)
+
+
+def is_bin(kind):
+    return isinstance(kind, int)
+
+
 # reset values
 
 def test_reset_values_match_package():
@@ -197,7 +213,8 @@ def test_level_update_lands_on_word_twelve():
 
 # case properties
 
-@pytest.mark.parametrize("name", ["random_t4", "offset_step", "t4_cross", "t16", "alt03", "adapt", "xtable"])
+@pytest.mark.parametrize("name", ["random_t4", "offset_step", "t4_cross", "t16", "alt03", "adapt", "xtable",
+                                  "level_pairs", "split_window", "alt12"])
 def test_tie_histograms_centred(name):
     # A threshold offset moves a rising type and its falling type apart, so the sampling phase is
     # judged on each pair together and each type alone gets twice the margin. A loop that slips
@@ -250,3 +267,60 @@ def test_phase_step_moves_the_pair_of_its_word():
     assert result.updates[:pair] == reference.updates[:pair]
     assert result.updates[pair][2:] != reference.updates[pair][2:]
     assert gen_cases.first_moved_update(case, result) == pair
+
+
+def test_level_pairs_give_every_bank_two_hits_a_word():
+    # Two bin hits of one word to one bank, in one macro word or in two. Long runs of words with
+    # two macro words fill the bank's queue.
+    _, _, result = built("level_pairs")
+    words = {}
+    for word, bank, _, _, _, kind in result.transitions:
+        if is_bin(kind):
+            words.setdefault((word, bank), []).append(kind // 2)
+    for bank in range(model.BANKS):
+        pairs = {word: macro for (word, hit_bank), macro in words.items() if hit_bank == bank and len(macro) == 2}
+        split = sorted(word for word, macro in pairs.items() if macro[0] != macro[1])
+        assert len(split) >= 60 and len(pairs) - len(split) >= 30, f"bank {bank}"
+        longest = run = 1
+        for before, after in zip(split, split[1:]):
+            run = run + 1 if after == before + 1 else 1
+            longest = max(longest, run)
+        assert longest >= 5, f"bank {bank}"
+
+
+def test_split_window_misses_falls_late_in_the_word():
+    # Slot 3 past sample 14 on a falling type without a crossing, and 0>1 hits at slot 2 both in
+    # the bins and below the window.
+    _, _, result = built("split_window")
+    missed = 0
+    kinds = set()
+    for _, slot, _, b6, hit in slot_transitions(result):
+        a, b = model.TYPES[hit[1]]
+        if slot == 3 and b < a and hit[3] and b6 > 14 * 64:
+            missed += 1
+        if slot == 2 and hit[1] == 0:
+            kinds.add("bin" if is_bin(hit[5]) else hit[5])
+    assert missed >= 4
+    assert kinds == {"bin", "below"}
+
+
+def test_late_cross_reaches_both_ends_of_the_first_slot():
+    # Slot 0 crossings inside the window on every pair from -15 to 13, rising and falling, and
+    # hits of a type that is never crossed.
+    _, _, result = built("late_cross")
+    pairs = {True: set(), False: set()}
+    for _, slot, a6, b6, hit in slot_transitions(result):
+        a, b = model.TYPES[hit[1]]
+        if slot == 0 and not hit[3] and is_bin(hit[5]):
+            pairs[b > a].add(((hit[2] + a6 + b6) // 2) >> 6)
+    for rising, found in pairs.items():
+        assert set(range(-15, 14)) <= found, "rising" if rising else "falling"
+    assert result.nocross > 0
+
+
+def test_alt12_fills_one_odd_bin():
+    # The bench plays alt12 nine times, which takes bank 4 (1>2) bin 1 past 2^13.
+    _, _, result = built("alt12")
+    bank = result.banks[4]
+    assert bank.bins[1] == sum(bank.bins) + bank.below + bank.above
+    assert 9 * bank.bins[1] >= 1 << 13
