@@ -5,6 +5,7 @@
 FLOW_BUILD ?= $(CURDIR)/build/flow
 STAMPS = $(FLOW_BUILD)/stamps
 ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/vistula_cdr/base
+ORFS_REPORTS = $(FLOW_BUILD)/orfs/reports/asap7/vistula_cdr/base
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(PLATFORM_LEF)/fakeregfile_128x64.lef
@@ -79,3 +80,157 @@ check_floorplan: $(PLACE_DB)
 
 check_floorplan_test: $(PLACE_DB)
 	FLOW_BUILD=$(FLOW_BUILD) python3 flow/test_check_floorplan.py
+
+# Clock tree, routing and finishing
+# These stages read flow/config_backend.mk, which adds their settings to those
+# of the placement, and run on more threads.
+
+LONG_THREADS ?= 8
+BACKEND = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/config_backend.mk NUM_CORES=$(LONG_THREADS)
+CTS_DB = $(FLOW_BUILD)/cts/vistula_cdr.odb
+GRT_DB = $(FLOW_BUILD)/grt/vistula_cdr.odb
+ROUTE_DB = $(FLOW_BUILD)/route/vistula_cdr.odb
+FINAL_DB = $(FLOW_BUILD)/final/vistula_cdr.odb
+
+CTS_SCRIPTS = flow/config_backend.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_trunks.tcl \
+    flow/shift_mode.tcl constraints/shift.sdc
+
+.PHONY: cts grt route final
+
+cts: $(CTS_DB)
+grt: $(GRT_DB)
+route: $(ROUTE_DB)
+final: $(FINAL_DB)
+
+# saved_stage ODB, DIR: copies a stage's database and constraints and writes its DEF
+define saved_stage
+	@mkdir -p $(2)
+	cp $(1) $(2)/vistula_cdr.odb
+	cp $(basename $(1)).sdc $(2)/vistula_cdr.sdc
+	ODB_FILE=$(2)/vistula_cdr.odb DEF_FILE=$(2)/vistula_cdr.def $(LAYOUT_TCL) flow/write_def.tcl > $(2)/write_def.log 2>&1
+endef
+
+# stage_report DIR, PARASITICS: timing, clock tree and cell figures of a saved stage
+define stage_report
+	ODB_FILE=$(1)/vistula_cdr.odb SDC_FILE=$(1)/vistula_cdr.sdc SHIFT_SDC=constraints/shift.sdc PARASITICS=$(2) \
+	    $(LAYOUT_TCL) flow/report_layout.tcl > $(1)/report.txt 2>&1 || { tail -20 $(1)/report.txt; exit 1; }
+	@grep -E '^(tns|wns|worst slack|clock |slvt|Design area)' $(1)/report.txt
+endef
+
+# Clock tree: the tree, macro clock drivers, root delays, repair behind the tree
+$(STAMPS)/cts.sha256: $(PLACE_DB) FORCE
+	$(call stamp,$@,$(STAMPS)/place.sha256 $(CTS_SCRIPTS) tools/flow.mk,$(BACKEND))
+
+$(CTS_DB): $(STAMPS)/cts.sha256
+	@mkdir -p $(@D)
+	cp $(PLACE_DB) $(ORFS_RESULTS)/3_place.odb
+	@date +'clock tree started %T'
+	$(BACKEND) do-cts > $(@D)/flow.log 2>&1 || { tail -20 $(@D)/flow.log; exit 1; }
+	@date +'clock tree ended %T'
+	$(call saved_stage,$(ORFS_RESULTS)/4_cts.odb,$(@D))
+	$(call stage_report,$(@D),placement)
+
+# Global routing, with repair on its parasitics. Detailed routing starts only
+# from a global route without overflow (see route).
+GRT_SCRIPTS = flow/global_route.tcl flow/global_route_report.tcl flow/report_layout.tcl
+
+$(STAMPS)/grt.sha256: $(CTS_DB) FORCE
+	$(call stamp,$@,$(STAMPS)/cts.sha256 $(GRT_SCRIPTS),$(BACKEND))
+
+$(GRT_DB): $(STAMPS)/grt.sha256
+	@mkdir -p $(@D)
+	cp $(CTS_DB) $(ORFS_RESULTS)/4_cts.odb
+	cp $(FLOW_BUILD)/cts/vistula_cdr.sdc $(ORFS_RESULTS)/4_cts.sdc
+	@date +'global routing started %T'
+	$(BACKEND) do-5_1_grt > $(@D)/flow.log 2>&1 || { tail -20 $(@D)/flow.log; exit 1; }
+	@date +'global routing ended %T'
+	$(call saved_stage,$(ORFS_RESULTS)/5_1_grt.odb,$(@D))
+	@# The router writes a congestion report only where an edge overflows.
+	if [ -f $(ORFS_REPORTS)/congestion.rpt ]; then cp $(ORFS_REPORTS)/congestion.rpt $(@D)/congestion.rpt; \
+	else : > $(@D)/congestion.rpt; fi
+	cp $(ORFS_REPORTS)/5_global_route_layout.txt $(@D)/report.txt
+	@grep -E '^(tns|wns|worst slack|clock |slvt|Design area)' $(@D)/report.txt
+
+# Detailed routing, antenna repair and filler cells. It starts only from a
+# global route with no edge short of tracks and a worst setup slack of at
+# least ROUTE_LEAST_SLACK (ps).
+ROUTE_LEAST_SLACK ?= -30
+ROUTE_SCRIPTS = flow/check_global_route.py
+
+$(STAMPS)/route.sha256: $(GRT_DB) FORCE
+	$(call stamp,$@,$(STAMPS)/grt.sha256 $(ROUTE_SCRIPTS),$(BACKEND))
+
+$(ROUTE_DB): $(STAMPS)/route.sha256
+	python3 flow/check_global_route.py $(FLOW_BUILD)/grt/flow.log $(FLOW_BUILD)/grt/report.txt \
+	    --least-slack $(ROUTE_LEAST_SLACK)
+	@mkdir -p $(@D)
+	cp $(GRT_DB) $(ORFS_RESULTS)/5_1_grt.odb
+	cp $(FLOW_BUILD)/grt/vistula_cdr.sdc $(ORFS_RESULTS)/5_1_grt.sdc
+	@date +'detailed routing started %T'
+	$(BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(@D)/flow.log 2>&1 || \
+	    { tail -20 $(@D)/flow.log; exit 1; }
+	@date +'detailed routing ended %T'
+	$(call saved_stage,$(ORFS_RESULTS)/5_route.odb,$(@D))
+	cp $(ORFS_REPORTS)/5_route_drc.rpt $(@D)/drc.rpt
+	@echo "router violations: $$(grep -c '^violation type' $(@D)/drc.rpt || true)"
+	$(call stage_report,$(@D),extraction)
+
+# Metal fill, the final database, netlist, parasitics and GDS
+FINAL_SCRIPTS = flow/fill.json
+
+$(STAMPS)/final.sha256: $(ROUTE_DB) FORCE
+	$(call stamp,$@,$(STAMPS)/route.sha256 $(FINAL_SCRIPTS),$(BACKEND))
+
+$(FINAL_DB): $(STAMPS)/final.sha256
+	@mkdir -p $(@D)
+	cp $(ROUTE_DB) $(ORFS_RESULTS)/5_route.odb
+	cp $(FLOW_BUILD)/route/vistula_cdr.sdc $(ORFS_RESULTS)/5_route.sdc
+	@date +'finishing started %T'
+	$(BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(@D)/flow.log 2>&1 || \
+	    { tail -20 $(@D)/flow.log; exit 1; }
+	$(BACKEND) do-gds > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	@date +'finishing ended %T'
+	$(call saved_stage,$(ORFS_RESULTS)/6_final.odb,$(@D))
+	cp $(ORFS_RESULTS)/6_final.gds $(@D)/vistula_cdr.gds
+	cp $(ORFS_RESULTS)/6_final.v $(@D)/vistula_cdr.v
+	cp $(ORFS_RESULTS)/6_final.spef $(@D)/vistula_cdr.spef
+	$(call stage_report,$(@D),extraction)
+
+# Hand-off views: GDS, abstract, timing views at both corners, the final
+# netlist with its scan chains, parasitics and the constraints of both modes
+HANDOFF = $(CURDIR)/build/handoff
+HANDOFF_SCRIPTS = flow/handoff_liberty.tcl flow/handoff_layout.tcl constraints/func.sdc constraints/shift.sdc
+
+.PHONY: handoff picture
+
+handoff: $(HANDOFF)/manifest.txt
+
+$(HANDOFF)/manifest.txt: $(FINAL_DB) $(HANDOFF_SCRIPTS)
+	@mkdir -p $(HANDOFF)/logs
+	grep -v set_driving_cell constraints/func.sdc > $(HANDOFF)/logs/func_views.sdc
+	for corner in slow fast; do \
+	    CORNER=$$corner ODB_FILE=$(FINAL_DB) SPEF_FILE=$(FLOW_BUILD)/final/vistula_cdr.spef \
+	    SDC_FILE=$(HANDOFF)/logs/func_views.sdc LIBERTY_FILE=$(HANDOFF)/vistula_cdr_$$corner.lib \
+	    $(LAYOUT_TCL) flow/handoff_liberty.tcl > $(HANDOFF)/logs/liberty_$$corner.log 2>&1 || \
+	    { tail -20 $(HANDOFF)/logs/liberty_$$corner.log; exit 1; }; \
+	done
+	ODB_FILE=$(FINAL_DB) SPEF_FILE=$(FLOW_BUILD)/final/vistula_cdr.spef LEF_FILE=$(HANDOFF)/vistula_cdr.lef \
+	    MODES="func constraints/func.sdc shift constraints/shift.sdc" HANDOFF_DIR=$(HANDOFF) \
+	    $(LAYOUT_TCL) flow/handoff_layout.tcl > $(HANDOFF)/logs/layout.log 2>&1 || \
+	    { tail -20 $(HANDOFF)/logs/layout.log; exit 1; }
+	cp $(FLOW_BUILD)/final/vistula_cdr.gds $(FLOW_BUILD)/final/vistula_cdr.v $(FLOW_BUILD)/final/vistula_cdr.spef $(HANDOFF)/
+	cd $(HANDOFF) && sha256sum vistula_cdr.gds vistula_cdr.lef vistula_cdr_slow.lib vistula_cdr_fast.lib \
+	    vistula_cdr.v vistula_cdr.spef vistula_cdr_func.sdc vistula_cdr_shift.sdc > manifest.txt
+	@cat $@
+
+# Layout picture, 800 pixels wide, from the final DEF
+OPENROAD ?= openroad
+PICTURE = $(CURDIR)/build/vistula_cdr.png
+
+picture: $(PICTURE)
+
+$(PICTURE): $(FINAL_DB) flow/picture.tcl
+	rm -f $@
+	DEF_FILE=$(FLOW_BUILD)/final/vistula_cdr.def IMAGE_FILE=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/final/picture.log 2>&1
+	@test -s $@ || { tail -5 $(FLOW_BUILD)/final/picture.log; exit 1; }

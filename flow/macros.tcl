@@ -5,7 +5,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set site_width 0.054
 set channel 10.0
 
 set macros {}
@@ -18,30 +17,51 @@ if {[llength $macros] != 12} {
 }
 
 set master [[$block findInst [lindex $macros 0]] getMaster]
-set width [expr {[$master getWidth] / double($dbu)}]
-set height [expr {[$master getHeight] / double($dbu)}]
-set core_llx [expr {[$core xMin] / double($dbu)}]
-set core_lly [expr {[$core yMin] / double($dbu)}]
-set core_urx [expr {[$core xMax] / double($dbu)}]
-set core_ury [expr {[$core yMax] / double($dbu)}]
+set width [$master getWidth]
+set height [$master getHeight]
 
-# Offsets of the six macros in a row, on the site grid
-set pair_pitch [expr {ceil((2 * $width + $channel) / $site_width) * $site_width}]
-set offsets {}
-for {set pair 0} {$pair < 3} {incr pair} {
-  lappend offsets [expr {$pair * $pair_pitch}]
-  lappend offsets [expr {$pair * $pair_pitch + $width + $channel}]
+# The pairs face each other only if the master has its pins on its west side.
+set pin_sum 0.0
+set pin_count 0
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} continue
+  set box [$mterm getBBox]
+  set pin_sum [expr {$pin_sum + ([$box xMin] + [$box xMax]) / 2.0}]
+  incr pin_count
 }
-set row_width [expr {[lindex $offsets end] + $width}]
-set row_x [expr {$core_llx + floor(($core_urx - $core_llx - $row_width) / $site_width) * $site_width}]
+if {$pin_sum / $pin_count > $width / 2.0} {
+  utl::error FLW 904 "[$master getName] has its pins on the east side."
+}
+
+# Positions in a row, east to west
+# Every pin edge lies on an M5 track. The router reaches the 24 nm pin strips
+# from the tracks at their outer edges; a track that runs over a strip gets
+# vias whose M4 landing touches the macro's supply stripes 48 nm in. The east
+# macro is flush with the core edge within one track pitch, the channel is a
+# whole number of M5 pitches, and pairs stand back to back.
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridPatternX 0] origin count pitch
+set channel_dbu [expr {round($channel * $dbu / $pitch) * $pitch}]
+
+proc track_at_or_west {x origin pitch} {
+  expr {$x - (($x - $origin) % $pitch)}
+}
+
+set slots {}
+set pin_edge [track_at_or_west [expr {[$core xMax] - $width}] $origin $pitch]
+for {set pair 2} {$pair >= 0} {incr pair -1} {
+  set east_x $pin_edge
+  set west_x [expr {$pin_edge - $channel_dbu - $width}]
+  set slots [linsert $slots 0 $west_x $east_x]
+  set pin_edge [track_at_or_west [expr {$west_x - $width}] $origin $pitch]
+}
 
 # Banks 0 to 5 in the north row, 6 to 11 in the south row, west to east
 set index 0
 foreach name $macros {
   set row [expr {$index / 6}]
   set slot [expr {$index % 6}]
-  set x [expr {$row_x + [lindex $offsets $slot]}]
-  set y [expr {$row == 0 ? $core_ury - $height : $core_lly}]
+  set x [expr {[lindex $slots $slot] / double($dbu)}]
+  set y [expr {($row == 0 ? [$core yMax] - $height : [$core yMin]) / double($dbu)}]
   set orientation [expr {$slot % 2 == 0 ? "MY" : "R0"}]
   place_macro -macro_name $name -location [list [format %.3f $x] [format %.3f $y]] \
       -orientation $orientation -exact
