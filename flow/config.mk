@@ -30,9 +30,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF
     DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
 
 # Floorplan
-# outline.py derives DIE_AREA and CORE_AREA from the netlist: (cell area +
-# macro area) / 0.52, 1.6 wide to 1 high.
-include $(FLOW_BUILD)/synth/outline.mk
+# The outline is frozen with the RTL. outline.py derived it from the frozen
+# RTL's synthesis: (10,270.8 um2 of cells + 3,370.8 um2 of macros) / 0.52,
+# 1.6 wide to 1 high, which gives 52.25% at the start.
+export DIE_AREA = 0 0 209.196 131.760
+export CORE_AREA = 2.160 2.160 207.036 129.600
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/dont_touch.tcl
