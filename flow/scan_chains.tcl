@@ -38,7 +38,7 @@ proc feeding_clock {inst} {
     set driver [$iterm getInst]
     set clock_pin [$driver findITerm CLK]
     if {$clock_pin eq "NULL"} { return "" }
-    set clocks [get_property [sta::db_pin_to_sta $clock_pin] clocks]
+    set clocks [get_property [sta::db_to_sta_pin $clock_pin] clocks]
     return [lmap clock $clocks {get_name $clock}]
   }
   return ""
@@ -98,11 +98,18 @@ set chain 0
 foreach strip $strips clock $chain_clocks {
   set order [u_order $strip]
 
-  # No chain ends on a synchronizer's first stage.
-  set last [lindex $order end]
-  set feeding [feeding_clock $last]
-  if {$feeding ne "" && $feeding ne $clock && [llength $order] > 1} {
-    set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+  # No chain ends on a synchronizer's first stage. The synchronizers of a
+  # domain sit together, so the nearest flop fed from its own domain is moved
+  # to the end.
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    set candidate [lindex $order $index]
+    set feeding [feeding_clock $candidate]
+    set first_stage [string match {*_sync.stage*} [$candidate getName]]
+    if {!$first_stage && ($feeding eq "" || $feeding eq $clock)} { break }
+  }
+  if {$index >= 0 && $index < [llength $order] - 1} {
+    set tail [lindex $order $index]
+    set order [concat [lreplace $order $index $index] [list $tail]]
   }
 
   # Input port to the first SI
