@@ -1,10 +1,13 @@
 include = "signoff/vistula_cdr.limits.toml"
 design = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/vistula_cdr.v"
-def = "build/flow/final/vistula_cdr.def"
-gds = "build/flow/final/vistula_cdr.gds"
+synth = "$flow/synth/vistula_cdr.v"
+def = "$flow/final/vistula_cdr.def"
+gds = "$flow/final/vistula_cdr.gds"
 
 [[mode]]
 name = "func"
@@ -26,3 +29,33 @@ reason = "scan flops are swapped in and stitched by the layout scripts"
 
 [power]
 workload = "test=workload"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_advance.engine_ready", "u_advance.status_clear_busy", "u_advance.status_idle", "u_advance.status_running",
+        "u_apb.cmd_req", "u_apb.read_req", "u_config_sync.cmd_ack", "u_config_sync.read_ack", "u_resets.engine_hold"]
+reason = "request and acknowledge toggles of the command and readout handshakes, and status levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_resets.u_engine_sync.stage"]
+reason = "the engine reset enters through its own synchronizer, asserted at once and released on clk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_resets.u_apb_clk_sync.stage", "u_resets.u_apb_sync.stage"]
+reason = "the APB reset enters through a pclk synchronizer and a clk one, which resets the clk end of the handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.snap_*", "u_apb.cmd_code", "u_apb.read_item", "u_apb.read_bank", "u_apb.read_index"]
+reason = "configuration snapshot and command or readout request held on pclk until acknowledged; the clk side takes them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.read_data", "u_config_sync.read_error"]
+reason = "readout data held on clk until the pclk side has seen the synchronized acknowledge"
