@@ -20,7 +20,7 @@ model_test:
 
 # Testbench, coverage and mutants on the RTL
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/bench
 
 # Constraints, macros and supplies of the placed layout, one mode a session
 check_place: $(PLACE_DB)
@@ -37,3 +37,18 @@ early: $(PLACE_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 ci: model_test bench place check_place check_floorplan check_floorplan_test early equiv checks_test
+
+# Sign-off: the layout from a clean checkout to GDS, the sign-off command, and
+# the project's own checks of what the command does not measure. A miss of an
+# own check is open when signoff/pending lists its key (a key without a colon).
+OWN_CHECKS = scan_flush xcheck clock_reports
+
+.PHONY: signoff
+signoff: final handoff picture
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(patsubst $(CURDIR)/%,%,$(FLOW_BUILD)) -j 8 || failed=1; \
+	for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory CHECK_STAGE=final $$check; then echo "OWN PASS $$check"; \
+	    elif grep -q "^$$check " signoff/pending; then echo "OWN OPEN $$check (signoff/pending)"; \
+	    else echo "OWN FAIL $$check"; failed=1; fi; \
+	done; exit $$failed
