@@ -3,3 +3,19 @@ run,date,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 001,2026-12-23,RTL snapshot 22:55 UI_SLOTS=3,synthesis,,,,,,8891.1,63498 cells; 3 slots save 6%
 002,2026-12-23,592c2f7 stock adder map,place,-165,-31400,,,,,ripple adders from full-adder cells
 002,2026-12-23,592c2f7 full-adder and majority cells barred high effort,place,-23.0,-491,9.6,,,12681.1,68006 cells at synthesis; 52.28% start; 58.17% placed
+003,2026-12-24,placement of run 002,cts,-9.8,-34.8,5.1,,,14509,tap buffer at each bank gate; divided leaves 54 ps behind clk; area is cells and macros
+004,2026-12-24,placement of run 002,grt,-12.0,-59.0,7.3,0,,14596,2 edges 2 tracks over the adjusted capacity with free tracks
+004,2026-12-24,placement of run 002,route,-8.0,-52.1,4.7,,635,14596,markers at the east macros' pin edges; trunk rule written as taper
+004,2026-12-24,same netlist; east macros 162 nm west,route,-2.3,-2.3,4.4,,371,14620,router takes the M5 track inside the pin strip
+004,2026-12-24,same netlist; pin edges on M5 tracks,route,1.2,0,7.4,,0,14634,worst setup slack +1.2 ps; shift mode in repair
+005,2026-12-24,same netlist; pin edges on M5 tracks,final,0.9,0,7.3,,0,14634,fill M2-M6; sign-off slack and clocks pass; port_buffers fails on edg_ready and scan_clk
+006,2026-12-24,59f8810 restaged RTL,synthesis,,,,,,13573.0,72146 cells; 15018 registers
+006,2026-12-24,59f8810 restaged RTL,place,0.0,0,12.2,,,,core 204.9 x 127.4 um at 52.25%
+006,2026-12-24,59f8810 restaged RTL; RVT divider,route,16.5,0,6.4,,0,15499,crossing gap clk to divided 91 ps at SS
+006,2026-12-24,59f8810 restaged RTL; SLVT divider,cts,14.3,0,5.2,,,15405,divided means 298 and 310 ps against clk's 285 ps
+006,2026-12-24,59f8810 restaged RTL; SLVT divider,grt,13.5,0,7.1,0,,15494,2 edges 2 tracks over the adjusted capacity with free tracks
+006,2026-12-24,59f8810 restaged RTL; SLVT divider,route,16.4,0,5.3,,0,15494,crossing gaps 29 and 33 ps at SS
+006,2026-12-24,59f8810 restaged RTL; SLVT divider,final,15.5,0,5.4,,0,15494,sign-off slack clocks and electrical pass: setup +21.9 ps hold +5.2 ps
+006,2026-12-24,25228b8 frozen outline; tap net renamed,final,15.5,0,6.8,0,0,15501,rebuilt in build/flow; crossing gaps 16 and 23 ps at SS; sign-off not rerun
+007,2026-12-24,25228b8 restaged RTL fresh build,final,15.5,0,5.4,0,0,15494,whole sign-off; crossings unlisted then one chain end on a synchronizer
+007,2026-12-24,chain end moved off the synchronizer,final,15.5,0,6.8,0,0,15501,crossings 7 of 7
