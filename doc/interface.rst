@@ -229,11 +229,14 @@ Where requests meet
        bin can gain 2 at once. Merging is visible only in throughput.
    * - A hit against the queue's tail
      - It merges only while neither half's increment would pass 3, otherwise it
-       takes its own entry. Every hit is counted exactly once.
+       takes its own entry. Every hit is counted exactly once. Both hits of a
+       word meet the tail as the word before left it, so the second hit can
+       merge with the tail while the first takes a new entry.
    * - Readout against hits
      - A readout returns the bin or counter after some prefix of that bank's
-       hits, in the order they were made. A later read of the same bin never
-       returns less until a clear. Reads while IDLE are exact.
+       hits, in the order they were made. The two hits of one word are made
+       together and may be counted in either order. A later read of the same
+       bin never returns less until a clear. Reads while IDLE are exact.
    * - Readout against a clear
      - The value returned is either the one before the clear or 0.
    * - CLEAR during a record

@@ -54,6 +54,7 @@ module vistula_cdr_tb;
   // record: the input buffer, the core and the rest of a group
   localparam int MIXED_WORDS = 8 + 12 + 4;
   localparam int COMMIT_WORD = 400;
+  localparam int MERGE_WORDS = 200;
 
   // Limits of the bench's own waits
   localparam int APB_WAIT_LIMIT = 400;
@@ -1169,9 +1170,78 @@ module vistula_cdr_tb;
     readout("random_t4");
   endtask
 
+  // One word repeated at T = 4.0 with the loop off, so the instants sit on
+  // samples 0, 4, 8 and 12 and alternate between levels low and high. Every
+  // edge passes c - 32 and c + 32 around its threshold c, half a sample after
+  // sample 2 or 6 (TIE 64, bin 144, macro word 72) or after sample 9 or 13
+  // (TIE -64, bin 112, macro word 56). Each word thus gives the banks of
+  // low>high and high>low one hit in each macro word. The record's first
+  // instant makes no hit.
+  function automatic int bank_of(input int from, input int to);
+    return (to < from) ? 3 * from + to : 3 * from + to - 1;
+  endfunction
+
+  function automatic void make_merge_case(input int low, input int high, input int words);
+    int           rising;
+    int           falling;
+    int           select;
+    logic [7:0]   level_low;
+    logic [7:0]   level_high;
+    logic [7:0]   below;
+    logic [7:0]   above;
+    logic [7:0]   samples [16];
+    logic [127:0] data;
+    rising = bank_of(low, high);
+    falling = bank_of(high, low);
+    select = int'(cfg_reset[5][2 * rising +: 2]);
+    if (select == 3) begin
+      select = 2;
+    end
+    level_low = cfg_reset[4][8 * low +: 8];
+    level_high = cfg_reset[4][8 * high +: 8];
+    below = cfg_reset[2][8 * select +: 8] - 8'd32;
+    above = cfg_reset[2][8 * select +: 8] + 8'd32;
+    samples = '{level_low, level_low, below, above, level_high, level_high, above, below,
+                level_low, below, above, level_high, level_high, above, below, level_low};
+    for (int i = 0; i < 16; i++) begin
+      data[8*i +: 8] = samples[i];
+    end
+    for (int w = 0; w < words; w++) begin
+      word_mem[w] = data;
+      beat_mem[w] = {4'hF, 16'(w), 11'd768, 11'd512, 11'd256, 11'd0};
+    end
+    for (int k = 0; k < bin_count; k++) begin
+      bin_mem[k] = 32'h0;
+    end
+    for (int k = 0; k < counter_count; k++) begin
+      count_mem[k] = 32'h0;
+    end
+    bin_mem[rising * BINS + 112] = 32'(words);
+    bin_mem[rising * BINS + 144] = 32'(words);
+    bin_mem[falling * BINS + 112] = 32'(words - 1);
+    bin_mem[falling * BINS + 144] = 32'(words);
+    cfg_mem[0] = 32'(A_LOOP);
+    cfg_mem[1] = cfg_reset[1] & ~32'h0001_0000;
+    cfg_mem[2] = 32'(A_RECORD_LEN);
+    cfg_mem[3] = 32'(words);
+    meta[0] = 32'(words);
+    meta[1] = 32'(words);
+    meta[2] = 32'd2;
+    meta[3] = 32'(4 * words - 1);
+    meta[4] = 32'h0;
+    meta[5] = 32'h0;
+    meta[6] = 32'hFFFF_FFFF;
+    meta[7] = 32'hFFFF_FFFF;
+    meta[8] = 32'h0004_0000;
+    meta[9] = cfg_reset[2];
+    case_name = $sformatf("merge %0d-%0d", low, high);
+  endfunction
+
   task automatic test_stalls();
     longint start;
     logic [31:0] stops;
+    logic [31:0] stops_before;
+    int          gaps;
     start = cycle;
     play_case("random_t4", RANDOM, RANDOM, seed[0]);
     apb_read(A_QSTALL, stops);
@@ -1182,6 +1252,39 @@ module vistula_cdr_tb;
     apb_read(A_QSTALL, stops);
     $display("stalls: level_pairs brings the queue stop cycles to %0d", stops);
     readout("random_t4 with stalls, then level_pairs");
+
+    // Two hits a word in two macro words to every bank in turn, at full rate.
+    // One of each word's hits meets the tail that the word before left, with
+    // at most two hits on one half, and merges. So a bank gains at most one
+    // entry a word and the read-modify-write retires one a cycle, which holds
+    // a queue at three entries or fewer, below QUEUE_START = 4. No queue may
+    // stop the core, so QSTALL must not move and the words must be taken back
+    // to back. Without the merge a bank gains two entries a word.
+    for (int low = 0; low < 3; low++) begin
+      for (int high = low + 1; high < 4; high++) begin
+        apb_read(A_QSTALL, stops_before);
+        make_merge_case(low, high, MERGE_WORDS);
+        program_case(1'b0);
+        arm_streams(FULL, FULL);
+        start_record();
+        end_record(case_name);
+        apb_read(A_QSTALL, stops);
+        gaps = 0;
+        for (int w = 1; w < smp_total; w++) begin
+          if (word_cycle[w] != word_cycle[w - 1] + 1) begin
+            gaps++;
+          end
+        end
+        $display("stalls: %s takes %0d words in %0d cycles, queue stop cycles %0d to %0d", case_name, smp_total, word_cycle[smp_total - 1] - word_cycle[0] + 1, stops_before, stops);
+        if (stops != stops_before) begin
+          fail($sformatf("%s: QSTALL rose from %0d to %0d, although merging keeps every queue below its start threshold", case_name, stops_before, stops));
+        end
+        if (gaps != 0) begin
+          fail($sformatf("%s: %0d of %0d words were not taken in the cycle after the word before", case_name, gaps, smp_total - 1));
+        end
+      end
+    end
+    readout("random_t4 with stalls, level_pairs and merge");
   endtask
 
   task automatic test_reset_engine();
