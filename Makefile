@@ -42,11 +42,15 @@ ci: model_test bench place check_place check_floorplan check_floorplan_test earl
 # the project's own checks of what the command does not measure. A miss of an
 # own check is open when signoff/pending lists its key (a key without a colon).
 OWN_CHECKS = scan_flush xcheck clock_reports
+SIGNOFF_THREADS ?= 8
+# --record renews runs/signoff.csv, which is then committed.
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff: final handoff picture
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(patsubst $(CURDIR)/%,%,$(FLOW_BUILD)) -j 8 || failed=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(patsubst $(CURDIR)/%,%,$(FLOW_BUILD)) \
+	    -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || failed=1; \
 	for check in $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory CHECK_STAGE=final $$check; then echo "OWN PASS $$check"; \
 	    elif grep -q "^$$check " signoff/pending; then echo "OWN OPEN $$check (signoff/pending)"; \

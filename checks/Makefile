@@ -72,12 +72,15 @@ CLOCK_DEF ?= $(firstword $(wildcard $(FLOW_BUILD)/final/vistula_cdr.def $(FLOW_B
     $(FLOW_BUILD)/cts/vistula_cdr.def))
 SPEF_DIR ?= $(CURDIR)/build/signoff/vistula_cdr/parasitics
 CLOCK_CORNERS = slow fast
+# Sign-off names its parasitics by corner
+SPEF_NAME_slow = SS
+SPEF_NAME_fast = FF
 
 # The reports are made afresh on every call, since the parasitics may have changed.
 $(REPORTS)/clock_%.txt: FORCE
 	@test -n "$(CLOCK_DEF)" || { echo "clock_reports: no layout with clock trees in $(FLOW_BUILD)"; exit 1; }
 	@mkdir -p $(@D)
-	CORNER=$* DEF_FILE=$(CLOCK_DEF) SDC_FILE=constraints/func.sdc SPEF_FILE=$(SPEF_DIR)/$*.spef REPORT_DIR=$(@D) \
+	CORNER=$* DEF_FILE=$(CLOCK_DEF) SDC_FILE=constraints/func.sdc SPEF_FILE=$(SPEF_DIR)/$(SPEF_NAME_$*).spef REPORT_DIR=$(@D) \
 	    $(OPENROAD) -no_init -threads $(THREADS) -exit checks/clock_report.tcl > $(@D)/clock_$*.log 2>&1 || \
 	    { rm -f $@; tail -20 $(@D)/clock_$*.log; exit 1; }
 
