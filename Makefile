@@ -41,7 +41,7 @@ ci: model_test bench place check_place check_floorplan check_floorplan_test earl
 # Sign-off: the layout from a clean checkout to GDS, the sign-off command, and
 # the project's own checks of what the command does not measure. A miss of an
 # own check is open when signoff/pending lists its key (a key without a colon).
-OWN_CHECKS = scan_flush xcheck clock_reports
+OWN_CHECKS = scan_flush xcheck clock_reports check_floorplan_final
 SIGNOFF_THREADS ?= 8
 # --record renews runs/signoff.csv, which is then committed.
 SIGNOFF_ARGS ?=

@@ -26,7 +26,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(notdir $(1:.sha256=)) changed"; fi
 endef
 
-.PHONY: synth floorplan place check_floorplan check_floorplan_test FORCE
+.PHONY: synth floorplan place check_floorplan check_floorplan_final check_floorplan_test FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -195,6 +195,11 @@ $(FINAL_DB): $(STAMPS)/final.sha256
 	cp $(ORFS_RESULTS)/6_final.v $(@D)/vistula_cdr.v
 	cp $(ORFS_RESULTS)/6_final.spef $(@D)/vistula_cdr.spef
 	$(call stage_report,$(@D),extraction)
+
+# The same rules on the final layout, with its routing in the M7 corridors
+check_floorplan_final: $(FINAL_DB)
+	python3 flow/check_floorplan.py --def $(FLOW_BUILD)/final/vistula_cdr.def --netlist $(SYNTH_NETLIST) \
+	    --config flow/config.mk
 
 # Hand-off views: GDS, abstract, timing views at both corners, the final
 # netlist with its scan chains, parasitics and the constraints of both modes

@@ -65,6 +65,7 @@ def read_lefs(paths):
     """Macro sizes, pin directions, and the metal layers of each via."""
     masters = {}
     vias = {}
+    via_extents = {}
     layers = []
     sites = {}
     for path in paths:
@@ -77,13 +78,17 @@ def read_lefs(paths):
                     layers.append(words[i + 1])
                 i += 4
             elif word == "VIA" and i + 2 < len(words) and \
-                    words[i + 2] in ("DEFAULT", "GENERATED", "LAYER", "RESISTANCE", "TOPOFSTACKONLY"):
+                    words[i + 2].upper() in ("DEFAULT", "GENERATED", "LAYER", "RESISTANCE", "TOPOFSTACKONLY"):
                 name = words[i + 1]
                 j = i + 2
                 via_layers = []
                 while j < len(words) and not (words[j] == "END" and words[j + 1] == name):
                     if words[j] == "LAYER":
                         via_layers.append(words[j + 1])
+                    elif words[j] == "RECT" and via_layers:
+                        x1, x2 = float(words[j + 1]), float(words[j + 3])
+                        low, high = via_extents.setdefault(name, {}).get(via_layers[-1], (x1, x2))
+                        via_extents[name][via_layers[-1]] = (min(low, x1), max(high, x2))
                     j += 1
                 vias[name] = via_layers
                 i = j + 2
@@ -116,7 +121,7 @@ def read_lefs(paths):
                 i += 1
     if not masters or not sites:
         raise InputError("no cell or site found in the LEF files")
-    return masters, vias, layers, sites
+    return masters, vias, via_extents, layers, sites
 
 
 def unescape(name):
@@ -143,6 +148,17 @@ def parse_points(words, i):
             break
         elif word == "MASK":
             i += 2
+        elif word == "RECT":
+            # A patch of metal, offset from the last point
+            if words[i + 1] != "(" or words[i + 6] != ")":
+                raise InputError(f"cannot read a RECT after ( {last[0]} {last[1]} )")
+            x1, y1, x2, y2 = (int(value) for value in words[i + 2:i + 6])
+            points.extend([(last[0] + x1, last[1] + y1), (last[0] + x2, last[1] + y2)])
+            i += 7
+        elif word in ("VIRTUAL", "TAPER"):
+            i += 1
+        elif word in ("TAPERRULE", "STYLE"):
+            i += 2
         elif re.match(r"^[A-Za-z_]", word):
             vias.append((word, tuple(last)))
             i += 1
@@ -154,7 +170,7 @@ def parse_points(words, i):
 def read_def(path):
     words = tokens(path)
     design = {"units": None, "die": None, "rows": [], "components": {}, "pins": {}, "blockages": [],
-              "wires": [], "via_uses": [], "vias": {}, "nets": {}}
+              "wires": [], "via_uses": [], "vias": {}, "via_extents": {}, "nets": {}}
     i = 0
     sections = set()
 
@@ -184,14 +200,32 @@ def read_def(path):
                 if words[j] == "-":
                     name = words[j + 1]
                     layers = []
+                    extents = {}
+                    rule = {}
                     k = j + 2
                     while words[k] != ";":
                         if words[k] == "LAYERS":
                             layers = [words[k + 1], words[k + 2], words[k + 3]]
                         elif words[k] == "RECT":
                             layers.append(words[k + 1])
+                            x1, x2 = int(words[k + 3]), int(words[k + 7])
+                            low, high = extents.get(words[k + 1], (x1, x2))
+                            extents[words[k + 1]] = (min(low, x1), max(high, x2))
+                        elif words[k] in ("CUTSIZE", "CUTSPACING", "ROWCOL"):
+                            rule[words[k]] = (int(words[k + 1]), int(words[k + 2]))
+                        elif words[k] == "ENCLOSURE":
+                            rule[words[k]] = tuple(int(value) for value in words[k + 1:k + 5])
+                        elif words[k] in ("ORIGIN", "OFFSET", "PATTERN"):
+                            raise InputError(f"via {name}: {words[k]} is not read")
                         k += 1
+                    if len(rule) == 4 and len(layers) == 3:
+                        # A generated via: its cut array and each metal's enclosure
+                        columns = rule["ROWCOL"][1]
+                        half = (columns * rule["CUTSIZE"][0] + (columns - 1) * rule["CUTSPACING"][0]) / 2
+                        extents[layers[0]] = (-half - rule["ENCLOSURE"][0], half + rule["ENCLOSURE"][0])
+                        extents[layers[2]] = (-half - rule["ENCLOSURE"][2], half + rule["ENCLOSURE"][2])
                     design["vias"][name] = layers
+                    design["via_extents"][name] = extents
                     j = k
                 j += 1
             sections.add("VIAS")
@@ -617,7 +651,7 @@ def check_layers(report, design, settings, vias_lef, layers):
                  f"shapes on {', '.join(sorted(above))}" if above else "no wire, via or pin above M7")
 
 
-def check_corridors(report, design, vias_lef, dbu):
+def check_corridors(report, design, vias_lef, via_extents_lef, dbu):
     core = design["core"]
     die = design["die"]
     width = core[2] - core[0]
@@ -645,11 +679,20 @@ def check_corridors(report, design, vias_lef, dbu):
         half = (wire_width or 2 * half_width) / 2
         xs = [p[0] for p in points]
         if inside(min(xs) - half, max(xs) + half):
-            found.append(f"wire of {net}")
+            found.append(f"wire of {net} at {min(xs) / dbu:.3f} um")
     for net, via, (x, y) in design["via_uses"]:
         layers = design["vias"].get(via, vias_lef.get(via, []))
-        if TOP_LAYER in layers and inside(x - 300, x + 300):
-            found.append(f"via of {net}")
+        if TOP_LAYER not in layers:
+            continue
+        if via in design["via_extents"]:
+            extent = design["via_extents"][via].get(TOP_LAYER)
+        else:
+            extent = via_extents_lef.get(via, {}).get(TOP_LAYER)
+            extent = extent and (extent[0] * dbu, extent[1] * dbu)
+        if extent is None:
+            raise InputError(f"via {via} has no {TOP_LAYER} shape to place")
+        if inside(x + extent[0], x + extent[1]):
+            found.append(f"via of {net} at {x / dbu:.3f} um")
     for name, pin in design["pins"].items():
         px, py, _ = pin["place"] if pin["place"] else (0, 0, "N")
         for layer, x1, y1, x2, y2 in pin["shapes"]:
@@ -674,7 +717,7 @@ def main():
 
     report = Report()
     try:
-        masters, vias_lef, layers, sites = read_lefs(args.lef or default_lefs)
+        masters, vias_lef, via_extents_lef, layers, sites = read_lefs(args.lef or default_lefs)
         settings = read_config(args.config)
         design = read_def(args.def_file)
         dbu = design["units"]
@@ -683,7 +726,7 @@ def main():
         check_pins(report, design, macro_boxes)
         check_chains(report, design, masters)
         check_layers(report, design, settings, vias_lef, layers)
-        check_corridors(report, design, vias_lef, dbu)
+        check_corridors(report, design, vias_lef, via_extents_lef, dbu)
     except InputError as error:
         report.print() if report.rows else None
         print(f"FAIL  input: {error}")

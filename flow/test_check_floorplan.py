@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """The floorplan check must fail on bad inputs: a macro turned the wrong way, a
-missing DEF and a DEF cut short. It runs on the flow's placed DEF."""
+missing DEF, a DEF cut short and routing in an M7 corridor. It runs on the
+flow's placed DEF."""
 
 import os
 import re
@@ -53,6 +54,26 @@ def main():
             out.write(layout[:layout.index("COMPONENTS") + 4000])
         code, output = run(cut, netlist, config)
         cases.append(("DEF cut short", code == 1 and "FAIL  input" in output))
+
+        # Routing added to the first net: the middle corridor spans 93.216 to
+        # 115.980 um, and an M6-M7 via's M7 shape is 32 nm wide.
+        first = layout.index("+ USE SIGNAL ;", layout.index("\nNETS "))
+
+        def routed(route):
+            return layout[:first] + "+ USE SIGNAL + ROUTED " + route + " ;" + layout[first + len("+ USE SIGNAL ;"):]
+
+        for name, route, fails in (
+                ("M7 wire in a corridor", "M7 ( 104600 60000 ) ( * 70000 )", True),
+                ("M7 patch reaching a corridor", "M7 ( 93100 60000 ) RECT ( 100 -16 140 16 )", True),
+                ("M6-M7 via reaching a corridor", "M6 ( 93000 60000 ) ( 93210 * ) VIA67", True),
+                ("M6-M7 via beside a corridor", "M6 ( 93000 60000 ) ( 93190 * ) VIA67", False)):
+            path = os.path.join(scratch, "routed.def")
+            with open(path, "w") as out:
+                out.write(routed(route))
+            code, output = run(path, netlist, config)
+            flagged = re.search(r"^FAIL  M7 corridors clear", output, re.M) is not None
+            cleared = re.search(r"^PASS  M7 corridors clear", output, re.M) is not None
+            cases.append((name, (code == 1 and flagged) if fails else cleared))
 
     for name, passed in cases:
         print(f"{'PASS' if passed else 'FAIL'}  {name}")
