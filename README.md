@@ -6,8 +6,8 @@ the symbol clock with four baud-rate interpolators, a Mueller-Muller phase
 detector and a second-order loop, adapts its three slicing thresholds, and
 returns the recovered edge times on a 64-bit stream and twelve time-interval-error
 histograms (one fakeregfile_128x64 macro per transition type) over APB. It is
-one flat block in ASAP7 at 1.125 GHz: 72,146 cells at synthesis, 78,864 logic
-cells placed, and 12 macros.
+one flat block in ASAP7 at 1.125 GHz: 72,134 cells at synthesis, 79,720
+cells placed (taps, clock tree and repair included), and 12 macros.
 
 ![routed layout](doc/layout.png)
 
@@ -17,54 +17,69 @@ tests that cover them are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-**The design is not signed off.** The RTL is frozen (see below). The first
-full pass (run 007) reached a routed, filled GDS and ran the whole sign-off:
-26 checks passed, among them slack in both modes at SS and FF, clocks,
-electrical, DRC, LVS, routing, IR drop, power, gate-level simulation,
-equivalence and coverage. It failed crossings, because they were not yet listed;
-once listed, the check found a scan chain ending on a synchronizer's first
-stage, which the stitching script now avoids, and the rebuilt layout passed
-crossings on its own (the other checks were not run again on it). Still open,
-in [signoff/pending](signoff/pending) with their figures: mutants (25 of 30
-caught against 26) and the record of sign-off figures, which needs a whole run
-with `--record`. The project's own scan flush, reset run and clock reports
-were run on an earlier routed layout, not yet on this final one.
+**The design is signed off.** One `make signoff` from a clean checkout of
+commit 68b1677 (run 008) built the layout to GDS and the hand-off views, and
+gave SIGNOFF PASS: 28 checks passed in both modes at SS, TT and FF with
+extracted parasitics, and frozen, antenna, rebuilt, levels, faults and record
+do not apply to this block (the record run writes runs/signoff.csv). The
+project's own checks passed on the same final layout: scan flush through all
+16 chains, the four-state reset run and the clock reports. The floorplan check
+on the routed DEF (22 of 22, M7 corridors clear) was run from commit 6ab281b
+on the same build, and is part of `make signoff` from that commit on.
+[signoff/pending](signoff/pending) is empty.
 
 RTL freeze: the RTL of commit a785dd1 (core restaged for timing) is frozen.
 The outline frozen with it is a die of 209.196 x 131.760 um and a core of
 204.876 x 127.440 um (26,109 um2), which gives 52.25% utilization at the start;
 flow/config.mk holds it.
 
+Every figure below comes from run 008 (commit 68b1677), from the sign-off
+command unless the source says otherwise.
+
 | target | limit | measured | source |
 |---|---|---|---|
-| throughput, UI per clk cycle (random PAM4) | at least 3.99 | 4.00 | bench +test=workload, sign-off run 007 |
-| loop latency from the port register | at most 10 cycles | 10 | bench +test=phase_step, run 007 |
-| setup at SS with 5% OCV, both modes | slack 0 or more | +21.9 ps, 42 of 42 slack items | sign-off run 007 |
-| hold at SS and FF, both modes | slack 0 or more | +5.2 ps | sign-off run 007 |
-| static IR drop per rail (2.0 mW a macro) | at most 3% | met, 2 of 2 | sign-off run 007 |
-| power on the workload | | 32.9 mW | sign-off run 007 |
-| DRC | clean | met, 3 of 3 | sign-off run 007 |
-| worst setup slack at SS (flow, extracted) | 0 | +15.5 ps | run 006 |
-| clk skew within the domain at SS (flow) | at most 80 ps | 27.6 ps | run 006 |
-| crossing skew clk to clk_div2 / clk_div4 at SS (flow) | at most 80 ps | 27.8 / 32.7 ps | run 006 |
-| port registers against the mean clk arrival (flow) | within 40 ps (sign-off 44 ps) | 15.8 ps | run 006 |
-| insertion delay clk / divided clocks | 350 ps / 420 ps | about 288 / 298 ps latest leaf (flow) | run 006 |
-| SLVT share of cells | at most 32% | 6.7% | run 006 |
-| starting utilization, outline | 52%, 1.6:1 | 52.25%, 1.608 | run 006 |
-| electrical (slew, capacitance, fanout) | kit and SDC limits | met, 13 of 13 | sign-off run 007 |
-| routing on M1 to M7, M7 corridors free | no router violation | 0 violations, corridors clear | run 006, check_floorplan |
-| LVS | clean | met, 7 of 7 | sign-off run 007 |
-| mutants (all / control) | 26 of 30 / 14 of 20 | 25 of 30 / 19 of 20 | sign-off run 007, pending |
-| coverage, lines and branches | 90% | met | sign-off run 007 |
+| throughput, UI per clk cycle (random PAM4) | at least 3.99 | 4.00 | bench +test=workload |
+| loop latency from the port register | at most 10 cycles | 10 | bench +test=phase_step |
+| setup at SS with 5% OCV, both modes | slack 0 or more | +23.3 ps (func), +3.51 ns (shift) | slack, 42 of 42 items |
+| hold at SS and FF, both modes | slack 0 or more | +6.2 ps (FF, both modes) | slack |
+| port registers against the mean clk arrival | within 44 ps | 14.6 ps at SS, 6.3 ps at FF | clocks |
+| clock slew | at most 60 ps | 46.4 ps | clocks |
+| static IR drop per rail (2.0 mW a macro) | at most 3% | 0.98% VDD, 0.93% VSS | ir |
+| power on the workload, TT | | 32.9 mW | power |
+| DRC | no class beyond a stock block's | 0 violations | drc |
+| LVS | clean | 7 of 7 | lvs |
+| routing on M1 to M7 | no violation, open or short | 0 | routing |
+| electrical (slew, capacitance, fanout) | kit and SDC limits | 13 of 13 | electrical |
+| gate-level simulation | every run passes | 24 of 24 | gatesim |
+| mutants (all / control) | 85% / 70% | 26 of 30 / 20 of 20 | mutants |
+| coverage, lines and branches | 90% | 98.2% / 97.7% | coverage |
+| skew within each domain, SS / FF | at most 80 ps | clk 27.4 / 17.3 ps, divided and pclk under 3 ps | own clock reports |
+| skew clk to clk_div2 at crossing flops, SS / FF | at most 80 ps | 21.0 / 14.9 ps | own clock reports |
+| skew clk to clk_div4 at crossing flops, SS / FF | at most 80 ps | 21.7 / 7.7 ps | own clock reports |
+| port registers against the mean clk arrival (tree target) | within 40 ps | 14.6 ps at SS, 6.3 ps at FF | own clock reports |
+| insertion delay of clk, SS | at most 350 ps | 296.3 ps | own clock reports |
+| insertion delay of clk_div2 / clk_div4, SS | at most 420 ps | 286.5 / 295.2 ps | own clock reports |
+| paths between clk, clk_div2 and clk_div4 | no false path, multicycle only with an RTL enable | all timed, none multicycle, SS and FF | own clock reports |
+| SLVT share of cells | at most 32% | 6.5% | own clock reports |
+| starting utilization, outline | 52%, 1.6:1 | 52.25%, 1.608 | floorplan check (CI) |
+| M7 corridors (a third of the tracks) | nothing routed in them | clear | floorplan check on the final DEF |
+| scan chains | every flop shifts | 16 chains, 0 wrong bits | own scan flush |
+| control outputs after reset | never unknown | known on RTL and netlist | own four-state run |
 
-The clock figures marked "flow" come from the flow's own report on the final
-layout with its parasitics; the project's clock reports (`make clock_reports`)
-read sign-off's extracted parasitics and are run by `make signoff`. Figures on
-paths through the macros rest on their typical-only view and are estimates.
-Flat timing across a hierarchy does not apply: the block is one level.
+The clock reports read sign-off's extracted parasitics at SS and FF, one
+corner a session. Figures on paths through the macros rest on their
+typical-only view and are estimates. Flat timing across a hierarchy does not
+apply: the block is one level. The drop analysis feeds the grid at its top
+straps, as the chip's grid will from above.
+
+The reports that are handed over with the layout, the paths between the
+synchronous domains and the skew at the crossing flops, are written by
+`make clock_reports` to build/reports (crossing_paths_slow.txt,
+crossing_paths_fast.txt, crossing_skew.txt and clock_summary.txt).
 
 Every run that decided something has a record in [runs/](runs/), and
-runs/runs.csv is the table of all runs.
+runs/runs.csv is the table of all runs. runs/signoff.csv holds the sign-off
+figures of run 008, written by the sign-off command with `--record`.
 
 ## Building and testing
 
@@ -84,8 +99,11 @@ installs what it needs and calls it.
 the hand-off views (GDS, LEF, Liberty at SS and FF, the scan-inserted netlist,
 SPEF and the SDC of both modes) in build/handoff, and `make signoff` runs both,
 the sign-off command and the project's own checks (scan flush through every
-chain, the four-state reset run and the clock reports). Each stage runs again
-only when the content of its inputs changes.
+chain, the four-state reset run, the clock reports and the floorplan check on
+the final layout). `make signoff SIGNOFF_ARGS=--record` renews
+runs/signoff.csv. Each stage runs again only when the content of its inputs
+changes. From a clean checkout, `make signoff` took 72 minutes on eight
+threads (run 008).
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 the synthesis, layout and simulation tools named in [tools/](tools/README.rst),
