@@ -4,6 +4,10 @@ GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 THREADS ?= 4
 
+# OpenROAD-flow-scripts as installed here, for a shell that does not set it
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 # Synthesis: SYNTHESIZE OUT_DIR SDC RTL_FILES..
 SYNTH_SCRIPT ?= tools/synth.tcl
 SYNTHESIZE = $(GATESYN) --run-record $(FLOW_BUILD)/synth/run.json $(SYNTH_SCRIPT)
