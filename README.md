@@ -18,23 +18,22 @@ tests that cover them are in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 **The design is signed off.** One `make signoff` from a clean checkout of
-commit 68b1677 (run 008) built the layout to GDS and the hand-off views, and
-gave SIGNOFF PASS: 28 checks passed in both modes at SS, TT and FF with
-extracted parasitics, and frozen, antenna, rebuilt, levels, faults and record
-do not apply to this block (the record run writes runs/signoff.csv). The
-project's own checks passed on the same final layout: scan flush through all
-16 chains, the four-state reset run and the clock reports. The floorplan check
-on the routed DEF (22 of 22, M7 corridors clear) was run from commit 6ab281b
-on the same build, and is part of `make signoff` from that commit on.
-[signoff/pending](signoff/pending) is empty.
+commit dd3a29d (run 009) built the layout to GDS and the hand-off views, and
+gave SIGNOFF PASS: 29 checks passed in both modes at SS, TT and FF with
+extracted parasitics, the record among them, and frozen, antenna, rebuilt,
+levels and faults do not apply to this block. The project's own checks passed
+in the same call on the final layout: scan flush through all 16 chains, the
+four-state reset run, the clock reports and the floorplan check on the routed
+DEF. Run 008, the same call at commit 68b1677 with `--record`, wrote
+runs/signoff.csv and gave the same figures. [signoff/pending](signoff/pending) is empty.
 
 RTL freeze: the RTL of commit a785dd1 (core restaged for timing) is frozen.
 The outline frozen with it is a die of 209.196 x 131.760 um and a core of
 204.876 x 127.440 um (26,109 um2), which gives 52.25% utilization at the start;
 flow/config.mk holds it.
 
-Every figure below comes from run 008 (commit 68b1677), from the sign-off
-command unless the source says otherwise.
+Every figure below comes from run 009 (commit dd3a29d), equal to run 008's,
+from the sign-off command unless the source says otherwise.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -79,7 +78,8 @@ crossing_paths_fast.txt, crossing_skew.txt and clock_summary.txt).
 
 Every run that decided something has a record in [runs/](runs/), and
 runs/runs.csv is the table of all runs. runs/signoff.csv holds the sign-off
-figures of run 008, written by the sign-off command with `--record`.
+figures of run 008, written by the sign-off command with `--record`, and run
+009 matched them.
 
 ## Building and testing
 
@@ -102,8 +102,8 @@ the sign-off command and the project's own checks (scan flush through every
 chain, the four-state reset run, the clock reports and the floorplan check on
 the final layout). `make signoff SIGNOFF_ARGS=--record` renews
 runs/signoff.csv. Each stage runs again only when the content of its inputs
-changes. From a clean checkout, `make signoff` took 72 minutes on eight
-threads (run 008).
+changes. From a clean checkout, `make signoff` took 72 to 76 minutes on eight
+threads (runs 008 and 009).
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 the synthesis, layout and simulation tools named in [tools/](tools/README.rst),
