@@ -112,3 +112,8 @@ load_ff = 3.0
 [[goal]]
 figure = "bench_ui_per_cycle"
 min = 3.99
+
+# Outline frozen with the RTL: die 209.196 x 131.760 um, 52.25% utilization at the start, 1.608 wide.
+[[goal]]
+figure = "die_area_um2"
+max = 27563.7
