@@ -132,6 +132,22 @@ foreach clock $domains {
   puts $report [format "domain %s registers %d mean %.1f earliest %.1f %s latest %.1f %s" \
                   $clock $count [expr {$mean / $count}] {*}$low {*}$high]
 }
+# The divider flops sit early on clk, ahead of the divided trees that start at
+# them, so they would dominate a plain spread of clk's arrivals. They are kept
+# out of clk's skew only if every timed path from them ends on another of them.
+foreach name [lsort -unique $tree_registers] {
+  set pin [get_pins -of_objects [get_cells $name] -filter "is_register_clock == 1"]
+  if {[llength $pin] != 1} { fail "divider flop $name has [llength $pin] clock pins" }
+  set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+  set outside 0
+  foreach end [find_timing_paths -from $pin -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                 -unique_paths_to_endpoint] {
+    set instance [[$end pin] instance]
+    if {$instance eq "NULL" || [get_full_name $instance] ni $tree_registers} { incr outside }
+  }
+  puts $report [format "tree_register %s %s latency %.1f paths_outside %d" \
+                  [join $clocks ,] [get_full_name $pin] [latency $pin] $outside]
+}
 foreach pin $macro_pins {
   puts $report [format "macro_pin %s %s latency %.1f" \
                   [dict get $domain_of [get_full_name [$pin instance]]] [get_full_name $pin] [latency $pin]]

@@ -31,6 +31,7 @@ CLOCK_LINES = {
     "domain": re.compile(rf"domain {NAME} registers (\d+) mean {NUMBER} earliest {NUMBER} {NAME}"
                          rf" latest {NUMBER} {NAME}$"),
     "macro_pin": re.compile(rf"macro_pin {NAME} {NAME} latency {NUMBER}$"),
+    "tree_register": re.compile(rf"tree_register {NAME} {NAME} latency {NUMBER} paths_outside (\d+)$"),
     "mean_arrival": re.compile(rf"mean_arrival clk {NUMBER}$"),
     "port_register": re.compile(rf"port_register clk {NAME} latency {NUMBER} offset {NUMBER}$"),
     "crossing": re.compile(rf"crossing_(sender|receiver) {NAME} {NAME} {NAME} latency {NUMBER}$"),
@@ -39,7 +40,8 @@ CLOCK_LINES = {
 
 
 def read_clock_report(path):
-    report = {"periods": {}, "domains": {}, "macro_pins": [], "port_registers": [], "crossing": []}
+    report = {"periods": {}, "domains": {}, "macro_pins": [], "tree_registers": [], "port_registers": [],
+              "crossing": []}
     try:
         lines = Path(path).read_text().splitlines()
     except OSError as error:
@@ -63,6 +65,8 @@ def read_clock_report(path):
                 "earliest_pin": earliest_pin, "latest": float(latest), "latest_pin": latest_pin}
         elif kind == "macro_pin":
             report["macro_pins"].append((values[0], values[1], float(values[2])))
+        elif kind == "tree_register":
+            report["tree_registers"].append((values[0], values[1], float(values[2]), int(values[3])))
         elif kind == "mean_arrival":
             report["mean_arrival"] = float(values[0])
         elif kind == "port_register":
@@ -80,6 +84,8 @@ def read_clock_report(path):
             raise ReportError(f"{path}: no domain or period line for {clock}")
     if not report["port_registers"]:
         raise ReportError(f"{path}: no port register")
+    if not report["tree_registers"]:
+        raise ReportError(f"{path}: no divider flop")
     return report
 
 
@@ -189,6 +195,14 @@ def judge_corner(summary, clocks, paths, skew_lines, detail_lines):
         skew = domain["latest"] - domain["earliest"]
         summary.add(f"skew within {clock}", f"{DOMAIN_SKEW_PS:.0f} ps", corner, f"{skew:.1f} ps",
                     skew <= DOMAIN_SKEW_PS, f"{domain['earliest_pin']} to {domain['latest_pin']}")
+    # The divider flops are clk sinks but start the divided trees, so they are
+    # left out of clk's skew only while no timed path joins them to another flop.
+    for clocked_by, pin, latency, outside in clocks["tree_registers"]:
+        domain = clocks["domains"]["clk"]
+        spread = max(domain["latest"], latency) - min(domain["earliest"], latency)
+        summary.add("divider flop paths only to divider flops", "none outside", corner,
+                    f"{outside} outside, at {latency:.1f} ps", outside == 0 and clocked_by == "clk",
+                    f"{pin}, clk spread with it {spread:.1f} ps")
     for clock, limit in INSERTION_PS.items():
         domain = clocks["domains"][clock]
         summary.add(f"insertion delay of {clock}", f"{limit:.0f} ps", corner, f"{domain['latest']:.1f} ps",

@@ -139,6 +139,19 @@ class ClockSummary(Folder):
         self.assertEqual(result.returncode, 1)
         self.assertRegex(result.stdout, r"port registers from mean clk arrival .* \+50\.0 ps over 2 +FAIL")
 
+    def test_divider_flop_with_a_data_path(self):
+        self.edit("clock_slow.txt", "phase[1]$_DFF_PP0_/CLK latency 120.0 paths_outside 0",
+                  "phase[1]$_DFF_PP0_/CLK latency 120.0 paths_outside 2")
+        result = self.summary()
+        self.assertEqual(result.returncode, 1)
+        self.assertRegex(result.stdout, r"divider flop paths only to divider flops .* 2 outside, at 120\.0 ps +FAIL")
+
+    def test_missing_divider_flops(self):
+        text = (self.folder / "clock_slow.txt").read_text()
+        (self.folder / "clock_slow.txt").write_text(
+            "".join(line for line in text.splitlines(True) if not line.startswith("tree_register")))
+        self.assertFails(self.summary(), "no divider flop")
+
 
 class ClockReport(Folder):
     def test_missing_layout(self):
