@@ -8,7 +8,7 @@ OPENROAD ?= openroad
 CHECK_STAGE ?= place
 NETLIST ?= $(FLOW_BUILD)/$(CHECK_STAGE)/vistula_cdr.v
 
-.PHONY: equiv scan_flush xcheck clock_reports checks_test
+.PHONY: equiv scan_flush xcheck latency clock_reports checks_test
 
 # Netlist of a layout stage
 $(FLOW_BUILD)/%/vistula_cdr.v: $(FLOW_BUILD)/%/vistula_cdr.odb
@@ -67,6 +67,18 @@ xcheck: $(NETLIST) $(CELL_MODEL_FILE)
 	done; \
 	if [ $$failed -ne 0 ]; then echo "xcheck: failed, see $(XCHECK_DIR)"; exit 1; fi
 
+# Loop latency at the registers, on the RTL
+LATENCY_DIR = $(CHECKS_BUILD)/latency
+
+latency: $(CELL_MODEL_FILE)
+	@mkdir -p $(LATENCY_DIR)
+	printf '%s\n' $(CELL_MODEL_FILE) $(GATE_MODELS) $(RTL_FILES) checks/latency_tb.sv > $(LATENCY_DIR)/files.f
+	@$(SIMULATE) $(LATENCY_DIR)/files.f --top latency_tb > $(LATENCY_DIR)/sim.log 2>&1; \
+	    status=$$?; grep -E '^latency |LATENCY (PASS|FAIL)' $(LATENCY_DIR)/sim.log; \
+	    verdict=$$(grep -E 'LATENCY (PASS|FAIL)' $(LATENCY_DIR)/sim.log | tail -n 1); \
+	    if [ $$status -ne 0 ] || [ "$$verdict" != "LATENCY PASS" ]; then \
+	        echo "latency: failed, see $(LATENCY_DIR)/sim.log"; exit 1; fi
+
 # Clock reports of the newest layout with clock trees, one session a corner
 CLOCK_DEF ?= $(firstword $(wildcard $(FLOW_BUILD)/final/vistula_cdr.def $(FLOW_BUILD)/route/vistula_cdr.def \
     $(FLOW_BUILD)/cts/vistula_cdr.def))
@@ -105,3 +117,6 @@ checks_test: $(CELL_MODEL_FILE)
 	    --top scan_flush_tb,SCAN FLUSH FAIL: 16 of 16 chains)
 	@printf '%s\n' tests/cases/checks/xcheck_unknown.sv checks/xcheck_tb.sv > $(TEST_DIR)/xcheck_unknown.f
 	$(call expect_failure,xcheck_tb,$(SIMULATE) $(TEST_DIR)/xcheck_unknown.f --top xcheck_tb,XCHECK FAIL: 1 control outputs were unknown)
+	@printf '%s\n' $(CELL_MODEL_FILE) $(GATE_MODELS) $(RTL_FILES) checks/latency_tb.sv > $(TEST_DIR)/latency.f
+	$(call expect_failure,latency_tb,$(SIMULATE) $(TEST_DIR)/latency.f \
+	    --top latency_tb +limit=9,LATENCY FAIL: 7 of 14 figures above the limit of 9)
