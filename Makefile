@@ -36,18 +36,19 @@ check_place: $(PLACE_DB)
 early: $(PLACE_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-ci: model_test bench place check_place check_floorplan check_floorplan_test early equiv checks_test
+ci: model_test bench latency place check_place check_floorplan check_floorplan_test check_abstract_test early equiv \
+    checks_test
 
 # Sign-off: the layout from a clean checkout to GDS, the sign-off command, and
 # the project's own checks of what the command does not measure. A miss of an
 # own check is open when signoff/pending lists its key (a key without a colon).
-OWN_CHECKS = scan_flush xcheck clock_reports check_floorplan_final
+OWN_CHECKS = scan_flush xcheck latency clock_reports check_floorplan_final
 SIGNOFF_THREADS ?= 8
 # --record renews runs/signoff.csv, which is then committed.
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff
-signoff: final handoff picture
+signoff: final picture
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(patsubst $(CURDIR)/%,%,$(FLOW_BUILD)) \
 	    -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || failed=1; \
@@ -55,4 +56,6 @@ signoff: final handoff picture
 	    if $(MAKE) --no-print-directory CHECK_STAGE=final $$check; then echo "OWN PASS $$check"; \
 	    elif grep -q "^$$check " signoff/pending; then echo "OWN OPEN $$check (signoff/pending)"; \
 	    else echo "OWN FAIL $$check"; failed=1; fi; \
-	done; exit $$failed
+	done; \
+	if $(MAKE) --no-print-directory handoff; then echo "HANDOFF PASS"; else echo "HANDOFF FAIL"; failed=1; fi; \
+	exit $$failed

@@ -203,14 +203,15 @@ check_floorplan_final: $(FINAL_DB)
 
 # Hand-off views: GDS, abstract, timing views at both corners, the final
 # netlist with its scan chains, parasitics and the constraints of both modes
-HANDOFF = $(CURDIR)/build/handoff
+HANDOFF ?= $(CURDIR)/build/handoff
 HANDOFF_SCRIPTS = flow/handoff_liberty.tcl flow/handoff_layout.tcl constraints/func.sdc constraints/shift.sdc
+HANDOFF_VIEWS = $(HANDOFF)/logs/views.sha256
 
-.PHONY: handoff picture
+.PHONY: handoff check_abstract check_abstract_test picture
 
 handoff: $(HANDOFF)/manifest.txt
 
-$(HANDOFF)/manifest.txt: $(FINAL_DB) $(HANDOFF_SCRIPTS)
+$(HANDOFF_VIEWS): $(FINAL_DB) $(HANDOFF_SCRIPTS)
 	@mkdir -p $(HANDOFF)/logs
 	grep -v set_driving_cell constraints/func.sdc > $(HANDOFF)/logs/func_views.sdc
 	for corner in slow fast; do \
@@ -225,7 +226,82 @@ $(HANDOFF)/manifest.txt: $(FINAL_DB) $(HANDOFF_SCRIPTS)
 	    { tail -20 $(HANDOFF)/logs/layout.log; exit 1; }
 	cp $(FLOW_BUILD)/final/vistula_cdr.gds $(FLOW_BUILD)/final/vistula_cdr.v $(FLOW_BUILD)/final/vistula_cdr.spef $(HANDOFF)/
 	cd $(HANDOFF) && sha256sum vistula_cdr.gds vistula_cdr.lef vistula_cdr_slow.lib vistula_cdr_fast.lib \
-	    vistula_cdr.v vistula_cdr.spef vistula_cdr_func.sdc vistula_cdr_shift.sdc > manifest.txt
+	    vistula_cdr.v vistula_cdr.spef vistula_cdr_func.sdc vistula_cdr_shift.sdc > logs/views.sha256
+
+# Abstract against the floorplan: pin sides, supply straps, M7 corridors
+CHECK_ABSTRACT = python3 flow/check_abstract.py --lef $(HANDOFF)/vistula_cdr.lef --netlist $(HANDOFF)/vistula_cdr.v \
+    --config flow/config.mk
+
+check_abstract: $(HANDOFF_VIEWS)
+	$(CHECK_ABSTRACT)
+
+check_abstract_test:
+	python3 flow/test_check_abstract.py
+
+# Customer reports and the file list
+# The reports are those of make clock_reports (checks/Makefile), which must
+# have run on the final layout with sign-off's extracted parasitics. A report
+# on estimated parasitics, of another layout or older than it stops the
+# hand-off, and so does a layout built from other inputs than this checkout,
+# since the file list names the commit.
+HANDOFF_REPORTS = crossing_paths_slow.txt crossing_paths_fast.txt crossing_skew.txt clock_summary.txt
+HANDOFF_INPUTS = Makefile design.json rtl constraints flow tools checks signoff
+HANDOFF_FILES = vistula_cdr.gds vistula_cdr.lef vistula_cdr_slow.lib vistula_cdr_fast.lib vistula_cdr.v \
+    vistula_cdr.spef vistula_cdr_func.sdc vistula_cdr_shift.sdc $(HANDOFF_REPORTS)
+FINAL_DEF = $(FLOW_BUILD)/final/vistula_cdr.def
+
+contents_vistula_cdr.gds = layout with metal fill (GDSII)
+contents_vistula_cdr.lef = abstract with pins, M7 supply straps and obstructions, M7 bus corridors open
+contents_vistula_cdr_slow.lib = timing model of the functional mode at SS, 0.63 V, 100 C
+contents_vistula_cdr_fast.lib = timing model of the functional mode at FF, 0.77 V, 0 C
+contents_vistula_cdr.v = final netlist with the scan chains
+contents_vistula_cdr.spef = parasitics extracted from the final layout
+contents_vistula_cdr_func.sdc = constraints of the functional mode
+contents_vistula_cdr_shift.sdc = constraints of the scan shift mode
+contents_crossing_paths_slow.txt = every path between clk, clk_div2 and clk_div4, setup and hold at SS
+contents_crossing_paths_fast.txt = every path between clk, clk_div2 and clk_div4, setup and hold at FF
+contents_crossing_skew.txt = skew between clk and each divided clock at the crossing flops, SS and FF
+contents_clock_summary.txt = clock targets against the measured figures, SS and FF
+
+# report_check CORNER: the crossing paths and the summary lines of CORNER
+EXTRACTED = parasitics extracted \(\S*/$(SPEF_NAME_$(1))\.spef\)
+
+define report_check
+	@paths=$(REPORTS)/crossing_paths_$(1).txt; \
+	test -s $$paths || { echo "handoff: $$paths is missing (make clock_reports)"; exit 1; }; \
+	sed -n 2p $$paths | grep -Eq '^Layout \S*/final/vistula_cdr\.def, $(EXTRACTED)$$' || \
+	    { echo "handoff: $$paths is not of the final layout with extracted parasitics:"; sed -n 2p $$paths; exit 1; }; \
+	test $$paths -nt $(FINAL_DEF) || { echo "handoff: $$paths is older than $(FINAL_DEF)"; exit 1; }; \
+	grep -Eq '^$(1): \S*/final/vistula_cdr\.def, $(EXTRACTED),' $(REPORTS)/clock_summary.txt || \
+	    { echo "handoff: clock_summary.txt has no $(1) line on extracted parasitics"; exit 1; }; \
+	grep -Eq '^$(1) +clk and clk_div2 ' $(REPORTS)/crossing_skew.txt || \
+	    { echo "handoff: crossing_skew.txt has no $(1) figures"; exit 1; }; \
+	for summary in clock_summary.txt crossing_skew.txt; do \
+	    if [ $(REPORTS)/$$summary -ot $$paths ]; then echo "handoff: $$summary is older than $$paths"; exit 1; fi; \
+	done
+endef
+
+$(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) FORCE
+	rm -f $@ $(addprefix $(HANDOFF)/,$(HANDOFF_REPORTS))
+	$(CHECK_ABSTRACT)
+	$(call report_check,slow)
+	$(call report_check,fast)
+	@grep -hE '^[0-9a-f]{64}  [^/]' $(STAMPS)/*.sha256 > $(HANDOFF)/logs/layout_inputs.sha256 || \
+	    { echo "handoff: no stamps in $(STAMPS)"; exit 1; }
+	@sha256sum --quiet -c $(HANDOFF)/logs/layout_inputs.sha256 || \
+	    { echo "handoff: the layout in $(FLOW_BUILD) was built from other inputs than this checkout"; exit 1; }
+	cp $(addprefix $(REPORTS)/,$(HANDOFF_REPORTS)) $(HANDOFF)/
+	@commit=$$(git rev-parse HEAD) && changes=$$(git status --porcelain -- $(HANDOFF_INPUTS)) || \
+	    { echo "handoff: no commit to name, is this a git checkout?"; exit 1; }; \
+	if [ -n "$$changes" ]; then commit="$$commit + uncommitted changes"; fi; \
+	{ echo "Generated by make handoff. Do not edit."; \
+	  echo "Hand-off of vistula_cdr, built from commit $$commit"; \
+	  echo; \
+	  printf '%-26s  %-64s  %s\n' File SHA-256 Contents; \
+	  $(foreach file,$(HANDOFF_FILES),sum=$$(sha256sum $(HANDOFF)/$(file)) || exit 1; \
+	      printf '%-26s  %-64s  %s\n' $(file) $${sum%% *} '$(contents_$(file))';) \
+	} > $@.new
+	mv $@.new $@
 	@cat $@
 
 # Layout picture, 800 pixels wide, from the final DEF
