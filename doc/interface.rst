@@ -215,6 +215,23 @@ includes the self-clear.
 
 Both resets together do both columns.
 
+Scan mode
+---------
+
+With ``scan_mode`` at 1 every register runs on ``scan_clk``, which replaces clk
+and pclk at the clock roots, and both resets are held inactive. With
+``scan_en`` at 0 (capture) the clock gates work as in func, and ``clk_div2``
+and ``clk_div4`` follow every ``gclk`` edge rather than every second and
+fourth. The loop and level updates then happen at every word. The loop period
+stays unchanged while the words in and just before capture make no symmetric
+transition. The word grouping never reaches a group end, so the level update
+repeats its last step at every word until the level reaches 0 or 255 (16320 in
+1/64 units), while the threshold set of new words stays as it was. Leaving
+capture can give each divided clock one extra edge, and the first group after
+it makes one step from sums that span the capture. ``scan_mode`` must change
+only while clk, pclk and ``scan_clk`` are low, so that no clock-root mux makes
+a runt edge.
+
 Where requests meet
 -------------------
 

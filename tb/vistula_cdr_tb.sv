@@ -342,10 +342,13 @@ module vistula_cdr_tb;
     return 1'b0;
   endfunction
 
-  // Both streams act on the falling clk edge: what was seen here is what the
-  // next rising edge samples, and the transfer decided there is counted at the
-  // following falling edge.
-  always @(negedge clk) begin
+  // Both streams act on the falling edge of the engine's clock: what was seen
+  // here is what the next rising edge samples, and the transfer decided there
+  // is counted at the following falling edge. In scan capture that clock is
+  // scan_clk.
+  bit scan_capture;
+
+  task automatic stream_edge();
     bit          took;
     bit          offer;
     logic [31:0] r;
@@ -434,6 +437,18 @@ module vistula_cdr_tb;
       fail("edg_valid is high after an engine reset");
     end
     edg_ready = stall_draw(edg_mode, edg_burst, edg_kind, edg_random);
+  endtask
+
+  always @(negedge clk) begin
+    if (!scan_capture) begin
+      stream_edge();
+    end
+  end
+
+  always @(negedge scan_clk) begin
+    if (scan_capture) begin
+      stream_edge();
+    end
   end
 
   // APB master, acting on the falling pclk edge. An access starts at once if
@@ -1685,6 +1700,98 @@ module vistula_cdr_tb;
     readout("alt03 and nine alt12 records");
   endtask
 
+  // Flat record at level 0. Every sample is 0, so every instant decides 0, no
+  // transition is made and the loop sees no error. With KA = 10, L0 steps down
+  // by a 64th of itself a group, and once L0 is at 0, T0 is 64*L1 >> 7 while T1
+  // and T2 keep their start values.
+  function automatic void make_scan_case(input int words);
+    logic [8:0] level_sum [3];
+    for (int w = 0; w < words; w++) begin
+      word_mem[w] = 128'h0;
+      beat_mem[w] = {4'hF, 16'(w), 11'd768, 11'd512, 11'd256, 11'd0};
+    end
+    for (int k = 0; k < bin_count; k++) begin
+      bin_mem[k] = 32'h0;
+    end
+    for (int k = 0; k < counter_count; k++) begin
+      count_mem[k] = 32'h0;
+    end
+    level_sum[0] = {1'b0, cfg_reset[4][15:8]};
+    level_sum[1] = {1'b0, cfg_reset[4][15:8]} + {1'b0, cfg_reset[4][23:16]};
+    level_sum[2] = {1'b0, cfg_reset[4][23:16]} + {1'b0, cfg_reset[4][31:24]};
+    cfg_mem[0] = 32'(A_LOOP);
+    cfg_mem[1] = 32'h0001_0200;
+    cfg_mem[2] = 32'(A_ADAPT);
+    cfg_mem[3] = 32'h0000_0A01;
+    cfg_mem[4] = 32'(A_RECORD_LEN);
+    cfg_mem[5] = 32'(words);
+    meta[0] = 32'(words);
+    meta[1] = 32'(words);
+    meta[2] = 32'd3;
+    meta[3] = 32'h0;
+    meta[4] = 32'h0;
+    meta[5] = 32'h0;
+    meta[6] = 32'hFFFF_FFFF;
+    meta[7] = 32'hFFFF_FFFF;
+    meta[8] = 32'h0004_0000;
+    meta[9] = {8'h0, level_sum[2][8:1], level_sum[1][8:1], level_sum[0][8:1]};
+    case_name = "scan capture";
+  endfunction
+
+  // The adapt case, then the flat record with a scan capture in its middle. In
+  // capture (scan_mode 1, scan_en 0) every register runs on scan_clk, and
+  // clk_div2 and clk_div4 follow every gclk edge. The grouping never reaches a
+  // group end, so the level update repeats the step loaded before the capture
+  // at every word, and the loop updates at every word from pair sums that stay
+  // 0. L0 enters the capture near 1950 with a step of -31 and reaches 0 after
+  // about 63 of the 94 or so advances, so CUR_THRESH comes out as expected only
+  // if clk_div4 rises at two thirds of them or more.
+  localparam int SCAN_LEAD_WORDS = 24;
+  localparam int SCAN_CYCLES = 96;
+  localparam int SCAN_WORDS = 144;
+  localparam real SCAN_PERIOD_NS = 10.0;
+
+  task automatic test_adapt();
+    int first;
+    play_case("adapt", FULL, FULL, 1'b0);
+    readout("adapt");
+
+    // lead words in func, so that a level step is loaded
+    make_scan_case(SCAN_WORDS);
+    program_case(1'b0);
+    arm_streams(FULL, FULL);
+    smp_limit = SCAN_LEAD_WORDS;
+    start_record();
+    wait_words(SCAN_LEAD_WORDS);
+
+    // Enter and leave capture while clk, pclk and scan_clk are all low, so that
+    // no root mux makes a runt edge. No APB access may run meanwhile, since
+    // scan_clk clocks the APB side too.
+    @(negedge pclk);
+    @(negedge clk);
+    #0.1;
+    scan_mode = 1'b1;
+    scan_capture = 1'b1;
+    smp_limit = MAX_WORDS;
+    first = smp_next;
+    repeat (SCAN_CYCLES) begin
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_clk = 1'b1;
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_clk = 1'b0;
+    end
+    @(negedge pclk);
+    @(negedge clk);
+    #0.1;
+    scan_mode = 1'b0;
+    scan_capture = 1'b0;
+    $display("adapt: %0d words taken in %0d scan_clk cycles of capture", smp_next - first, SCAN_CYCLES);
+    if (smp_next - first < SCAN_CYCLES - 4) begin
+      fail($sformatf("only %0d words taken in %0d scan_clk cycles of capture", smp_next - first, SCAN_CYCLES));
+    end
+    end_record(case_name);
+  endtask
+
   task automatic test_phase_step();
     int     pair;
     int     first;
@@ -1938,6 +2045,7 @@ module vistula_cdr_tb;
     edg_ready = 1'b0;
     scan_clk = 1'b0;
     scan_mode = 1'b0;
+    scan_capture = 1'b0;
     scan_en = 1'b0;
     scan_in = 16'h0;
     rst_n = 1'b0;
@@ -1975,10 +2083,7 @@ module vistula_cdr_tb;
       "reset_both": test_reset_both();
       "readout": test_readout();
       "alt03": test_alt03();
-      "adapt": begin
-        play_case("adapt", FULL, FULL, 1'b0);
-        readout("adapt");
-      end
+      "adapt": test_adapt();
       "phase_step": test_phase_step();
       "t4_cross": begin
         play_case("t4_cross", FULL, FULL, 1'b0);
