@@ -4,6 +4,8 @@ Vistula-CDR design review
 The plan was reviewed before design work by working concrete cases through it.
 Rows R1 to R12 are that review's findings and rows S1 to S4 the cases of a
 second review of the plan. Every case held for the plan and was fixed there.
+Rows H1 to H5 come from reading the signed-off block, its reports and run
+records before hand-off.
 Runs are the testbench's ``+test`` names.
 
 .. csv-table::
@@ -55,21 +57,23 @@ Runs are the testbench's ``+test`` names.
    into its clk copy needs about 250 ps of hold delay on a few hundred
    bits.", "moderate", "All four trees balanced in shift (pclk root delay,
    divider-stage delay on the divided muxes' ``scan_clk`` inputs).", "Sign-off's
-   slack check in shift at FF. Not yet run on a routed layout."
+   slack check in shift at FF on the routed layout, runs 008 and 009 (hold
+   slack +6.2 ps). Repair put in 1,201 hold buffers after the tree and 1,097
+   after global routing (run 009 logs)."
    R10, "No port-to-port path fits (APB 10 − 0.3 − 5 − 5 = −0.3 ns, and every
    pair in shift misses by 0.3 ns).", "moderate", "Every output from a flop, no
-   path joins two ports, APB decoded in the setup phase.", "Sign-off port
-   timing in func and shift. Not yet run on a routed layout."
+   path joins two ports, APB decoded in the setup phase.", "Sign-off's port
+   timing in func and shift on the routed layout, runs 008 and 009."
    R11, "Sign-off holds port registers within 44 ps of the clk mean, but the
    plan set only 80 ps, so a tree 60 ps early passes the plan and
    fails.", "moderate", "The tree targets ±40 ps for port registers.", "Sign-off's
-   clocks check and the clock report (``make clock_reports``). Not yet run on a
-   routed layout."
+   clocks check and the clock report (``make clock_reports``) on the routed
+   layout, runs 008 and 009 (14.6 ps at SS, 6.3 ps at FF)."
    R12, "A bank gate driving two 25 fF macro clock pins and about 80 flops
    gives about 85 ps of clock slew at TT, against 60 ps.", "moderate", "Each
    macro's clock pins get their own BUFx12-class driver at the pins, and the
-   bank's flops separate leaves.", "Sign-off's clocks and electrical checks.
-   Not yet run on a routed layout."
+   bank's flops separate leaves.", "Sign-off's clocks and electrical checks on
+   the routed layout, runs 008 and 009 (clock slew 46.4 ps at TT)."
    S1, "With the core idle ``clk_div4`` stops, so a configuration written
    before a record never commits, the first four words use the old T and
    thresholds, and a second write hangs the bus.", "serious", "A COMMIT while
@@ -91,6 +95,36 @@ Runs are the testbench's ``+test`` names.
    fixed list passed both, and both give e = −384, pulling the loop off
    phase.", "serious", "The symmetric flag is derived from the crossing
    table.", "``misc`` on the xtable case"
+   H1, "Four mutants survived every run. Two sit on the scan-mode clock path of
+   ``clk_div4`` (the mux select inverter and the delay chain input stuck at 0),
+   because no run set ``scan_mode`` or toggled ``scan_clk``. One inverts bit 4
+   of the pair sum, which func reads only a cycle after it is loaded. One sets
+   slot 0's sample pick for an index outside −5 to 14.", "moderate",
+   "The ``adapt`` run plays a record with a scan capture
+   phase, in which ``clk_div4`` and ``clk_div2`` follow every word, and checks
+   the thresholds and the loop period at the ports. Mutant 0 changes only the
+   pick of a slot that holds no instant, and run 010 records its proof.", "``adapt`` catches 9, 10 and 22 (mutants 29 of 30 and
+   20 of 20)"
+   H2, "Loop latency sits exactly at its limit of 10 cycles, and the testbench
+   infers the cycle from the port to the core from port timing.", "moderate",
+   "A probe on the RTL measures it at the registers for both words of a pair,
+   at full rate and under input and output stalls, and fails over 10. A word
+   queued behind others in the input buffer waits up to seven advances more,
+   which the probe does not cover.", "``make latency`` (first word 10, second
+   9, run 010), and the plan's Loop latency section"
+   H3, "Sign-off records a clock skew of 155 ps in clk against the clock
+   report's 27.4 ps, and nothing explained it.", "low", "None to the tree. The
+   figure spans the two divider flops, clocked 128 ps early to start the
+   divided trees, and no path joins them to another register. The clock report
+   now lists them and fails on any such path.", "``make clock_reports``, run 010"
+   H4, "The coverage column of R9 to R12 still named no routed
+   layout.", "low", "Each now names the run that covers it.", "Runs 008 and 009"
+   H5, "Scan chain lengths were reported nowhere, and shift time follows the
+   longest chain.", "low", "The plan's Scan section lists each chain's clock,
+   length and inversion. The longest, 1,111 flops, is 18% over the mean of 938,
+   and 13 chains on clk is the most that one tree per chain allows, so the
+   chains stay as they are.", "The scan flush (``make scan_flush``) and the
+   stitch log of every layout"
 
 Status
 ------

@@ -304,8 +304,52 @@ Edge  Stage                                         Clock                   Regi
 
 The two ``clk_div2`` edges come as words 2m + 6 and 2m + 8 enter. Word 2m + 9
 enters at edge 10 with its P already corrected, so the latency is 10 clk
-cycles, which is the limit. The ``phase_step`` run measures it. Beats and hits
-leave the core ``CORE_DEPTH`` = 9 edges after their word entered.
+cycles, which is the limit. The second word of the pair is loaded one edge
+later, so its latency is 9 cycles. Beats and hits leave the core
+``CORE_DEPTH`` = 9 edges after their word entered.
+
+The ``phase_step`` run of the testbench infers the latency from port timing,
+because the testbench may not reach inside the design. ``make latency`` measures
+it at the registers in a probe that runs on the RTL only. It counts from the
+clk edge that writes a word into its input buffer entry to the first edge at
+which ``position`` holds a P that includes the correction of that word's pair.
+At full rate it counts clk edges. Under stalls it counts the edges at which the
+core advanced (``gclk`` edges) after the load edge, up to and including the
+position edge, and gives the clk cycles as well. The limit of 10 applies to the
+full-rate count and to every advance count. ``make checks_test`` runs the probe
+with ``+limit=9`` to see it fail.
+
+The probe keeps the phase error of every word before the measured one at zero,
+so that P stays exactly 0 at T = 4.0. Its record holds each symbol for two UI,
+steps the levels 0, 1, 2, 3, 2, 1 and ramps linearly from one symbol to the
+next, so every transition is symmetric and both of its instants sit on nominal
+levels. From the measured word on, the waveform is one sample late, and each
+transition then gives an error of +1024. The probe checks that the measured
+word makes the record's first nonzero word sum, that its pair makes the first
+nonzero pair sum, and that the first P other than 0 is exactly that pair's
+correction (KP = 0). We measure pair 8 (words 16 and 17) of a 32-word record.
+
+Input stalls drop ``smp_valid`` in about half of the cycles. Output stalls hold
+``edg_ready`` low in about three cycles of four from the load of the measured
+word until its correction, so the core stops with the pair inside it. Each
+stall case runs three seeds and fails if no stall falls between the load and
+the position edge. ``make latency`` measured:
+
+==============  ===========  ========  ==========
+Stalls          Word         Advances  clk cycles
+==============  ===========  ========  ==========
+none            first (16)   10        10
+none            second (17)  9         9
+input           first        10        17 to 19
+input           second       9         16 to 18
+output          first        10        16 to 22
+output          second       9         14 to 17
+==============  ===========  ========  ==========
+
+In every case the correction lands in P of word 25 (2m + 9). The probe does not
+cover a word that is loaded while earlier words wait in the input buffer, which
+happens under sustained backpressure on the edge stream. Such a word enters the
+core one advance later for each word ahead of it, up to seven.
 
 Adaptation delay
 ~~~~~~~~~~~~~~~~
@@ -607,3 +651,25 @@ stitched by location after a first global placement. Only the reset
 synchronizers and the divider flops, which have asynchronous resets, stay out
 of the chains. Every other flop has a synchronous reset or none. Data registers
 have none, and valids, counters and state have one.
+
+The stitch script splits clk's scan flops into 13 strips of equal count from
+west to east and orders each strip north along its west half and back south, so
+that a chain starts and ends near its pins on the south edge. The lengths below
+are those of run 009. A chain with an odd number of flops inverts.
+
+=========================  ============  =====  =======
+Chains                     Clock         Flops  Inverts
+=========================  ============  =====  =======
+0, 1, 3, 5, 7, 9 and 11    clk           1,110  no
+2, 4, 6, 8, 10 and 12      clk           1,111  yes
+13                         ``clk_div2``  83     yes
+14                         ``clk_div4``  57     yes
+15                         ``pclk``      434    no
+=========================  ============  =====  =======
+
+Of the 15,010 scan flops, 14,436 are on clk. The mean chain is 938 flops
+long and the longest, 1,111, is 18% over it, so a load takes 1,111 ``scan_clk``
+cycles (11.1 us at 100 MHz). Shared out by flop count alone, clk would take 15.4
+of the 16 chains, but each of the three small trees needs a chain of its own,
+so 13 is the most that clk can have without a lockup latch between trees, and
+13 strips of equal count is the shortest longest chain under that rule.

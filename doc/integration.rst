@@ -1,0 +1,350 @@
+Vistula-CDR integration notes
+=============================
+
+Vistula-CDR is one flat hard block, ``vistula_cdr``, of 209.196 x 131.760 um
+in ASAP7 with routing on M1 to M7. Its core of 204.876 x 127.440 um starts at
+(2.160, 2.160) in die coordinates and holds 79,720 placed cells and the twelve
+fakeregfile_128x64 histogram macros, which fill the east in two rows. The chip
+drives it with clk from the PLL and with pclk, feeds it samples from the
+acquisition memory controller on the west edge and takes edge times on the
+east edge. Three vertical corridors of M7 stay open over the block for the
+chip's buses. The function, clocking and floorplan are given in the
+specification, and the ports and registers in the interface specification.
+
+Every measured figure in these notes comes from the hand-off run, which is
+run 009 at commit dd3a29d. It built the layout from a clean checkout and gave
+SIGNOFF PASS in both modes at SS, TT and FF.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views below into build/handoff from the final
+layout, together with the clock reports of ``make clock_reports``.
+``manifest.txt`` names the commit that the hand-off was built from and lists
+every file with its SHA-256 sum and contents. Before writing it, the step
+checks the abstract against the floorplan and refuses reports that are older
+than the layout or were made without sign-off's extracted parasitics.
+
+=================================  =============================================================
+File                               Contents
+=================================  =============================================================
+``vistula_cdr.gds``                layout with metal fill on M2 to M6 (datatype 5 of each
+                                   metal). The macros have no layout here and appear as their
+                                   outlines alone.
+``vistula_cdr.lef``                abstract with size, signal pins, VDD and VSS pins on M7 and
+                                   obstructions on M1 to M7
+``vistula_cdr_slow.lib``           timing model at SS (0.63 V, 100 C)
+``vistula_cdr_fast.lib``           timing model at FF (0.77 V, 0 C)
+``vistula_cdr.v``                  final netlist with the 15,010 scan flops stitched into 16
+                                   chains, without fill
+``vistula_cdr.spef``               parasitics extracted from the final layout
+``vistula_cdr_func.sdc``           constraints of functional mode
+``vistula_cdr_shift.sdc``          constraints of scan shift
+``crossing_paths_slow.txt``,       every path between clk, ``clk_div2`` and ``clk_div4``, the
+``crossing_paths_fast.txt``        worst path to each endpoint, setup and hold, at SS and FF
+``crossing_skew.txt``              skew between clk and each divided clock at the crossing flops
+``clock_summary.txt``              clock targets against the measured figures, SS and FF
+``manifest.txt``                   commit and file list
+=================================  =============================================================
+
+The two timing models are written from the routed database and its parasitics,
+one corner a session, since with both corners loaded the fast model would take
+the slow clock-to-output. They cover functional mode only. The constraints
+they are written with have no driving cells, because the model would count a
+driver into every arc, and clock source latency is set to 0. Arcs are taken
+from the clock pins, so they include the block's own insertion delay. For
+example the model at SS puts ``smp_ready`` 456 to 485 ps after a sharp clk
+edge at the pin into 3 fF, and about 274 ps of that is the clock's way to the
+``smp_ready`` register. The clock-tree path arcs of clk and pclk carry the
+insertion delay for the chip's tree builder. The model writer leaves out
+exceptions given with ``-to`` and warns that the model may therefore be too
+tight. Here they are only the bounds between clk and pclk inside the block.
+
+The abstract grows the block's own shapes into obstructions instead of
+blocking each layer over the whole die. On M1 to M6 they cover the core. On
+M7 they are the block's straps and clock trunks. The corridor obstructions of
+the floorplan are removed before the abstract is written, so nothing of the
+block shows in the corridors.
+
+The SDC files are the constraints of each mode as the timer reads them behind
+the clock tree at SS. They stand alone, since the mean-arrival procedure that
+the project's constraints source is resolved into plain commands, and every
+port delay names its reference register (see Port timing).
+
+The crossing reports hold 1,164 paths at each corner. They show every path
+timed as a single-cycle synchronous path, with no false path and no multicycle
+path, and no path between ``clk_div2`` and ``clk_div4``.
+
+=====================  =========  ==========  ==========  ==========
+Paths                  Endpoints  Setup, SS   Hold, SS    Hold, FF
+=====================  =========  ==========  ==========  ==========
+clk to ``clk_div2``    83         +169.3 ps   +59.8 ps    +38.0 ps
+clk to ``clk_div4``    57         +150.7 ps   +78.0 ps    +40.7 ps
+``clk_div2`` to clk    343        +27.6 ps    +83.2 ps    +33.2 ps
+``clk_div4`` to clk    99         +76.0 ps    +88.8 ps    +34.8 ps
+=====================  =========  ==========  ==========  ==========
+
+Clocks
+------
+
+Only clk and pclk come from the chip in functional mode. Both enter on the
+north edge and pass a root mux that selects ``scan_clk`` in shift. The core's
+clock gate makes ``gclk`` from clk, and a two-bit divider on ``gclk`` makes the
+divided clocks. ``clk_div2`` is its bit 0 and ``clk_div4`` its bit 1, each
+through a clock mux, and the SDC defines them as generated clocks on the mux
+outputs (``u_clocks.u_div2_mux.u_cell/Y`` and ``u_clocks.u_div4_mux.u_cell/Y``).
+Because the divider counts core advances, the divided clocks stop whenever the
+core stalls, and their edges always coincide with clk edges. For that reason
+they stay inside and are not ports. No port is timed to a divided clock, and
+every crossing between clk and the divided clocks lies inside the block, where
+it is timed as synchronous.
+
+The chip's tree ends at the clk pin, and the block's tree adds the insertion
+delay below. The specification caps it at 350 ps for clk and 420 ps for the
+divided clocks, so that the chip can balance the block's registers with those
+of the acquisition memory controller, whose port timing counts from the same
+edge (see Port timing). Latest and mean arrivals are taken from the clk or
+pclk port at the rising edge, midway between early and late.
+
+==============  ==============  ==============  ==============  ==============  ==========
+Clock           Latest, SS      Mean, SS        Latest, FF      Mean, FF        Limit
+==============  ==============  ==============  ==============  ==============  ==========
+clk             296.3 ps        284.4 ps        189.6 ps        181.9 ps        350 ps
+``clk_div2``    286.5 ps        285.8 ps        171.2 ps        170.4 ps        420 ps
+``clk_div4``    295.2 ps        294.1 ps        177.6 ps        176.3 ps        420 ps
+pclk            280.7 ps        279.7 ps        174.1 ps        173.0 ps
+==============  ==============  ==============  ==============  ==============  ==========
+
+Skew stays within 27.4 ps in clk and under 3 ps in the other domains at SS, and
+between clk and the divided clocks at the crossing flops it is 21.0 and
+21.7 ps at SS and 14.9 and 7.7 ps at FF, against 80 ps.
+
+pclk is asynchronous to every other clock. Its tree has root delay that brings
+it to clk's insertion, so that the four trees meet when ``scan_clk`` drives
+them all. ``scan_clk`` runs in shift only, where every root mux selects it,
+and it reaches the registers 281.3 ps after its pin at SS on the mean.
+
+Port timing
+-----------
+
+The budgets are those of the specification (section Port budgets). Each is
+counted from the mean clk (or pclk) arrival at the block's registers, not
+from the clock pin, so the chip meets it when its own registers see the same
+edge as the block's. Every output comes from a flop, and no path joins two
+ports. The hand-off SDC writes each delay against one register, the one whose
+clock arrival lies nearest the mean at SS, with ``-reference_pin``::
+
+    set_input_delay 360.0000 -clock [get_clocks {clk}] -max -add_delay \
+        -reference_pin [get_pins {g_bank[10].u_bank.free_slot[10]$_DFFE_PP_/CLK}] \
+        [get_ports {smp_data[0]}]
+
+=====================================  =====  ==========  ======================================  ======
+Ports                                  Mode   Max delay   Reference register                      Load
+=====================================  =====  ==========  ======================================  ======
+``smp_data``, ``smp_valid``            func   360 ps      ``g_bank[10].u_bank.free_slot[10]``
+``smp_ready``                          func   360 ps      same                                    3 fF
+``edg_data``, ``edg_valid``            func   445 ps      same                                    10 fF
+``edg_ready``                          func   445 ps      same
+APB inputs                             func   5 ns        ``u_apb.read_item[2]``
+``prdata``, ``pready``, ``pslverr``    func   5 ns        same                                    5 fF
+``scan_in``, ``scan_out`` 0 to 12      func   444.45 ps   ``g_bank[10].u_bank.free_slot[10]``     3 fF
+``scan_in[13]``, ``scan_out[13]``      func   888.89 ps   ``u_core.u_loop.period[7]``             3 fF
+``scan_in[14]``, ``scan_out[14]``      func   1777.78 ps  ``u_core.u_adapt.target[27]``           3 fF
+``scan_in[15]``, ``scan_out[15]``      func   5 ns        ``u_apb.read_item[2]``                  3 fF
+``scan_in``, functional ports          shift  5 ns        ``g_bank[0].u_bank.above_count[10]``
+``scan_out``                           shift  5 ns        same                                    5 fF
+=====================================  =====  ==========  ======================================  ======
+
+In shift every port but ``scan_clk``, ``scan_mode`` and ``scan_en`` has a
+delay against ``scan_clk``, clk, pclk and the resets included, with the loads
+of functional mode.
+
+The minimum delay is 0 on every port. The chip must therefore not change an
+input before the clock edge reaches the block's registers, and it gets no hold
+time on an output beyond that edge. The block's worst hold slack, +6.2 ps at
+FF, is on such an input path (``pwdata[31]``). The worst output setup slack is
++149.8 ps at SS on ``edg_valid``. The constraints assume that every input,
+clocks included, is driven by a BUFx4_ASAP7_75t_L. The resets are asynchronous
+at the pins. Inside, each is bounded to one clk period from its pin to the
+synchronizers, so the chip need not align them to a clock.
+
+Pins and corridors
+------------------
+
+Pins are 24 nm wide and 84 nm deep at the die edge, spread evenly in the order
+given. ``flow/pins.tcl`` places them and the abstract gives their coordinates.
+
+=====  =====  ============================================================  =================
+Edge   Layer  Ports, in order                                               Span (um)
+=====  =====  ============================================================  =================
+West   M4     ``smp_data[0]`` to ``smp_data[127]``, ``smp_valid``,          y 4.62 to 127.12
+              ``smp_ready``, from south to north
+East   M4     ``edg_data[0]`` to ``edg_data[63]``, ``edg_valid``,           y 40.14 to 91.60
+              ``edg_ready``, from south to north
+North  M5     ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``,     x 50.89 to 101.29
+              ``prdata``, ``pready``, ``pslverr``, from west to east
+North  M5     ``pclk``, ``presetn``, ``clk``, ``rst_n``, ``scan_clk``       x 102.59 to 106.62
+South  M5     ``scan_in[i]`` then ``scan_out[i]`` for i = 0 to 15,          x 5.77 to 123.28
+              ``scan_mode``, ``scan_en``, from west to east
+=====  =====  ============================================================  =================
+
+The clk pin sits at x = 104.60 um, above the clock root. The east pins lie in
+the band between the macro rows, which span x = 126.82 to 207.00 um, the south
+row from y = 2.16 um and the north row from y = 96.00 um.
+
+A third of the M7 tracks belong to the chip's buses. They run in three
+vertical corridors over the whole die height, each one ninth of the core width
+(22.764 um) and centred at 1/6, 1/2 and 5/6 of it.
+
+========  ==========  ==========  ==========
+Corridor  Centre      From x      To x
+========  ==========  ==========  ==========
+West      36.306 um   24.924 um   47.688 um
+Middle    104.598 um  93.216 um   115.980 um
+East      172.890 um  161.508 um  184.272 um
+========  ==========  ==========  ==========
+
+The block has no wire, via, pin or fill on M7 in the corridors, and the
+floorplan check on the final layout confirmed it. The rest of M7 over the
+block carries its supply straps and clock trunks and is not free for the chip.
+
+Power
+-----
+
+The block has one supply, VDD, and one ground, VSS, and its pins are the M7
+straps of its grid. They are vertical, 0.544 um wide and run from
+y = 2.151 um to 129.609 um. Each VSS strap has a VDD strap 0.992 um to its
+east, and the pairs repeat every 10.8 um from x = 3.888 um, with the straps
+that would fall in a corridor left out. That leaves 13 VDD straps and 12 VSS
+straps, since the VDD strap at 48.08 um is just east of the west corridor and
+its VSS partner is inside it. The chip's grid must connect to every one of
+them from above.
+
+=====  ==================================================================================
+Net    Left edges of the M7 straps (um)
+=====  ==================================================================================
+VDD    4.880, 15.680, 48.080, 58.880, 69.680, 80.480, 91.280, 123.680, 134.480, 145.280,
+       156.080, 188.480, 199.280
+VSS    3.888, 14.688, 57.888, 68.688, 79.488, 90.288, 122.688, 133.488, 144.288, 155.088,
+       187.488, 198.288
+=====  ==================================================================================
+
+Below them the grid has M6 straps (0.288 um) and M5 straps (0.12 um) at a
+pitch of 5.4 um, rails on M1 and M2 along the cell rows, and M5 straps at a
+pitch of 2.7 um over each macro that take up its M4 supply pins.
+``flow/pdn.tcl`` builds it.
+
+On the workload run at TT the block draws 32.9 mW. Of that, 26.2 mW is in the
+macros, which is the 2.0 mW assumed for each plus about 0.19 mW each from their
+timing view. The cells take 6.6 mW, of which 1.9 mW is in the clock trees. The
+static drop at that power is 0.98% on VDD (6.85 mV) and 0.93% on VSS
+(6.5 mV), against 3%. It was computed with ideal supplies along all 25 M7
+straps, which stands for the chip's grid feeding the block from above. The
+worst point is the macro of bank 3 at (176.08, 112.94) um, under the east
+corridor where the grid has no M7. The drop of the chip's grid down to the
+straps adds to these figures, so the chip's own grid has to stay within what
+the chip's limit leaves after them.
+
+Resets and start-up
+-------------------
+
+``rst_n`` resets the engine and ``presetn`` the APB side. Both are asserted
+asynchronously and released through synchronizers inside the block, and in
+shift ``scan_mode`` holds both inactive. Both clocks must run while either
+reset is low, because each reset clears the handshakes at both of their ends.
+The interface specification (section Resets) gives the effect of each reset
+on every port and state.
+
+===========  ===============  ==========================================  ==========================================
+Reset        Minimum low      Alone                                       First access after release
+===========  ===============  ==========================================  ==========================================
+``rst_n``    64 clk cycles    The engine, both streams, the banks and     The APB registers answer at once.
+             (57 ns)          the counters are reset. The APB registers   Engine-side reads and CTRL writes end
+                              keep their values.                          with ``pslverr`` until ENGINE_READY
+                                                                          rises, about 138 clk cycles and up to
+                                                                          3 pclk cycles after release.
+                                                                          ``smp_ready`` stays low until a START.
+``presetn``  4 pclk cycles    The APB registers return to their reset     ``pready`` stays low until two pclk
+             (40 ns)          values. The engine keeps running its        edges after release, and an access
+                              record.                                     presented then is carried out afresh.
+===========  ===============  ==========================================  ==========================================
+
+A typical start-up runs as follows:
+
+#. Run clk and pclk, hold both resets low for their minimum lengths and
+   release them.
+#. Poll STATUS until it reads 0x00000003 (ENGINE_READY and IDLE, no command
+   or clear busy).
+#. Write the configuration registers. PERIOD must lie within about 0.15% of
+   the record's UI, which is the loop's pull-in range.
+#. Write CTRL.START and poll until CMD_BUSY clears. START commits every field
+   and sets up the engine, and ``smp_ready`` then rises.
+#. Stream the record. It ends after RECORD_LEN words or on a DRAIN, and
+   STATUS.IDLE then rises.
+#. Read the counters and histograms.
+
+COMMIT applies every field except PERIOD, LEVELS and RECORD_LEN at the next
+group boundary, during a record or while IDLE, without a new START. The
+interface specification (section Records and commands) gives the commands in
+full.
+
+Test
+----
+
+Scan is full. Every flop except the six reset synchronizer flops and the two
+divider flops, which have asynchronous resets, is an SDFH scan flop, and the
+15,010 of them form 16 chains, each within one clock tree so that no lockup
+latch is needed. The specification (section Scan) lists the chains with their
+clocks, lengths and inversion as the hand-off run stitched them. SDFH has a QN
+output only, so every stage inverts and a chain of odd length inverts as a
+whole. A BUFx2_ASAP7_75t_L sits at each ``scan_in`` and ``scan_out`` pin and a
+BUFx4_ASAP7_75t_L on ``scan_en`` and ``scan_mode``, none of which inverts.
+
+In shift ``scan_mode`` and ``scan_en`` are both held at 1. Every root mux then
+selects ``scan_clk`` at up to 100 MHz, every clock gate is open through its
+test input and both resets are held inactive, so clk and pclk may idle. The
+project's scan flush simulation drives each ``scan_in`` after the falling
+edge of ``scan_clk`` and samples each ``scan_out`` just before the next rising
+edge. It expects ``scan_out[i]`` to repeat ``scan_in[i]`` after as many shifts
+as chain i has flops, inverted where the chain inverts. A full load takes as
+many shifts as the longest chain has flops. The shift constraints give every
+port half the ``scan_clk`` period each way, with 3.51 ns of setup slack left
+at SS.
+
+In functional mode the test controls are held at 0, and each ``scan_out``
+follows the last flop of its chain and is timed at half a period of that
+chain's clock. Capture, with ``scan_mode`` at 1 and ``scan_en`` at 0, is not a
+constrained mode and was not timed.
+
+Estimates and limitations
+-------------------------
+
+* The macros have a typical-only timing view, which the constraints derate by
+  10% either way in every mode and corner. Every figure on a path through a
+  macro is therefore an estimate.
+* The macros have no layout. The GDS holds their outlines, and DRC and LVS
+  took them as black boxes from their LEF pins, so the chip's merge must
+  supply their layout.
+* The drop figures assume ideal supplies along the M7 straps, because no bump
+  map or chip grid was available, and 2.0 mW a macro. Both the drop and the
+  power are estimates. The activity came from a simulation without cell
+  delays, so glitch power is left out.
+* The loop's pull-in range of about 0.15% comes from the specification's
+  analysis of the loop gain. The testbench runs one record 0.1% off and none
+  nearer the bound.
+* The estimate was about 50,000 placed cells. Synthesis gave 72,134 cells and
+  placement 79,720 with taps, clock trees and repair. Most of them are in the
+  twelve banks with their queues and counters (about 3,000 cells each) and in
+  the slicer, which spans the whole sample word. The outline was derived from
+  that synthesis, which gives a core of 26,109 um2 where the estimate gave
+  about 18,000 um2.
+* The DRC deck ran on 59 of the die's 294 windows, and its 26,792 markers in
+  14 rules that stock blocks also break were not judged. The kit has no LVS
+  deck, so LVS traced the metal to the cells' pins without extracting devices.
+  The kit has no antenna rules either, so antennas were not checked.
+* Sign-off records a clock skew figure of 155 ps that it does not judge. It is
+  the spread of all clk sinks, and its earliest two are the divider flops,
+  which are clocked 128 ps ahead of the other clk registers so that the divided
+  trees that start at them land with clk. No timed path joins them to any other
+  register, which the clock report checks, and without them clk spreads
+  27.4 ps (run 010).
