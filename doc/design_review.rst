@@ -103,7 +103,9 @@ Runs are the testbench's ``+test`` names.
    "The ``adapt`` run plays a record with a scan capture
    phase, in which ``clk_div4`` and ``clk_div2`` follow every word, and checks
    the thresholds and the loop period at the ports. Mutant 0 changes only the
-   pick of a slot that holds no instant, and run 010 records its proof.", "``adapt`` catches 9, 10 and 22 (mutants 29 of 30 and
+   pick of a slot that holds no instant. A sequential proof shows it equal at
+   every port under stated limits (run 010), which the equivalence checker
+   could not decide.", "``adapt`` catches 9, 10 and 22 (mutants 29 of 30 and
    20 of 20)"
    H2, "Loop latency sits exactly at its limit of 10 cycles, and the testbench
    infers the cycle from the port to the core from port timing.", "moderate",
