@@ -12,8 +12,9 @@ chip's buses. The function, clocking and floorplan are given in the
 specification, and the ports and registers in the interface specification.
 
 Every measured figure in these notes comes from the hand-off run, which is
-run 009 at commit dd3a29d. It built the layout from a clean checkout and gave
-SIGNOFF PASS in both modes at SS, TT and FF.
+run 012 at commit 4f0c607, the release run of release 1.0. It built the layout
+from a clean checkout and gave SIGNOFF PASS with the release bars in both modes
+at SS, TT and FF. Its layout equals that of runs 009 and 011 byte for byte.
 
 Hand-off views
 --------------

@@ -23,3 +23,4 @@ run,date,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 009,2026-12-24,dd3a29d clean checkout make signoff,final,15.5,0,6.8,0,0,15501,SIGNOFF PASS 29 checks with record; own checks 4 of 4; figures equal to run 008
 010,2026-12-24,run 009 build read; new checks only,final,15.5,0,6.8,0,0,15501,clock report divider flops 0 outside paths; latency 10/9; mutants-only run 29/30 20/20
 011,2026-12-24,4f0c607 clean checkout make signoff --record,final,15.5,0,6.8,0,0,15501,SIGNOFF PASS 28 checks with die-area goal; mutants 29/30 20/20; own checks 5 of 5; hand-off pass
+012,2026-12-24,4f0c607 clean checkout make signoff --release,final,15.5,0,6.8,0,0,15501,release 1.0: SIGNOFF PASS 29 checks with release bars and record; own checks 5 of 5; hand-off pass
