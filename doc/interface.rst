@@ -104,14 +104,41 @@ or ENGINE_READY is 0, or a START while IDLE is 0, ends with ``pslverr`` and does
 nothing. The host polls CMD_BUSY between commands. A write with more than one
 bit set is refused with ``pslverr``, and a write of 0 does nothing.
 
-A COMMIT applies every field except PERIOD, LEVELS and RECORD_LEN, which take
-effect only at START, at the next group boundary (just before a word 4g enters
-the core). While IDLE the engine advances on up to four empty words to reach
-that boundary, so the snapshot is in force before the next record. A commit
-during a record waits for words to reach its boundary, and the words already in
-the pipeline may see a mix of old and new fields. Exact results are therefore
-given only for configurations committed while IDLE. CLEAR takes 128 cycles and
-STATUS.CLEAR_BUSY is 1 meanwhile.
+A COMMIT applies every field except PERIOD, LEVELS, RECORD_LEN and HOLDOFF,
+which take effect only at START, at the next group boundary (just before a word
+4g enters the core). While IDLE the engine advances on up to four empty words
+to reach that boundary, so the snapshot is in force before the next record. A
+commit during a record waits for words to reach its boundary, and the words
+already in the pipeline may see a mix of old and new fields. Exact results are
+therefore given only for configurations committed while IDLE. CLEAR takes 128
+cycles and STATUS.CLEAR_BUSY is 1 meanwhile.
+
+Hold-off
+~~~~~~~~
+
+Release 1.1 adds the HOLDOFF register, which leaves the first words of a record
+out of the histograms, typically the words in which the loop settles after
+START. Word w of a record is the w-th word taken after START, counted from 0 as
+WORDS counts them. A transition belongs to the word whose beat carries its later
+instant. A transition of a word w < HOLDOFF reaches no bank. It makes no bin,
+BELOW or ABOVE count and no queue entry, and HITS does not count it. Like PERIOD
+and RECORD_LEN, HOLDOFF takes effect at START only. At its reset value of 0
+every transition is binned.
+
+The edge beats, the loop, the threshold adaptation, WORDS and SLIPS do not
+depend on HOLDOFF. NOCROSS counts every transition of the record that has no
+flagged crossing, held off or not, so with HOLDOFF above 0 it can exceed HITS.
+QSTALL counts only the stalls caused by hits that reach a queue. It can
+therefore be lower with HOLDOFF above 0, and the beats can then leave in other
+cycles, with the same content. A HOLDOFF at or above the record's length adds
+nothing to the histograms and leaves HITS at 0.
+
+The carry rule decides the word at the boundary. At T = 4.0 with P near −0.8,
+instant 0 of every word lies before the word's sample 0, and in the samples of
+the word before. With HOLDOFF = 50 the transition from the last instant of word
+49 to instant 0 of word 50 (at −50/64) is binned, although both instants and
+its crossing lie in the samples of word 49, while every transition of word 49
+is held off.
 
 Register map
 ------------
@@ -135,10 +162,11 @@ Address                 Name         Access  Reset       Fields
 0x002C                  WIN_HI       RW      0x00000200  15:0 signed, 1/128 sample
 0x0030                  BIN_SHIFT    RW      0x00000002  2:0
 0x0034                  RECORD_LEN   RW      0           31:0 words, 0 unbounded
+0x003C                  HOLDOFF      RW      0           31:0 words, held out of the histograms
 0x0040                  WORDS        RO      0           record words taken
-0x0044                  HITS         RO      0           transitions made
+0x0044                  HITS         RO      0           transitions binned, from word HOLDOFF on
 0x0048                  SLIPS        RO      0           instants dropped by the slip rule
-0x004C                  NOCROSS      RO      0           hits with no flagged crossing
+0x004C                  NOCROSS      RO      0           transitions with no flagged crossing
 0x0050                  QSTALL       RO      0           cycles with a word waiting and a queue stopping
                                                          the core
 0x0054                  CUR_PERIOD   RO                  19:0 T of the loop now
@@ -277,5 +305,16 @@ Where requests meet
        no effect.
    * - Configuration write during a record
      - No effect until the next COMMIT or START.
+   * - HOLDOFF written during a record
+     - No effect on that record. The next START applies it, and a COMMIT does
+       not.
+   * - START right after CLEAR, HOLDOFF above 0
+     - The clear has started before the record makes a hit, so every binned
+       hit is counted after it and the totals add up to HITS. Hits that reach
+       a bank while it clears wait in its queue and can stop the core, which
+       QSTALL counts. Held-off words make no queue entry and pass without
+       such a stall. With HOLDOFF at 128 or more no binned hit meets the clear.
+       The beats are the same for every HOLDOFF, and only the cycles in which
+       they leave can differ.
    * - Counter or bin at 2^32 − 1
      - It stays there. A merged increment that would pass it saturates.

@@ -275,6 +275,37 @@ the input register and the queue included, and zeroes the below and above
 counters. It then writes zeros to all 128 words while the queue holds the later
 hits, which are counted after the clear.
 
+Hold-off
+~~~~~~~~
+
+Release 1.1 leaves the words 0 to HOLDOFF − 1 of a record out of the
+histograms, as the interface specification describes. ``cdr_advance`` loads a
+32-bit down-counter from HOLDOFF at START and decrements it for every record
+word that it takes into the core, down to 0. A word taken while the counter is
+not 0 is marked as held off. The mark enters the core's first stage with its
+word and moves down a 9-stage shift register on ``gclk`` beside the word's data
+and then through the output register beside its hits, so that it arrives in
+binning as ``hit_held`` in the same cycle as the word's hit valids. The first
+binning stage clears the valid bits of a marked word's hits. They then reach
+no queue, no bin and no below or above counter, and HITS, which counts the hits
+that leave binning for the banks, leaves them out as well. NOCROSS is counted
+from the core's hit outputs ahead of binning and still includes them.
+
+The core makes every hit in the word that holds its later instant, which is the
+word the specification assigns it to. A transition that ends on an instant
+carried into the next word at a negative position is therefore marked with that
+next word, with no extra logic.
+
+A gate that compared the live WORDS counter with HOLDOFF at the binning input
+would be simpler, but it would open early. WORDS counts a word as it enters the
+input buffer, and at full rate that word's hits reach the first binning stage
+about 11 cycles later (one in the buffer, 9 core stages and the output
+register), so the gate would open about 11 words early. Under stalls the gap
+changes with the buffer's fill and the core's stops, and the histograms would
+then depend on backpressure. The mark travels with its word instead, like
+everything else the core carries, and the hold-off gives the same result under
+any stalls.
+
 Sizes and margins
 -----------------
 

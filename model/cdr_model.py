@@ -30,6 +30,7 @@ WIN_LO = 0x0028
 WIN_HI = 0x002C
 BIN_SHIFT = 0x0030
 RECORD_LEN = 0x0034
+HOLDOFF = 0x003C
 
 # bank order 0>1 0>2 0>3 1>0 1>2 1>3 2>0 2>1 2>3 3>0 3>1 3>2
 TYPES = [(a, b) for a in range(4) for b in range(4) if a != b]
@@ -84,6 +85,7 @@ class Config:
     win_lo: int = -512
     win_hi: int = 512
     bin_shift: int = 2
+    holdoff: int = 0
 
     def registers(self):
         return {
@@ -96,6 +98,7 @@ class Config:
             WIN_LO: self.win_lo & 0xFFFF,
             WIN_HI: self.win_hi & 0xFFFF,
             BIN_SHIFT: self.bin_shift & 7,
+            HOLDOFF: self.holdoff & COUNT_MAX,
         }
 
     @classmethod
@@ -115,6 +118,7 @@ class Config:
         config.win_lo = signed(values[WIN_LO], 16)
         config.win_hi = signed(values[WIN_HI], 16)
         config.bin_shift = values[BIN_SHIFT] & 7
+        config.holdoff = values[HOLDOFF] & COUNT_MAX
         return config
 
 
@@ -261,9 +265,14 @@ class Engine:
                     error = -sign * weight * (y_previous + y - 128 * thresholds[select])
                 word_error += error
 
-                kind = result.banks[bank].add(tie, config.win_lo, config.win_hi, config.bin_shift)
-                result.hits = increment(result.hits)
-                result.transitions.append((w, bank, tie, x6 is None, error, kind))
+                # A held-off transition still counts in NOCROSS above but reaches no bank.
+                held = w < config.holdoff
+                if held:
+                    kind = None
+                else:
+                    kind = result.banks[bank].add(tie, config.win_lo, config.win_hi, config.bin_shift)
+                    result.hits = increment(result.hits)
+                result.transitions.append((w, bank, tie, x6 is None, error, kind, held))
 
             self.previous = (w, p6, d, y)
 

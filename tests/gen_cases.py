@@ -203,11 +203,62 @@ CASES = [
     # past 2^13.
     Case("alt12", 512, 112, Waveform(ui=4.0, start=0.0, pattern=(1, 2), jitter=0.02),
          {"loop_en": 0, "win_lo": -192, "bin_shift": 7}),
+
+    # The record starts two samples off the symbol centres, and the words held off are those in
+    # which the loop settles, with hits outside the narrow window on both sides. The two types that
+    # are never crossed show that NOCROSS still counts in the held-off words.
+    Case("holdoff_random", 300, 120, Waveform(ui=4.4, start=2.0),
+         {"period": round(4.4 * model.ONE), "xtable": XTABLE_MISSED, "win_lo": -128, "win_hi": 128,
+          "bin_shift": 0, "holdoff": 64}),
+
+    # The loop settles with P near -0.7, so instant 0 of every word lies before the word's sample 0.
+    # Word 50 opens with such an instant that ends a transition from the last instant of word 49.
+    Case("holdoff_carry", 240, 121, Waveform(ui=4.0, start=-0.7), {"holdoff": 50}),
+
+    # HOLDOFF equal to the record length, and the largest value
+    Case("holdoff_beyond", 200, 122, Waveform(ui=4.0, start=0.5), {"xtable": XTABLE_MISSED, "holdoff": 200}),
+    Case("holdoff_beyond_max", 200, 122, Waveform(ui=4.0, start=0.5),
+         {"xtable": XTABLE_MISSED, "holdoff": model.COUNT_MAX}),
 ]
 
 
-def write_hex(path, values, digits):
-    lines = [HEADER] + [format(value, f"0{digits}x") for value in values]
+def carried_boundary(result, holdoff):
+    # the transition at slot 0 of word N, with both instants in that word's frame
+    previous = None
+    transitions = iter(result.transitions)
+    for trace in result.trace:
+        for slot, (p6, _, d) in enumerate(trace["slots"]):
+            if previous is not None and previous[2] != d:
+                transition = next(transitions)
+                if trace["word"] == holdoff and slot == 0:
+                    return {
+                        "word": trace["word"],
+                        "a6": previous[1] - 1024 * (trace["word"] - previous[0]),
+                        "b6": p6,
+                        "earlier_word": previous[0],
+                        "transition": transition,
+                    }
+            previous = (trace["word"], p6, d)
+    return None
+
+
+def boundary_note(case, result):
+    holdoff = case.config["holdoff"]
+    boundary = carried_boundary(result, holdoff)
+    assert boundary, f"{case.name}: word {holdoff} makes no transition at slot 0"
+    word, bank, tie, _, _, kind, held = boundary["transition"]
+    assert boundary["b6"] < 0 and boundary["earlier_word"] == holdoff - 1, f"{case.name}: instant 0 is not carried"
+    assert not held and isinstance(kind, int), f"{case.name}: the boundary transition is not binned"
+    earlier = [hit for hit in result.transitions if hit[0] == holdoff - 1]
+    assert earlier and all(hit[6] for hit in earlier), f"{case.name}: word {holdoff - 1} holds off nothing"
+
+    a, b = model.TYPES[bank]
+    return (f"HOLDOFF {holdoff}, first binned transition word {word} slot 0, a6 {boundary['a6']} b6 {boundary['b6']}, "
+            f"bank {bank} ({a}>{b}) TIE {tie} bin {kind}, after {len(earlier)} held off in word {holdoff - 1}")
+
+
+def write_hex(path, values, digits, notes=()):
+    lines = [HEADER] + [f"// {note}" for note in notes] + [format(value, f"0{digits}x") for value in values]
     path.write_text("\n".join(lines) + "\n")
 
 
@@ -233,8 +284,10 @@ def write_case(case, folder):
         final_thresholds(result),
     ]
 
+    notes = [boundary_note(case, result)] if case.name == "holdoff_carry" else []
+
     folder.mkdir(parents=True, exist_ok=True)
-    write_hex(folder / "meta.hex", meta, 8)
+    write_hex(folder / "meta.hex", meta, 8, notes)
     write_hex(folder / "config.hex", [value for write in writes for value in write], 8)
     write_hex(folder / "words.hex", words, 32)
     write_hex(folder / "beats.hex", result.beats, 16)
@@ -246,7 +299,7 @@ def write_case(case, folder):
 def main():
     for case in CASES:
         meta = write_case(case, ROOT / "tests" / "cases" / case.name)
-        print(f"{case.name:12s} words {meta[0]:5d} beats {meta[1]:5d} hits {meta[3]:6d} "
+        print(f"{case.name:18s} words {meta[0]:5d} beats {meta[1]:5d} hits {meta[3]:6d} "
               f"slips {meta[4]} nocross {meta[5]}")
 
 

@@ -2,6 +2,7 @@
 
 import re
 import sys
+from dataclasses import replace
 from functools import cache
 from pathlib import Path
 
@@ -15,6 +16,8 @@ import cdr_model as model  # noqa: E402
 import gen_cases  # noqa: E402
 
 CASES = {case.name: case for case in gen_cases.CASES}
+RELEASE_ONE = [name for name, case in CASES.items() if "holdoff" not in case.config]
+HOLDOFF_CASES = [name for name, case in CASES.items() if "holdoff" in case.config]
 
 # the definition's loop and adaptation delays, in words
 LOOP_DELAY = 9
@@ -44,6 +47,31 @@ def slot_transitions(result):
 
 def is_bin(kind):
     return isinstance(kind, int)
+
+
+def read_hex(path):
+    lines = path.read_text().splitlines()
+    return [int(line, 16) for line in lines if not line.startswith("//")]
+
+
+def committed(name):
+    folder = ROOT / "tests" / "cases" / name
+    writes = read_hex(folder / "config.hex")
+    registers = dict(zip(writes[0::2], writes[1::2]))
+    return {
+        "registers": registers,
+        "meta": read_hex(folder / "meta.hex"),
+        "words": read_hex(folder / "words.hex"),
+        "beats": read_hex(folder / "beats.hex"),
+        "bins": read_hex(folder / "bins.hex"),
+        "counters": read_hex(folder / "counters.hex"),
+    }
+
+
+def bank_totals(result):
+    bins = [count for bank in result.banks for count in bank.bins]
+    counters = [count for bank in result.banks for count in (bank.below, bank.above)]
+    return bins, counters
 
 
 # reset values
@@ -99,14 +127,16 @@ def test_bins_and_counters_add_up_to_hits(name):
     _, _, result = built(name)
     total = sum(sum(bank.bins) + bank.below + bank.above for bank in result.banks)
     assert total == result.hits
-    assert result.hits == len(result.transitions)
+    assert result.hits == sum(1 for hit in result.transitions if not hit[6])
 
 
 def test_every_binning_path_is_taken():
     paths = set()
     for name in CASES:
         config, _, result = built(name)
-        for _, _, tie, _, _, kind in result.transitions:
+        for _, _, tie, _, _, kind, held in result.transitions:
+            if held:
+                continue
             if kind == "above":
                 paths.add("above window" if tie >= config.win_hi else "above last bin")
             else:
@@ -214,7 +244,7 @@ def test_level_update_lands_on_word_twelve():
 # case properties
 
 @pytest.mark.parametrize("name", ["random_t4", "offset_step", "t4_cross", "t16", "alt03", "adapt", "xtable",
-                                  "level_pairs", "split_window", "alt12"])
+                                  "level_pairs", "split_window", "alt12", "holdoff_carry"])
 def test_tie_histograms_centred(name):
     # A threshold offset moves a rising type and its falling type apart, so the sampling phase is
     # judged on each pair together and each type alone gets twice the margin. A loop that slips
@@ -224,7 +254,7 @@ def test_tie_histograms_centred(name):
     ui = config.period / model.ONE * 128
     tail = len(words) - 400
     ties = {}
-    for word, bank, tie, nocross, _, _ in result.transitions:
+    for word, bank, tie, nocross, *_ in result.transitions:
         if word >= tail and symmetric[bank] and not nocross:
             ties.setdefault(bank, []).append(tie)
     assert ties
@@ -274,7 +304,7 @@ def test_level_pairs_give_every_bank_two_hits_a_word():
     # two macro words fill the bank's queue.
     _, _, result = built("level_pairs")
     words = {}
-    for word, bank, _, _, _, kind in result.transitions:
+    for word, bank, _, _, _, kind, _ in result.transitions:
         if is_bin(kind):
             words.setdefault((word, bank), []).append(kind // 2)
     for bank in range(model.BANKS):
@@ -324,3 +354,142 @@ def test_alt12_fills_one_odd_bin():
     bank = result.banks[4]
     assert bank.bins[1] == sum(bank.bins) + bank.below + bank.above
     assert 9 * bank.bins[1] >= 1 << 13
+
+
+# hold-off
+
+def test_holdoff_register():
+    config = model.Config(holdoff=model.COUNT_MAX)
+    assert model.Config().registers()[model.HOLDOFF] == 0
+    assert config.registers()[model.HOLDOFF] == model.COUNT_MAX
+    assert model.Config.from_registers(config.registers()).holdoff == model.COUNT_MAX
+    assert model.Config.from_registers({model.HOLDOFF: 40}).holdoff == 40
+    assert model.Config.from_registers({}).holdoff == 0
+
+
+@pytest.mark.parametrize("name", HOLDOFF_CASES)
+def test_holdoff_cases_add_up_to_hits(name):
+    config, _, result = built(name)
+    total = sum(sum(bank.bins) + bank.below + bank.above for bank in result.banks)
+    assert config.holdoff > 0
+    assert total == result.hits < len(result.transitions)
+    assert result.hits == sum(1 for hit in result.transitions if hit[0] >= config.holdoff)
+
+
+@pytest.mark.parametrize("name", RELEASE_ONE)
+def test_holdoff_zero_gives_the_committed_results(name):
+    # The committed files of every earlier case predate the register, so they are the reference.
+    files = committed(name)
+    assert model.HOLDOFF not in files["registers"]
+    for registers in (files["registers"], {**files["registers"], model.HOLDOFF: 0}):
+        config = model.Config.from_registers(registers)
+        assert config.holdoff == 0
+        result = model.run(config, files["words"])
+        bins, counters = bank_totals(result)
+        assert result.beats == files["beats"]
+        assert bins == files["bins"]
+        assert counters == files["counters"]
+        assert [result.hits, result.slips, result.nocross] == [files["meta"][3], files["meta"][4], files["meta"][5]]
+        assert not any(hit[6] for hit in result.transitions)
+
+
+@pytest.mark.parametrize("name", ["random_t4", "t4_cross", "adapt", "split_window"])
+def test_holdoff_changes_only_the_banks(name):
+    config, words, reference = built(name)
+    holdoff = len(words) // 3
+    held = model.run(replace(config, holdoff=holdoff), words)
+
+    assert held.beats == reference.beats
+    assert held.trace == reference.trace
+    assert held.updates == reference.updates
+    assert held.slips == reference.slips
+    assert held.nocross == reference.nocross
+    assert [hit[:6] for hit in held.transitions if not hit[6]] == [hit[:6] for hit in reference.transitions
+                                                                   if hit[0] >= holdoff]
+    assert all(hit[6] == (hit[0] < holdoff) for hit in held.transitions)
+    assert all(hit[5] is None for hit in held.transitions if hit[6])
+
+    expected = [model.Bank() for _ in range(model.BANKS)]
+    for word, bank, tie, *_ in reference.transitions:
+        if word >= holdoff:
+            expected[bank].add(tie, config.win_lo, config.win_hi, config.bin_shift)
+    assert bank_totals(held) == bank_totals(model.Result(banks=expected))
+    assert held.hits == sum(1 for hit in reference.transitions if hit[0] >= holdoff)
+
+
+def test_holdoff_random_leaves_out_the_settling():
+    config, words, result = built("holdoff_random")
+    reference = model.run(replace(config, holdoff=0), words)
+    assert 0 < config.holdoff < len(words)
+    assert result.hits < reference.hits
+    assert result.nocross == reference.nocross
+    assert any(hit[6] and hit[3] for hit in result.transitions)
+    for total in (lambda bank: bank.bins, lambda bank: [bank.below], lambda bank: [bank.above]):
+        assert [total(bank) for bank in result.banks] != [total(bank) for bank in reference.banks]
+        assert sum(sum(total(bank)) for bank in result.banks) < sum(sum(total(bank)) for bank in reference.banks)
+
+
+@pytest.mark.parametrize("name", ["holdoff_beyond", "holdoff_beyond_max"])
+def test_holdoff_beyond_the_record_gives_empty_banks(name):
+    config, words, result = built(name)
+    reference = model.run(replace(config, holdoff=0), words)
+    assert config.holdoff >= len(words)
+    assert result.hits == 0
+    assert all(not any(bank.bins) and bank.below == 0 and bank.above == 0 for bank in result.banks)
+    assert result.transitions and all(hit[6] for hit in result.transitions)
+    assert result.nocross == reference.nocross > 0
+    assert result.beats == reference.beats
+
+
+def test_holdoff_of_the_record_length_is_the_first_empty_one():
+    config, words, _ = built("holdoff_beyond")
+    assert config.holdoff == len(words)
+    last = model.run(replace(config, holdoff=len(words) - 1), words)
+    assert last.hits == sum(1 for hit in last.transitions if hit[0] == len(words) - 1) > 0
+
+
+def test_carried_instant_belongs_to_its_new_word():
+    # T = 5.0 with the loop off: word 0 takes instants at 0, 5 and 10, and its fourth, at 15, is
+    # carried into word 1 as instant 0 at -1. Word 0 makes 0>1 and 1>0, and the carried instant
+    # makes 0>1 in word 1 although both its instants and its crossing lie in word 0's samples.
+    config = model.Config(period=5 * model.ONE, loop_en=0)
+    words = [pack([32, 32, 32, 100, 100, 100, 100] + [32] * 8 + [100]), pack([100] * 16)]
+    assert [trace["position"] for trace in model.run(config, words).trace] == [0, -model.ONE]
+
+    counts = []
+    for holdoff in range(3):
+        result = model.run(replace(config, holdoff=holdoff), words)
+        counts.append(result.hits)
+        assert [hit[:3] for hit in result.transitions] == [(0, 0, -4), (0, 3, -126), (1, 0, 252)]
+        assert [hit[6] for hit in result.transitions] == [0 < holdoff, 0 < holdoff, 1 < holdoff]
+    assert counts == [3, 1, 0]
+
+    # a6 = 640 - 1024 = -384, b6 = -64, first rising pair (-2, -1) = (32, 100) against T0 = 64
+    # frac = floor(64*32/68) = 30, x6 = -98, TIE = -196 + 384 + 64 = 252, bin (252 + 512) >> 2 = 191
+    result = model.run(replace(config, holdoff=1), words)
+    assert result.banks[0].bins[191] == 1
+    assert sum(sum(bank.bins) + bank.below + bank.above for bank in result.banks) == 1
+
+
+def test_holdoff_carry_case_has_the_carried_boundary():
+    case = CASES["holdoff_carry"]
+    config, words, result = built("holdoff_carry")
+    holdoff = config.holdoff
+    boundary = gen_cases.carried_boundary(result, holdoff)
+    assert boundary and boundary["b6"] < 0 and boundary["earlier_word"] == holdoff - 1
+    word, bank, tie, _, _, kind, held = boundary["transition"]
+    assert word == holdoff and not held and is_bin(kind)
+    assert result.trace[holdoff]["position"] < 0
+
+    # the transitions of word N - 1 are held off, those of word N are not
+    earlier = [hit for hit in result.transitions if hit[0] == holdoff - 1]
+    assert earlier and all(hit[6] for hit in earlier)
+
+    # one word more holds the boundary off and takes it out of its bin
+    later = model.run(replace(config, holdoff=holdoff + 1), words)
+    in_word = sum(1 for hit in result.transitions if hit[0] == holdoff)
+    assert later.hits == result.hits - in_word
+    assert later.banks[bank].bins[kind] < result.banks[bank].bins[kind]
+
+    note = (ROOT / "tests" / "cases" / case.name / "meta.hex").read_text().splitlines()[1]
+    assert note == "// " + gen_cases.boundary_note(case, result)
