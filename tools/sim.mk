@@ -14,6 +14,15 @@ SIM_RTL = $(patsubst rtl/%,$(RTL_DIR)/%,$(call design_field,d["files"]))
 SIM_BENCH = $(call design_field,d["bench"]["files"])
 SIM_MODELS = tb/models/fakeregfile_128x64.sv $(sort $(wildcard tb/models/*_ASAP7_75t_*.sv))
 
+# GATE_NETLIST, the cell models and a netlist, takes the place of the RTL.
+# The models of the kit's cells then come from it, and only the clock gate
+# and the macro from tb/models.
+GATE_NETLIST ?=
+ifneq ($(GATE_NETLIST),)
+SIM_RTL = $(GATE_NETLIST)
+SIM_MODELS = tb/models/fakeregfile_128x64.sv $(sort $(wildcard tb/models/ICG*_ASAP7_75t_*.sv))
+endif
+
 # Verilator
 VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -DFUNCTIONAL --x-initial unique --x-assign unique --output-groups 4 -j 4 \
