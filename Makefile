@@ -8,6 +8,7 @@ include tools/flow.mk
 include flow/Makefile
 include tools/checks.mk
 include checks/Makefile
+include eco/Makefile
 
 SIGNOFF_CONFIG = signoff/vistula_cdr.toml
 PLACED_DEF = $(FLOW_BUILD)/place/vistula_cdr.def
@@ -37,25 +38,35 @@ early: $(PLACE_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 ci: model_test bench latency place check_place check_floorplan check_floorplan_test check_abstract_test early equiv \
-    checks_test
+    checks_test eco_bench
 
 # Sign-off: the layout from a clean checkout to GDS, the sign-off command, and
-# the project's own checks of what the command does not measure. A miss of an
-# own check is open when signoff/pending lists its key (a key without a colon).
+# the project's own checks of what the command does not measure, for release
+# 1.0 and then for the ECO of release 1.1 on its final layout. A miss of an own
+# check is open when signoff/pending lists its key (a key without a colon).
 OWN_CHECKS = scan_flush xcheck latency clock_reports check_floorplan_final
 SIGNOFF_THREADS ?= 8
 # --record renews runs/signoff.csv, which is then committed.
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff
-signoff: final picture
-	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(patsubst $(CURDIR)/%,%,$(FLOW_BUILD)) \
-	    -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || failed=1; \
-	for check in $(OWN_CHECKS); do \
+# own_checks CHECKS: runs each, and sets failed=1 for a miss that is not pending
+define own_checks
+	for check in $(1); do \
 	    if $(MAKE) --no-print-directory CHECK_STAGE=final $$check; then echo "OWN PASS $$check"; \
 	    elif grep -q "^$$check " signoff/pending; then echo "OWN OPEN $$check (signoff/pending)"; \
 	    else echo "OWN FAIL $$check"; failed=1; fi; \
-	done; \
+	done
+endef
+
+.PHONY: signoff
+signoff: final picture eco_final eco_picture
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(patsubst $(CURDIR)/%,%,$(FLOW_BUILD)) \
+	    -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || failed=1; \
+	$(call own_checks,$(OWN_CHECKS)); \
 	if $(MAKE) --no-print-directory handoff; then echo "HANDOFF PASS"; else echo "HANDOFF FAIL"; failed=1; fi; \
+	signoff run $(ECO_CONFIG) -D flow=$(patsubst $(CURDIR)/%,%,$(ECO_FLOW)) \
+	    -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || failed=1; \
+	$(call own_checks,$(ECO_OWN_CHECKS)); \
+	if $(MAKE) --no-print-directory eco_handoff; then echo "ECO HANDOFF PASS"; else echo "ECO HANDOFF FAIL"; failed=1; fi; \
 	exit $$failed

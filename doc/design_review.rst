@@ -5,7 +5,9 @@ The plan was reviewed before design work by working concrete cases through it.
 Rows R1 to R12 are that review's findings and rows S1 to S4 the cases of a
 second review of the plan. Every case held for the plan and was fixed there.
 Rows H1 to H5 come from reading the signed-off block, its reports and run
-records before hand-off.
+records before hand-off. Rows E1 to E6 are the cases of a review of the
+histogram hold-off of release 1.1, made as an ECO, read against the
+specification, the RTL and the planned change.
 Runs are the testbench's ``+test`` names.
 
 .. csv-table::
@@ -127,6 +129,43 @@ Runs are the testbench's ``+test`` names.
    and 13 chains on clk is the most that one tree per chain allows, so the
    chains stay as they are.", "The scan flush (``make scan_flush``) and the
    stitch log of every layout"
+   E1, "The 1.0 testbench reads 0x0038 and expects ``pslverr`` for an
+   unmapped address, so a HOLDOFF register there fails an unchanged 1.0 run,
+   and HOLDOFF = 0 could not be shown to be release 1.0.", "moderate", "HOLDOFF
+   sits at 0x003C, and 0x0038 stays unmapped. The claim is equality at every
+   port with HOLDOFF at 0 and no access to 0x003C.", "The 1.0 testbench,
+   unchanged, on the ECO's RTL and final netlist (``make
+   eco_release_bench``), and ``misc +holdoff``, which reads and writes 0x0038"
+   E2, "At HOLDOFF = 20 and full rate WORDS reaches 20 when word 19 enters the
+   input buffer, about 11 cycles before its hits reach binning, so a gate on
+   the live count lets words 8 to 19 in, and more under edge-stream
+   stalls.", "serious", "Each word is marked as it enters the core, and the
+   mark travels down the core beside its hits.", "``misc +holdoff`` at full
+   rate and under the latency probe's input and output stall patterns"
+   E3, "At T = 4.0 an instant at 14.984 in word 5 is carried into word 6 at
+   −1.016. A rule by sample position and the core's rule disagree at
+   HOLDOFF = 6.", "moderate", "A transition belongs to the word whose beat
+   carries its later instant, which is where the core makes the hit.", "The
+   boundary case ``holdoff_carry`` in ``misc +holdoff``"
+   E4, "START right after CLEAR with HOLDOFF = 200: in 1.0 the early hits wait
+   in the queues during the clear and QSTALL counts the stall. Held-off hits
+   make no entries, so QSTALL stays 0 and the edge stream's timing
+   changes.", "low", "QSTALL counts the stalls of hits that reach a queue. The
+   interface specification says that the beats keep their content and may
+   leave in other cycles.", "START after CLEAR in ``misc +holdoff``"
+   E5, "A repair that upsizes a start cell moves it at legalization, so the
+   goal of no moved cell fails, and a reason in a record does not lift a
+   goal.", "moderate", "The ECO script makes every start cell and start net
+   dont_touch during repair and locks the start cells around legalization.
+   The swept start cells stand under the frozen exceptions with their
+   reason.", "The ECO's sign-off, frozen placement and the goal of no moved
+   cell (run 013)"
+   E6, "About 65 new clk flops on the nearest chain give about 1,175 flops,
+   and the 1.0 floorplan check holds clk chains within one flop of each
+   other.", "moderate", "The new flops share the nearest chains of their
+   clock, capped so that the longest grows by at most 2%, and the ECO's
+   floorplan check holds each chain to the length that the ECO's record
+   lists.", "``make eco_check_floorplan`` and the ECO's scan flush (run 013)"
 
 Status
 ------

@@ -296,12 +296,24 @@ def check_corridors(report, macro, core, dbu):
                  f"none of {on_top} M7 shapes in {spans} um")
 
 
+def check_same(report, macro, released):
+    """An ECO's abstract against the released one: the same outline and pins."""
+    report.check("outline as released", macro["size"] == released["size"],
+                 f"{macro['size']} against {released['size']}")
+    differ = sorted(name for name in set(macro["pins"]) | set(released["pins"])
+                    if macro["pins"].get(name) != released["pins"].get(name))
+    report.check("pins as released", not differ,
+                 f"{len(differ)} pins differ, first {differ[0]}" if differ else
+                 f"all {len(released['pins'])} pins with the same direction, use and shapes")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True, help="abstract of the block")
     parser.add_argument("--config", required=True, help="layout settings (flow/config.mk)")
     parser.add_argument("--netlist", required=True, help="netlist whose top module gives the ports")
     parser.add_argument("--top", default="vistula_cdr")
+    parser.add_argument("--same-as", help="released abstract whose outline and pins an ECO's must keep")
     args = parser.parse_args()
 
     report = Report()
@@ -315,6 +327,8 @@ def main():
         check_sides(report, macro)
         check_supplies(report, macro, core, dbu)
         check_corridors(report, macro, core, dbu)
+        if args.same_as:
+            check_same(report, macro, read_abstract(args.same_as, args.top))
     except InputError as error:
         report.print() if report.rows else None
         print(f"FAIL  input: {error}")

@@ -26,6 +26,7 @@ CORRIDOR_CENTRES = (1 / 6, 1 / 2, 5 / 6)
 CORRIDOR_WIDTH = 1 / 9               # of the core width
 TOP_LAYER = "M7"
 CHAIN_CLOCKS = ["clk"] * 13 + ["clk_div2", "clk_div4", "pclk"]
+CHAIN_GROWTH = 0.02                  # of the longest chain, in an ECO
 
 # Clock tree roots: instances whose output starts each domain's tree
 CLOCK_ROOTS = {
@@ -533,7 +534,29 @@ def pass_through(master):
     return None
 
 
-def check_chains(report, design, masters):
+def read_chain_record(path):
+    """Chain lengths of an ECO's record: 'chain', index, length before, after, new flops."""
+    if not os.path.isfile(path):
+        raise InputError(f"{path}: missing")
+    record = {}
+    with open(path) as text:
+        for line in text:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] != "chain":
+                continue
+            if len(fields) != 5:
+                raise InputError(f"{path}: cannot read the chain line {line.strip()!r}")
+            chain, before, after = int(fields[1]), int(fields[2]), int(fields[3])
+            added = fields[4].split()
+            if after != before + len(added):
+                raise InputError(f"{path}: chain {chain} lists {len(added)} new flops from {before} to {after}")
+            record[chain] = (before, after)
+    if sorted(record) != list(range(len(CHAIN_CLOCKS))):
+        raise InputError(f"{path}: lists chains {sorted(record)}, not 0 to {len(CHAIN_CLOCKS) - 1}")
+    return record
+
+
+def check_chains(report, design, masters, chain_record=None):
     components = design["components"]
     nets = design["nets"]
     loads = {}
@@ -619,9 +642,21 @@ def check_chains(report, design, masters):
     report.check("scan chains", not problems and len(lengths) == 16,
                  "; ".join(problems[:4]) if problems else f"16 chains, each within its clock tree")
     clk_lengths = lengths[:13]
-    report.check("scan chain lengths", max(clk_lengths) - min(clk_lengths) <= 1 and all(lengths),
-                 "clk " + " ".join(map(str, clk_lengths)) +
-                 f"; clk_div2 {lengths[13]}, clk_div4 {lengths[14]}, pclk {lengths[15]}")
+    if chain_record is None:
+        report.check("scan chain lengths", max(clk_lengths) - min(clk_lengths) <= 1 and all(lengths),
+                     "clk " + " ".join(map(str, clk_lengths)) +
+                     f"; clk_div2 {lengths[13]}, clk_div4 {lengths[14]}, pclk {lengths[15]}")
+    elif len(lengths) == len(CHAIN_CLOCKS):
+        # An ECO's chains: each at its start length plus the new flops that the
+        # ECO's record lists for it, and the longest at most 2% longer.
+        wrong = [f"chain {chain} has {length}, not {chain_record[chain][1]}"
+                 for chain, length in enumerate(lengths) if length != chain_record[chain][1]]
+        longest_before = max(before for before, _ in chain_record.values())
+        limit = math.floor(longest_before * (1 + CHAIN_GROWTH))
+        report.check("scan chain lengths (ECO)", not wrong and max(lengths) <= limit,
+                     "; ".join(wrong[:4]) if wrong else
+                     f"every chain as recorded, longest {max(lengths)} against {limit} "
+                     f"({longest_before} before); " + " ".join(map(str, lengths)))
     unchained = scan_flops - chained
     report.check("every scan flop chained", not unchained, f"{len(unchained)} scan flops in no chain")
 
@@ -713,6 +748,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist, for the starting utilization")
     parser.add_argument("--config", required=True, help="layout settings (flow/config.mk)")
     parser.add_argument("--lef", action="append", help="LEF files (default: the platform's)")
+    parser.add_argument("--chain-record", help="an ECO's record of chain lengths, in place of the balance rule")
     args = parser.parse_args()
 
     report = Report()
@@ -724,7 +760,8 @@ def main():
         check_outline(report, design, masters, sites, args.netlist, dbu)
         macro_boxes = check_macros(report, design, masters, dbu)
         check_pins(report, design, macro_boxes)
-        check_chains(report, design, masters)
+        chain_record = read_chain_record(args.chain_record) if args.chain_record else None
+        check_chains(report, design, masters, chain_record)
         check_layers(report, design, settings, vias_lef, layers)
         check_corridors(report, design, vias_lef, via_extents_lef, dbu)
     except InputError as error:

@@ -16,8 +16,9 @@ CONFIG = os.path.join(ROOT, "flow", "config.mk")
 CASES = os.path.join(ROOT, "tests", "cases", "checks")
 
 
-def run(lef, netlist):
-    result = subprocess.run([sys.executable, CHECK, "--lef", lef, "--netlist", netlist, "--config", CONFIG],
+def run(lef, netlist, same_as=None):
+    extra = ["--same-as", same_as] if same_as else []
+    result = subprocess.run([sys.executable, CHECK, "--lef", lef, "--netlist", netlist, "--config", CONFIG] + extra,
                             capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
@@ -126,6 +127,19 @@ def main():
         block = pin_block(good, "edg_")
         code, output = check(good[:block.start()] + good[block.end():])
         cases.append(("pin left out", code == 1 and failed(output, "pins match the netlist")))
+
+        # An ECO's abstract against the released one: itself, a pin moved, the outline changed
+        code, output = run(args.lef, args.netlist, same_as=args.lef)
+        cases.append(("same as released", code == 0 and "PASS  pins as released" in output))
+        released = os.path.join(scratch, "released.lef")
+        with open(released, "w") as out:
+            out.write(moved(good, "edg_valid", lambda x1, y1, x2, y2: (x1, y1 + 0.5, x2, y2 + 0.5)))
+        code, output = run(args.lef, args.netlist, same_as=released)
+        cases.append(("pin moved since release", code == 1 and failed(output, "pins as released")))
+        with open(released, "w") as out:
+            out.write(good.replace(size.group(0), size.group(0).replace(size.group(1), number(width + 1)), 1))
+        code, output = run(args.lef, args.netlist, same_as=released)
+        cases.append(("outline changed since release", code == 1 and failed(output, "outline as released")))
 
     for name, passed in cases:
         print(f"{'PASS' if passed else 'FAIL'}  {name}")

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """The floorplan check must fail on bad inputs: a macro turned the wrong way, a
-missing DEF, a DEF cut short and routing in an M7 corridor. It runs on the
-flow's placed DEF."""
+missing DEF, a DEF cut short, routing in an M7 corridor and scan chains that
+miss an ECO's record. It runs on the flow's placed DEF."""
 
 import os
 import re
@@ -13,9 +13,10 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CHECK = os.path.join(ROOT, "flow", "check_floorplan.py")
 
 
-def run(def_file, netlist, config):
-    result = subprocess.run([sys.executable, CHECK, "--def", def_file, "--netlist", netlist, "--config", config],
-                            capture_output=True, text=True)
+def run(def_file, netlist, config, chain_record=None):
+    extra = ["--chain-record", chain_record] if chain_record else []
+    result = subprocess.run([sys.executable, CHECK, "--def", def_file, "--netlist", netlist, "--config", config]
+                            + extra, capture_output=True, text=True)
     return result.returncode, result.stdout
 
 
@@ -74,6 +75,29 @@ def main():
             flagged = re.search(r"^FAIL  M7 corridors clear", output, re.M) is not None
             cleared = re.search(r"^PASS  M7 corridors clear", output, re.M) is not None
             cases.append((name, (code == 1 and flagged) if fails else cleared))
+
+        # An ECO's chain record: as placed, one chain a flop short of its
+        # record, and every chain grown by 30 flops, over 2% for the longest
+        code, output = run(placed, netlist, config)
+        found = re.search(r"scan chain lengths +clk ([\d ]+); clk_div2 (\d+), clk_div4 (\d+), pclk (\d+)", output)
+        lengths = [int(value) for value in found.group(1).split()] + [int(found.group(n)) for n in (2, 3, 4)]
+        record = os.path.join(scratch, "eco_cells.tsv")
+
+        def chains(rows):
+            with open(record, "w") as out:
+                for chain, (before, added) in enumerate(rows):
+                    names = " ".join(f"new_{chain}_{n}" for n in range(added))
+                    out.write(f"chain\t{chain}\t{before}\t{before + added}\t{names}\n")
+            return run(placed, netlist, config, record)
+
+        code, output = chains([(length, 0) for length in lengths])
+        cases.append(("chains as recorded", re.search(r"^PASS  scan chain lengths \(ECO\)", output, re.M) is not None))
+        code, output = chains([(length, 1 if chain == 0 else 0) for chain, length in enumerate(lengths)])
+        cases.append(("chain short of its record", code == 1 and
+                      re.search(r"^FAIL  scan chain lengths \(ECO\) +chain 0 has", output, re.M) is not None))
+        code, output = chains([(length - 30, 30) for length in lengths])
+        cases.append(("chains grown over 2%", code == 1 and
+                      re.search(r"^FAIL  scan chain lengths \(ECO\) +every chain as recorded", output, re.M) is not None))
 
     for name, passed in cases:
         print(f"{'PASS' if passed else 'FAIL'}  {name}")
