@@ -14,9 +14,9 @@ SIM_RTL = $(patsubst rtl/%,$(RTL_DIR)/%,$(call design_field,d["files"]))
 SIM_BENCH = $(call design_field,d["bench"]["files"])
 SIM_MODELS = tb/models/fakeregfile_128x64.sv $(sort $(wildcard tb/models/*_ASAP7_75t_*.sv))
 
-# GATE_NETLIST, the cell models and a netlist, takes the place of the RTL.
-# The models of the kit's cells then come from it, and only the clock gate
-# and the macro from tb/models.
+# GATE_NETLIST, the package, the cell models and a netlist, takes the place of
+# the RTL. The models of the kit's cells then come from it, and only the clock
+# gate and the macro from tb/models.
 GATE_NETLIST ?=
 ifneq ($(GATE_NETLIST),)
 SIM_RTL = $(GATE_NETLIST)
@@ -37,20 +37,27 @@ $(SIM_BUILD)/verilator/bench: $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) design.json
 
 bench: $(SIM_BUILD)/verilator/bench
 
-# Every run of design.json, one log each, with its CPU time and last line
+# Every run of design.json, one log each, with its CPU time and last line.
+# BENCH_JOBS runs that many at once, which a netlist needs.
+BENCH_JOBS ?= 1
+
 bench-run: $(SIM_BUILD)/verilator/bench
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
-	{ failed=0; total=0; \
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	    > $(SIM_BUILD)/runs.txt
+	@tr '\n' '\0' < $(SIM_BUILD)/runs.txt | xargs -0 -P $(BENCH_JOBS) -I{} sh -c \
+	    'name=$$(echo "$$1" | sed "s/+//g; s/ /,/g"); \
+	     $(SIM_BUILD)/verilator/bench +verilator+seed+1 $$1 +period_ns=$(PERIOD_NS) > $(SIM_BUILD)/run.$$name.log 2>&1' \
+	    run {} || true
+	@{ failed=0; total=0; \
 	  while read -r args; do \
 	    name=$$(echo "$$args" | sed 's/+//g; s/ /,/g'); \
 	    log=$(SIM_BUILD)/run.$$name.log; \
-	    $(SIM_BUILD)/verilator/bench +verilator+seed+1 $$args +period_ns=$(PERIOD_NS) > $$log 2>&1; \
 	    cpu=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $$log); \
 	    last=$$(grep -v '^- \|^FIGURE ' $$log | tail -1); \
 	    printf '%-24s %7s s  %s\n' "$$name" "$$cpu" "$$last"; \
 	    total=$$(echo "$$total + $${cpu:-0}" | bc); \
 	    [ "$$last" = "BENCH PASS" ] || failed=$$((failed + 1)); \
-	  done; \
+	  done < $(SIM_BUILD)/runs.txt; \
 	  printf '%-24s %7s s  %d failed\n' total "$$total" $$failed; \
 	  [ $$failed -eq 0 ]; }
 
