@@ -105,8 +105,8 @@ nothing. The host polls CMD_BUSY between commands. A write with more than one
 bit set is refused with ``pslverr``, and a write of 0 does nothing.
 
 A COMMIT applies every field except PERIOD, LEVELS, RECORD_LEN and HOLDOFF,
-which take effect only at START, at the next group boundary (just before a word
-4g enters the core). While IDLE the engine advances on up to four empty words
+which take effect only at START. It applies them at the next group boundary
+(just before a word 4g enters the core). While IDLE the engine advances on up to four empty words
 to reach that boundary, so the snapshot is in force before the next record. A
 commit during a record waits for words to reach its boundary, and the words
 already in the pipeline may see a mix of old and new fields. Exact results are

@@ -145,8 +145,8 @@ eco_check_floorplan: $(ECO_FINAL_DB)
 # on the ECO's final netlist: with HOLDOFF at 0 the block is release 1.0.
 eco_release_bench: $(ECO_FINAL_DB) $(CELL_MODEL_FILE)
 	$(MAKE) --no-print-directory -f tools/sim.mk bench-run RTL_DIR=$(ECO_SRC)/rtl SIM_BUILD=$(ECO_CHECKS)/release_bench/rtl
-	$(MAKE) --no-print-directory -f tools/sim.mk bench-run GATE_NETLIST="$(CELL_MODEL_FILE) $(ECO_NETLIST)" \
-	    SIM_BUILD=$(ECO_CHECKS)/release_bench/netlist
+	$(MAKE) --no-print-directory -f tools/sim.mk bench-run GATE_NETLIST="$(ECO_SRC)/rtl/cdr_pkg.sv $(CELL_MODEL_FILE) $(ECO_NETLIST)" \
+	    SIM_BUILD=$(ECO_CHECKS)/release_bench/netlist BENCH_JOBS=6
 
 # Hand-off views of the ECO's layout, by the rules of 1.0's, whose database
 # they must not rebuild. The abstract keeps 1.0's outline and pins.

@@ -40,7 +40,29 @@ proc note {text} {
 remove_fillers
 foreach fill [$block getFills] { odb::dbFill_destroy $fill }
 set start_insts [dict create]
-foreach inst [$block getInsts] { dict set start_insts [$inst getName] [$inst getPlacementStatus] }
+set start_places [dict create]
+foreach inst [$block getInsts] {
+  dict set start_insts [$inst getName] [$inst getPlacementStatus]
+  dict set start_places [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
+}
+
+# Start cells that a step moved go back to their place, and the step is named.
+proc restore_start_cells {step} {
+  set moved 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::start_places $name]} continue
+    lassign [dict get $::start_places $name] x y orient
+    lassign [$inst getLocation] nx ny
+    if {$nx != $x || $ny != $y || [$inst getOrient] ne $orient} {
+      note "$step moved start cell $name from $x $y to $nx $ny, which goes back"
+      $inst setLocation $x $y
+      $inst setOrient $orient
+      incr moved
+    }
+  }
+  return $moved
+}
 set start_nets [dict create]
 foreach net [$block getNets] { dict set start_nets [$net getName] 1 }
 note "start: [dict size $start_insts] cells and [dict size $start_nets] nets without fillers and fill"
@@ -272,9 +294,11 @@ proc hold_start_cells {hold} {
 }
 
 proc legalize {} {
+  restore_start_cells "an earlier step"
   hold_start_cells 1
   detailed_placement
   hold_start_cells 0
+  if {[restore_start_cells legalization]} { utl::error FLW 974 "Legalization moved locked start cells." }
   check_placement
 }
 
@@ -361,7 +385,7 @@ dict for {leaf_name flops} $leaf_flops {
     set group [lrange $flops $first [expr {$first + $::env(CLOCK_GROUP) - 1}]]
     set index [llength $clock_buffers]
     set buffer [odb::dbInst_create $block [$driver getMaster] "eco_clock_$index"]
-    set net [odb::dbNet_create $block "eco_clock_$index"]
+    set net [odb::dbNet_create $block "eco_clock_net_$index"]
     $net setSigType CLOCK
     eco_connect $buffer A $feed
     [$buffer findITerm Y] connect $net
@@ -487,6 +511,8 @@ foreach net [$block getNets] {
   if {[dict exists $start_nets [$net getName]]} { $net setDoNotTouch 0 }
 }
 
+if {[restore_start_cells repair]} { legalize }
+
 # Routing
 # The wires of every start net that gained or lost a pin go, and the router
 # takes those nets again with the new ones.
@@ -545,7 +571,7 @@ for {set round 1} {$round <= 3} {incr round} {
       touch $net
       dict set rewired [$net getName] 1
       set buffer [insert_buffer -load_pins [list [sta::db_to_sta_pin [$inst findITerm $pin]]] \
-          -buffer_cell [$hold_buffer getName] -buffer_name eco_hold -net_name eco_hold \
+          -buffer_cell [$hold_buffer getName] -buffer_name eco_hold -net_name eco_hold_net \
           -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
       lappend hold_buffers [sta::sta_to_db_inst $buffer]
     }
@@ -559,6 +585,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   detailed_placement
   foreach name [dict keys $locked_new] { [$block findInst $name] setPlacementStatus PLACED }
+  if {[restore_start_cells "hold legalization"]} { utl::error FLW 975 "Hold legalization moved locked cells." }
   check_placement
   foreach name [dict keys $rewired] {
     set net [$block findNet $name]
