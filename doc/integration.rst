@@ -16,6 +16,43 @@ run 012 at commit 4f0c607, the release run of release 1.0. It built the layout
 from a clean checkout and gave SIGNOFF PASS with the release bars in both modes
 at SS, TT and FF. Its layout equals that of runs 009 and 011 byte for byte.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's layout with the hold-off ECO, and ``make
+eco_handoff`` writes its views into build/eco/handoff by the same rules as
+1.0's. The figures below come from run 014 (commit eade02c, working build),
+and the views have not yet been written by a release run.
+
+=================================  =============================================================
+View                               Change from 1.0
+=================================  =============================================================
+GDS                                1,128 cells added and 228 removed in the APB area and along
+                                   the path to binning, 2,142 nets routed again, fillers and
+                                   metal fill placed again around them. No start cell moved.
+LEF                                same outline and the same 322 pins, shapes included (checked
+                                   against 1.0's abstract). The M7 obstructions grow from 1,076
+                                   to 1,125 shapes where nets were routed again, all outside the
+                                   corridors.
+Timing models                      written afresh from the ECO's layout. The APB inputs drive
+                                   the new HOLDOFF register as well, and ``prdata`` and
+                                   ``pslverr`` come from new logic. The arcs were not compared
+                                   one by one with 1.0's.
+Netlist                            138 new scan flops (HOLDOFF, its snapshot, the engine's copy,
+                                   the down-counter and the mark), in chains 3 to 7 and 15. The
+                                   longest chain has 1,133 flops (1,111 before), so a full shift
+                                   takes 22 more ``scan_clk`` cycles.
+SPEF                               extracted from the ECO's layout
+SDC                                unchanged
+Reports                            made again on the ECO's layout. clk skews 31.4 ps at SS
+                                   (27.4 before), pclk 14.6 ps (under 3 before), and the crossing
+                                   skews are 19.4 and 22.5 ps at SS.
+=================================  =============================================================
+
+The mean pclk arrival at SS rose by about 10 ps with the clock leaf copies of
+the new flops, and every pclk port register stays within 12 ps of it. The
+insertion delays stay under their limits (clk 298.6 ps at SS).
+
 Hand-off views
 --------------
 

@@ -704,3 +704,11 @@ cycles (11.1 us at 100 MHz). Shared out by flop count alone, clk would take 15.4
 of the 16 chains, but each of the three small trees needs a chain of its own,
 so 13 is the most that clk can have without a lockup latch between trees, and
 13 strips of equal count is the shortest longest chain under that rule.
+
+Release 1.1's ECO adds 138 scan flops without stitching the chains again. Each
+new flop enters the chain of its clock in front of the nearest start flop of a
+chain that has fewer than 1,133 flops, 2% over 1,111. Chains 4, 5 and 6 then
+hold 1,133 flops, chain 3 1,111, chain 7 1,116 and chain 15 (pclk) 498, and a
+load takes 1,133 cycles (11.3 us). The ECO's floorplan check holds each chain
+to the length that the ECO's record lists for it, in place of the rule of one
+flop between clk chains.

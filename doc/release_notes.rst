@@ -1,5 +1,45 @@
-Vistula-CDR release 1.0
-=======================
+Vistula-CDR release notes
+=========================
+
+Release 1.1
+-----------
+
+Release 1.1 adds a histogram hold-off. The new register HOLDOFF (0x003C, reset
+0) leaves the transitions of the first HOLDOFF words of a record out of the
+twelve TIE histograms and out of HITS, so that the loop's settling after START
+does not reach the eye and jitter analysis. The interface specification gives
+its exact rule, and the plan how each word's mark travels beside its hits.
+With HOLDOFF at 0 the block behaves as release 1.0 at every port, which the
+unchanged 1.0 testbench shows on the new RTL and on the new final netlist.
+
+Chip integration already holds 1.0's views, so 1.1 is release 1.0's layout
+with a functional ECO, not a new layout. The RTL and testbench change is
+eco/holdoff.patch, which make applies to a copy, and ``make eco_final`` runs
+the ECO script on 1.0's final database: 1,128 cells added (917 copied gates,
+138 flops, 21 clock leaf buffers, 52 repair and hold buffers), 228 start cells
+swept and no start cell moved. The outline, pins and the order of pins are
+those of 1.0, and the new flops joined scan chains 3 to 7 and 15, whose
+longest now has 1,133 flops against 1,111.
+
+``make signoff`` signs off 1.0 and then the ECO in one call. The ECO has its
+own configuration (signoff/vistula_cdr_holdoff.toml) with the same limits, a
+frozen table against 1.0's final DEF, and goals of no moved cell and at most
+1,392 added cells. ``make eco_handoff`` writes its views into
+build/eco/handoff, and ``make handoff`` still writes 1.0's.
+
+Known limitations added by 1.1:
+
+* NOCROSS counts the transitions of held-off words too, and QSTALL and the
+  cycles in which beats leave can differ with HOLDOFF above 0, as the
+  interface specification states.
+* The hold-off run starts a record right after CLEAR with 64 words held off,
+  which outlast the clear, so no binned hit waits in a queue for a clear in
+  that run.
+* The pclk tree's mean arrival rose by about 10 ps with the ECO's clock leaf
+  copies on its trunk. It stays within 12 ps of every pclk port register.
+
+Release 1.0
+-----------
 
 Release 1.0 is the first hand-off of Vistula-CDR, the PAM4 clock-recovery
 engine, as one flat block in ASAP7 at 1.125 GHz with twelve fakeregfile_128x64
@@ -10,7 +50,7 @@ the same call. Run 011 at the same commit wrote the sign-off record that run
 012 compared with. The README gives every target against run 012.
 
 Contents
---------
+~~~~~~~~
 
 ==============================  ================================================================
 Part                            Where
@@ -39,7 +79,7 @@ between domains at the crossing flops, and a file list that names the commit
 the views were built from. The integration notes describe each view.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 * The loop pulls in over about 0.15% of frequency, so PERIOD must be set within
   that of the record's UI. KP = 0 is already the strongest proportional gain.
@@ -63,7 +103,7 @@ Known limitations
   clocks did not finish.
 
 Estimates
----------
+~~~~~~~~~
 
 * Timing on paths through the macros rests on their typical-only view, derated
   by 10%.

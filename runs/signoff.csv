@@ -15,3 +15,19 @@ vistula_cdr,setup_slack_ns,0.023346
 vistula_cdr,synth_cells,72134
 vistula_cdr,timed_endpoints,62186
 vistula_cdr,wire_length_um,438597
+vistula_cdr_holdoff,bench_loop_latency_cycles,10
+vistula_cdr_holdoff,bench_queue_stop_cycles,0
+vistula_cdr_holdoff,bench_ui_per_cycle,4
+vistula_cdr_holdoff,cell_area_um2,12126.8
+vistula_cdr_holdoff,core_area_um2,26109.4
+vistula_cdr_holdoff,die_area_um2,27563.7
+vistula_cdr_holdoff,excepted_endpoints,654
+vistula_cdr_holdoff,exceptions,10
+vistula_cdr_holdoff,hold_slack_ns,0.003983
+vistula_cdr_holdoff,max_delays_ns,0.88889
+vistula_cdr_holdoff,period_ns,0.88889
+vistula_cdr_holdoff,power_mw,33.1059
+vistula_cdr_holdoff,setup_slack_ns,0.024391
+vistula_cdr_holdoff,synth_cells,72589
+vistula_cdr_holdoff,timed_endpoints,62738
+vistula_cdr_holdoff,wire_length_um,448707

@@ -1,6 +1,9 @@
 # Release 1.1: the histogram hold-off as a functional ECO on release 1.0's
 # final layout, with the same limits
 include = "signoff/vistula_cdr.limits.toml"
+# The hold-off run takes about 45 minutes on the final netlist in gate-level
+# simulation, over the default time-out of 20.
+patience = 3
 design = "eco/design.json"
 
 [vars]

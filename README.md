@@ -7,8 +7,10 @@ detector and a second-order loop, adapts its three slicing thresholds, and
 returns the recovered edge times on a 64-bit stream and twelve time-interval-error
 histograms (one fakeregfile_128x64 macro per transition type) over APB. It is
 one flat block in ASAP7 at 1.125 GHz: 72,134 cells at synthesis, 79,720
-cells placed (taps, clock tree and repair included), and 12 macros. This is
-release 1.0, built from commit 4f0c607.
+cells placed (taps, clock tree and repair included), and 12 macros. Release
+1.0, built from commit 4f0c607, is signed off. Release 1.1 adds a histogram
+hold-off as a functional ECO on 1.0's layout; it is built and checked, and its
+release runs are still to be made (see Status).
 
 ![routed layout](doc/layout.png)
 
@@ -18,7 +20,49 @@ tests that cover them are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-**This is release 1.0, and the design is signed off.** The release was built
+### Release 1.1, the hold-off ECO: not yet released
+
+Release 1.1 adds the register HOLDOFF (0x003C), which leaves the first words
+of a record out of the histograms and HITS. It is release 1.0's layout with a
+functional ECO: eco/holdoff.patch changes a copy of the RTL and testbench,
+and `make eco_final` runs flow/eco.tcl on 1.0's final database. The ECO's
+configuration is [signoff/vistula_cdr_holdoff.toml](signoff/vistula_cdr_holdoff.toml),
+with the same locked limits, a frozen table against 1.0's final DEF and goals
+of no moved cell and at most 1,392 added cells. `make signoff` now signs off
+1.0 and then the ECO in one call.
+
+The figures of this part come from runs 013 and 014, at commit eade02c in the
+working build folder, not from a clean checkout. Run 014 gave 28 of 29
+checks passed with the record written: frozen (ports, pins, pin order,
+outline, placement), goals (0 moved, 1,128 added of at most 1,392),
+equivalence of all 15,168 registers with the patched synthesis, slack in both
+modes at SS, TT and FF (setup +24.4 ps, hold +4.0 ps), clocks, electrical,
+IR drop, DRC, LVS, routing, mutants (29 of 30, 20 of 20) and coverage. Its
+gate-level simulation missed one item by time-out: the hold-off run needs
+about 45 minutes on the final netlist against the default limit of 20, so
+the configuration now sets `patience = 3`. The own checks on the ECO's layout
+passed: scan flush through all 16 chains (longest 1,133 flops, 1,111 before),
+the four-state reset run, the latency probe (10 and 9), the clock reports,
+the floorplan check with the ECO's chain record, and release 1.0's testbench,
+unchanged, on the ECO's RTL and final netlist. 1.0's final DEF, rebuilt in the
+same folder, equals run 012's byte for byte.
+
+Open for release 1.1:
+
+- The release runs: `make signoff SIGNOFF_ARGS=--record` and then
+  `SIGNOFF_ARGS=--release`, each from a clean checkout with an empty build
+  folder. Until one of them gives SIGNOFF PASS at both configurations with
+  every own check, release 1.1 is not signed off.
+- The gate-level run of the hold-off run with `patience = 3` (row 014b of
+  runs/runs.csv).
+- The ECO's hand-off (`make eco_handoff`) ran on run 014's layout only.
+
+The layout picture with the ECO's new cells marked is
+[doc/layout_holdoff.png](doc/layout_holdoff.png).
+
+### Release 1.0: signed off
+
+**Release 1.0 is signed off.** The release was built
 from commit 4f0c607 by one `make signoff SIGNOFF_ARGS=--release` from a clean
 checkout with an empty build folder (run 012). It gave SIGNOFF PASS with the
 release bars, where nothing may be open: 29 checks passed in both modes at SS,
@@ -115,8 +159,14 @@ probe on the RTL, the flow through
 placement, the placed-layout checks (constraints that match nothing,
 unconstrained endpoints, macros, supplies, floorplan and scan targets), the
 equivalence of the placed netlist with the RTL, the bad-input tests of the
-project's own checks, and `signoff run --early` on the placed DEF. `.ci/run`
+project's own checks, `signoff run --early` on the placed DEF, and
+`signoff run --only lock,design,bench` on the ECO's configuration with its
+patched testbench. The ECO's layout stays out of CI. `.ci/run`
 installs what it needs and calls it.
+
+`make eco_final` builds the ECO's layout from 1.0's final one, and
+`make eco_handoff` its views into build/eco/handoff, with the abstract held to
+1.0's outline and pins.
 
 `make final` builds the layout from the committed files to GDS, and
 `make handoff` the hand-off set in build/handoff (GDS, LEF, Liberty at SS and
