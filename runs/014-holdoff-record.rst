@@ -35,8 +35,10 @@ against 0.7 s for ``misc`` alone, and ``misc`` alone took 326 s of CPU on the
 final netlist. At that ratio the hold-off run needs about 45 minutes at gate
 level, over the command's default of 20, and it had passed within the limit in
 run 013 only on a quieter machine. The ECO's configuration now sets
-``patience = 3``, and ``signoff run --only gatesim`` with it is recorded in
-runs.csv (row 014b).
+``patience = 3``. ``signoff run --only gatesim`` with it, on the same layout
+(run 014b), gave ``PASS  gatesim  24 of 24 items passed, 2997 s``: every run
+on the patched synthesis and the final netlist, from three random starts and
+from all ones. A whole run with both at once is left to the release runs.
 
 =====================================  ====================  ====================
 figure                                 release 1.0 (run 012)  ECO (run 014)

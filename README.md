@@ -40,7 +40,8 @@ modes at SS, TT and FF (setup +24.4 ps, hold +4.0 ps), clocks, electrical,
 IR drop, DRC, LVS, routing, mutants (29 of 30, 20 of 20) and coverage. Its
 gate-level simulation missed one item by time-out: the hold-off run needs
 about 45 minutes on the final netlist against the default limit of 20, so
-the configuration now sets `patience = 3`. The own checks on the ECO's layout
+the configuration now sets `patience = 3`, and with it `signoff run --only
+gatesim` passed 24 of 24 on the same layout (run 014b). The own checks on the ECO's layout
 passed: scan flush through all 16 chains (longest 1,133 flops, 1,111 before),
 the four-state reset run, the latency probe (10 and 9), the clock reports,
 the floorplan check with the ECO's chain record, and release 1.0's testbench,
@@ -53,8 +54,6 @@ Open for release 1.1:
   `SIGNOFF_ARGS=--release`, each from a clean checkout with an empty build
   folder. Until one of them gives SIGNOFF PASS at both configurations with
   every own check, release 1.1 is not signed off.
-- The gate-level run of the hold-off run with `patience = 3` (row 014b of
-  runs/runs.csv).
 - The ECO's hand-off (`make eco_handoff`) ran on run 014's layout only.
 
 The layout picture with the ECO's new cells marked is
