@@ -45,7 +45,8 @@ ci: model_test bench latency place check_place check_floorplan check_floorplan_t
 # 1.0 and then for the ECO of release 1.1 on its final layout. A miss of an own
 # check is open when signoff/pending lists its key (a key without a colon).
 OWN_CHECKS = scan_flush xcheck latency clock_reports check_floorplan_final
-SIGNOFF_THREADS ?= 8
+# One whole run at a time on this 15-core machine, so it gets 12 of them.
+SIGNOFF_THREADS ?= 12
 # --record renews runs/signoff.csv, which is then committed.
 SIGNOFF_ARGS ?=
 
