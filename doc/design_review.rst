@@ -5,7 +5,7 @@ The plan was reviewed before design work by working concrete cases through it.
 Rows R1 to R12 are that review's findings and rows S1 to S4 the cases of a
 second review of the plan. Every case held for the plan and was fixed there.
 Rows H1 to H5 come from reading the signed-off block, its reports and run
-records before hand-off. Rows E1 to E6 are the cases of a review of the
+records before hand-off. Rows E1 to E7 are the cases of a review of the
 histogram hold-off of release 1.1, made as an ECO, read against the
 specification, the RTL and the planned change.
 Runs are the testbench's ``+test`` names.
@@ -166,6 +166,12 @@ Runs are the testbench's ``+test`` names.
    clock, capped so that the longest grows by at most 2%, and the ECO's
    floorplan check holds each chain to the length that the ECO's record
    lists.", "``make eco_check_floorplan`` and the ECO's scan flush (run 013)"
+   E7, "The rule that bins, BELOW and ABOVE add up to HITS fails after a
+   CLEAR in mid-record or a saturated bin, so stated alone it is
+   wrong.", "low", "The interface specification states it for a record that
+   starts on cleared histograms and sees no CLEAR and no saturation.", "``misc``
+   with ``+holdoff`` compares bins, BELOW, ABOVE and HITS with the model
+   after each record"
 
 Status
 ------

@@ -11,18 +11,20 @@ east edge. Three vertical corridors of M7 stay open over the block for the
 chip's buses. The function, clocking and floorplan are given in the
 specification, and the ports and registers in the interface specification.
 
-Every measured figure in these notes comes from the hand-off run, which is
-run 012 at commit 4f0c607, the release run of release 1.0. It built the layout
-from a clean checkout and gave SIGNOFF PASS with the release bars in both modes
-at SS, TT and FF. Its layout equals that of runs 009 and 011 byte for byte.
+Outside the section on release 1.1, every measured figure in these notes comes
+from run 012 at commit 4f0c607, the release run of release 1.0. It built the
+layout from a clean checkout and gave SIGNOFF PASS with the release bars in
+both modes at SS, TT and FF. Its layout equals that of runs 009 and 011 byte
+for byte.
 
 Release 1.1
 -----------
 
 Release 1.1 is release 1.0's layout with the hold-off ECO, and ``make
 eco_handoff`` writes its views into build/eco/handoff by the same rules as
-1.0's. The figures below come from run 014 (commit eade02c, working build),
-and the views have not yet been written by a release run.
+1.0's. The views and figures below come from run 016, the release run of
+release 1.1 at commit 0b17085, whose ECO layout equals that of runs 014 and
+015 byte for byte.
 
 =================================  =============================================================
 View                               Change from 1.0

@@ -27,6 +27,25 @@ frozen table against 1.0's final DEF, and goals of no moved cell and at most
 1,392 added cells. ``make eco_handoff`` writes its views into
 build/eco/handoff, and ``make handoff`` still writes 1.0's.
 
+Release 1.1 was built from commit 0b17085 by one ``make signoff
+SIGNOFF_ARGS=--release`` from a clean checkout (run 016), which gave SIGNOFF
+PASS with the release bars at both configurations and passed every own check
+on both layouts. Run 015, at the same commit with ``--record``, wrote the
+record that run 016 compared with. Against release 1.0 (run 012):
+
+=====================================  ====================  ====================
+Figure                                 Release 1.0           Release 1.1
+=====================================  ====================  ====================
+Setup at SS, func                      +23.3 ps              +24.4 ps
+Hold at FF, func / shift               +6.2 / +6.2 ps        +4.0 / +6.1 ps
+Cells placed                           79,720                80,620
+Power on the workload, TT              32.9 mW               33.1 mW
+Static drop, VDD / VSS                 0.98% / 0.93%         0.98% / 0.93%
+clk skew at SS                         27.4 ps               31.4 ps
+pclk skew at SS                        under 3 ps            14.6 ps
+Longest scan chain                     1,111 flops           1,133 flops
+=====================================  ====================  ====================
+
 Known limitations added by 1.1:
 
 * NOCROSS counts the transitions of held-off words too, and QSTALL and the

@@ -28,3 +28,4 @@ run,date,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 014,2026-12-24,eade02c working build make eco_final + ECO signoff --record,eco final,16.5,0,5.2,0,0,15611,ECO 28 of 29 checks with record written; gatesim time-out of the hold-off run on the final netlist; frozen and goals pass; own checks and eco_handoff pass
 014b,2026-12-24,2bfdd19 working build signoff --only gatesim with patience 3,eco final,16.5,0,5.2,0,0,15611,ECO gatesim 24 of 24 in 2997 s; the hold-off run on the final netlist within the raised time-out
 015,2026-12-24,0b17085 clean checkout make signoff --record,final and eco final,16.5,0,5.2,0,0,15611,SIGNOFF PASS at both: 1.0 28 checks and ECO 29 checks with record written (unchanged); own checks 5 of 5 and 6 of 6; both hand-offs pass
+016,2026-12-25,0b17085 clean checkout make signoff --release,final and eco final,16.5,0,5.2,0,0,15611,release 1.1: SIGNOFF PASS with release bars at both (1.0 29 checks and ECO 30 checks incl. record); own checks 5 of 5 and 6 of 6; both hand-offs pass
