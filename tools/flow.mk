@@ -14,7 +14,7 @@ SYNTHESIZE = $(GATESYN) --run-record $(FLOW_BUILD)/synth/run.json $(SYNTH_SCRIPT
 
 # Layout stages of OpenROAD-flow-scripts, run by laypnr
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_BUILD=$(FLOW_BUILD) WORK_HOME=$(FLOW_BUILD)/orfs \
+    DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) FLOW_BUILD=$(FLOW_BUILD) WORK_HOME=$(FLOW_BUILD)/orfs \
     OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
 
 # One of the flow's own Tcl scripts on a database
