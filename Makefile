@@ -9,6 +9,7 @@ include flow/Makefile
 include tools/checks.mk
 include checks/Makefile
 include eco/Makefile
+include grade/Makefile
 
 SIGNOFF_CONFIG = signoff/vistula_cdr.toml
 PLACED_DEF = $(FLOW_BUILD)/place/vistula_cdr.def
@@ -27,7 +28,7 @@ bench:
 check_place: $(PLACE_DB)
 	@mkdir -p $(FLOW_BUILD)/check
 	@for mode in func shift; do \
-	    ODB_FILE=$(PLACE_DB) SDC_FILE=constraints/$$mode.sdc CHECK_DIR=$(FLOW_BUILD)/check \
+	    ODB_FILE=$(PLACE_DB) SDC_FILE=$$(if [ $$mode = func ]; then echo $(FUNC_SDC); else echo constraints/shift.sdc; fi) CHECK_DIR=$(FLOW_BUILD)/check \
 	        $(LAYOUT_TCL) flow/check_place.tcl > $(FLOW_BUILD)/check/$$mode.log 2>&1; \
 	    status=$$?; grep -E '^(FAIL|CHECK)' $(FLOW_BUILD)/check/$$mode.log; \
 	    if [ $$status -ne 0 ]; then echo "check_place failed in $$mode"; exit 1; fi; \

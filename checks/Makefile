@@ -4,6 +4,9 @@ CHECKS_BUILD ?= $(CURDIR)/build/checks
 REPORTS ?= $(CURDIR)/build/reports
 OPENROAD ?= openroad
 
+# clk period of the reset run and the latency probe, in ns
+CHECK_PERIOD_NS ?= 0.88889
+
 # Netlist of the stage that equivalence, scan flush and the reset run read
 CHECK_STAGE ?= place
 NETLIST ?= $(FLOW_BUILD)/$(CHECK_STAGE)/vistula_cdr.v
@@ -61,7 +64,7 @@ xcheck: $(NETLIST) $(CELL_MODEL_FILE)
 	printf '%s\n' $(CELL_MODEL_FILE) $(GATE_MODELS) $(RTL_FILES) checks/xcheck_tb.sv > $(XCHECK_DIR)/rtl.f
 	printf '%s\n' $(CELL_MODEL_FILE) $(GATE_MODELS) $(NETLIST) checks/xcheck_tb.sv > $(XCHECK_DIR)/netlist.f
 	@failed=0; for design in rtl netlist; do \
-	    $(SIMULATE) $(XCHECK_DIR)/$$design.f --top xcheck_tb > $(XCHECK_DIR)/$$design.log 2>&1; status=$$?; \
+	    $(SIMULATE) $(XCHECK_DIR)/$$design.f --top xcheck_tb +period_ns=$(CHECK_PERIOD_NS) > $(XCHECK_DIR)/$$design.log 2>&1; status=$$?; \
 	    echo "$$design: $$(grep -E 'XCHECK|known' $(XCHECK_DIR)/$$design.log | tr '\n' ' ')"; \
 	    if [ $$status -ne 0 ] || ! grep -q '^XCHECK PASS$$' $(XCHECK_DIR)/$$design.log; then failed=1; fi; \
 	done; \
@@ -73,7 +76,7 @@ LATENCY_DIR = $(CHECKS_BUILD)/latency
 latency: $(CELL_MODEL_FILE)
 	@mkdir -p $(LATENCY_DIR)
 	printf '%s\n' $(CELL_MODEL_FILE) $(GATE_MODELS) $(RTL_FILES) checks/latency_tb.sv > $(LATENCY_DIR)/files.f
-	@$(SIMULATE) $(LATENCY_DIR)/files.f --top latency_tb > $(LATENCY_DIR)/sim.log 2>&1; \
+	@$(SIMULATE) $(LATENCY_DIR)/files.f --top latency_tb +period_ns=$(CHECK_PERIOD_NS) > $(LATENCY_DIR)/sim.log 2>&1; \
 	    status=$$?; grep -E '^latency |LATENCY (PASS|FAIL)' $(LATENCY_DIR)/sim.log; \
 	    verdict=$$(grep -E 'LATENCY (PASS|FAIL)' $(LATENCY_DIR)/sim.log | tail -n 1); \
 	    if [ $$status -ne 0 ] || [ "$$verdict" != "LATENCY PASS" ]; then \
@@ -92,7 +95,7 @@ SPEF_NAME_fast = FF
 $(REPORTS)/clock_%.txt: FORCE
 	@test -n "$(CLOCK_DEF)" || { echo "clock_reports: no layout with clock trees in $(FLOW_BUILD)"; exit 1; }
 	@mkdir -p $(@D)
-	CORNER=$* DEF_FILE=$(CLOCK_DEF) SDC_FILE=constraints/func.sdc SPEF_FILE=$(SPEF_DIR)/$(SPEF_NAME_$*).spef REPORT_DIR=$(@D) \
+	CORNER=$* DEF_FILE=$(CLOCK_DEF) SDC_FILE=$(FUNC_SDC) SPEF_FILE=$(SPEF_DIR)/$(SPEF_NAME_$*).spef REPORT_DIR=$(@D) \
 	    $(OPENROAD) -no_init -threads $(THREADS) -exit checks/clock_report.tcl > $(@D)/clock_$*.log 2>&1 || \
 	    { rm -f $@; tail -20 $(@D)/clock_$*.log; exit 1; }
 

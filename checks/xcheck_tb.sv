@@ -4,7 +4,8 @@
 
 module xcheck_tb;
 
-  localparam real CLK_PERIOD_NS = 0.88889;
+  // clk period, 0.88889 ns unless +period_ns= gives the speed grade's
+  real clk_period_ns = 0.88889;
   localparam real PCLK_PERIOD_NS = 10.0;
   localparam int RST_CYCLES = 64;
   localparam int PRESET_CYCLES = 4;
@@ -37,7 +38,10 @@ module xcheck_tb;
 
   vistula_cdr dut (.*);
 
-  always #(CLK_PERIOD_NS / 2) clk = ~clk;
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    forever #(clk_period_ns / 2) clk = ~clk;
+  end
   always #(PCLK_PERIOD_NS / 2) pclk = ~pclk;
 
   // Watch

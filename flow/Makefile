@@ -10,14 +10,21 @@ PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(PLATFORM_LEF)/fakeregfile_128x64.lef
 
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# Design, constraints and settings. The speed grade passes its own (grade/Makefile).
+DESIGN_JSON ?= design.json
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+FUNC_SDC ?= constraints/func.sdc
+FLOW_CONFIGS ?= flow/config.mk
+BACKEND_CONFIGS ?= flow/config_backend.mk
+FLOW_CONFIG = $(lastword $(FLOW_CONFIGS))
+BACKEND_CONFIG = $(lastword $(BACKEND_CONFIGS))
 SYNTH_NETLIST = $(FLOW_BUILD)/synth/vistula_cdr.v
 FLOORPLAN_DB = $(FLOW_BUILD)/floorplan/vistula_cdr.odb
 PLACE_DB = $(FLOW_BUILD)/place/vistula_cdr.odb
 
-FLOORPLAN_SCRIPTS = flow/config.mk flow/dont_touch.tcl flow/pins.tcl flow/floorplan.tcl flow/macros.tcl \
+FLOORPLAN_SCRIPTS = $(FLOW_CONFIGS) flow/dont_touch.tcl flow/pins.tcl flow/floorplan.tcl flow/macros.tcl \
     flow/taps.tcl flow/pdn.tcl flow/write_def.tcl
-PLACE_SCRIPTS = flow/config.mk flow/scan_chains.tcl flow/report_timing.tcl
+PLACE_SCRIPTS = $(FLOW_CONFIGS) flow/scan_chains.tcl flow/report_timing.tcl
 
 # stamp FILE, INPUTS, WORDS: the sums of INPUTS and the WORDS (command lines)
 define stamp
@@ -34,26 +41,26 @@ place: $(PLACE_DB)
 
 # Synthesis
 $(STAMPS)/synth.sha256: FORCE
-	$(call stamp,$@,design.json $(RTL_FILES) constraints/func.sdc $(SYNTH_SCRIPT) tools/flow.mk flow/outline.py,$(SYNTHESIZE))
+	$(call stamp,$@,$(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/flow.mk flow/outline.py,$(SYNTHESIZE))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha256
 	@mkdir -p $(@D)
 	@rm -f $(@D)/run.json
 	@date +'synthesis started %T'
-	$(SYNTHESIZE) $(@D) constraints/func.sdc $(RTL_FILES) > $(@D)/synth.log 2>&1 || \
+	$(SYNTHESIZE) $(@D) $(FUNC_SDC) $(RTL_FILES) > $(@D)/synth.log 2>&1 || \
 	    { tail -20 $(@D)/synth.log; exit 1; }
 	@date +'synthesis ended %T'
 	python3 flow/outline.py $@ $(@D)/outline.mk $(CELL_LEFS)
 
 # Floorplan: outline, pins, corridors, scan flops, macros, taps and the power grid
 $(STAMPS)/floorplan.sha256: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$@,$(SYNTH_NETLIST) $(FLOW_BUILD)/synth/outline.mk constraints/func.sdc $(FLOORPLAN_SCRIPTS) \
+	$(call stamp,$@,$(SYNTH_NETLIST) $(FLOW_BUILD)/synth/outline.mk $(FUNC_SDC) $(FLOORPLAN_SCRIPTS) \
 	    tools/flow.mk,$(ORFS))
 
 $(FLOORPLAN_DB): $(STAMPS)/floorplan.sha256
 	@mkdir -p $(@D) $(ORFS_RESULTS)
 	cp $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
-	cp constraints/func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	cp $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
 	@date +'floorplan started %T'
 	$(ORFS) do-1_synth do-floorplan > $(@D)/flow.log 2>&1 || { tail -20 $(@D)/flow.log; exit 1; }
 	@date +'floorplan ended %T'
@@ -71,12 +78,12 @@ $(PLACE_DB): $(STAMPS)/place.sha256
 	@date +'placement ended %T'
 	cp $(ORFS_RESULTS)/3_place.odb $@
 	ODB_FILE=$@ DEF_FILE=$(@D)/vistula_cdr.def $(LAYOUT_TCL) flow/write_def.tcl > $(@D)/write_def.log 2>&1
-	ODB_FILE=$@ SDC_FILE=constraints/func.sdc $(LAYOUT_TCL) flow/report_timing.tcl > $(@D)/timing.txt 2>&1
+	ODB_FILE=$@ SDC_FILE=$(FUNC_SDC) $(LAYOUT_TCL) flow/report_timing.tcl > $(@D)/timing.txt 2>&1
 
 # Floorplan and scan targets on the placed layout
 check_floorplan: $(PLACE_DB)
 	python3 flow/check_floorplan.py --def $(FLOW_BUILD)/place/vistula_cdr.def --netlist $(SYNTH_NETLIST) \
-	    --config flow/config.mk
+	    --config $(FLOW_CONFIG) $(FLOORPLAN_CHECK_ARGS)
 
 check_floorplan_test: $(PLACE_DB)
 	FLOW_BUILD=$(FLOW_BUILD) python3 flow/test_check_floorplan.py
@@ -86,13 +93,13 @@ check_floorplan_test: $(PLACE_DB)
 # of the placement, and run on more threads.
 
 LONG_THREADS ?= 8
-BACKEND = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/config_backend.mk NUM_CORES=$(LONG_THREADS)
+BACKEND = $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(BACKEND_CONFIG) NUM_CORES=$(LONG_THREADS)
 CTS_DB = $(FLOW_BUILD)/cts/vistula_cdr.odb
 GRT_DB = $(FLOW_BUILD)/grt/vistula_cdr.odb
 ROUTE_DB = $(FLOW_BUILD)/route/vistula_cdr.odb
 FINAL_DB = $(FLOW_BUILD)/final/vistula_cdr.odb
 
-CTS_SCRIPTS = flow/config_backend.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_trunks.tcl \
+CTS_SCRIPTS = $(BACKEND_CONFIGS) flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_trunks.tcl \
     flow/shift_mode.tcl constraints/shift.sdc
 
 .PHONY: cts grt route final
@@ -199,12 +206,12 @@ $(FINAL_DB): $(STAMPS)/final.sha256
 # The same rules on the final layout, with its routing in the M7 corridors
 check_floorplan_final: $(FINAL_DB)
 	python3 flow/check_floorplan.py --def $(FLOW_BUILD)/final/vistula_cdr.def --netlist $(SYNTH_NETLIST) \
-	    --config flow/config.mk
+	    --config $(FLOW_CONFIG) $(FLOORPLAN_CHECK_ARGS)
 
 # Hand-off views: GDS, abstract, timing views at both corners, the final
 # netlist with its scan chains, parasitics and the constraints of both modes
 HANDOFF ?= $(CURDIR)/build/handoff
-HANDOFF_SCRIPTS = flow/handoff_liberty.tcl flow/handoff_layout.tcl constraints/func.sdc constraints/shift.sdc
+HANDOFF_SCRIPTS = flow/handoff_liberty.tcl flow/handoff_layout.tcl $(FUNC_SDC) constraints/shift.sdc
 HANDOFF_VIEWS = $(HANDOFF)/logs/views.sha256
 
 .PHONY: handoff check_abstract check_abstract_test picture
@@ -213,7 +220,7 @@ handoff: $(HANDOFF)/manifest.txt
 
 $(HANDOFF_VIEWS): $(FINAL_DB) $(HANDOFF_SCRIPTS)
 	@mkdir -p $(HANDOFF)/logs
-	grep -v set_driving_cell constraints/func.sdc > $(HANDOFF)/logs/func_views.sdc
+	grep -v set_driving_cell $(FUNC_SDC) > $(HANDOFF)/logs/func_views.sdc
 	for corner in slow fast; do \
 	    CORNER=$$corner ODB_FILE=$(FINAL_DB) SPEF_FILE=$(FLOW_BUILD)/final/vistula_cdr.spef \
 	    SDC_FILE=$(HANDOFF)/logs/func_views.sdc LIBERTY_FILE=$(HANDOFF)/vistula_cdr_$$corner.lib \
@@ -221,7 +228,7 @@ $(HANDOFF_VIEWS): $(FINAL_DB) $(HANDOFF_SCRIPTS)
 	    { tail -20 $(HANDOFF)/logs/liberty_$$corner.log; exit 1; }; \
 	done
 	ODB_FILE=$(FINAL_DB) SPEF_FILE=$(FLOW_BUILD)/final/vistula_cdr.spef LEF_FILE=$(HANDOFF)/vistula_cdr.lef \
-	    MODES="func constraints/func.sdc shift constraints/shift.sdc" HANDOFF_DIR=$(HANDOFF) \
+	    MODES="func $(FUNC_SDC) shift constraints/shift.sdc" HANDOFF_DIR=$(HANDOFF) \
 	    $(LAYOUT_TCL) flow/handoff_layout.tcl > $(HANDOFF)/logs/layout.log 2>&1 || \
 	    { tail -20 $(HANDOFF)/logs/layout.log; exit 1; }
 	cp $(FLOW_BUILD)/final/vistula_cdr.gds $(FLOW_BUILD)/final/vistula_cdr.v $(FLOW_BUILD)/final/vistula_cdr.spef $(HANDOFF)/
@@ -230,7 +237,7 @@ $(HANDOFF_VIEWS): $(FINAL_DB) $(HANDOFF_SCRIPTS)
 
 # Abstract against the floorplan: pin sides, supply straps, M7 corridors
 CHECK_ABSTRACT = python3 flow/check_abstract.py --lef $(HANDOFF)/vistula_cdr.lef --netlist $(HANDOFF)/vistula_cdr.v \
-    --config flow/config.mk
+    --config $(FLOW_CONFIG)
 
 check_abstract: $(HANDOFF_VIEWS)
 	$(CHECK_ABSTRACT)

@@ -336,6 +336,11 @@ def read_def(path):
 def read_config(path):
     settings = {}
     for word_line in open(path) if os.path.isfile(path) else []:
+        # A speed grade's settings include the release's from the same folder.
+        included = re.match(r"^\s*include\s+\$\(dir \$\(DESIGN_CONFIG\)\)(\S+)\s*$", word_line)
+        if included:
+            settings.update(read_config(os.path.join(os.path.dirname(path), included.group(1))))
+            continue
         found = re.match(r"^\s*(?:override\s+)?(?:export\s+)?([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$", word_line)
         if found:
             settings[found.group(1)] = found.group(2)
@@ -392,7 +397,7 @@ class Report:
         return failed == 0
 
 
-def check_outline(report, design, masters, sites, netlist, dbu):
+def check_outline(report, design, masters, sites, netlist, dbu, start_limit=None):
     die = design["die"]
     for row in design["rows"]:
         if row[3] not in sites:
@@ -405,9 +410,15 @@ def check_outline(report, design, masters, sites, netlist, dbu):
     height = (core[3] - core[1]) / dbu
     cells, macros = netlist_area(netlist, masters)
     start = (cells + macros) / (width * height)
-    report.check("utilization at start", abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"{100 * start:.2f}% of {width:.3f} x {height:.3f} um (target 52 +- 0.8): "
-                 f"cells {cells:.1f} um2, macros {macros:.1f} um2")
+    if start_limit is None:
+        report.check("utilization at start", abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                     f"{100 * start:.2f}% of {width:.3f} x {height:.3f} um (target 52 +- 0.8): "
+                     f"cells {cells:.1f} um2, macros {macros:.1f} um2")
+    else:
+        # A speed grade keeps the frozen outline, so its start follows from its netlist.
+        report.check("utilization at start", start <= start_limit / 100,
+                     f"{100 * start:.2f}% of {width:.3f} x {height:.3f} um (at most {start_limit:g}%): "
+                     f"cells {cells:.1f} um2, macros {macros:.1f} um2")
     aspect = width / height
     report.check("aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
                  f"{aspect:.3f} (target 1.6 +- 0.024); die {(die[2] - die[0]) / dbu:.3f} x "
@@ -748,6 +759,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist, for the starting utilization")
     parser.add_argument("--config", required=True, help="layout settings (flow/config.mk)")
     parser.add_argument("--lef", action="append", help="LEF files (default: the platform's)")
+    parser.add_argument("--max-start-utilization", type=float,
+                        help="percent; holds the start to this ceiling in place of the 52%% target")
     parser.add_argument("--chain-record", help="an ECO's record of chain lengths, in place of the balance rule")
     args = parser.parse_args()
 
@@ -757,7 +770,7 @@ def main():
         settings = read_config(args.config)
         design = read_def(args.def_file)
         dbu = design["units"]
-        check_outline(report, design, masters, sites, args.netlist, dbu)
+        check_outline(report, design, masters, sites, args.netlist, dbu, args.max_start_utilization)
         macro_boxes = check_macros(report, design, masters, dbu)
         check_pins(report, design, macro_boxes)
         chain_record = read_chain_record(args.chain_record) if args.chain_record else None

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """The floorplan check must fail on bad inputs: a macro turned the wrong way, a
-missing DEF, a DEF cut short, routing in an M7 corridor and scan chains that
-miss an ECO's record. It runs on the flow's placed DEF."""
+missing DEF, a DEF cut short, routing in an M7 corridor, scan chains that
+miss an ECO's record and a start over a speed grade's ceiling. It runs on the
+flow's placed DEF."""
 
 import os
 import re
@@ -13,8 +14,9 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CHECK = os.path.join(ROOT, "flow", "check_floorplan.py")
 
 
-def run(def_file, netlist, config, chain_record=None):
+def run(def_file, netlist, config, chain_record=None, start_limit=None):
     extra = ["--chain-record", chain_record] if chain_record else []
+    extra += ["--max-start-utilization", str(start_limit)] if start_limit is not None else []
     result = subprocess.run([sys.executable, CHECK, "--def", def_file, "--netlist", netlist, "--config", config]
                             + extra, capture_output=True, text=True)
     return result.returncode, result.stdout
@@ -98,6 +100,15 @@ def main():
         code, output = chains([(length - 30, 30) for length in lengths])
         cases.append(("chains grown over 2%", code == 1 and
                       re.search(r"^FAIL  scan chain lengths \(ECO\) +every chain as recorded", output, re.M) is not None))
+
+        # A speed grade's ceiling on the start, just under and just over it
+        code, output = run(placed, netlist, config)
+        start = float(re.search(r"utilization at start +([\d.]+)%", output).group(1))
+        code, output = run(placed, netlist, config, start_limit=start + 0.1)
+        cases.append(("start under the ceiling", re.search(r"^PASS  utilization at start", output, re.M) is not None))
+        code, output = run(placed, netlist, config, start_limit=start - 0.1)
+        cases.append(("start over the ceiling", code == 1 and
+                      re.search(r"^FAIL  utilization at start .*at most", output, re.M) is not None))
 
     for name, passed in cases:
         print(f"{'PASS' if passed else 'FAIL'}  {name}")

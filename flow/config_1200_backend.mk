@@ -1,0 +1,7 @@
+# Vistula-CDR at the 1.2 GHz speed grade: release 1.0's settings from the clock
+# tree on, with the grade's constraints and its own placement settings
+
+include $(dir $(DESIGN_CONFIG))config_backend.mk
+include $(dir $(DESIGN_CONFIG))config_1200.mk
+
+export CONSTRAINTS_SDC = $(PROJECT_ROOT)/constraints/func_1200.sdc

@@ -1,0 +1,37 @@
+# Failing setup endpoints of a stage at the slow corner, one line each:
+# slack, launch and capture clocks, start and end pins. PARASITICS is
+# placement (ideal clocks) or propagated (behind the tree, placement wires).
+
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+  foreach file [glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*] {
+    if {![string match *DFFHQN*X* $file]} { read_liberty $file }
+  }
+}
+read_liberty $lib_dir/fakeregfile_128x64.lib
+read_db $::env(ODB_FILE)
+if {$::env(PARASITICS) eq "propagated"} { set ::clock_tree_built 1 }
+read_sdc $::env(SDC_FILE)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+if {$::env(PARASITICS) eq "propagated"} { set_wire_rc -clock -layer M5 }
+estimate_parasitics -placement
+
+report_tns -digits 1
+report_wns -digits 1
+
+set out [open $::env(ENDPOINTS_FILE) w]
+set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack]
+foreach path $paths {
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  set launch [get_property $path startpoint_clock]
+  set capture [get_property $path endpoint_clock]
+  puts $out [format "%.1f\t%s\t%s\t%s\t%s" [get_property $path slack] \
+      [expr {$launch eq "" ? "-" : [get_name $launch]}] [expr {$capture eq "" ? "-" : [get_name $capture]}] \
+      [get_full_name $start] [get_full_name $end]]
+}
+close $out
+puts "failing endpoints [llength $paths]"
+
+report_checks -path_delay max -group_path_count 10 -format end -digits 1
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1

@@ -1,0 +1,119 @@
+# Vistula-CDR at 1.2 GHz, the speed grade of release 2.0: the specification's targets at the faster clocks.
+kind = "block"
+kit = "asap7"
+cells = 160000                  # ceiling: twice the corrected estimate of 80,000 placed cells
+
+[limits]
+ir_drop_pct = 3.0               # static drop per rail
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+[power]
+macro_mw = { fakeregfile_128x64 = 2.14 }  # 2.0 mW a histogram SRAM at 1.125 GHz, scaled by 1200/1125
+
+# Clocks, wherever a mode defines them. Setup uncertainty is 3% of each period, hold 8 ps.
+[[timing.clock]]
+name = ["clk"]
+modes = ["func", "shift"]
+period_ns = 0.83333             # 1.2 GHz
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = ["clk_div2"]
+modes = ["func", "shift"]
+period_ns = 1.66667             # 600 MHz
+uncertainty_ns = [0.008, 0.05]
+
+[[timing.clock]]
+name = ["clk_div4"]
+modes = ["func", "shift"]
+period_ns = 3.33333             # 300 MHz
+uncertainty_ns = [0.008, 0.1]
+
+[[timing.clock]]
+name = ["pclk"]
+modes = ["func", "shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["func", "shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
+# Functional ports, against the mean clock arrival at the block's registers, in ns as at 1.125 GHz.
+[[timing.port]]
+name = ["smp_data*", "smp_valid"]
+modes = ["func"]
+input_ns = [0.0, 0.36]          # acquisition memory controller, abutting
+
+[[timing.port]]
+name = ["smp_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.36]
+load_ff = 3.0
+
+[[timing.port]]
+name = ["edg_data*", "edg_valid"]
+modes = ["func"]
+output_ns = [0.0, 0.445]        # measurement engine, farther away
+load_ff = 10.0
+
+[[timing.port]]
+name = ["edg_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.445]         # returns over the same distance as the stream
+
+[[timing.port]]
+name = ["paddr*", "psel", "penable", "pwrite", "pwdata*"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["prdata*", "pready", "pslverr"]
+modes = ["func"]
+output_ns = [0.0, 5.0]
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]         # test ports, idle in functional mode
+output_pct = [0.0, 50.0]
+
+# Scan shift, against scan_clk.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]           # functional ports while the chains shift
+output_ns = [0.0, 5.0]
+
+# Every input, clocks too, is driven by a mid-size buffer.
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 3.0
+
+# Sustained throughput: four UI slots a clk cycle (4.8 GUI/s), less the record's own frequency offset.
+[[goal]]
+figure = "bench_ui_per_cycle"
+min = 3.99
+
+# Release 1.1's outline: die 209.196 x 131.760 um, so the speed grade drops into its place.
+[[goal]]
+figure = "die_area_um2"
+max = 27563.7
