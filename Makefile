@@ -38,13 +38,18 @@ check_place: $(PLACE_DB)
 early: $(PLACE_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-ci: model_test bench latency place check_place check_floorplan check_floorplan_test check_abstract_test early equiv \
-    checks_test eco_bench
+# The flow through placement and its checks run on the speed grade, the design
+# that changes. The testbench runs on all three configurations.
+ci: model_test bench eco_bench grade_bench latency grade_latency grade_place grade_check_place \
+    grade_check_floorplan grade_check_floorplan_test check_abstract_test grade_early grade_equiv checks_test
 
 # Sign-off: the layout from a clean checkout to GDS, the sign-off command, and
 # the project's own checks of what the command does not measure, for release
-# 1.0 and then for the ECO of release 1.1 on its final layout. A miss of an own
-# check is open when signoff/pending lists its key (a key without a colon).
+# 1.0, the ECO of release 1.1 on its final layout, and the 1.2 GHz speed grade
+# of release 2.0. make signoff_grade signs off the grade alone, after 1.0's and
+# 1.1's final DEFs have rebuilt byte for byte, so that a release run of the
+# grade fits in a session. A miss of an own check is open when signoff/pending
+# lists its key (a key without a colon).
 OWN_CHECKS = scan_flush xcheck latency clock_reports check_floorplan_final
 # One whole run at a time on this 15-core machine, so it gets 12 of them.
 SIGNOFF_THREADS ?= 12
@@ -60,8 +65,17 @@ define own_checks
 	done
 endef
 
-.PHONY: signoff
-signoff: final picture eco_final eco_picture
+# grade_signoff: the speed grade's sign-off, own checks and hand-off
+define grade_signoff
+	signoff run $(GRADE_CONFIG) -D flow=$(patsubst $(CURDIR)/%,%,$(GRADE_FLOW)) \
+	    -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || failed=1; \
+	$(call own_checks,$(GRADE_OWN_CHECKS)); \
+	if $(MAKE) --no-print-directory grade_handoff; then echo "GRADE HANDOFF PASS"; \
+	else echo "GRADE HANDOFF FAIL"; failed=1; fi
+endef
+
+.PHONY: signoff signoff_grade
+signoff: final picture eco_final eco_picture grade_final grade_picture
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(patsubst $(CURDIR)/%,%,$(FLOW_BUILD)) \
 	    -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || failed=1; \
@@ -71,4 +85,10 @@ signoff: final picture eco_final eco_picture
 	    -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || failed=1; \
 	$(call own_checks,$(ECO_OWN_CHECKS)); \
 	if $(MAKE) --no-print-directory eco_handoff; then echo "ECO HANDOFF PASS"; else echo "ECO HANDOFF FAIL"; failed=1; fi; \
+	$(grade_signoff); \
+	exit $$failed
+
+signoff_grade: released_defs grade_final grade_picture
+	@failed=0; \
+	$(grade_signoff); \
 	exit $$failed

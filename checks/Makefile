@@ -65,7 +65,7 @@ xcheck: $(NETLIST) $(CELL_MODEL_FILE)
 	printf '%s\n' $(CELL_MODEL_FILE) $(GATE_MODELS) $(NETLIST) checks/xcheck_tb.sv > $(XCHECK_DIR)/netlist.f
 	@failed=0; for design in rtl netlist; do \
 	    $(SIMULATE) $(XCHECK_DIR)/$$design.f --top xcheck_tb +period_ns=$(CHECK_PERIOD_NS) > $(XCHECK_DIR)/$$design.log 2>&1; status=$$?; \
-	    echo "$$design: $$(grep -E 'XCHECK|known' $(XCHECK_DIR)/$$design.log | tr '\n' ' ')"; \
+	    echo "$$design: $$(grep -E 'XCHECK|known|clk period' $(XCHECK_DIR)/$$design.log | tr '\n' ' ')"; \
 	    if [ $$status -ne 0 ] || ! grep -q '^XCHECK PASS$$' $(XCHECK_DIR)/$$design.log; then failed=1; fi; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "xcheck: failed, see $(XCHECK_DIR)"; exit 1; fi
@@ -77,7 +77,7 @@ latency: $(CELL_MODEL_FILE)
 	@mkdir -p $(LATENCY_DIR)
 	printf '%s\n' $(CELL_MODEL_FILE) $(GATE_MODELS) $(RTL_FILES) checks/latency_tb.sv > $(LATENCY_DIR)/files.f
 	@$(SIMULATE) $(LATENCY_DIR)/files.f --top latency_tb +period_ns=$(CHECK_PERIOD_NS) > $(LATENCY_DIR)/sim.log 2>&1; \
-	    status=$$?; grep -E '^latency |LATENCY (PASS|FAIL)' $(LATENCY_DIR)/sim.log; \
+	    status=$$?; grep -E '^(latency |clk period)|LATENCY (PASS|FAIL)' $(LATENCY_DIR)/sim.log; \
 	    verdict=$$(grep -E 'LATENCY (PASS|FAIL)' $(LATENCY_DIR)/sim.log | tail -n 1); \
 	    if [ $$status -ne 0 ] || [ "$$verdict" != "LATENCY PASS" ]; then \
 	        echo "latency: failed, see $(LATENCY_DIR)/sim.log"; exit 1; fi

@@ -40,6 +40,7 @@ module xcheck_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period_ns));
+    $display("clk period %0.5f ns", clk_period_ns);
     forever #(clk_period_ns / 2) clk = ~clk;
   end
   always #(PCLK_PERIOD_NS / 2) pclk = ~pclk;

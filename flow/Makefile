@@ -182,18 +182,58 @@ $(ROUTE_DB): $(STAMPS)/route.sha256
 	@echo "router violations: $$(grep -c '^violation type' $(@D)/drc.rpt || true)"
 	$(call stage_report,$(@D),extraction)
 
-# Metal fill, the final database, netlist, parasitics and GDS
-FINAL_SCRIPTS = flow/fill.json
+# Last fixes on the routed database, for a layout that sets FINAL_FROM =
+# route_fix: endpoints under the targets (ps) on extracted wires are repaired
+# with the routed cells in place, and their nets routed again.
+ROUTE_FIX_DB = $(FLOW_BUILD)/route_fix/vistula_cdr.odb
+ROUTE_FIX_SCRIPTS = flow/route_fix.tcl flow/shift_mode.tcl constraints/shift.sdc
+FIX_SETUP_TARGET ?= 5
+FIX_HOLD_TARGET ?= 4
+FIX_ROUNDS ?= 2
+FIX_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
+FIX_HOLD_BUFFER_PS ?= 12
+FIX_SETTINGS = SETUP_TARGET=$(FIX_SETUP_TARGET) HOLD_TARGET=$(FIX_HOLD_TARGET) ROUNDS=$(FIX_ROUNDS) \
+    HOLD_BUFFER=$(FIX_HOLD_BUFFER) HOLD_BUFFER_PS=$(FIX_HOLD_BUFFER_PS)
 
-$(STAMPS)/final.sha256: $(ROUTE_DB) FORCE
-	$(call stamp,$@,$(STAMPS)/route.sha256 $(FINAL_SCRIPTS),$(BACKEND))
+.PHONY: route_fix
+route_fix: $(ROUTE_FIX_DB)
+
+$(STAMPS)/route_fix.sha256: $(ROUTE_DB) FORCE
+	$(call stamp,$@,$(STAMPS)/route.sha256 $(ROUTE_FIX_SCRIPTS),$(ROUTE_FIX_TCL) $(FIX_SETTINGS))
+
+$(ROUTE_FIX_DB): $(STAMPS)/route_fix.sha256
+	@mkdir -p $(@D)
+	@rm -f $(@D)/route_fix_drc.rpt
+	@date +'last fixes started %T'
+	ROUTE_DB=$(ROUTE_DB) SDC_FILE=$(FLOW_BUILD)/route/vistula_cdr.sdc SHIFT_SDC=constraints/shift.sdc \
+	    PROJECT_ROOT=$(CURDIR) REPORT_DIR=$(@D) OUT_DB=$@.new $(FIX_SETTINGS) \
+	    $(ROUTE_FIX_TCL) flow/route_fix.tcl > $(@D)/route_fix.log 2>&1 || { tail -20 $(@D)/route_fix.log; exit 1; }
+	@date +'last fixes ended %T'
+	mv $@.new $@
+	cp $(FLOW_BUILD)/route/vistula_cdr.sdc $(@D)/vistula_cdr.sdc
+	@cat $(@D)/route_fix.txt
+	@if [ -f $(@D)/route_fix_drc.rpt ]; then echo "router violations: $$(grep -c "^violation type" $(@D)/route_fix_drc.rpt)"; else echo "no net routed again"; fi
+
+# Metal fill, the final database, netlist, parasitics and GDS. After the last
+# fixes the database has no filler cells, so finishing puts them in first.
+FINAL_SCRIPTS = flow/fill.json
+FINAL_FROM ?= route
+FINAL_INPUT_route = 5_route
+FINAL_SDC_route = 5_route
+FINAL_STEPS_route = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+FINAL_INPUT_route_fix = 5_2_route
+FINAL_SDC_route_fix = 5_1_grt
+FINAL_STEPS_route_fix = do-5_3_fillcell do-5_route do-5_route.sdc $(FINAL_STEPS_route)
+
+$(STAMPS)/final.sha256: $(FLOW_BUILD)/$(FINAL_FROM)/vistula_cdr.odb FORCE
+	$(call stamp,$@,$(STAMPS)/$(FINAL_FROM).sha256 $(FINAL_SCRIPTS),$(BACKEND))
 
 $(FINAL_DB): $(STAMPS)/final.sha256
 	@mkdir -p $(@D)
-	cp $(ROUTE_DB) $(ORFS_RESULTS)/5_route.odb
-	cp $(FLOW_BUILD)/route/vistula_cdr.sdc $(ORFS_RESULTS)/5_route.sdc
+	cp $(FLOW_BUILD)/$(FINAL_FROM)/vistula_cdr.odb $(ORFS_RESULTS)/$(FINAL_INPUT_$(FINAL_FROM)).odb
+	cp $(FLOW_BUILD)/$(FINAL_FROM)/vistula_cdr.sdc $(ORFS_RESULTS)/$(FINAL_SDC_$(FINAL_FROM)).sdc
 	@date +'finishing started %T'
-	$(BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(@D)/flow.log 2>&1 || \
+	$(BACKEND) $(FINAL_STEPS_$(FINAL_FROM)) > $(@D)/flow.log 2>&1 || \
 	    { tail -20 $(@D)/flow.log; exit 1; }
 	$(BACKEND) do-gds > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 	@date +'finishing ended %T'

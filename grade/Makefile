@@ -3,6 +3,8 @@
 # pins, built by the rules of flow/Makefile in a folder of its own, with the
 # grade's constraints and settings.
 
+include tools/grade.mk
+
 GRADE_BUILD ?= $(CURDIR)/build/grade
 GRADE_SRC = $(GRADE_BUILD)/src
 GRADE_FLOW = $(GRADE_BUILD)/flow
@@ -21,11 +23,11 @@ GRADE_VARS = FLOW_BUILD=$(GRADE_FLOW) DESIGN_JSON=$(GRADE_JSON) RTL_FILES="$(GRA
     BACKEND_CONFIGS="flow/config_backend.mk flow/config_1200_backend.mk" \
     FLOORPLAN_CHECK_ARGS="--max-start-utilization 56" CHECKS_BUILD=$(GRADE_BUILD)/checks \
     REPORTS=$(GRADE_BUILD)/reports SPEF_DIR=$(GRADE_SPEF_DIR) HANDOFF=$(GRADE_BUILD)/handoff \
-    PICTURE=$(GRADE_BUILD)/vistula_cdr_1200.png
+    PICTURE=$(GRADE_BUILD)/vistula_cdr_1200.png FINAL_FROM=route_fix
 GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_VARS)
 
-.PHONY: grade_sources grade_synth grade_floorplan grade_place grade_cts grade_grt grade_route grade_final \
-    grade_check_place grade_check_floorplan grade_early grade_equiv grade_bench
+.PHONY: grade_sources grade_synth grade_floorplan grade_place grade_cts grade_grt grade_route grade_route_fix grade_final \
+    grade_check_place grade_check_floorplan grade_check_floorplan_test grade_early grade_equiv grade_bench
 
 grade_sources: $(GRADE_STAMPS)/sources.sha256
 
@@ -40,11 +42,11 @@ $(GRADE_STAMPS)/sources.sha256: $(GRADE_STAMPS)/sources.sha256.in
 	for patch in $(GRADE_PATCHES); do patch -p1 -s -d $(GRADE_SRC) < $$patch || exit 1; done
 	cp $< $@
 
-grade_synth grade_floorplan grade_place grade_cts grade_grt grade_route grade_final: grade_%: grade_sources
+grade_synth grade_floorplan grade_place grade_cts grade_grt grade_route grade_route_fix grade_final: grade_%: grade_sources
 	$(GRADE_MAKE) $*
 
 # CI's checks of the grade's placed layout
-grade_check_place grade_check_floorplan grade_equiv: grade_%: grade_sources
+grade_check_place grade_check_floorplan grade_check_floorplan_test grade_equiv: grade_%: grade_sources
 	$(GRADE_MAKE) $*
 
 grade_early: grade_sources
