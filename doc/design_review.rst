@@ -7,7 +7,9 @@ second review of the plan. Every case held for the plan and was fixed there.
 Rows H1 to H5 come from reading the signed-off block, its reports and run
 records before hand-off. Rows E1 to E7 are the cases of a review of the
 histogram hold-off of release 1.1, made as an ECO, read against the
-specification, the RTL and the planned change.
+specification, the RTL and the planned change. Rows G1 to G4 are the cases
+of a review of the 1.2 GHz speed grade of release 2.0, read against the
+requirements, the plan, the released specification, limits and run records.
 Runs are the testbench's ``+test`` names.
 
 .. csv-table::
@@ -172,6 +174,34 @@ Runs are the testbench's ``+test`` names.
    starts on cleared histograms and sees no CLEAR and no saturation.", "``misc``
    with ``+holdoff`` compares bins, BELOW, ABOVE and HITS with the model
    after each record"
+   G1, "A stage in threshold adaptation makes word 4g + 12 use the old
+   thresholds, so ``adapt`` fails, and a stage on the core's hit side alone
+   pairs word w's hits with word w + 1's hold-off mark (word 63 binned with
+   HOLDOFF = 64) and lets the drain end early.", "serious", "Adaptation is as
+   fixed as the phase loop. A stage inside the core goes on beats, hits and the
+   mark together with the drain's count, and a histogram stage goes after the
+   core's output register. The grade needed no stage at all (run 017).", "The
+   locked ``adapt`` and ``misc +holdoff`` runs, which end with a drain, on the
+   grade's RTL and final netlist in its sign-off, and the latency probe (``make
+   grade_latency``)"
+   G2, "The outline leaves about 140 um² above 1.0's starting area, so a
+   floorplan check that holds the start at 52 ± 0.8% fails as soon as
+   synthesis upsizes for 833 ps.", "moderate", "The grade's start follows from
+   its netlist, is reported and held at 56% or less, and sizing for speed stays
+   in the repair behind the tree.", "``make grade_check_floorplan`` and
+   ``grade_check_floorplan_final``: 52.34% (run 017)"
+   G3, "At 0.83333 ns the bench's clk half period rounds to 417 ps, and with
+   ``pclk`` delayed by 222 ps a ``pclk`` edge meets a clk edge at 1.32 us and
+   every 4.17 us after, so reset and handshake order become the simulator's
+   choice.", "moderate", "The grade's design file runs the bench at 0.832 ns
+   (416 ps, where no edge meets) with a target of 0.83333 ns, within the 1%
+   that the bench check allows.", "The grade's bench and gate-level runs, and
+   the reset run and latency probe at 0.832 ns"
+   G4, "Sign-off holds port registers within 5% of the period of the mean clk
+   arrival, 41.7 ps at 833.3 ps and not the 44 ps stated for 1.1, so the
+   ±40 ps tree target has 1.7 ps of margin.", "moderate", "The plan states
+   41.7 ps, and the clock report still holds the tree to ±40 ps.", "Sign-off's
+   clocks check and ``make grade_clock_reports`` at SS and FF"
 
 Status
 ------

@@ -712,3 +712,60 @@ hold 1,133 flops, chain 3 1,111, chain 7 1,116 and chain 15 (pclk) 498, and a
 load takes 1,133 cycles (11.3 us). The ECO's floorplan check holds each chain
 to the length that the ECO's record lists for it, in place of the rule of one
 flop between clk chains.
+
+Speed grade at 1.2 GHz
+----------------------
+
+Release 2.0 is release 1.1 with clk at 1.2 GHz. The function, HOLDOFF
+included, the ports, the outline, the pin positions and the M7 corridors are
+1.1's, so that the chip can take it in 1.1's place with only its clocks
+raised. It is a fresh layout of 1.1's RTL by 1.0's scripts with the grade's
+constraints (constraints/func_1200.sdc), not an ECO, and it has no RTL change
+of its own. Every target of this specification holds, with these figures at
+the new clocks:
+
+==============================================  =====================  =====================
+Item                                            Release 1.1            Release 2.0
+==============================================  =====================  =====================
+clk                                             1.125 GHz (888.9 ps)   1.2 GHz (833.3 ps)
+``clk_div2``, ``clk_div4``                      562.5, 281.25 MHz      600, 300 MHz
+``pclk``, ``scan_clk``                          100 MHz                100 MHz
+Setup uncertainty (3% of each period)           26.7, 53.3, 106.7 ps   25.0, 50.0, 100.0 ps
+Port registers from the mean clk arrival        44.4 ps                41.7 ps
+Macro power for the static drop                 2.0 mW                 2.14 mW
+Starting utilization                            52%, which sets the    from the netlist on
+                                                outline                the same outline, at
+                                                                       most 56%
+Throughput on random PAM4                       4.5 GUI/s              4.8 GUI/s
+==============================================  =====================  =====================
+
+Sign-off holds the port registers within 5% of the period of the mean clk
+arrival, and the tree script still aims at ±40 ps. The port budgets stay the
+same in nanoseconds, since the neighbours'
+clock-to-output and wires do not scale with our clock. At 833.3 ps that leaves
+833.3 − 25.0 − 360 = 448.3 ps inside the block on the sample stream and
+833.3 − 25.0 − 445 = 363.3 ps on the edge stream. The scan ports in func keep
+half of their chain's period (416.7 ps on clk). The reset and APB crossings
+are bounded to one clk period, 833.3 ps.
+
+The loop latency stays at 10 clk cycles, so no stage joins the phase loop. The
+adaptation schedule is unchanged as well: group g's thresholds reach the
+decision stage with word 4g + 12, and ADAPT_WORDS is 12. A stage in
+adaptation, or on the core's hit side alone, would break that schedule or pair
+a word's hits with the next word's hold-off mark, so any stage that a later
+grade needs goes on beats, hits and the mark together, or into binning after
+the core's output register. The minimum reset lengths also hold, because 64
+clk cycles are 53.3 ns at 1.2 GHz, against the 42.5 ns that the handshakes
+need.
+
+The fixed outline leaves about 140 um² above 1.0's starting area. Sizing for
+speed therefore stays in the repair behind the clock tree, and synthesis keeps
+1.0's script and its aim of 90% of the period. The grade's netlist starts at
+52.34% of the core (run 017). The routed layout gets a last-fix stage before
+finishing, which repairs any endpoint under 5 ps of setup or 4 ps of hold on
+extracted wires with the routed cells locked.
+
+The testbench and its cases are 1.1's. Its runs use a clk period of 0.832 ns,
+because the bench delays ``pclk`` by 222 ps and, with the 1 ps time step, a
+period of 0.83333 ns gives a half period of 417 ps, at which a ``pclk`` edge
+meets a clk edge every 4.17 us. At 416 ps no edge meets.

@@ -29,3 +29,8 @@ run,date,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 014b,2026-12-24,2bfdd19 working build signoff --only gatesim with patience 3,eco final,16.5,0,5.2,0,0,15611,ECO gatesim 24 of 24 in 2997 s; the hold-off run on the final netlist within the raised time-out
 015,2026-12-24,0b17085 clean checkout make signoff --record,final and eco final,16.5,0,5.2,0,0,15611,SIGNOFF PASS at both: 1.0 28 checks and ECO 29 checks with record written (unchanged); own checks 5 of 5 and 6 of 6; both hand-offs pass
 016,2026-12-25,0b17085 clean checkout make signoff --release,final and eco final,16.5,0,5.2,0,0,15611,release 1.1: SIGNOFF PASS with release bars at both (1.0 29 checks and ECO 30 checks incl. record); own checks 5 of 5 and 6 of 6; both hand-offs pass
+017,2026-12-25,8779738 speed grade trial at 833.3 ps,place,-14.5,-117.2,11.0,,,15245,73050 cells at synthesis; 52.34% start; ideal clocks: 13 endpoints all classify to adapt
+017,2026-12-25,8779738 same placement behind the tree before repair,cts,-64.9,-2071.1,,,,,111 endpoints; worst edg_ready to u_edge_out.count and hit_tie to u_bin.slot_kind
+017,2026-12-25,8779738 unchanged flow repair behind the tree,cts,14.4,0,6.3,,,15522,repair in the tree stage closes every class
+017,2026-12-25,8779738 unchanged flow,grt,7.6,0,8.5,0,,15603,1 track over on 1 edge; none short
+017,2026-12-25,8779738 unchanged flow,final,8.2,0,6.4,0,0,15603,sign-off slack 42 of 42 and electrical 13 of 13: setup +13.1 ps hold +4.2 ps (shift FF)
