@@ -100,7 +100,7 @@ ROUTE_DB = $(FLOW_BUILD)/route/vistula_cdr.odb
 FINAL_DB = $(FLOW_BUILD)/final/vistula_cdr.odb
 
 CTS_SCRIPTS = $(BACKEND_CONFIGS) flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_trunks.tcl \
-    flow/shift_mode.tcl constraints/shift.sdc
+    flow/shift_mode.tcl constraints/shift.sdc $(CTS_EXTRA_SCRIPTS)
 
 .PHONY: cts grt route final
 

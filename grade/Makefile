@@ -20,7 +20,7 @@ GRADE_SPEF_DIR = $(CURDIR)/build/signoff/vistula_cdr_1200/parasitics
 # held at 56% or less.
 GRADE_VARS = FLOW_BUILD=$(GRADE_FLOW) DESIGN_JSON=$(GRADE_JSON) RTL_FILES="$(GRADE_RTL_FILES)" \
     FUNC_SDC=constraints/func_1200.sdc FLOW_CONFIGS="flow/config.mk flow/config_1200.mk" \
-    BACKEND_CONFIGS="flow/config_backend.mk flow/config_1200_backend.mk" \
+    BACKEND_CONFIGS="flow/config_backend.mk flow/config_1200_backend.mk" CTS_EXTRA_SCRIPTS=flow/cts_finish_1200.tcl \
     FLOORPLAN_CHECK_ARGS="--max-start-utilization 56" CHECKS_BUILD=$(GRADE_BUILD)/checks \
     REPORTS=$(GRADE_BUILD)/reports SPEF_DIR=$(GRADE_SPEF_DIR) HANDOFF=$(GRADE_BUILD)/handoff \
     PICTURE=$(GRADE_BUILD)/vistula_cdr_1200.png FINAL_FROM=route_fix
