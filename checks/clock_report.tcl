@@ -255,6 +255,32 @@ foreach instance [[ord::get_db_block] getInsts] {
   if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
 }
 puts $report [format "slvt %d cells %d" $slvt $cells]
+
+# Slew at every pin of the clock trees: register and macro clock pins, and the
+# pins of the tree's buffers, gates and muxes
+set worst_slew [dict create]
+foreach pin [get_pins -hierarchical *] {
+  if {![sta::is_clock $pin]} continue
+  set slew [get_property $pin slew_max]
+  if {$slew eq ""} { fail "no slew at clock pin [get_full_name $pin]" }
+  if {[get_property $pin is_register_clock]} {
+    set class register
+  } elseif {[get_property [$pin instance] is_macro]} {
+    set class macro
+  } else {
+    set class tree
+  }
+  if {![dict exists $worst_slew $class]} { dict set worst_slew $class [list 0 -1.0 ""] }
+  lassign [dict get $worst_slew $class] count worst where
+  incr count
+  if {$slew > $worst} { set worst $slew; set where [get_full_name $pin] }
+  dict set worst_slew $class [list $count $worst $where]
+}
+foreach class {register macro tree} {
+  if {![dict exists $worst_slew $class]} { fail "no $class pin on the clock trees" }
+  lassign [dict get $worst_slew $class] count worst where
+  puts $report [format "slew %s pins %d worst %.1f %s" $class $count $worst $where]
+}
 close $report
 
 # Every path between the synchronous domains

@@ -11,6 +11,11 @@ CROSSING_SKEW_PS = 80.0
 PORT_OFFSET_PS = 40.0
 INSERTION_PS = {"clk": 350.0, "clk_div2": 420.0, "clk_div4": 420.0}
 SLVT_SHARE = 0.32
+# Sign-off holds clock-pin slew to 60 ps at TT. FF is faster, so the same
+# limit holds there; at SS the slews are reported.
+CLOCK_SLEW_PS = 60.0
+SLEW_CLASSES = {"register": "register clock pins", "macro": "macro clock pins",
+                "tree": "tree buffers, gates and muxes"}
 SYNCHRONOUS = ("clk", "clk_div2", "clk_div4")
 DIVIDED = ("clk_div2", "clk_div4")
 SKEW_DOMAINS = ("clk", "clk_div2", "clk_div4", "pclk")
@@ -36,12 +41,13 @@ CLOCK_LINES = {
     "port_register": re.compile(rf"port_register clk {NAME} latency {NUMBER} offset {NUMBER}$"),
     "crossing": re.compile(rf"crossing_(sender|receiver) {NAME} {NAME} {NAME} latency {NUMBER}$"),
     "slvt": re.compile(r"slvt (\d+) cells (\d+)$"),
+    "slew": re.compile(rf"slew (register|macro|tree) pins (\d+) worst {NUMBER} {NAME}$"),
 }
 
 
 def read_clock_report(path):
     report = {"periods": {}, "domains": {}, "macro_pins": [], "tree_registers": [], "port_registers": [],
-              "crossing": []}
+              "crossing": [], "slew": {}}
     try:
         lines = Path(path).read_text().splitlines()
     except OSError as error:
@@ -76,12 +82,17 @@ def read_clock_report(path):
             report["crossing"].append((role, source, target, pin, float(latency)))
         elif kind == "slvt":
             report["slvt"] = (int(values[0]), int(values[1]))
+        elif kind == "slew":
+            report["slew"][values[0]] = (int(values[1]), float(values[2]), values[3])
     for key in ("corner", "layout", "parasitics", "mean_arrival", "slvt"):
         if key not in report:
             raise ReportError(f"{path}: no {key} line")
     for clock in SKEW_DOMAINS:
         if clock not in report["domains"] or clock not in report["periods"]:
             raise ReportError(f"{path}: no domain or period line for {clock}")
+    for kind in SLEW_CLASSES:
+        if kind not in report["slew"]:
+            raise ReportError(f"{path}: no slew line for {kind} pins")
     if not report["port_registers"]:
         raise ReportError(f"{path}: no port register")
     if not report["tree_registers"]:
@@ -275,6 +286,14 @@ def judge_corner(summary, clocks, paths, skew_lines, detail_lines):
                     worst_path = min(timed.values(), key=lambda path: path["slack"])
                     detail_lines.append(f"{corner:5s} {check:5s} {source:8s} to {target:8s} {len(timed):4d} endpoints,"
                                         f" worst slack {worst_path['slack']:8.2f} ps at {worst_path['end']}")
+
+    for kind, name in SLEW_CLASSES.items():
+        count, worst, where = clocks["slew"][kind]
+        if corner == "fast":
+            summary.add(f"clock slew, {name}", f"{CLOCK_SLEW_PS:.0f} ps", corner, f"{worst:.1f} ps over {count}",
+                        worst <= CLOCK_SLEW_PS, where)
+        else:
+            summary.add(f"clock slew, {name}", "reported", corner, f"{worst:.1f} ps over {count}", True, where)
 
     slvt, cells = clocks["slvt"]
     share = slvt / cells if cells else 1.0

@@ -78,11 +78,19 @@ class ScanChains(Folder):
         self.assertFails(self.trace(CASES / "chains.v", [self.folder / "none.lef"]), "cannot read")
 
 
+# Slew lines of the clock report, which the cases in clock_good predate
+SLEW_LINES = ("slew register pins 120 worst 41.0 u_core.flop/CLK\n"
+              "slew macro pins 24 worst 38.0 g_bank[0].u_bank.u_ram.u_macro/clk\n"
+              "slew tree pins 60 worst 52.0 clkbuf_0_clk/A\n")
+
+
 class ClockSummary(Folder):
     def setUp(self):
         super().setUp()
         for name in ("clock_slow.txt", "crossing_paths_slow.txt"):
             shutil.copy(CASES / "clock_good" / name, self.folder / name)
+        with open(self.folder / "clock_slow.txt", "a") as report:
+            report.write(SLEW_LINES)
 
     def edit(self, name, old, new, count=1):
         path = self.folder / name
@@ -151,6 +159,24 @@ class ClockSummary(Folder):
         (self.folder / "clock_slow.txt").write_text(
             "".join(line for line in text.splitlines(True) if not line.startswith("tree_register")))
         self.assertFails(self.summary(), "no divider flop")
+
+
+    def test_missing_slew_line(self):
+        text = (self.folder / "clock_slow.txt").read_text()
+        (self.folder / "clock_slow.txt").write_text(
+            "".join(line for line in text.splitlines(True) if not line.startswith("slew tree")))
+        self.assertFails(self.summary(), "no slew line for tree pins")
+
+    def test_clock_slew_over_the_limit_at_fast(self):
+        for name in ("clock", "crossing_paths"):
+            text = (self.folder / f"{name}_slow.txt").read_text()
+            if name == "clock":
+                text = text.replace("corner slow", "corner fast").replace("worst 52.0 clkbuf", "worst 75.0 clkbuf")
+            (self.folder / f"{name}_fast.txt").write_text(text)
+        result = run("python3", "checks/clock_summary.py", "--reports", self.folder, "--corner", "fast",
+                     "--layout", GOOD_LAYOUT)
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertRegex(result.stdout, r"clock slew, tree buffers, gates and muxes +60 ps +fast +75\.0 ps over 60 +FAIL")
 
 
 class ClockReport(Folder):

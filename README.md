@@ -130,16 +130,18 @@ The test command is
 
     make ci
 
-which runs the model tests, the testbench with coverage and mutants
-(`signoff run --only lock,design,bench,coverage,mutants`), the loop latency
-probe on the RTL, the flow through
-placement, the placed-layout checks (constraints that match nothing,
-unconstrained endpoints, macros, supplies, floorplan and scan targets), the
-equivalence of the placed netlist with the RTL, the bad-input tests of the
-project's own checks, `signoff run --early` on the placed DEF, and
-`signoff run --only lock,design,bench` on the ECO's configuration with its
-patched testbench. The ECO's layout stays out of CI. `.ci/run`
-installs what it needs and calls it.
+which runs the model tests, the testbench with coverage and mutants on
+release 1.0's configuration (`signoff run --only lock,design,bench,coverage,mutants`)
+and `signoff run --only lock,design,bench` on the configurations of release
+1.1 and of the speed grade, each with its patched testbench, and the loop
+latency probe on 1.0's and on the grade's RTL. The layout part runs on the
+speed grade, the design that now changes: the flow through placement, the
+placed-layout checks (constraints that match nothing, unconstrained endpoints,
+macros, supplies, floorplan and scan targets), `signoff run --early` on the
+placed DEF and the equivalence of the placed netlist with the RTL. The
+bad-input tests of the project's own checks run as well. Release 1.0's and
+1.1's layouts stay out of CI. `.ci/run` installs what it needs and calls it,
+and it took 23 min on a clean checkout beside another run.
 
 `make eco_final` builds the ECO's layout from 1.0's final one, and
 `make eco_handoff` its views into build/eco/handoff, with the abstract held to
