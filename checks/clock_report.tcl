@@ -259,22 +259,28 @@ puts $report [format "slvt %d cells %d" $slvt $cells]
 # Slew at every pin of the clock trees: register and macro clock pins, and the
 # pins of the tree's buffers, gates and muxes
 set worst_slew [dict create]
-foreach pin [get_pins -hierarchical *] {
-  if {![sta::is_clock $pin]} continue
+proc worse_slew {class pin} {
   set slew [get_property $pin slew_max]
   if {$slew eq ""} { fail "no slew at clock pin [get_full_name $pin]" }
-  if {[get_property $pin is_register_clock]} {
-    set class register
-  } elseif {[get_property [$pin instance] is_macro]} {
-    set class macro
-  } else {
-    set class tree
-  }
-  if {![dict exists $worst_slew $class]} { dict set worst_slew $class [list 0 -1.0 ""] }
-  lassign [dict get $worst_slew $class] count worst where
+  if {![dict exists $::worst_slew $class]} { dict set ::worst_slew $class [list 0 -1.0 ""] }
+  lassign [dict get $::worst_slew $class] count worst where
   incr count
   if {$slew > $worst} { set worst $slew; set where [get_full_name $pin] }
-  dict set worst_slew $class [list $count $worst $where]
+  dict set ::worst_slew $class [list $count $worst $where]
+}
+# The macros are found as blocks of the layout, since their Liberty does not
+# mark them as macros.
+set blocks [dict create]
+foreach instance [[ord::get_db_block] getInsts] {
+  if {[[$instance getMaster] isBlock]} { dict set blocks [string map {\\ {}} [$instance getName]] 1 }
+}
+foreach pin [get_pins -hierarchical *] {
+  if {![sta::is_clock $pin]} continue
+  if {[dict exists $blocks [get_full_name [$pin instance]]]} {
+    worse_slew macro $pin
+  } else {
+    worse_slew [expr {[get_property $pin is_register_clock] ? "register" : "tree"}] $pin
+  }
 }
 foreach class {register macro tree} {
   if {![dict exists $worst_slew $class]} { fail "no $class pin on the clock trees" }

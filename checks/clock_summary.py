@@ -11,8 +11,9 @@ CROSSING_SKEW_PS = 80.0
 PORT_OFFSET_PS = 40.0
 INSERTION_PS = {"clk": 350.0, "clk_div2": 420.0, "clk_div4": 420.0}
 SLVT_SHARE = 0.32
-# Sign-off holds clock-pin slew to 60 ps at TT. FF is faster, so the same
-# limit holds there; at SS the slews are reported.
+# Sign-off holds the slew at register and macro clock pins to 60 ps at TT. FF
+# is faster, so the same limit holds there. At SS, and at the tree's own
+# buffers, gates and muxes, the slews are reported.
 CLOCK_SLEW_PS = 60.0
 SLEW_CLASSES = {"register": "register clock pins", "macro": "macro clock pins",
                 "tree": "tree buffers, gates and muxes"}
@@ -289,7 +290,7 @@ def judge_corner(summary, clocks, paths, skew_lines, detail_lines):
 
     for kind, name in SLEW_CLASSES.items():
         count, worst, where = clocks["slew"][kind]
-        if corner == "fast":
+        if corner == "fast" and kind != "tree":
             summary.add(f"clock slew, {name}", f"{CLOCK_SLEW_PS:.0f} ps", corner, f"{worst:.1f} ps over {count}",
                         worst <= CLOCK_SLEW_PS, where)
         else:

@@ -171,12 +171,12 @@ class ClockSummary(Folder):
         for name in ("clock", "crossing_paths"):
             text = (self.folder / f"{name}_slow.txt").read_text()
             if name == "clock":
-                text = text.replace("corner slow", "corner fast").replace("worst 52.0 clkbuf", "worst 75.0 clkbuf")
+                text = text.replace("corner slow", "corner fast").replace("worst 41.0 u_core", "worst 75.0 u_core")
             (self.folder / f"{name}_fast.txt").write_text(text)
         result = run("python3", "checks/clock_summary.py", "--reports", self.folder, "--corner", "fast",
                      "--layout", GOOD_LAYOUT)
         self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
-        self.assertRegex(result.stdout, r"clock slew, tree buffers, gates and muxes +60 ps +fast +75\.0 ps over 60 +FAIL")
+        self.assertRegex(result.stdout, r"clock slew, register clock pins +60 ps +fast +75\.0 ps over 120 +FAIL")
 
 
 class ClockReport(Folder):
