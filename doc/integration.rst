@@ -11,11 +11,49 @@ east edge. Three vertical corridors of M7 stay open over the block for the
 chip's buses. The function, clocking and floorplan are given in the
 specification, and the ports and registers in the interface specification.
 
-Outside the section on release 1.1, every measured figure in these notes comes
+Outside the sections on releases 2.0 and 1.1, every measured figure in these notes comes
 from run 012 at commit 4f0c607, the release run of release 1.0. It built the
 layout from a clean checkout and gave SIGNOFF PASS with the release bars in
 both modes at SS, TT and FF. Its layout equals that of runs 009 and 011 byte
 for byte.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.2 GHz speed grade of release 1.1: a fresh layout of 1.1's
+RTL on the same outline, with the same 322 pins in the same places and the
+same M7 corridors, so the chip can place it where 1.1 stands. ``make
+grade_handoff`` writes its views into build/grade/handoff by the same rules as
+1.0's. The chip changes its clocks and takes the new timing models:
+
+=================================  =============================================================
+Item                               Change from 1.1
+=================================  =============================================================
+clk                                1.2 GHz (833.3 ps), with ``clk_div2`` at 600 MHz and
+                                   ``clk_div4`` at 300 MHz inside the block. ``pclk`` and
+                                   ``scan_clk`` stay at 100 MHz.
+Port budgets                       the same in ns: 360 ps on the sample stream, 445 ps on the
+                                   edge stream, 5 ns on APB, now against an 833.3 ps period
+Port registers                     within 41.7 ps of the mean clk arrival (5% of the period);
+                                   measured 14.7 ps at SS and 9.0 ps at FF
+Timing models                      written afresh at SS and FF from the grade's layout, one
+                                   corner a session. Every arc changes, since the layout is new.
+LEF                                same outline and the same 322 pins, shapes included (checked
+                                   against 1.0's abstract). Obstructions differ with the routing.
+GDS, netlist, SPEF                 new layout. The netlist has 15,148 scan flops in 16 chains,
+                                   the longest of 1,117 flops.
+SDC                                constraints/func_1200.sdc in functional mode (the clocks,
+                                   uncertainties and the bounds of the reset and APB crossings
+                                   follow the period), constraints/shift.sdc unchanged
+Insertion delay at SS              clk 285.3 ps, ``clk_div2`` 304.8 ps and ``clk_div4`` 310.7 ps
+                                   (298.6, 287.2 and 296.9 ps in 1.1)
+Resets                             the same minimum lengths in cycles: 64 clk cycles of
+                                   ``rst_n`` (53.3 ns) and 4 ``pclk`` cycles of ``presetn``
+Supply                             the same grid. The static drop was computed with 2.14 mW for
+                                   each macro: 1.04% on VDD and 0.99% on VSS.
+=================================  =============================================================
+
+The figures come from run 019 at commit 1f35d14.
 
 Release 1.1
 -----------

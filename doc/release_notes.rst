@@ -1,6 +1,64 @@
 Vistula-CDR release notes
 =========================
 
+Release 2.0
+-----------
+
+Release 2.0 is a 1.2 GHz speed grade of release 1.1. It has 1.1's function,
+HOLDOFF included, its ports, outline, pin positions and M7 corridors, with clk
+at 833.3 ps, ``clk_div2`` at 600 MHz and ``clk_div4`` at 300 MHz, so that the
+chip can take it in 1.1's place with only its clocks raised. At four UI a
+cycle it recovers 4.8 GUI/s. The specification's section on the speed grade
+gives the figures that change with the clock.
+
+It is a fresh layout of 1.1's RTL, not an ECO, and needed no RTL change. ``make
+grade_final`` builds it in build/grade by 1.0's scripts with the grade's
+constraints (constraints/func_1200.sdc) and two settings of its own: the
+divider's clock loads are placed beside the core gate after the clock tree,
+and a last-fix stage on the routed database repairs any endpoint under 5 ps of
+setup or 4 ps of hold with the routed cells locked (it found none). The trial
+(run 017) placed 1.1's netlist at the new clock and sorted the failing
+endpoints by path class. Behind the tree 111 endpoints failed by up to 64.9 ps,
+and the flow's own sizing and Vt repair closed all of them, so the clock tree,
+placement and RTL levers were not needed. Run 018, the first whole sign-off,
+failed only the clock-pin slew of the two divider flops (71.7 ps at TT), which
+the placement of the divider's loads mended.
+
+The grade has its own configuration, signoff/vistula_cdr_1200.toml, with the
+locked limits at the new clocks. ``make signoff_grade`` rebuilds 1.0's and
+1.1's final DEFs and checks that they are byte for byte those of run 016, then
+signs off the grade with its own checks and hand-off, and ``make signoff``
+signs off all three. Run 019 gave SIGNOFF PASS for the grade with
+``--record`` from a clean checkout of commit 1f35d14 (1 h 36 min). Against
+release 1.1:
+
+=====================================  ====================  ====================
+Figure                                 Release 1.1           Release 2.0
+=====================================  ====================  ====================
+clk                                    888.9 ps              833.3 ps
+Setup at SS, func                      +24.4 ps              +17.9 ps
+Hold at FF, func / shift               +4.0 / +6.1 ps        +7.4 / +3.9 ps
+Port registers from the mean, SS       15.1 ps               14.7 ps
+Clock-pin slew at TT                   46.9 ps               36.4 ps
+Cells placed                           80,620                81,647
+SLVT share                             6.5%                  7.6%
+Power on the workload, TT              33.1 mW               35.1 mW
+Static drop, VDD / VSS                 0.98% / 0.93%         1.04% / 0.99%
+Longest scan chain                     1,133 flops           1,117 flops
+=====================================  ====================  ====================
+
+Known limitations added by 2.0:
+
+* The hold margin in shift at FF is +3.9 ps, against +6.1 ps in 1.1.
+* The edge buffer sits in the centre-west of the core, about 110 um from the
+  ``edg_ready`` pin. Repair closes that port path, which was the worst class
+  behind the tree before repair (−64.9 ps), but moving the buffer east was not
+  tried.
+* Four leaf buffers of the core tree see 60.6 ps on their inputs at FF and
+  65.2 ps at SS. The clock reports list the tree's own pins without a limit,
+  and every register and macro clock pin stays under 60 ps at FF and TT.
+* The release run with ``--release`` has not been made yet.
+
 Release 1.1
 -----------
 

@@ -36,3 +36,4 @@ run,date,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 017,2026-12-25,8779738 unchanged flow,final,8.2,0,6.4,0,0,15603,sign-off slack 42 of 42 and electrical 13 of 13: setup +13.1 ps hold +4.2 ps (shift FF)
 018,2026-12-25,6d703d0 clean checkout make signoff_grade --record,final,13.1,0,4.2,0,0,15489,SIGNOFF FAIL 27 of 28: clocks fails on the divider flops' clock-pin slew 71.7 ps at TT; 1.0 and 1.1 DEFs rebuilt byte for byte; gatesim 24 of 24
 018,2026-12-25,6ec7c5a divider loads beside the core gate (working build),final,12.3,0,8.5,0,0,15620,flow figures: clk spread at SS 25.8 ps; worst clock-tree slew at TT 60.7 ps at a leaf buffer input
+019,2026-12-25,1f35d14 clean checkout make signoff_grade --record,final,17.9,0,3.9,0,0,15506,SIGNOFF PASS 28 checks with record written; 1.0 and 1.1 DEFs rebuilt byte for byte; own clock report stopped on a script fault (no macro pin) and ran again at 41e98d4

@@ -15,6 +15,22 @@ vistula_cdr,setup_slack_ns,0.023346
 vistula_cdr,synth_cells,72134
 vistula_cdr,timed_endpoints,62186
 vistula_cdr,wire_length_um,438597
+vistula_cdr_1200,bench_loop_latency_cycles,10
+vistula_cdr_1200,bench_queue_stop_cycles,0
+vistula_cdr_1200,bench_ui_per_cycle,4
+vistula_cdr_1200,cell_area_um2,12135.6
+vistula_cdr_1200,core_area_um2,26109.4
+vistula_cdr_1200,die_area_um2,27563.7
+vistula_cdr_1200,excepted_endpoints,654
+vistula_cdr_1200,exceptions,10
+vistula_cdr_1200,hold_slack_ns,0.003927
+vistula_cdr_1200,max_delays_ns,0.83333
+vistula_cdr_1200,period_ns,0.83333
+vistula_cdr_1200,power_mw,35.0742
+vistula_cdr_1200,setup_slack_ns,0.01786
+vistula_cdr_1200,synth_cells,73038
+vistula_cdr_1200,timed_endpoints,62738
+vistula_cdr_1200,wire_length_um,439494
 vistula_cdr_holdoff,bench_loop_latency_cycles,10
 vistula_cdr_holdoff,bench_queue_stop_cycles,0
 vistula_cdr_holdoff,bench_ui_per_cycle,4

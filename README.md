@@ -6,12 +6,16 @@ the symbol clock with four baud-rate interpolators, a Mueller-Muller phase
 detector and a second-order loop, adapts its three slicing thresholds, and
 returns the recovered edge times on a 64-bit stream and twelve time-interval-error
 histograms (one fakeregfile_128x64 macro per transition type) over APB. It is
-one flat block in ASAP7 at 1.125 GHz with 12 macros. Release 1.1, built from
-commit 0b17085, is signed off. It is release 1.0's layout (72,134 cells at
-synthesis, 79,720 placed with taps, clock tree and repair) with a histogram
+one flat block in ASAP7 with 12 macros. Release 1.1, built from commit
+0b17085, is signed off at 1.125 GHz. It is release 1.0's layout (72,134 cells
+at synthesis, 79,720 placed with taps, clock tree and repair) with a histogram
 hold-off added as a functional ECO, which brings it to 80,620 placed cells.
+Release 2.0 is a 1.2 GHz speed grade of 1.1: a fresh layout of 1.1's RTL on the
+same outline and pins (81,647 placed cells). Its sign-off with `--record`
+passed at commit 1f35d14 (run 019). The run with the release bars is still to
+be made, so release 2.0 is not yet released.
 
-![routed layout](doc/layout.png)
+![routed layout of release 2.0](doc/layout_1200.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review findings with the
@@ -20,6 +24,18 @@ The release notes are [doc/release_notes.rst](doc/release_notes.rst) and the
 integration notes [doc/integration.rst](doc/integration.rst).
 
 ## Status
+
+**Release 2.0, the 1.2 GHz speed grade, passes sign-off with `--record`.**
+One `make signoff_grade SIGNOFF_ARGS=--record` from a clean checkout of commit
+1f35d14 with an empty build folder (run 019) rebuilt releases 1.0 and 1.1 and
+checked that their final DEFs are byte for byte run 016's, built the grade's
+layout and gave SIGNOFF PASS for signoff/vistula_cdr_1200.toml (28 checks), with
+every own check of the grade passing on its layout and its hand-off passing
+the abstract check against 1.0's outline and 322 pins. It wrote the grade's
+rows of runs/signoff.csv. The same call with `--release`, which a release of
+2.0 needs, has not been run yet. The grade's trial, its one fix and the first
+whole sign-off are runs 017 and 018. Its layout is shown above, and 1.0's is
+[doc/layout.png](doc/layout.png).
 
 **Release 1.1 is signed off.** It was built from commit 0b17085 by one
 `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty
@@ -47,6 +63,15 @@ byte for byte.
 
 Still open, though no target is missed:
 
+- Release 2.0 has passed sign-off with `--record` (run 019) but not yet with
+  `--release`, so it is not released.
+- Release 2.0's hold margin in shift at FF is +3.9 ps, and four leaf buffers
+  of its core tree see 60.6 ps on their inputs at FF (65.2 ps at SS), which
+  the clock reports list without a limit of their own.
+- Release 2.0's edge buffer sits in the centre-west, about 110 um from the
+  `edg_ready` pin. Repair closes the port path, and moving the buffer east was
+  not tried.
+
 - Mutant 0 survives the bench. A sequential proof shows it equal to the RTL at
   every port, within limits that run 010 states.
 - Of the 50 drawn mutants of the ECO's sign-off, one falls in the new logic
@@ -65,44 +90,46 @@ with it is a die of 209.196 x 131.760 um and a core of 204.876 x 127.440 um
 (26,109 um2), which gives 52.25% utilization at the start; flow/config.mk
 holds it, and the locked limits hold the die area as a goal.
 
-The figures of release 1.1 come from run 016 (commit 0b17085) and those of
-release 1.0 from run 012 (commit 4f0c607), from the sign-off command unless
-the source says otherwise. Run 015 gave the same figures as run 016.
+The figures of release 2.0 come from run 019 (commit 1f35d14, its own clock
+reports at 41e98d4 on the same layout), those of release 1.1 from run 016
+(commit 0b17085) and those of release 1.0 from run 012 (commit 4f0c607), from
+the sign-off command unless the source says otherwise. Run 015 gave the same
+figures as run 016.
 
-| target | limit | release 1.1 | release 1.0 | source |
-|---|---|---|---|---|
-| throughput, UI per clk cycle (random PAM4) | at least 3.99 | 4.00 | 4.00 | bench +test=workload |
-| loop latency from the port register | at most 10 cycles | 10 | 10 | bench +test=phase_step |
-| loop latency at the registers, first / second word of a pair | at most 10 cycles | 10 / 9 | 10 / 9 | own latency probe (RTL), full rate and under stalls |
-| setup at SS with 5% OCV, func / shift | slack 0 or more | +24.4 ps / +3.34 ns | +23.3 ps / +3.51 ns | slack, 42 of 42 items |
-| hold at SS and FF, func / shift | slack 0 or more | +4.0 / +6.1 ps (FF) | +6.2 / +6.2 ps (FF) | slack |
-| port registers against the mean clk arrival, SS / FF | within 44 ps | 15.1 / 6.5 ps | 14.6 / 6.3 ps | clocks |
-| clock slew | at most 60 ps | 46.9 ps | 46.4 ps | clocks |
-| static IR drop per rail (2.0 mW a macro) | at most 3% | 0.98% VDD, 0.93% VSS | 0.98% VDD, 0.93% VSS | ir |
-| power on the workload, TT | | 33.1 mW | 32.9 mW | power |
-| DRC | no class beyond a stock block's | 0 violations | 0 violations | drc |
-| LVS | clean | 7 of 7 | 7 of 7 | lvs |
-| routing on M1 to M7 | no violation, open or short | 0 | 0 | routing |
-| electrical (slew, capacitance, fanout) | kit and SDC limits | 13 of 13 | 13 of 13 | electrical |
-| gate-level simulation | every run passes | 24 of 24 | 24 of 24 | gatesim |
-| mutants (all / control) | 85% / 70% | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | mutants |
-| coverage, lines and branches | 90% | 98.4% / 97.9% | 98.4% / 97.9% | coverage |
-| ECO: start cells moved / cells added | 0 / at most 1,392 | 0 / 1,128 | | goals, frozen |
-| skew within clk, SS / FF | at most 80 ps | 31.4 / 17.3 ps | 27.4 / 17.3 ps | own clock reports |
-| skew within pclk, clk_div2, clk_div4, SS | at most 80 ps | 14.6, 1.7, 2.5 ps | under 3 ps | own clock reports |
-| divider flops, clocked early to start the divided trees | no timed path to another register | none | none | own clock reports |
-| skew clk to clk_div2 at crossing flops, SS / FF | at most 80 ps | 19.4 / 15.6 ps | 21.0 / 14.9 ps | own clock reports |
-| skew clk to clk_div4 at crossing flops, SS / FF | at most 80 ps | 22.5 / 8.6 ps | 21.7 / 7.7 ps | own clock reports |
-| port registers against the mean clk arrival (tree target) | within 40 ps | 15.1 / 6.5 ps | 14.6 / 6.3 ps | own clock reports |
-| insertion delay of clk, SS | at most 350 ps | 298.6 ps | 296.3 ps | own clock reports |
-| insertion delay of clk_div2 / clk_div4, SS | at most 420 ps | 287.2 / 296.9 ps | 286.5 / 295.2 ps | own clock reports |
-| paths between clk, clk_div2 and clk_div4 | no false path, multicycle only with an RTL enable | all timed, none multicycle | all timed, none multicycle | own clock reports |
-| SLVT share of cells | at most 32% | 6.5% | 6.5% | own clock reports |
-| die area of the frozen outline | at most 27,563.7 um2 | 27,563.66 um2 | 27,563.66 um2 | goals |
-| starting utilization, outline | 52%, 1.6:1 | as 1.0 | 52.25%, 1.608 | floorplan check (CI) |
-| M7 corridors (a third of the tracks) | nothing routed in them | clear | clear | floorplan check on the final DEF, abstract check |
-| scan chains | every flop shifts | 16 chains, 0 wrong bits, longest 1,133 flops | 16 chains, 0 wrong bits, longest 1,111 flops | own scan flush |
-| control outputs after reset | never unknown | known on RTL and netlist | known on RTL and netlist | own four-state run |
+| target | limit | release 2.0 | release 1.1 | release 1.0 | source |
+|---|---|---|---|---|---|
+| throughput, UI per clk cycle (random PAM4) | at least 3.99 | 4.00 | 4.00 | 4.00 | bench +test=workload |
+| loop latency from the port register | at most 10 cycles | 10 | 10 | 10 | bench +test=phase_step |
+| loop latency at the registers, first / second word of a pair | at most 10 cycles | 10 / 9 | 10 / 9 | 10 / 9 | own latency probe (RTL), full rate and under stalls |
+| setup at SS with 5% OCV, func / shift | slack 0 or more | +17.9 ps / +3.42 ns | +24.4 ps / +3.34 ns | +23.3 ps / +3.51 ns | slack, 42 of 42 items |
+| hold at SS and FF, func / shift | slack 0 or more | +7.4 / +3.9 ps (FF) | +4.0 / +6.1 ps (FF) | +6.2 / +6.2 ps (FF) | slack |
+| port registers against the mean clk arrival, SS / FF | within 5% of the period (44.4 ps, 2.0: 41.7 ps) | 14.7 / 9.0 ps | 15.1 / 6.5 ps | 14.6 / 6.3 ps | clocks |
+| clock slew | at most 60 ps | 36.4 ps | 46.9 ps | 46.4 ps | clocks |
+| static IR drop per rail (2.0 mW a macro, 2.0: 2.14 mW) | at most 3% | 1.04% VDD, 0.99% VSS | 0.98% VDD, 0.93% VSS | 0.98% VDD, 0.93% VSS | ir |
+| power on the workload, TT | | 35.1 mW | 33.1 mW | 32.9 mW | power |
+| DRC | no class beyond a stock block's | 0 violations | 0 violations | 0 violations | drc |
+| LVS | clean | 7 of 7 | 7 of 7 | 7 of 7 | lvs |
+| routing on M1 to M7 | no violation, open or short | 0 | 0 | 0 | routing |
+| electrical (slew, capacitance, fanout) | kit and SDC limits | 13 of 13 | 13 of 13 | 13 of 13 | electrical |
+| gate-level simulation | every run passes | 24 of 24 | 24 of 24 | 24 of 24 | gatesim |
+| mutants (all / control) | 85% / 70% | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | mutants |
+| coverage, lines and branches | 90% | 98.4% / 97.9% | 98.4% / 97.9% | 98.4% / 97.9% | coverage |
+| ECO: start cells moved / cells added | 0 / at most 1,392 | | 0 / 1,128 | | goals, frozen |
+| skew within clk, SS / FF | at most 80 ps | 25.2 / 18.0 ps | 31.4 / 17.3 ps | 27.4 / 17.3 ps | own clock reports |
+| skew within pclk, clk_div2, clk_div4, SS | at most 80 ps | 3.0, 2.2, 3.0 ps | 14.6, 1.7, 2.5 ps | under 3 ps | own clock reports |
+| divider flops, clocked early to start the divided trees | no timed path to another register | none | none | none | own clock reports |
+| skew clk to clk_div2 at crossing flops, SS / FF | at most 80 ps | 40.5 / 11.7 ps | 19.4 / 15.6 ps | 21.0 / 14.9 ps | own clock reports |
+| skew clk to clk_div4 at crossing flops, SS / FF | at most 80 ps | 46.6 / 14.7 ps | 22.5 / 8.6 ps | 21.7 / 7.7 ps | own clock reports |
+| port registers against the mean clk arrival (tree target) | within 40 ps | 14.7 / 9.0 ps | 15.1 / 6.5 ps | 14.6 / 6.3 ps | own clock reports |
+| insertion delay of clk, SS | at most 350 ps | 285.3 ps | 298.6 ps | 296.3 ps | own clock reports |
+| insertion delay of clk_div2 / clk_div4, SS | at most 420 ps | 304.8 / 310.7 ps | 287.2 / 296.9 ps | 286.5 / 295.2 ps | own clock reports |
+| paths between clk, clk_div2 and clk_div4 | no false path, multicycle only with an RTL enable | all timed, none multicycle | all timed, none multicycle | all timed, none multicycle | own clock reports |
+| SLVT share of cells | at most 32% | 7.6% | 6.5% | 6.5% | own clock reports |
+| die area of the frozen outline | at most 27,563.7 um2 | 27,563.66 um2 | 27,563.66 um2 | 27,563.66 um2 | goals |
+| starting utilization, outline | 52%, 1.6:1 (2.0: at most 56% on the same outline) | 52.34% (at most 56%), 1.608 | as 1.0 | 52.25%, 1.608 | floorplan check (CI) |
+| M7 corridors (a third of the tracks) | nothing routed in them | clear | clear | clear | floorplan check on the final DEF, abstract check |
+| scan chains | every flop shifts | 16 chains, 0 wrong bits, longest 1,117 flops | 16 chains, 0 wrong bits, longest 1,133 flops | 16 chains, 0 wrong bits, longest 1,111 flops | own scan flush |
+| control outputs after reset | never unknown | known on RTL and netlist | known on RTL and netlist | known on RTL and netlist | own four-state run |
 
 The clock reports read sign-off's extracted parasitics at SS and FF, one
 corner a session. Figures on paths through the macros rest on their
@@ -120,9 +147,10 @@ build/eco/handoff with `make eco_handoff`.
 
 Every run that decided something has a record in [runs/](runs/), and
 runs/runs.csv is the table of all runs. runs/signoff.csv holds the sign-off
-figures of both configurations, written by the sign-off command with
+figures of the three configurations, written by the sign-off command with
 `--record` (1.0's by runs 008, 011 and 015, the ECO's by runs 014 and 015, all
-with the same figures), and runs 012 and 016 matched them.
+with the same figures, and the speed grade's by run 019), and runs 012 and
+016 matched them.
 
 ## Building and testing
 
@@ -143,6 +171,12 @@ bad-input tests of the project's own checks run as well. Release 1.0's and
 1.1's layouts stay out of CI. `.ci/run` installs what it needs and calls it,
 and it took 23 min on a clean checkout beside another run.
 
+`make grade_final` builds the speed grade's layout in build/grade from 1.1's
+patched RTL, `make grade_handoff` its views into build/grade/handoff, and
+`make signoff_grade` checks that 1.0's and 1.1's final DEFs rebuild byte for
+byte (`make released_defs`) and then signs off the grade with its own checks
+and hand-off, in about 1 h 40 min from a clean checkout (run 019).
+
 `make eco_final` builds the ECO's layout from 1.0's final one, and
 `make eco_handoff` its views into build/eco/handoff, with the abstract held to
 1.0's outline and pins.
@@ -156,11 +190,12 @@ then the project's own checks (scan flush through every chain, the
 four-state reset run, the loop latency probe, the clock reports and the
 floorplan check on the final layout), and the hand-off, and then does the
 same for the ECO's layout, whose own checks add release 1.0's testbench on the
-ECO's RTL and final netlist. `make signoff SIGNOFF_ARGS=--record` renews
+ECO's RTL and final netlist, and for the speed grade. `make signoff SIGNOFF_ARGS=--record` renews
 runs/signoff.csv, and `SIGNOFF_ARGS=--release` applies the release bars. Each
 stage runs again only when the content of its inputs changes. From a clean
 checkout, `make signoff` took 2 h 5 min to 2 h 20 min with 12 sign-off threads
-(runs 015 and 016).
+for 1.0 and 1.1 alone (runs 015 and 016). With the speed grade it has not been
+run as one call, and the grade adds about 1 h 10 min.
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 the synthesis, layout and simulation tools named in [tools/](tools/README.rst),
