@@ -29,10 +29,12 @@ integration notes [doc/integration.rst](doc/integration.rst).
 One `make signoff_grade SIGNOFF_ARGS=--record` from a clean checkout of commit
 1f35d14 with an empty build folder (run 019) rebuilt releases 1.0 and 1.1 and
 checked that their final DEFs are byte for byte run 016's, built the grade's
-layout and gave SIGNOFF PASS for signoff/vistula_cdr_1200.toml (28 checks), with
-every own check of the grade passing on its layout and its hand-off passing
-the abstract check against 1.0's outline and 322 pins. It wrote the grade's
-rows of runs/signoff.csv. The same call with `--release`, which a release of
+layout and gave SIGNOFF PASS for signoff/vistula_cdr_1200.toml (28 checks).
+It wrote the grade's rows of runs/signoff.csv. Four of the grade's five own
+checks passed in that call. The clock report stopped on a fault of its own
+script, and after the fix (commit 41e98d4) it passed on the same layout and
+parasitics, as did the hand-off, whose abstract keeps 1.0's outline and 322
+pins. The same call with `--release`, which a release of
 2.0 needs, has not been run yet. The grade's trial, its one fix and the first
 whole sign-off are runs 017 and 018. Its layout is shown above, and 1.0's is
 [doc/layout.png](doc/layout.png).
@@ -71,7 +73,6 @@ Still open, though no target is missed:
 - Release 2.0's edge buffer sits in the centre-west, about 110 um from the
   `edg_ready` pin. Repair closes the port path, and moving the buffer east was
   not tried.
-
 - Mutant 0 survives the bench. A sequential proof shows it equal to the RTL at
   every port, within limits that run 010 states.
 - Of the 50 drawn mutants of the ECO's sign-off, one falls in the new logic
