@@ -33,23 +33,23 @@ trial's clock tree, with propagated clocks on placement wires and before any
 repair (the flow's clock-tree stage with its repair left out, in a scratch
 folder):
 
-==========  ============  =========  ========  ========  ==========
-Launch      Capture       Endpoints  Worst ps  TNS ps    Loop
-==========  ============  =========  ========  ========  ==========
-port        edge_out      64         −64.9     −1,447.5
-slicer      bin           5          −45.4     −143.5
-port        input         1          −25.1     −25.1
-slicer      advance       8          −24.0     −91.4
-classify    adapt         16         −23.6     −216.0    adaptation
-loop        phase         6          −20.6     −80.5     phase loop
-phase       phase         4          −11.2     −38.5     phase loop
-interp      interp        1          −8.6      −8.6      phase loop
-interp      phase_detect  2          −5.7      −11.4     phase loop
-phase_detect loop         2          −5.7      −5.8      phase loop
-loop        loop          1          −2.5      −2.5      phase loop
-port        advance       1          −0.3      −0.3
-all                       111        −64.9     −2,071.1
-==========  ============  =========  ========  ========  ==========
+============  ============  =========  ========  ========  ==========
+Launch        Capture       Endpoints  Worst ps  TNS ps    Loop
+============  ============  =========  ========  ========  ==========
+port          edge_out      64         −64.9     −1,447.5
+slicer        bin           5          −45.4     −143.5
+port          input         1          −25.1     −25.1
+slicer        advance       8          −24.0     −91.4
+classify      adapt         16         −23.6     −216.0    adaptation
+loop          phase         6          −20.6     −80.5     phase loop
+phase         phase         4          −11.2     −38.5     phase loop
+interp        interp        1          −8.6      −8.6      phase loop
+interp        phase_detect  2          −5.7      −11.4     phase loop
+phase_detect  loop          2          −5.7      −5.8      phase loop
+loop          loop          1          −2.5      −2.5      phase loop
+port          advance       1          −0.3      −0.3
+all                         111        −64.9     −2,071.1
+============  ============  =========  ========  ========  ==========
 
 The worst paths:
 
