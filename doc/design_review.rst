@@ -183,25 +183,26 @@ Runs are the testbench's ``+test`` names.
    core's output register. The grade needed no stage at all (run 017).", "The
    locked ``adapt`` and ``misc +holdoff`` runs, which end with a drain, on the
    grade's RTL and final netlist in its sign-off, and the latency probe (``make
-   grade_latency``)"
+   grade_latency``), runs 019 to 021"
    G2, "The outline leaves about 140 um² above 1.0's starting area, so a
    floorplan check that holds the start at 52 ± 0.8% fails as soon as
    synthesis upsizes for 833 ps.", "moderate", "The grade's start follows from
    its netlist, is reported and held at 56% or less, and sizing for speed stays
    in the repair behind the tree.", "``make grade_check_floorplan`` and
-   ``grade_check_floorplan_final``: 52.34% (run 017)"
+   ``grade_check_floorplan_final``: 52.34% (runs 017 and 019 to 021)"
    G3, "At 0.83333 ns the bench's clk half period rounds to 417 ps, and with
    ``pclk`` delayed by 222 ps a ``pclk`` edge meets a clk edge at 1.32 us and
    every 4.17 us after, so reset and handshake order become the simulator's
    choice.", "moderate", "The grade's design file runs the bench at 0.832 ns
    (416 ps, where no edge meets) with a target of 0.83333 ns, within the 1%
    that the bench check allows.", "The grade's bench and gate-level runs, and
-   the reset run and latency probe at 0.832 ns"
+   the reset run and latency probe at 0.832 ns, runs 019 to 021"
    G4, "Sign-off holds port registers within 5% of the period of the mean clk
    arrival, 41.7 ps at 833.3 ps and not the 44 ps stated for 1.1, so the
    ±40 ps tree target has 1.7 ps of margin.", "moderate", "The plan states
    41.7 ps, and the clock report still holds the tree to ±40 ps.", "Sign-off's
-   clocks check and ``make grade_clock_reports`` at SS and FF"
+   clocks check and ``make grade_clock_reports`` at SS and FF, runs 020 and
+   021 (14.7 ps at SS, 9.0 ps at FF)"
 
 Status
 ------

@@ -53,7 +53,8 @@ Supply                             the same grid. The static drop was computed w
                                    each macro: 1.04% on VDD and 0.99% on VSS.
 =================================  =============================================================
 
-The figures come from run 019 at commit 1f35d14.
+The figures come from run 021 at commit b6e4f22, the release run of release
+2.0, whose layout equals that of run 019 (commit 1f35d14) byte for byte.
 
 Release 1.1
 -----------

@@ -28,9 +28,16 @@ The grade has its own configuration, signoff/vistula_cdr_1200.toml, with the
 locked limits at the new clocks. ``make signoff_grade`` rebuilds 1.0's and
 1.1's final DEFs and checks that they are byte for byte those of run 016, then
 signs off the grade with its own checks and hand-off, and ``make signoff``
-signs off all three. Run 019 gave SIGNOFF PASS for the grade with
-``--record`` from a clean checkout of commit 1f35d14 (1 h 36 min). Against
-release 1.1:
+signs off all three.
+
+Release 2.0 was built from commit b6e4f22 by one ``make signoff_grade
+SIGNOFF_ARGS=--release`` from a clean checkout with an empty build folder
+(run 021, 1 h 26 min). It gave SIGNOFF PASS with the release bars (29
+checks), compared its figures with runs/signoff.csv as run 020 wrote it at
+the same commit with ``--record``, and passed every own check and the
+hand-off on the grade's layout. The same call rebuilt 1.0's and 1.1's final
+DEFs byte for byte. Runs 019 (commit 1f35d14), 020 and 021 gave the same final
+DEF. Against release 1.1, with 2.0's figures from run 021:
 
 =====================================  ====================  ====================
 Figure                                 Release 1.1           Release 2.0
@@ -57,7 +64,6 @@ Known limitations added by 2.0:
 * Four leaf buffers of the core tree see 60.6 ps on their inputs at FF and
   65.2 ps at SS. The clock reports list the tree's own pins without a limit,
   and every register and macro clock pin stays under 60 ps at FF and TT.
-* The release run with ``--release`` has not been made yet.
 
 Release 1.1
 -----------

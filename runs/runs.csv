@@ -37,3 +37,5 @@ run,date,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 018,2026-12-25,6d703d0 clean checkout make signoff_grade --record,final,13.1,0,4.2,0,0,15489,SIGNOFF FAIL 27 of 28: clocks fails on the divider flops' clock-pin slew 71.7 ps at TT; 1.0 and 1.1 DEFs rebuilt byte for byte; gatesim 24 of 24
 018,2026-12-25,6ec7c5a divider loads beside the core gate (working build),final,12.3,0,8.5,0,0,15620,flow figures: clk spread at SS 25.8 ps; worst clock-tree slew at TT 60.7 ps at a leaf buffer input
 019,2026-12-25,1f35d14 clean checkout make signoff_grade --record,final,17.9,0,3.9,0,0,15506,SIGNOFF PASS 28 checks with record written; 1.0 and 1.1 DEFs rebuilt byte for byte; own clock report stopped on a script fault (no macro pin) and ran again at 41e98d4
+020,2026-12-25,b6e4f22 clean checkout make signoff_grade --record,final,17.9,0,3.9,0,0,15506,SIGNOFF PASS 28 checks; record rewritten unchanged; final DEF as run 019; 1.0 and 1.1 DEFs rebuilt byte for byte; all own checks and hand-off pass
+021,2026-12-25,b6e4f22 clean checkout make signoff_grade --release,final,17.9,0,3.9,0,0,15506,SIGNOFF PASS 29 checks with release bars and record; release 2.0 signed off; final DEF as runs 019 and 020; all own checks and hand-off pass

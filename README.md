@@ -10,10 +10,9 @@ one flat block in ASAP7 with 12 macros. Release 1.1, built from commit
 0b17085, is signed off at 1.125 GHz. It is release 1.0's layout (72,134 cells
 at synthesis, 79,720 placed with taps, clock tree and repair) with a histogram
 hold-off added as a functional ECO, which brings it to 80,620 placed cells.
-Release 2.0 is a 1.2 GHz speed grade of 1.1: a fresh layout of 1.1's RTL on the
-same outline and pins (81,647 placed cells). Its sign-off with `--record`
-passed at commit 1f35d14 (run 019). The run with the release bars is still to
-be made, so release 2.0 is not yet released.
+Release 2.0, built from commit b6e4f22, is a 1.2 GHz speed grade of 1.1: a
+fresh layout of 1.1's RTL on the same outline and pins (81,647 placed cells),
+signed off with the release bars (run 021).
 
 ![routed layout of release 2.0](doc/layout_1200.png)
 
@@ -25,19 +24,19 @@ integration notes [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 2.0, the 1.2 GHz speed grade, passes sign-off with `--record`.**
-One `make signoff_grade SIGNOFF_ARGS=--record` from a clean checkout of commit
-1f35d14 with an empty build folder (run 019) rebuilt releases 1.0 and 1.1 and
-checked that their final DEFs are byte for byte run 016's, built the grade's
-layout and gave SIGNOFF PASS for signoff/vistula_cdr_1200.toml (28 checks).
-It wrote the grade's rows of runs/signoff.csv. Four of the grade's five own
-checks passed in that call. The clock report stopped on a fault of its own
-script, and after the fix (commit 41e98d4) it passed on the same layout and
-parasitics, as did the hand-off, whose abstract keeps 1.0's outline and 322
-pins. The same call with `--release`, which a release of
-2.0 needs, has not been run yet. The grade's trial, its one fix and the first
-whole sign-off are runs 017 and 018. Its layout is shown above, and 1.0's is
-[doc/layout.png](doc/layout.png).
+**Release 2.0, the 1.2 GHz speed grade, is signed off.** It was built from
+commit b6e4f22 by one `make signoff_grade SIGNOFF_ARGS=--release` from a clean
+checkout with an empty build folder (run 021). That call rebuilt releases 1.0
+and 1.1 and checked that their final DEFs are byte for byte run 016's, built
+the grade's layout and gave SIGNOFF PASS with the release bars for
+signoff/vistula_cdr_1200.toml (29 checks, the record among them). It compared
+its figures with runs/signoff.csv, which run 020, the same call at the same
+commit with `--record`, had written unchanged from run 019. The grade's five
+own checks passed on its layout in the same call, and its hand-off passed,
+with the abstract holding 1.0's outline and 322 pins. Runs 019, 020 and 021
+gave the same final DEF byte for byte, and signoff/pending is empty. The grade's trial, its one fix and the
+first whole sign-off are runs 017 and 018. Its layout is shown above, and
+1.0's is [doc/layout.png](doc/layout.png).
 
 **Release 1.1 is signed off.** It was built from commit 0b17085 by one
 `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty
@@ -65,8 +64,6 @@ byte for byte.
 
 Still open, though no target is missed:
 
-- Release 2.0 has passed sign-off with `--record` (run 019) but not yet with
-  `--release`, so it is not released.
 - Release 2.0's hold margin in shift at FF is +3.9 ps, and four leaf buffers
   of its core tree see 60.6 ps on their inputs at FF (65.2 ps at SS), which
   the clock reports list without a limit of their own.
@@ -91,8 +88,8 @@ with it is a die of 209.196 x 131.760 um and a core of 204.876 x 127.440 um
 (26,109 um2), which gives 52.25% utilization at the start; flow/config.mk
 holds it, and the locked limits hold the die area as a goal.
 
-The figures of release 2.0 come from run 019 (commit 1f35d14, its own clock
-reports at 41e98d4 on the same layout), those of release 1.1 from run 016
+The figures of release 2.0 come from run 021 (commit b6e4f22; runs 019 and
+020 gave the same), those of release 1.1 from run 016
 (commit 0b17085) and those of release 1.0 from run 012 (commit 4f0c607), from
 the sign-off command unless the source says otherwise. Run 015 gave the same
 figures as run 016.
@@ -150,8 +147,8 @@ Every run that decided something has a record in [runs/](runs/), and
 runs/runs.csv is the table of all runs. runs/signoff.csv holds the sign-off
 figures of the three configurations, written by the sign-off command with
 `--record` (1.0's by runs 008, 011 and 015, the ECO's by runs 014 and 015, all
-with the same figures, and the speed grade's by run 019), and runs 012 and
-016 matched them.
+with the same figures, and the speed grade's by runs 019 and 020, with the
+same figures), and runs 012, 016 and 021 matched them.
 
 ## Building and testing
 
@@ -176,7 +173,7 @@ and it took 19 min on a clean checkout with an empty HOME.
 patched RTL, `make grade_handoff` its views into build/grade/handoff, and
 `make signoff_grade` checks that 1.0's and 1.1's final DEFs rebuild byte for
 byte (`make released_defs`) and then signs off the grade with its own checks
-and hand-off, in about 1 h 40 min from a clean checkout (run 019).
+and hand-off, in about 1 h 30 min from a clean checkout (runs 019 to 021).
 
 `make eco_final` builds the ECO's layout from 1.0's final one, and
 `make eco_handoff` its views into build/eco/handoff, with the abstract held to
