@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Sorts failing setup endpoints by path class, the launching unit to the
-capturing unit, with each class's count, worst slack and total negative slack,
-and marks the classes that lie in the phase loop or in threshold adaptation."""
+"""Sorts setup endpoints by path class, the launching unit to the capturing
+unit, with each class's count, worst slack and total negative slack, and marks
+the classes that lie in the phase loop or in threshold adaptation."""
 
 import argparse
 import re
@@ -41,7 +41,7 @@ def loop_of(launch, capture):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("endpoints", help="path_classes.tcl's endpoint file")
-    parser.add_argument("--title", default="failing setup endpoints by path class")
+    parser.add_argument("--title", default="setup endpoints by path class")
     args = parser.parse_args()
 
     classes = {}
@@ -53,9 +53,9 @@ def main():
             return 1
         slack = float(fields[0])
         key = (unit_of(fields[3]), unit_of(fields[4]))
-        entry = classes.setdefault(key, {"count": 0, "worst": 0.0, "tns": 0.0, "end": fields[4], "start": fields[3]})
+        entry = classes.setdefault(key, {"count": 0, "worst": slack, "tns": 0.0, "end": fields[4], "start": fields[3]})
         entry["count"] += 1
-        entry["tns"] += slack
+        entry["tns"] += min(slack, 0.0)
         if slack < entry["worst"]:
             entry["worst"], entry["end"], entry["start"] = slack, fields[4], fields[3]
         count += 1
