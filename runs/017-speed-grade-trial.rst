@@ -111,3 +111,51 @@ levers were not tried. The margins are small (+13.1 ps setup and +4.2 ps hold
 at sign-off), and two things stand out for later margin: the edge buffer is far
 from the east pins, and the slicer-to-binning paths start behind the core's
 gate on a late branch.
+
+Before and after
+----------------
+
+The same sort was made on the released layout (commit b6e4f22, whose final
+DEF runs 019 to 022 built byte for byte the same), at SS with sign-off's
+extracted parasitics, for every setup endpoint within 200 ps of failing
+(``PARASITICS=spef``, ``SLACK_MAX=200``, run 022's build). Nothing fails
+there, so the released column gives each class's worst slack. The classes are
+the trial's, in its order:
+
+============  ============  ===========================  ===========  ==========
+Launch        Capture       Trial: count, worst, TNS     Released ps  Loop
+============  ============  ===========================  ===========  ==========
+port          edge_out      64, −64.9, −1,447.5          +44.4
+slicer        bin           5, −45.4, −143.5             +33.0
+port          input         1, −25.1, −25.1              +69.7
+slicer        advance       8, −24.0, −91.4              +175.7
+classify      adapt         16, −23.6, −216.0            +29.4        adaptation
+loop          phase         6, −20.6, −80.5              +17.4        phase loop
+phase         phase         4, −11.2, −38.5              +33.2        phase loop
+interp        interp        1, −8.6, −8.6                +41.6        phase loop
+interp        phase_detect  2, −5.7, −11.4               +32.7        phase loop
+phase_detect  loop          2, −5.7, −5.8                +17.4        phase loop
+loop          loop          1, −2.5, −2.5                +22.9        phase loop
+port          advance       1, −0.3, −0.3                +79.6
+all                         111, −64.9, −2,071.1         +17.4
+============  ============  ===========================  ===========  ==========
+
+The least margin now lies in the phase loop (the loop filter's period to the
+phase step, and the pair sum), not in binning or at the ports. Sign-off gives
++17.9 ps on the same layout, and this report, which reads the same SPEF in the
+layout tool's timer, gives 0.5 ps less.
+
+===========================  ===============================  ==========================
+Figure                       Trial                            Released (run 021)
+===========================  ===============================  ==========================
+SLVT share of cells          7.5% (placement)                 7.6%
+clk insertion at SS, latest  311.3 ps, spread 50.3 ps (flow   285.3 ps, skew 25.2 ps
+                             report, trial's final layout)    (clock reports)
+clk_div2 / clk_div4, SS      313.6 / 314.9 ps (flow report)   304.8 / 310.7 ps
+power on the workload, TT    not measured on the trial        35.1 mW (1.1: 33.1 mW at
+                                                              1.125 GHz, run 016)
+===========================  ===============================  ==========================
+
+The trial's clk spread of 50.3 ps came from the divider's clock loads on a late
+branch, which run 018 moved beside the core's gate. Power was not measured on
+the trial, since it has no routed parasitics and no workload activity.

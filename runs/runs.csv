@@ -39,3 +39,4 @@ run,date,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 019,2026-12-25,1f35d14 clean checkout make signoff_grade --record,final,17.9,0,3.9,0,0,15506,SIGNOFF PASS 28 checks with record written; 1.0 and 1.1 DEFs rebuilt byte for byte; own clock report stopped on a script fault (no macro pin) and ran again at 41e98d4
 020,2026-12-25,b6e4f22 clean checkout make signoff_grade --record,final,17.9,0,3.9,0,0,15506,SIGNOFF PASS 28 checks; record rewritten unchanged; final DEF as run 019; 1.0 and 1.1 DEFs rebuilt byte for byte; all own checks and hand-off pass
 021,2026-12-25,b6e4f22 clean checkout make signoff_grade --release,final,17.9,0,3.9,0,0,15506,SIGNOFF PASS 29 checks with release bars and record; release 2.0 signed off; final DEF as runs 019 and 020; all own checks and hand-off pass
+022,2026-12-25,b6e4f22 clean checkout make signoff_grade --release on a new machine,final,17.9,0,3.9,0,0,15506,SIGNOFF PASS 29 checks with release bars and record; final DEF as runs 019 to 021; 1.0 and 1.1 DEFs rebuilt byte for byte; all own checks and hand-off pass; 1 h 13 min

@@ -34,7 +34,9 @@ its figures with runs/signoff.csv, which run 020, the same call at the same
 commit with `--record`, had written unchanged from run 019. The grade's five
 own checks passed on its layout in the same call, and its hand-off passed,
 with the abstract holding 1.0's outline and 322 pins. Runs 019, 020 and 021
-gave the same final DEF byte for byte, and signoff/pending is empty. The grade's trial, its one fix and the
+gave the same final DEF byte for byte, and signoff/pending is empty. Run 022
+repeated run 021 on a newly installed machine, with the same final DEF and
+figures. The grade's trial, its one fix and the
 first whole sign-off are runs 017 and 018. Its layout is shown above, and
 1.0's is [doc/layout.png](doc/layout.png).
 
@@ -167,13 +169,14 @@ macros, supplies, floorplan and scan targets), `signoff run --early` on the
 placed DEF and the equivalence of the placed netlist with the RTL. The
 bad-input tests of the project's own checks run as well. Release 1.0's and
 1.1's layouts stay out of CI. `.ci/run` installs what it needs and calls it,
-and it took 19 min on a clean checkout with an empty HOME.
+and it took 15 to 19 min on a clean checkout with an empty HOME.
 
 `make grade_final` builds the speed grade's layout in build/grade from 1.1's
 patched RTL, `make grade_handoff` its views into build/grade/handoff, and
 `make signoff_grade` checks that 1.0's and 1.1's final DEFs rebuild byte for
 byte (`make released_defs`) and then signs off the grade with its own checks
-and hand-off, in about 1 h 30 min from a clean checkout (runs 019 to 021).
+and hand-off, in 1 h 13 min to 1 h 36 min from a clean checkout (runs 019 to
+022).
 
 `make eco_final` builds the ECO's layout from 1.0's final one, and
 `make eco_handoff` its views into build/eco/handoff, with the abstract held to
