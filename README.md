@@ -169,7 +169,7 @@ macros, supplies, floorplan and scan targets), `signoff run --early` on the
 placed DEF and the equivalence of the placed netlist with the RTL. The
 bad-input tests of the project's own checks run as well. Release 1.0's and
 1.1's layouts stay out of CI. `.ci/run` installs what it needs and calls it,
-and it took 15 to 19 min on a clean checkout with an empty HOME.
+and it took 11 to 19 min on a clean checkout with an empty HOME.
 
 `make grade_final` builds the speed grade's layout in build/grade from 1.1's
 patched RTL, `make grade_handoff` its views into build/grade/handoff, and
