@@ -69,6 +69,11 @@ Still open, though no target is missed:
 - Release 2.0's hold margin in shift at FF is +3.9 ps, and four leaf buffers
   of its core tree see 60.6 ps on their inputs at FF (65.2 ps at SS), which
   the clock reports list without a limit of their own.
+- Release 2.0's least setup margin lies in the phase loop (the loop filter's
+  period to the phase step, and the pair sum), which has no spare stage
+  (run 017's record, on run 022's build).
+- Sign-off's RTL check rests 46 of 47,332 compare points on random cycles,
+  not on a proof.
 - Release 2.0's edge buffer sits in the centre-west, about 110 um from the
   `edg_ready` pin. Repair closes the port path, and moving the buffer east was
   not tried.
