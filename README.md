@@ -72,7 +72,7 @@ Still open, though no target is missed:
 - Release 2.0's least setup margin lies in the phase loop (the loop filter's
   period to the phase step, and the pair sum), which has no spare stage
   (run 017's record, on run 022's build).
-- Sign-off's RTL check rests 46 of 47,332 compare points on random cycles,
+- On release 2.0, sign-off's RTL check rests 46 of 47,332 compare points on random cycles,
   not on a proof.
 - Release 2.0's edge buffer sits in the centre-west, about 110 um from the
   `edg_ready` pin. Repair closes the port path, and moving the buffer east was
