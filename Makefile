@@ -10,6 +10,7 @@ include tools/checks.mk
 include checks/Makefile
 include eco/Makefile
 include grade/Makefile
+include compact/Makefile
 
 SIGNOFF_CONFIG = signoff/vistula_cdr.toml
 PLACED_DEF = $(FLOW_BUILD)/place/vistula_cdr.def
@@ -38,18 +39,20 @@ check_place: $(PLACE_DB)
 early: $(PLACE_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-# The flow through placement and its checks run on the speed grade, the design
-# that changes. The testbench runs on all three configurations.
-ci: model_test bench eco_bench grade_bench latency grade_latency grade_place grade_check_place \
-    grade_check_floorplan grade_check_floorplan_test check_abstract_test grade_early grade_equiv checks_test
+# The flow through placement and its checks run on the compact part, the
+# design that changes. The testbench runs on all four configurations.
+ci: model_test bench eco_bench grade_bench compact_bench latency compact_latency compact_place compact_check_place \
+    compact_check_floorplan compact_check_floorplan_test check_abstract_test compact_early compact_equiv checks_test
 
 # Sign-off: the layout from a clean checkout to GDS, the sign-off command, and
 # the project's own checks of what the command does not measure, for release
 # 1.0, the ECO of release 1.1 on its final layout, and the 1.2 GHz speed grade
 # of release 2.0. make signoff_grade signs off the grade alone, after 1.0's and
 # 1.1's final DEFs have rebuilt byte for byte, so that a release run of the
-# grade fits in a session. A miss of an own check is open when signoff/pending
-# lists its key (a key without a colon).
+# grade fits in a session. make signoff_compact signs off release 3.0, the
+# compact outline, alone, and make released_defs rebuilds the final DEFs of
+# 1.0, 1.1 and 2.0 and compares them with the released ones. A miss of an own
+# check is open when signoff/pending lists its key (a key without a colon).
 OWN_CHECKS = scan_flush xcheck latency clock_reports check_floorplan_final
 # One whole run at a time on this 15-core machine, so it gets 12 of them.
 SIGNOFF_THREADS ?= 12
@@ -74,8 +77,17 @@ define grade_signoff
 	else echo "GRADE HANDOFF FAIL"; failed=1; fi
 endef
 
-.PHONY: signoff signoff_grade
-signoff: final picture eco_final eco_picture grade_final grade_picture
+# compact_signoff: the compact part's sign-off, own checks and hand-off
+define compact_signoff
+	signoff run $(COMPACT_CONFIG) -D flow=$(patsubst $(CURDIR)/%,%,$(COMPACT_FLOW)) \
+	    -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || failed=1; \
+	$(call own_checks,$(COMPACT_OWN_CHECKS)); \
+	if $(MAKE) --no-print-directory compact_handoff; then echo "COMPACT HANDOFF PASS"; \
+	else echo "COMPACT HANDOFF FAIL"; failed=1; fi
+endef
+
+.PHONY: signoff signoff_grade signoff_compact
+signoff: final picture eco_final eco_picture grade_final grade_picture compact_final compact_picture
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(patsubst $(CURDIR)/%,%,$(FLOW_BUILD)) \
 	    -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || failed=1; \
@@ -86,9 +98,15 @@ signoff: final picture eco_final eco_picture grade_final grade_picture
 	$(call own_checks,$(ECO_OWN_CHECKS)); \
 	if $(MAKE) --no-print-directory eco_handoff; then echo "ECO HANDOFF PASS"; else echo "ECO HANDOFF FAIL"; failed=1; fi; \
 	$(grade_signoff); \
+	$(compact_signoff); \
 	exit $$failed
 
 signoff_grade: released_defs grade_final grade_picture
 	@failed=0; \
 	$(grade_signoff); \
+	exit $$failed
+
+signoff_compact: compact_final compact_picture
+	@failed=0; \
+	$(compact_signoff); \
 	exit $$failed

@@ -99,8 +99,28 @@ $(REPORTS)/clock_%.txt: FORCE
 	    $(OPENROAD) -no_init -threads $(THREADS) -exit checks/clock_report.tcl > $(@D)/clock_$*.log 2>&1 || \
 	    { rm -f $@; tail -20 $(@D)/clock_$*.log; exit 1; }
 
-clock_reports: $(foreach corner,$(CLOCK_CORNERS),$(REPORTS)/clock_$(corner).txt)
-	python3 checks/clock_summary.py --reports $(REPORTS) --layout $(CLOCK_DEF) $(addprefix --corner ,$(CLOCK_CORNERS))
+# Slew at every clock-tree pin, one session a corner and mode, for a part that
+# holds them all to the limit (CLOCK_SLEW_MODES)
+CLOCK_SLEW_MODES ?=
+CLOCK_SLEW_SDC_func = $(FUNC_SDC)
+CLOCK_SLEW_SDC_shift = constraints/shift.sdc
+CLOCK_SLEW_REPORTS = $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_SLEW_MODES),\
+    $(REPORTS)/clock_slew_$(corner)_$(mode).txt))
+
+$(REPORTS)/clock_slew_%.txt: FORCE
+	@test -n "$(CLOCK_DEF)" || { echo "clock_reports: no layout with clock trees in $(FLOW_BUILD)"; exit 1; }
+	@mkdir -p $(@D)
+	stem=$*; corner=$${stem%_*}; mode=$${stem#*_}; \
+	case $$mode in func) sdc=$(CLOCK_SLEW_SDC_func);; shift) sdc=$(CLOCK_SLEW_SDC_shift);; \
+	    *) echo "clock_reports: unknown mode $$mode"; exit 1;; esac; \
+	spef=$(SPEF_DIR)/$$(if [ $$corner = slow ]; then echo SS; else echo FF; fi).spef; \
+	CORNER=$$corner MODE=$$mode DEF_FILE=$(CLOCK_DEF) SDC_FILE=$$sdc SPEF_FILE=$$spef REPORT_DIR=$(@D) \
+	    $(OPENROAD) -no_init -threads $(THREADS) -exit checks/clock_slew.tcl > $(@D)/clock_slew_$*.log 2>&1 || \
+	    { rm -f $@; tail -20 $(@D)/clock_slew_$*.log; exit 1; }
+
+clock_reports: $(foreach corner,$(CLOCK_CORNERS),$(REPORTS)/clock_$(corner).txt) $(CLOCK_SLEW_REPORTS)
+	python3 checks/clock_summary.py --reports $(REPORTS) --layout $(CLOCK_DEF) $(addprefix --corner ,$(CLOCK_CORNERS)) \
+	    $(if $(CLOCK_SLEW_MODES),--slew-modes $(CLOCK_SLEW_MODES))
 
 # Bad-input tests of these scripts, on hand-made inputs and the RTL
 TEST_DIR = $(CHECKS_BUILD)/tests

@@ -13,7 +13,9 @@ INSERTION_PS = {"clk": 350.0, "clk_div2": 420.0, "clk_div4": 420.0}
 SLVT_SHARE = 0.32
 # Sign-off holds the slew at register and macro clock pins to 60 ps at TT. FF
 # is faster, so the same limit holds there. At SS, and at the tree's own
-# buffers, gates and muxes, the slews are reported.
+# buffers, gates and muxes, the slews are reported. A part that names its modes
+# (--slew-modes) holds every pin of the tree to the limit at both corners, in
+# each of them.
 CLOCK_SLEW_PS = 60.0
 SLEW_CLASSES = {"register": "register clock pins", "macro": "macro clock pins",
                 "tree": "tree buffers, gates and muxes"}
@@ -99,6 +101,49 @@ def read_clock_report(path):
     if not report["tree_registers"]:
         raise ReportError(f"{path}: no divider flop")
     return report
+
+
+SLEW_LINES = {
+    "corner": re.compile(r"corner (slow|fast)$"),
+    "mode": re.compile(r"mode (func|shift)$"),
+    "layout": re.compile(r"layout (\S+)$"),
+    "parasitics": re.compile(r"parasitics (extracted .+)$"),
+    "slew": CLOCK_LINES["slew"],
+}
+
+
+def read_slew_report(path):
+    report = {"slew": {}}
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise ReportError(f"cannot read {path}: {error}")
+    for number, line in enumerate(lines, 1):
+        for kind, pattern in SLEW_LINES.items():
+            match = pattern.match(line)
+            if match:
+                break
+        else:
+            raise ReportError(f"{path}:{number}: cannot read {line!r}")
+        values = match.groups()
+        if kind == "slew":
+            report["slew"][values[0]] = (int(values[1]), float(values[2]), values[3])
+        else:
+            report[kind] = values[0]
+    for key in ("corner", "mode", "layout", "parasitics"):
+        if key not in report:
+            raise ReportError(f"{path}: no {key} line")
+    for kind in SLEW_CLASSES:
+        if kind not in report["slew"]:
+            raise ReportError(f"{path}: no slew line for {kind} pins")
+    return report
+
+
+def judge_slew(summary, corner, mode, report):
+    for kind, name in SLEW_CLASSES.items():
+        count, worst, where = report["slew"][kind]
+        summary.add(f"clock slew, {name}, {mode}", f"{CLOCK_SLEW_PS:.0f} ps", corner,
+                    f"{worst:.1f} ps over {count}", worst <= CLOCK_SLEW_PS, where)
 
 
 SECTION = re.compile(r"=== (setup|hold) from (\S+) to (\S+)$")
@@ -200,7 +245,7 @@ class Summary:
         return "\n".join(lines)
 
 
-def judge_corner(summary, clocks, paths, skew_lines, detail_lines):
+def judge_corner(summary, clocks, paths, skew_lines, detail_lines, slew_in_modes=False):
     corner = clocks["corner"]
     for clock in SKEW_DOMAINS:
         domain = clocks["domains"][clock]
@@ -289,6 +334,8 @@ def judge_corner(summary, clocks, paths, skew_lines, detail_lines):
                                         f" worst slack {worst_path['slack']:8.2f} ps at {worst_path['end']}")
 
     for kind, name in SLEW_CLASSES.items():
+        if slew_in_modes:
+            break
         count, worst, where = clocks["slew"][kind]
         if corner == "fast" and kind != "tree":
             summary.add(f"clock slew, {name}", f"{CLOCK_SLEW_PS:.0f} ps", corner, f"{worst:.1f} ps over {count}",
@@ -307,6 +354,8 @@ def main():
     parser.add_argument("--reports", required=True, help="folder of clock_CORNER.txt and crossing_paths_CORNER.txt")
     parser.add_argument("--corner", action="append", required=True)
     parser.add_argument("--layout", required=True, help="the layout that the reports must be of")
+    parser.add_argument("--slew-modes", nargs="+", default=[],
+                        help="modes whose clock_slew_CORNER_MODE.txt hold every clock-tree pin to the limit")
     args = parser.parse_args()
     folder = Path(args.reports)
 
@@ -324,7 +373,14 @@ def main():
             paths = read_path_report(folder / f"crossing_paths_{corner}.txt")
             sources.append(f"{corner}: {clocks['layout']}, parasitics {clocks['parasitics']},"
                            f" mean clk arrival {clocks['mean_arrival']:.1f} ps")
-            judge_corner(summary, clocks, paths, skew_lines, detail_lines)
+            judge_corner(summary, clocks, paths, skew_lines, detail_lines, bool(args.slew_modes))
+            for mode in args.slew_modes:
+                slews = read_slew_report(folder / f"clock_slew_{corner}_{mode}.txt")
+                if (slews["corner"], slews["mode"]) != (corner, mode):
+                    raise ReportError(f"clock_slew_{corner}_{mode}.txt is of {slews['corner']} {slews['mode']}")
+                if slews["layout"] != args.layout:
+                    raise ReportError(f"clock_slew_{corner}_{mode}.txt is of {slews['layout']}, not of {args.layout}")
+                judge_slew(summary, corner, mode, slews)
     except ReportError as error:
         sys.exit(f"clock_summary: {error}")
 

@@ -23,7 +23,7 @@ FLOORPLAN_DB = $(FLOW_BUILD)/floorplan/vistula_cdr.odb
 PLACE_DB = $(FLOW_BUILD)/place/vistula_cdr.odb
 
 FLOORPLAN_SCRIPTS = $(FLOW_CONFIGS) flow/dont_touch.tcl flow/pins.tcl flow/floorplan.tcl flow/macros.tcl \
-    flow/taps.tcl flow/pdn.tcl flow/write_def.tcl
+    flow/taps.tcl flow/pdn.tcl flow/write_def.tcl $(FLOORPLAN_EXTRA_SCRIPTS)
 PLACE_SCRIPTS = $(FLOW_CONFIGS) flow/scan_chains.tcl flow/report_timing.tcl
 
 # stamp FILE, INPUTS, WORDS: the sums of INPUTS and the WORDS (command lines)
@@ -86,7 +86,7 @@ check_floorplan: $(PLACE_DB)
 	    --config $(FLOW_CONFIG) $(FLOORPLAN_CHECK_ARGS)
 
 check_floorplan_test: $(PLACE_DB)
-	FLOW_BUILD=$(FLOW_BUILD) python3 flow/test_check_floorplan.py
+	FLOW_BUILD=$(FLOW_BUILD) FLOW_CONFIG=$(FLOW_CONFIG) python3 flow/test_check_floorplan.py
 
 # Clock tree, routing and finishing
 # These stages read flow/config_backend.mk, which adds their settings to those
@@ -292,7 +292,7 @@ check_abstract_test:
 # hand-off, and so does a layout built from other inputs than this checkout,
 # since the file list names the commit.
 HANDOFF_REPORTS = crossing_paths_slow.txt crossing_paths_fast.txt crossing_skew.txt clock_summary.txt
-HANDOFF_INPUTS = Makefile design.json rtl constraints flow tools checks signoff
+HANDOFF_INPUTS = Makefile design.json rtl constraints flow tools checks signoff eco grade compact
 HANDOFF_FILES = vistula_cdr.gds vistula_cdr.lef vistula_cdr_slow.lib vistula_cdr_fast.lib vistula_cdr.v \
     vistula_cdr.spef vistula_cdr_func.sdc vistula_cdr_shift.sdc $(HANDOFF_REPORTS)
 FINAL_DEF = $(FLOW_BUILD)/final/vistula_cdr.def

@@ -307,6 +307,41 @@ def check_same(report, macro, released):
                  f"all {len(released['pins'])} pins with the same direction, use and shapes")
 
 
+def pin_order(macro):
+    """Signal pins by side, in order along the edge (south to north, west to
+    east), each with its direction and the layers of its shapes."""
+    width, height = macro["size"]
+    sides = {}
+    for name, pin in macro["pins"].items():
+        if pin["use"] in ("POWER", "GROUND") or not pin["shapes"]:
+            continue
+        found = pin_side({"place": (0, 0, "N"), "shapes": pin["shapes"]}, (0, 0, width, height))
+        side = "/".join(sorted(found)) or "none"
+        along = [(y1 + y2) / 2 if side in ("west", "east") else (x1 + x2) / 2
+                 for _, x1, y1, x2, y2 in pin["shapes"]]
+        layers = tuple(sorted({shape[0] for shape in pin["shapes"]}))
+        sides.setdefault(side, []).append((min(along), name, pin["direction"], layers))
+    return {side: [entry[1:] for entry in sorted(pins)] for side, pins in sides.items()}
+
+
+def check_order(report, macro, released):
+    """A new outline's abstract against a released one: the same pins on the
+    same sides, in the same order, with the same directions and layers."""
+    ours, theirs = pin_order(macro), pin_order(released)
+    problems = []
+    for side in sorted(set(ours) | set(theirs)):
+        mine, old = ours.get(side, []), theirs.get(side, [])
+        if [entry[0] for entry in mine] != [entry[0] for entry in old]:
+            at = next((i for i, (a, b) in enumerate(zip(mine, old)) if a[0] != b[0]), min(len(mine), len(old)))
+            problems.append(f"{side}: {len(mine)} pins against {len(old)}, first difference at {at}")
+        elif mine != old:
+            at = next(a[0] for a, b in zip(mine, old) if a != b)
+            problems.append(f"{side}: {at} differs in direction or layers")
+    counts = ", ".join(f"{len(ours.get(side, []))} {side}" for side in ("west", "east", "north", "south"))
+    report.check("pin order as released", not problems,
+                 "; ".join(problems[:4]) if problems else f"{counts}, with the same directions and layers")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True, help="abstract of the block")
@@ -314,6 +349,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="netlist whose top module gives the ports")
     parser.add_argument("--top", default="vistula_cdr")
     parser.add_argument("--same-as", help="released abstract whose outline and pins an ECO's must keep")
+    parser.add_argument("--order-as", help="released abstract whose pin names, sides, order, directions and "
+                                           "layers a new outline keeps")
     args = parser.parse_args()
 
     report = Report()
@@ -329,6 +366,8 @@ def main():
         check_corridors(report, macro, core, dbu)
         if args.same_as:
             check_same(report, macro, read_abstract(args.same_as, args.top))
+        if args.order_as:
+            check_order(report, macro, read_abstract(args.order_as, args.top))
     except InputError as error:
         report.print() if report.rows else None
         print(f"FAIL  input: {error}")

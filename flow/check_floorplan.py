@@ -397,7 +397,7 @@ class Report:
         return failed == 0
 
 
-def check_outline(report, design, masters, sites, netlist, dbu, start_limit=None):
+def check_outline(report, design, masters, sites, netlist, dbu, start_limit=None, planned_core=None):
     die = design["die"]
     for row in design["rows"]:
         if row[3] not in sites:
@@ -408,6 +408,13 @@ def check_outline(report, design, masters, sites, netlist, dbu, start_limit=None
     design["core"] = core
     width = (core[2] - core[0]) / dbu
     height = (core[3] - core[1]) / dbu
+    if planned_core is not None:
+        site_width = round(sites[design["rows"][0][3]][0] * dbu)
+        columns = (core[2] - core[0]) / site_width
+        rows = len({row[1] for row in design["rows"]})
+        report.check("core outline", (columns, rows) == tuple(planned_core),
+                     f"{columns:g} sites by {rows} rows ({width:.3f} x {height:.3f} um), "
+                     f"planned {planned_core[0]} by {planned_core[1]}")
     cells, macros = netlist_area(netlist, masters)
     start = (cells + macros) / (width * height)
     if start_limit is None:
@@ -415,7 +422,8 @@ def check_outline(report, design, masters, sites, netlist, dbu, start_limit=None
                      f"{100 * start:.2f}% of {width:.3f} x {height:.3f} um (target 52 +- 0.8): "
                      f"cells {cells:.1f} um2, macros {macros:.1f} um2")
     else:
-        # A speed grade keeps the frozen outline, so its start follows from its netlist.
+        # A speed grade and the compact part take their outline as planned, so
+        # the start follows from the netlist.
         report.check("utilization at start", start <= start_limit / 100,
                      f"{100 * start:.2f}% of {width:.3f} x {height:.3f} um (at most {start_limit:g}%): "
                      f"cells {cells:.1f} um2, macros {macros:.1f} um2")
@@ -504,7 +512,7 @@ def pin_side(pin, die):
     return set(sides)
 
 
-def check_pins(report, design, macro_boxes):
+def check_pins(report, design, macro_boxes, min_pitch=None):
     die = design["die"]
     core = design["core"]
     band_low = max((b[3] for b in macro_boxes if b[1] == core[1]), default=core[1])
@@ -536,6 +544,27 @@ def check_pins(report, design, macro_boxes):
         counts[side] = counts.get(side, 0) + 1
     detail = ", ".join(f"{counts.get(side, 0)} {side}" for side in ("west", "east", "north", "south"))
     report.check("pin sides", not wrong, detail + ("; " + "; ".join(wrong[:5]) if wrong else ""))
+
+    # Spacing of neighbouring pins along each edge
+    along = {}
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND") or pin["place"] is None or not pin["shapes"]:
+            continue
+        sides = pin_side(pin, die)
+        if len(sides) == 1:
+            side = sides.pop()
+            along.setdefault(side, []).append(pin["place"][1] if side in ("west", "east") else pin["place"][0])
+    pitches = {}
+    for side, positions in along.items():
+        positions.sort()
+        if len(positions) > 1:
+            pitches[side] = min(b - a for a, b in zip(positions, positions[1:])) / design["units"]
+    detail = ", ".join(f"{side} {pitches[side]:.3f}" for side in ("west", "east", "north", "south") if side in pitches)
+    if min_pitch is None:
+        print(f"note  least pin spacing {detail} um")
+    else:
+        report.check("pin spacing", bool(pitches) and min(pitches.values()) >= min_pitch - 0.0005,
+                     f"least {detail} um (at least {min_pitch:g})")
 
 
 def pass_through(master):
@@ -761,6 +790,9 @@ def main():
     parser.add_argument("--lef", action="append", help="LEF files (default: the platform's)")
     parser.add_argument("--max-start-utilization", type=float,
                         help="percent; holds the start to this ceiling in place of the 52%% target")
+    parser.add_argument("--core", type=int, nargs=2, metavar=("SITES", "ROWS"),
+                        help="the planned core, held exactly")
+    parser.add_argument("--min-pin-pitch", type=float, help="um between neighbouring pins on an edge")
     parser.add_argument("--chain-record", help="an ECO's record of chain lengths, in place of the balance rule")
     args = parser.parse_args()
 
@@ -770,9 +802,9 @@ def main():
         settings = read_config(args.config)
         design = read_def(args.def_file)
         dbu = design["units"]
-        check_outline(report, design, masters, sites, args.netlist, dbu, args.max_start_utilization)
+        check_outline(report, design, masters, sites, args.netlist, dbu, args.max_start_utilization, args.core)
         macro_boxes = check_macros(report, design, masters, dbu)
-        check_pins(report, design, macro_boxes)
+        check_pins(report, design, macro_boxes, args.min_pin_pitch)
         chain_record = read_chain_record(args.chain_record) if args.chain_record else None
         check_chains(report, design, masters, chain_record)
         check_layers(report, design, settings, vias_lef, layers)

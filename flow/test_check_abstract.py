@@ -16,8 +16,9 @@ CONFIG = os.path.join(ROOT, "flow", "config.mk")
 CASES = os.path.join(ROOT, "tests", "cases", "checks")
 
 
-def run(lef, netlist, same_as=None):
+def run(lef, netlist, same_as=None, order_as=None):
     extra = ["--same-as", same_as] if same_as else []
+    extra += ["--order-as", order_as] if order_as else []
     result = subprocess.run([sys.executable, CHECK, "--lef", lef, "--netlist", netlist, "--config", CONFIG] + extra,
                             capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
@@ -140,6 +141,27 @@ def main():
             out.write(good.replace(size.group(0), size.group(0).replace(size.group(1), number(width + 1)), 1))
         code, output = run(args.lef, args.netlist, same_as=released)
         cases.append(("outline changed since release", code == 1 and failed(output, "outline as released")))
+
+        # A new outline's abstract against the released pin order: itself, two
+        # pins swapped, a pin on another layer
+        code, output = run(args.lef, args.netlist, order_as=args.lef)
+        cases.append(("order as released", code == 0 and "PASS  pin order as released" in output))
+        first, second = pin_block(good, "smp_data"), pin_block(good[pin_block(good, "smp_data").end():], "smp_")
+        second_start = first.end() + second.start()
+        second_end = first.end() + second.end()
+        rename = lambda block, old, new: block.replace(f"PIN {old}\n", f"PIN {new}\n").replace(f"END {old}\n", f"END {new}\n")
+        swapped = (good[:first.start()] + rename(first.group(0), first.group(1), second.group(1)) +
+                   good[first.end():second_start] + rename(second.group(0), second.group(1), first.group(1)) +
+                   good[second_end:])
+        with open(released, "w") as out:
+            out.write(swapped)
+        code, output = run(args.lef, args.netlist, order_as=released)
+        cases.append(("pins swapped since release", code == 1 and failed(output, "pin order as released")))
+        block = pin_block(good, "edg_")
+        with open(released, "w") as out:
+            out.write(good[:block.start()] + block.group(0).replace("LAYER M4 ;", "LAYER M6 ;") + good[block.end():])
+        code, output = run(args.lef, args.netlist, order_as=released)
+        cases.append(("pin on another layer", code == 1 and failed(output, "pin order as released")))
 
     for name, passed in cases:
         print(f"{'PASS' if passed else 'FAIL'}  {name}")

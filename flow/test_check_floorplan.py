@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """The floorplan check must fail on bad inputs: a macro turned the wrong way, a
 missing DEF, a DEF cut short, routing in an M7 corridor, scan chains that
-miss an ECO's record and a start over a speed grade's ceiling. It runs on the
-flow's placed DEF."""
+miss an ECO's record, a start over a part's ceiling, a core off the plan and
+pins closer than a part's spacing. It runs on the flow's placed DEF, with the
+layout settings in FLOW_CONFIG."""
 
 import os
 import re
@@ -14,9 +15,14 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CHECK = os.path.join(ROOT, "flow", "check_floorplan.py")
 
 
-def run(def_file, netlist, config, chain_record=None, start_limit=None):
+sys.path.insert(0, os.path.dirname(CHECK))
+from check_floorplan import read_config  # noqa: E402
+
+
+def run(def_file, netlist, config, chain_record=None, start_limit=None, settings=()):
     extra = ["--chain-record", chain_record] if chain_record else []
     extra += ["--max-start-utilization", str(start_limit)] if start_limit is not None else []
+    extra += list(settings)
     result = subprocess.run([sys.executable, CHECK, "--def", def_file, "--netlist", netlist, "--config", config]
                             + extra, capture_output=True, text=True)
     return result.returncode, result.stdout
@@ -26,7 +32,7 @@ def main():
     build = os.environ.get("FLOW_BUILD", os.path.join(ROOT, "build", "flow"))
     placed = os.path.join(build, "place", "vistula_cdr.def")
     netlist = os.path.join(build, "synth", "vistula_cdr.v")
-    config = os.path.join(ROOT, "flow", "config.mk")
+    config = os.path.join(ROOT, os.environ.get("FLOW_CONFIG", os.path.join("flow", "config.mk")))
     if not os.path.isfile(placed):
         print(f"{placed} is missing: run make place first")
         print("0 passed, 1 failed")
@@ -58,18 +64,22 @@ def main():
         code, output = run(cut, netlist, config)
         cases.append(("DEF cut short", code == 1 and "FAIL  input" in output))
 
-        # Routing added to the first net: the middle corridor spans 93.216 to
-        # 115.980 um, and an M6-M7 via's M7 shape is 32 nm wide.
+        # Routing added to the first net, at the west edge of the middle
+        # corridor (93.216 um on 1.0's core), where an M6-M7 via's M7 shape is
+        # 32 nm wide
         first = layout.index("+ USE SIGNAL ;", layout.index("\nNETS "))
+        core_x1, core_y1, core_x2, core_y2 = (float(v) for v in read_config(config)["CORE_AREA"].split())
+        core_width = (core_x2 - core_x1) * 1000
+        edge = round(core_x1 * 1000 + core_width / 2 - core_width / 18)
 
         def routed(route):
             return layout[:first] + "+ USE SIGNAL + ROUTED " + route + " ;" + layout[first + len("+ USE SIGNAL ;"):]
 
         for name, route, fails in (
-                ("M7 wire in a corridor", "M7 ( 104600 60000 ) ( * 70000 )", True),
-                ("M7 patch reaching a corridor", "M7 ( 93100 60000 ) RECT ( 100 -16 140 16 )", True),
-                ("M6-M7 via reaching a corridor", "M6 ( 93000 60000 ) ( 93210 * ) VIA67", True),
-                ("M6-M7 via beside a corridor", "M6 ( 93000 60000 ) ( 93190 * ) VIA67", False)):
+                ("M7 wire in a corridor", f"M7 ( {edge + 11384} 60000 ) ( * 70000 )", True),
+                ("M7 patch reaching a corridor", f"M7 ( {edge - 116} 60000 ) RECT ( 100 -16 140 16 )", True),
+                ("M6-M7 via reaching a corridor", f"M6 ( {edge - 216} 60000 ) ( {edge - 6} * ) VIA67", True),
+                ("M6-M7 via beside a corridor", f"M6 ( {edge - 216} 60000 ) ( {edge - 26} * ) VIA67", False)):
             path = os.path.join(scratch, "routed.def")
             with open(path, "w") as out:
                 out.write(routed(route))
@@ -109,6 +119,20 @@ def main():
         code, output = run(placed, netlist, config, start_limit=start - 0.1)
         cases.append(("start over the ceiling", code == 1 and
                       re.search(r"^FAIL  utilization at start .*at most", output, re.M) is not None))
+
+        # The core as planned and a row off it
+        sites = round((core_x2 - core_x1) / 0.054)
+        rows = round((core_y2 - core_y1) / 0.27)
+        code, output = run(placed, netlist, config, settings=["--core", str(sites), str(rows)])
+        cases.append(("core as planned", re.search(r"^PASS  core outline", output, re.M) is not None))
+        code, output = run(placed, netlist, config, settings=["--core", str(sites), str(rows + 1)])
+        cases.append(("core off the plan", code == 1 and re.search(r"^FAIL  core outline", output, re.M) is not None))
+
+        # Pins at the least spacing the part allows, and closer
+        code, output = run(placed, netlist, config, settings=["--min-pin-pitch", "0.5"])
+        cases.append(("pins spaced as allowed", re.search(r"^PASS  pin spacing", output, re.M) is not None))
+        code, output = run(placed, netlist, config, settings=["--min-pin-pitch", "1.0"])
+        cases.append(("pins too close", code == 1 and re.search(r"^FAIL  pin spacing", output, re.M) is not None))
 
     for name, passed in cases:
         print(f"{'PASS' if passed else 'FAIL'}  {name}")

@@ -179,6 +179,32 @@ class ClockSummary(Folder):
         self.assertRegex(result.stdout, r"clock slew, register clock pins +60 ps +fast +75\.0 ps over 120 +FAIL")
 
 
+    def slew_modes(self, tree_ps=52.0, modes=("func", "shift"), parasitics="extracted (build/SS.spef)"):
+        for mode in modes:
+            (self.folder / f"clock_slew_slow_{mode}.txt").write_text(
+                f"corner slow\nmode {mode}\nlayout {GOOD_LAYOUT}\nparasitics {parasitics}\n" +
+                SLEW_LINES.replace("worst 52.0", f"worst {tree_ps:.1f}"))
+        return run("python3", "checks/clock_summary.py", "--reports", self.folder, "--corner", "slow",
+                   "--layout", GOOD_LAYOUT, "--slew-modes", "func", "shift")
+
+    def test_slew_in_both_modes(self):
+        result = self.slew_modes()
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertRegex(result.stdout, r"clock slew, tree buffers, gates and muxes, shift +60 ps +slow +52\.0 ps")
+
+    def test_tree_slew_over_the_limit_at_slow(self):
+        result = self.slew_modes(tree_ps=61.0)
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertRegex(result.stdout, r"clock slew, tree buffers, gates and muxes, func +60 ps +slow +61\.0 ps"
+                                        r" over 60 +FAIL")
+
+    def test_missing_mode(self):
+        self.assertFails(self.slew_modes(modes=("func",)), "cannot read")
+
+    def test_slew_on_estimated_wires(self):
+        self.assertFails(self.slew_modes(parasitics="estimated from placement"), "cannot read 'parasitics")
+
+
 class ClockReport(Folder):
     def test_missing_layout(self):
         if not shutil.which("openroad"):
