@@ -16,7 +16,6 @@ COMPACT_SPEF_DIR = $(CURDIR)/build/signoff/vistula_cdr_compact/parasitics
 COMPACT_VARS = FLOW_BUILD=$(COMPACT_FLOW) DESIGN_JSON=$(COMPACT_JSON) RTL_FILES="$(COMPACT_RTL_FILES)" \
     FUNC_SDC=constraints/func.sdc FLOW_CONFIGS="flow/config.mk flow/config_compact.mk" \
     BACKEND_CONFIGS="flow/config_backend.mk flow/config_compact_backend.mk" CTS_EXTRA_SCRIPTS="flow/cts_finish_1200.tcl flow/cts_finish_compact.tcl flow/clock_slew_repair.tcl" \
-    FLOORPLAN_EXTRA_SCRIPTS="flow/floorplan_compact.tcl flow/edge_region.tcl" \
     FLOORPLAN_CHECK_ARGS="--max-start-utilization 62 --core 3525 440 --min-pin-pitch 0.57" CHECKS_BUILD=$(COMPACT_BUILD)/checks \
     REPORTS=$(COMPACT_BUILD)/reports SPEF_DIR=$(COMPACT_SPEF_DIR) HANDOFF=$(COMPACT_BUILD)/handoff \
     PICTURE=$(COMPACT_BUILD)/vistula_cdr_compact.png FINAL_FROM=route_fix CLOCK_SLEW_MODES="func shift"

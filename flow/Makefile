@@ -23,7 +23,7 @@ FLOORPLAN_DB = $(FLOW_BUILD)/floorplan/vistula_cdr.odb
 PLACE_DB = $(FLOW_BUILD)/place/vistula_cdr.odb
 
 FLOORPLAN_SCRIPTS = $(FLOW_CONFIGS) flow/dont_touch.tcl flow/pins.tcl flow/floorplan.tcl flow/macros.tcl \
-    flow/taps.tcl flow/pdn.tcl flow/write_def.tcl $(FLOORPLAN_EXTRA_SCRIPTS)
+    flow/taps.tcl flow/pdn.tcl flow/write_def.tcl
 PLACE_SCRIPTS = $(FLOW_CONFIGS) flow/scan_chains.tcl flow/report_timing.tcl
 
 # stamp FILE, INPUTS, WORDS: the sums of INPUTS and the WORDS (command lines)

@@ -9,7 +9,3 @@ include $(dir $(DESIGN_CONFIG))config.mk
 export DIE_AREA = 0 0 194.670 123.120
 export CORE_AREA = 2.160 2.160 192.510 120.960
 
-# The edge output registers sit in a region at the east end of the band, 10 um
-# wide (flow/edge_region.tcl).
-export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan_compact.tcl
-export EDGE_REGION_WIDTH ?= 10
