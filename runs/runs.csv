@@ -40,3 +40,13 @@ run,date,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 020,2026-12-25,b6e4f22 clean checkout make signoff_grade --record,final,17.9,0,3.9,0,0,15506,SIGNOFF PASS 28 checks; record rewritten unchanged; final DEF as run 019; 1.0 and 1.1 DEFs rebuilt byte for byte; all own checks and hand-off pass
 021,2026-12-25,b6e4f22 clean checkout make signoff_grade --release,final,17.9,0,3.9,0,0,15506,SIGNOFF PASS 29 checks with release bars and record; release 2.0 signed off; final DEF as runs 019 and 020; all own checks and hand-off pass
 022,2026-12-25,b6e4f22 clean checkout make signoff_grade --release on a new machine,final,17.9,0,3.9,0,0,15506,SIGNOFF PASS 29 checks with release bars and record; final DEF as runs 019 to 021; 1.0 and 1.1 DEFs rebuilt byte for byte; all own checks and hand-off pass; 1 h 13 min
+023,2026-12-25,compact trial: 1.0's scripts on the compact outline (before 8b8f690),place,-20.9,-182.7,7.6,,,,start 59.91% (at most 62%); placed 66.79%; 15 endpoints fail with ideal clocks (adaptation worst)
+023,2026-12-25,compact trial: clock tree without its repair (scratch copy),cts,-38.4,-612.4,,,,15200,33 endpoints fail behind the tree before repair; one port path (edg_ready) at -15.4 ps
+023,2026-12-25,compact trial: 1.0's scripts on the compact outline (before 8b8f690),grt,9.6,0,8.0,0,,15623,zero overflow on every layer; fullest gcells in the middle pairs' pin channels (91%)
+023,2026-12-25,compact trial: 1.0's scripts on the compact outline (before 8b8f690),final,8.3,0,8.2,0,0,15623,clock slew at SS 91.1 ps (core gate net) and 65.4 ps (leaf input): over the compact part's 60 ps
+024,2026-12-25,8b8f690 edge output registers in the band (attempt 1a),place,-28.6,-335.1,7.5,,,,19 endpoints fail with ideal clocks
+024,2026-12-25,8b8f690 edge output registers in the band (attempt 1a),grt,10.4,0,8.1,4,,15608,4 tracks over on M6 over bank 6's west edge; edg_ready path +13.8 ps behind the tree against +71.2 without the region
+024,2026-12-25,8b8f690 edge region with clock drivers sized (attempt 1b),grt,9.6,0,7.3,4,,15629,same placement and M6 overflow as 1a; region dropped
+025,2026-12-25,clock drivers sized for slew without copies (attempt 2a),grt,9.8,0,8.0,0,,15634,six x24 roots left at 55 to 69 ps estimated
+025,2026-12-25,clock drivers sized and copied (attempt 2b),grt,11.7,0,8.0,0,,15636,29 drivers resized and 8 copied; zero overflow on every layer
+025,2026-12-25,clock drivers sized and copied (attempt 2b),final,12.5,0,7.8,0,0,15636,worst clock-tree slew 56.0 ps at SS and 41.7 ps at FF in both modes (flow's extraction)
