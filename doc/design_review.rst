@@ -10,7 +10,8 @@ histogram hold-off of release 1.1, made as an ECO, read against the
 specification, the RTL and the planned change. Rows G1 to G4 are the cases
 of a review of the 1.2 GHz speed grade of release 2.0, read against the
 requirements, the plan, the released specification, limits and run records.
-Runs are the testbench's ``+test`` names.
+Rows C1 to C5 are the cases of a review of the compact outline of release
+3.0, read against the requirements, the plan and the kit's LEF. Runs are the testbench's ``+test`` names.
 
 .. csv-table::
    :header: ID, Failing case, Severity, Fix, Covered by
@@ -203,6 +204,37 @@ Runs are the testbench's ``+test`` names.
    41.7 ps, and the clock report still holds the tree to ±40 ps.", "Sign-off's
    clocks check and ``make grade_clock_reports`` at SS and FF, runs 020 and
    021 (14.7 ps at SS, 9.0 ps at FF)"
+   C1, "The floorplan check holds the start at 52 ± 0.8%, and on the compact
+   core 1.1's netlist starts near 60%, so CI fails at the first compact
+   placement. The locked limits hold no outline figure but the die-area goal.",
+   "serious", "The check takes the part's outline and start bound as
+   settings: for the compact part the planned core exactly (3525 sites by 440
+   rows) and a start of 62% or less. 1.0's, 1.1's and 2.0's settings are
+   unchanged.", "``make compact_check_floorplan`` in CI on the compact
+   placement and ``compact_check_floorplan_final`` on its final DEF: 59.91%
+   (run 023)"
+   C2, "A die of about 195.9 × 122.5 um is off the row grid, and rounding it up
+   to whole rows at 1.6:1 gives 24,041 um², over the goal.", "moderate", "The
+   plan gives the outline in sites and rows: core 3525 × 440 (190.350 ×
+   118.800 um), die 3605 × 456 (194.670 × 123.120 um, 23,967.8 um²).",
+   "Sign-off's goals check (``die_area_um2``) and the floorplan check's core
+   outline row"
+   C3, "The plan put 1.6:1 on the die, while 1.0 puts it on the core (1.608;
+   its die is 1.588).", "low", "The ratio stays on the core, 1.602.", "The
+   floorplan check's aspect row (1.602, run 023)"
+   C4, "The start was quoted on two bases: 13,479.6 um² of synthesis gives
+   51.6% on 1.0's core, while the check's 52.25% counts its own cell sizes.",
+   "low", "The plan states the check's count, about 60% for the compact
+   core.", "The floorplan check's report in the trial record: 59.91% of
+   190.350 × 118.800 um, cells 10,177.3 um² and macros 3,370.8 um² (run 023)"
+   C5, "The plan called 1.0's global route free of overflow while citing two
+   edges two tracks over the adjusted capacity, and the compact outline has
+   6.8% fewer horizontal tracks and 11.6% less vertical room west of the
+   macros.", "moderate", "Run 006 ended with zero overflow. The compact outline
+   is kept only where the trial's global route and every later one end with
+   zero overflow on every layer.", "The trial's global route and congestion
+   map (run 023: zero on every layer), the attempts' global routes (run 024:
+   four tracks on M6, so its region was dropped) and sign-off's routing check"
 
 Status
 ------

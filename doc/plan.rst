@@ -554,10 +554,36 @@ Here 280.9 um² is one macro (8.36 × 33.6 um) and 0.52 the starting
 utilization. The estimate of 6,000 um² of cells gives a core of 18,021 um², about
 170 × 106 um.
 
-.. note::
+The first synthesis of the committed RTL gave 68,006 cells (run 002). The
+outline was frozen on the synthesis of the frozen RTL (run 006), 10,270.8 um²
+of cells and 3,370.8 um² of macros. Its core is 204.876 × 127.440 um (1.608
+wide), 52.25% full at the start. The height is a whole number of 2.16 um
+steps (8 rows), so that a macro flush with either core edge keeps its pins on
+the M4 tracks, and the die adds 2.16 um on every side: 209.196 × 131.760 um,
+27,563.7 um². Releases 1.0, 1.1 and 2.0 use this outline.
 
-   To be filled after the first synthesis. The standard-cell area is (to be
-   filled) um², which gives a core of (to be filled) × (to be filled) um.
+Release 3.0 has an outline of its own, 13% smaller, for a die of at most
+24,000 um². Its core keeps the 1.6 ratio and 1.0's margin, and its height is
+again a whole number of 2.16 um steps:
+
+====================  ===============================  ===============================
+Item                  Releases 1.0 to 2.0              Release 3.0
+====================  ===============================  ===============================
+Core                  3794 sites × 472 rows,           3525 sites × 440 rows,
+                      204.876 × 127.440 um             190.350 × 118.800 um
+Core ratio            1.608                            1.602
+Die                   209.196 × 131.760 um,            194.670 × 123.120 um,
+                      27,563.7 um²                     23,967.8 um²
+Start utilization     52.25% (sets the outline)        59.91% with 1.1's netlist
+                                                       (run 023), held at 62% or less
+Band between the      60.24 um                         51.6 um
+macro rows
+====================  ===============================  ===============================
+
+The start is counted as the floorplan check counts it, synthesized cells and
+macros on the core. A die of 195.9 × 122.5 um would meet 24,000 um² but is off
+the row grid, and rounding it up to whole rows at 1.6:1 passes the goal, which
+is why the compact outline is given in sites and rows.
 
 Placement
 ~~~~~~~~~
@@ -576,8 +602,17 @@ facing pairs, MY then R0 from west to east, so that the two banks' M4 pins face
 a shared 10 um channel. The channel holds the pair's read-modify-write logic and
 room for hold buffers. A pair is 8.36 + 10 + 8.36 = 26.72 um wide, so the
 macro field is 80.2 um wide and 67.2 um high, which leaves a band of 38.8 um
-between the rows at the estimate. The queues, counters and edge buffer fill
-that band. At the estimate the macro field takes the east 47% of the width.
+between the rows at the estimate. The queues and counters fill that band. At
+the estimate the macro field takes the east 47% of the width.
+
+The edge buffer was planned in the band beside the ``edg_*`` pins. In every
+release it sits where placement puts it, in the centre-west, about 100 um
+from the east pins, where repair closes its port paths. Release 3.0 tried the
+band (run 024): there its output registers took an early leaf of the clk tree
+and a hold buffer on ``edg_ready``, so the port path had less margin, not
+more (+13.8 ps against +71.2 ps behind the tree), and bank 6's logic split
+around its macro into overflow on M6. The compact part therefore keeps the
+edge buffer in the centre-west as well.
 
 Pins
 ~~~~
@@ -593,7 +628,7 @@ South  ``scan_mode``, ``scan_en``, ``scan_in``,             34    M5
        ``scan_out``
 =====  ===================================================  ====  ======
 
-The east pins sit in the band between the macro rows, next to the edge buffer.
+The east pins sit in the band between the macro rows.
 The north pins sit west of the macro field. No pin is on M7.
 
 Routing and power grid
@@ -769,3 +804,52 @@ The testbench and its cases are 1.1's. Its runs use a clk period of 0.832 ns,
 because the bench delays ``pclk`` by 222 ps and, with the 1 ps time step, a
 period of 0.83333 ns gives a half period of 417 ps, at which a ``pclk`` edge
 meets a clk edge every 4.17 us. At 416 ps no edge meets.
+
+Compact outline
+---------------
+
+Release 3.0 is release 1.1 on a smaller die, for chips with less room for the
+engine. The function, HOLDOFF included, the ports, clocks, modes and every
+target at 1.125 GHz are 1.1's. The layout is new and has its own abstract, so
+the chip places it as a new block. The outline is derived under Outline
+above: a core of 3525 sites by 440 rows (190.350 × 118.800 um) in a die of
+194.670 × 123.120 um, 23,967.8 um², 13% below 1.1's die.
+
+==============================  =============================  =============================
+Item                            Release 1.1                    Release 3.0
+==============================  =============================  =============================
+Die                             27,563.7 um²                   23,967.8 um² (goal: at most
+                                                               24,000 um²)
+Start utilization (floorplan    52.25%                         59.91%, held at 62% or less
+check's count)
+Macro field                     80.16 um wide, east            the same
+Band between the macro rows     60.24 um                       51.6 um
+M7 corridors                    22.764 um each                 21.150 um each, at the same
+                                                               fractions of the core width
+Pins                            322, spread over each edge     the same sides, order and
+                                                               layers, spread over the
+                                                               shorter edges
+Clock-tree slew                 60 ps at register and macro    60 ps at every pin of the
+                                clock pins                     tree, at SS and FF in both
+                                                               modes
+==============================  =============================  =============================
+
+The macro field keeps its width, so the west and centre lose about 18% of
+their room and the band 14%. Horizontal tracks fall by 6.8% with the height.
+At 1.0's final cell area, with taps, tree and repair, the standard cells fill
+about 64% of the core outside the macros, against 54% on 1.0's outline. The compact outline is kept only where the global
+route ends with zero overflow on every layer. The trial (run 023), with 1.0's
+scripts unchanged, met that and met timing after the tree's repair.
+
+The compact tree holds every pin of the clock trees to 60 ps at SS and FF,
+since a slow edge anywhere in the tree adds to the insertion spread and the
+OCV on it. After the clock tree the divider's loads are placed beside the core
+gate, and clock drivers whose loads see more than 50 ps at SS on estimated
+wires get the next size (ICGx1 up to ICGx5, clock buffers up to x24). An x24
+buffer that is still too slow is copied, and the copy drives the farther half
+of its loads from among them, so the leaves keep their depth (run 025). The
+clock report checks every tree pin on the final layout with extracted
+parasitics, one session a corner and mode.
+
+The edge buffer stays in the centre-west (run 024), for the reasons given
+under Placement. No RTL change was needed.
