@@ -1,0 +1,21 @@
+// Behavioural model of the kit's x4 clock gate, which the compact part's
+// slew repair puts in place of an x1
+
+module ICGx4_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
