@@ -17,10 +17,11 @@ EQUIV_CHECK = $(EQCHECK) --config
 comma := ,
 space := $(subst ,, )
 
-# Cell models without delays from Liberty; clock gates get none, so the kit's
-# clock gate comes from tb/models.
+# Cell models without delays from Liberty. Clock gates get none, so the kit's
+# clock gate comes from tb/models, and its larger sizes, which the compact
+# part's slew repair puts in, from checks/models.
 CELL_MODELS = $(GATESYN) models $(addprefix --lib ,$(CHECK_LIBS))
-GATE_MODELS = $(wildcard tb/models/ICG*_ASAP7_75t_*.sv) tb/models/fakeregfile_128x64.sv
+GATE_MODELS = $(wildcard tb/models/ICG*_ASAP7_75t_*.sv checks/models/ICG*_ASAP7_75t_*.sv) tb/models/fakeregfile_128x64.sv
 
 # Four-state simulation: SIMULATE FILE_LIST TOP PLUSARGS..
 SIMULATE = $(POPPY) sim --timescale 1ns/1ps --threads $(THREADS) --seed 1 -nospecify -f
