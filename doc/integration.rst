@@ -11,11 +11,86 @@ east edge. Three vertical corridors of M7 stay open over the block for the
 chip's buses. The function, clocking and floorplan are given in the
 specification, and the ports and registers in the interface specification.
 
-Outside the sections on releases 2.0 and 1.1, every measured figure in these notes comes
+Outside the sections on releases 3.0, 2.0 and 1.1, every measured figure in these notes comes
 from run 012 at commit 4f0c607, the release run of release 1.0. It built the
 layout from a clean checkout and gave SIGNOFF PASS with the release bars in
 both modes at SS, TT and FF. Its layout equals that of runs 009 and 011 byte
 for byte.
+
+Release 3.0
+-----------
+
+Release 3.0 is release 1.1 on a compact outline: the same function, HOLDOFF
+included, the same ports, clocks and timing targets at 1.125 GHz, laid out
+afresh on a die 13% smaller. It has its own abstract, so the chip places it
+as a new block. ``make compact_handoff`` writes its views into
+build/compact/handoff by the same rules as 1.0's.
+
+=================================  =============================================================
+Item                               Release 3.0
+=================================  =============================================================
+Die                                194.670 x 123.120 um (23,967.8 um²), against
+                                   209.196 x 131.760 um in 1.0 to 2.0
+Core                               190.350 x 118.800 um from (2.160, 2.160), 3525 sites by 440
+                                   rows
+Macros                             two rows of six at the east, x = 112.32 to 192.50 um, the
+                                   south row from y = 2.16 um and the north row from
+                                   y = 87.36 um. The band between them is 51.6 um high.
+Pins                               the same 322 pins on the same sides, in the same order and
+                                   on the same layers as 1.0 (the abstract check compares them
+                                   with 1.0's abstract). Positions change with the outline.
+M7 corridors                       three, each 21.150 um wide, at the same fractions of the
+                                   core width
+Supply                             12 VDD and 12 VSS straps on M7, as below
+Timing models, GDS, netlist,       new layout. The netlist has 15,148 scan flops in 16 chains,
+SPEF                               the longest of 1,117 flops.
+SDC                                constraints/func.sdc and constraints/shift.sdc, as in 1.1
+Insertion delay at SS              clk 279.0 ps, ``clk_div2`` 275.0 ps and ``clk_div4``
+                                   293.0 ps
+Static drop                        1.14% on VDD and 1.12% on VSS, with 2.0 mW for each macro
+=================================  =============================================================
+
+Pins of release 3.0, spread evenly in the order given:
+
+=====  =====  ============================================================  =================
+Edge   Layer  Ports, in order                                               Span (um)
+=====  =====  ============================================================  =================
+West   M4     ``smp_data[0]`` to ``smp_data[127]``, ``smp_valid``,          y 4.62 to 118.52
+              ``smp_ready``, from south to north
+East   M4     ``edg_data[0]`` to ``edg_data[63]``, ``edg_valid``,           y 40.09 to 83.05
+              ``edg_ready``, from south to north
+North  M5     ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``,     x 43.64 to 94.04
+              ``prdata``, ``pready``, ``pslverr``, from west to east
+North  M5     ``pclk``, ``presetn``, ``clk``, ``rst_n``, ``scan_clk``       x 95.34 to 99.32
+South  M5     ``scan_in[i]`` then ``scan_out[i]`` for i = 0 to 15,          x 5.58 to 108.92
+              ``scan_mode``, ``scan_en``, from west to east
+=====  =====  ============================================================  =================
+
+========  ==========  ==========  ==========
+Corridor  Centre      From x      To x
+========  ==========  ==========  ==========
+West      33.885 um   23.310 um   44.460 um
+Middle    97.335 um   86.760 um   107.910 um
+East      160.785 um  150.210 um  171.360 um
+========  ==========  ==========  ==========
+
+The M7 straps run from y = 2.151 um to 120.969 um, 0.544 um wide, on 1.0's
+pitch of 10.8 um with the straps that would fall in a corridor left out:
+
+=====  ===========================================================================
+Net    Left edges of the M7 straps (um)
+=====  ===========================================================================
+VDD    4.880, 15.680, 48.080, 58.880, 69.680, 80.480, 112.880, 123.680, 134.480,
+       145.280, 177.680, 188.480
+VSS    3.888, 14.688, 47.088, 57.888, 68.688, 79.488, 111.888, 122.688, 133.488,
+       144.288, 176.688, 187.488
+=====  ===========================================================================
+
+Every other figure of these notes that concerns the interface, the clocks,
+resets and port budgets holds for release 3.0 as for 1.1. The edge buffer
+sits in the centre-west of the core as in 1.0 to 2.0, and its port paths close
+with margin (+142.7 ps on ``edg_data`` at SS). The figures come from run 026,
+on the layout that the release runs rebuild.
 
 Release 2.0
 -----------

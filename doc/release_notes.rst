@@ -1,6 +1,60 @@
 Vistula-CDR release notes
 =========================
 
+Release 3.0
+-----------
+
+Release 3.0 is release 1.1 on a compact outline for chips with less room for
+the engine. It has 1.1's function, HOLDOFF included, its ports, clocks and
+targets at 1.125 GHz, on a die of 194.670 × 123.120 um (23,967.8 um²), 13%
+smaller than 1.1's. It is a new layout with its own abstract, so the chip
+places it as a new block. The pins keep 1.0's sides, order and layers, the
+M7 corridors keep their rule, and the integration notes give the new
+positions. No RTL change was needed.
+
+``make compact_final`` builds it in build/compact from 1.1's patched RTL by
+1.0's scripts on the new outline, with two changes in the clock-tree stage:
+the divider's loads are placed beside the core gate, as in 2.0, and clock
+drivers are sized, or copied where already the largest, until every tree pin
+sees at most 50 ps at SS on estimated wires. The compact part holds every pin
+of its clock trees to 60 ps at SS and FF in both modes, and its clock report
+fails where one is over. The trial (run 023) routed with zero overflow and
+met timing with 1.0's scripts unchanged, and only its clock slews (91.1 ps at
+SS) were over. Placing the edge output registers in the band (run 024) gave
+overflow on M6 and a worse ``edg_ready`` path, so the edge buffer stays in
+the centre-west as in 1.0 to 2.0.
+
+The part has its own configuration, signoff/vistula_cdr_compact.toml, with
+the locked limits of 1.0 and a die-area goal of at most 24,000 um². ``make
+signoff_compact`` signs it off with its own checks and hand-off, ``make
+released_defs`` rebuilds the final DEFs of 1.0, 1.1 and 2.0 and compares them
+with the released ones, and ``make signoff`` signs off all four. Against
+release 1.1, with 3.0's figures from run 026:
+
+=====================================  ====================  ====================
+Figure                                 Release 1.1           Release 3.0
+=====================================  ====================  ====================
+Die area                               27,563.7 um²          23,967.8 um²
+Start utilization (floorplan check)    52.25%                59.91%
+Setup at SS, func                      +24.4 ps              +17.6 ps
+Hold at FF, func / shift               +4.0 / +6.1 ps        +7.7 / +7.0 ps
+Port registers from the mean, SS       15.1 ps               11.8 ps
+Clock-pin slew at TT                   46.9 ps               34.1 ps
+Worst clock-tree pin at SS (own)       not held              56.1 ps
+SLVT share                             6.5%                  6.5%
+Power on the workload, TT              33.1 mW               33.1 mW
+Static drop, VDD / VSS                 0.98% / 0.93%         1.14% / 1.12%
+Longest scan chain                     1,133 flops           1,117 flops
+=====================================  ====================  ====================
+
+Known limitations added by 3.0:
+
+* The least setup margin lies in the phase loop (the phase detector to the
+  loop filter's pair sum), which has no spare stage.
+* The divider's clock mux, a fixed AO22x2 cell of the RTL's wrapper, drives
+  the ``clk_div4`` root at 56.5 ps on estimated wires, which the slew repair
+  cannot size. On the extracted layout it stays under the worst tree pin.
+
 Release 2.0
 -----------
 
