@@ -12,9 +12,13 @@ at synthesis, 79,720 placed with taps, clock tree and repair) with a histogram
 hold-off added as a functional ECO, which brings it to 80,620 placed cells.
 Release 2.0, built from commit b6e4f22, is a 1.2 GHz speed grade of 1.1: a
 fresh layout of 1.1's RTL on the same outline and pins (81,647 placed cells),
-signed off with the release bars (run 021).
+signed off with the release bars (run 021). Release 3.0 is 1.1 on a compact
+outline, a die of 23,967.8 um² against 27,563.7 um², laid out afresh with its
+own abstract (81,917 placed cells). Its layout passes every target of the
+specification and every own check (run 026), and its release runs are under
+way (see Status).
 
-![routed layout of release 2.0](doc/layout_1200.png)
+![routed layout of release 3.0](doc/layout_compact.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review findings with the
@@ -23,6 +27,25 @@ The release notes are [doc/release_notes.rst](doc/release_notes.rst) and the
 integration notes [doc/integration.rst](doc/integration.rst).
 
 ## Status
+
+**Release 3.0, the compact outline, is not signed off yet.** Its layout is
+built by `make compact_final` from 1.1's patched RTL on a core of 3525 sites
+by 440 rows (190.350 x 118.800 um) and a die of 194.670 x 123.120 um. The
+trial (run 023) routed with zero overflow on every layer and met timing with
+1.0's scripts, and only its clock slews were over the part's 60 ps at every
+tree pin (91.1 ps at SS). Placing the edge output registers in the band (run
+024) gave four tracks of overflow on M6 and a worse `edg_ready` path, so it was
+dropped. Clock drivers sized and copied after the tree (run 025) brought every
+tree pin to 56.1 ps at SS and 41.6 ps at FF. The first whole sign-off (run 026,
+working build of commit 61cbbd6's flow) passed 28 of 29 checks, every target
+among them, and failed only the record, which needs the part's first
+`--record` run. Its scan flush and reset run needed models of the larger clock
+gates (commit 82354a0) and then passed, as did the other own checks and the
+hand-off, whose abstract keeps 1.0's pin sides, order and layers. The record
+run from a clean checkout of commit 9782d20 (run 027) rebuilt the same final
+DEF byte for byte. The release run with `--release` from a clean checkout is
+the next step. `make released_defs` rebuilt 1.0's, 1.1's and 2.0's final DEFs
+byte for byte at commit 9d285f0.
 
 **Release 2.0, the 1.2 GHz speed grade, is signed off.** It was built from
 commit b6e4f22 by one `make signoff_grade SIGNOFF_ARGS=--release` from a clean
@@ -74,9 +97,16 @@ Still open, though no target is missed:
   (run 017's record, on run 022's build).
 - On release 2.0, sign-off's RTL check rests 46 of 47,332 compare points on random cycles,
   not on a proof.
-- Release 2.0's edge buffer sits in the centre-west, about 110 um from the
-  `edg_ready` pin. Repair closes the port path, and moving the buffer east was
-  not tried.
+- The edge buffer sits in the centre-west in every release, about 100 um from
+  the `edg_ready` pin. The compact part tried its output registers in the band
+  (run 024) and lost margin there, so it was not tried again on 2.0.
+- Release 3.0's least setup margin lies in the phase loop (the phase detector
+  to the loop filter's pair sum, +17.6 ps), which has no spare stage.
+- On release 3.0, sign-off's RTL check rests 45 of 47,332 compare points on
+  random cycles, not on a proof.
+- Release 3.0's divider clock mux (a fixed AO22x2 of the RTL's wrapper) drives
+  the `clk_div4` root at 56.5 ps on estimated wires, which the slew repair
+  cannot size.
 - Mutant 0 survives the bench. A sequential proof shows it equal to the RTL at
   every port, within limits that run 010 states.
 - Of the 50 drawn mutants of the ECO's sign-off, one falls in the new logic
@@ -95,46 +125,49 @@ with it is a die of 209.196 x 131.760 um and a core of 204.876 x 127.440 um
 (26,109 um2), which gives 52.25% utilization at the start; flow/config.mk
 holds it, and the locked limits hold the die area as a goal.
 
-The figures of release 2.0 come from run 021 (commit b6e4f22; runs 019 and
+The figures of release 3.0 come from run 026 (the working build of the flow
+of commit 61cbbd6, whose final DEF runs 027 rebuilt byte for byte from commit
+9782d20). The figures of release 2.0 come from run 021 (commit b6e4f22; runs 019 and
 020 gave the same), those of release 1.1 from run 016
 (commit 0b17085) and those of release 1.0 from run 012 (commit 4f0c607), from
 the sign-off command unless the source says otherwise. Run 015 gave the same
 figures as run 016.
 
-| target | limit | release 2.0 | release 1.1 | release 1.0 | source |
-|---|---|---|---|---|---|
-| throughput, UI per clk cycle (random PAM4) | at least 3.99 | 4.00 | 4.00 | 4.00 | bench +test=workload |
-| loop latency from the port register | at most 10 cycles | 10 | 10 | 10 | bench +test=phase_step |
-| loop latency at the registers, first / second word of a pair | at most 10 cycles | 10 / 9 | 10 / 9 | 10 / 9 | own latency probe (RTL), full rate and under stalls |
-| setup at SS with 5% OCV, func / shift | slack 0 or more | +17.9 ps / +3.42 ns | +24.4 ps / +3.34 ns | +23.3 ps / +3.51 ns | slack, 42 of 42 items |
-| hold at SS and FF, func / shift | slack 0 or more | +7.4 / +3.9 ps (FF) | +4.0 / +6.1 ps (FF) | +6.2 / +6.2 ps (FF) | slack |
-| port registers against the mean clk arrival, SS / FF | within 5% of the period (44.4 ps, 2.0: 41.7 ps) | 14.7 / 9.0 ps | 15.1 / 6.5 ps | 14.6 / 6.3 ps | clocks |
-| clock slew | at most 60 ps | 36.4 ps | 46.9 ps | 46.4 ps | clocks |
-| static IR drop per rail (2.0 mW a macro, 2.0: 2.14 mW) | at most 3% | 1.04% VDD, 0.99% VSS | 0.98% VDD, 0.93% VSS | 0.98% VDD, 0.93% VSS | ir |
-| power on the workload, TT | | 35.1 mW | 33.1 mW | 32.9 mW | power |
-| DRC | no class beyond a stock block's | 0 violations | 0 violations | 0 violations | drc |
-| LVS | clean | 7 of 7 | 7 of 7 | 7 of 7 | lvs |
-| routing on M1 to M7 | no violation, open or short | 0 | 0 | 0 | routing |
-| electrical (slew, capacitance, fanout) | kit and SDC limits | 13 of 13 | 13 of 13 | 13 of 13 | electrical |
-| gate-level simulation | every run passes | 24 of 24 | 24 of 24 | 24 of 24 | gatesim |
-| mutants (all / control) | 85% / 70% | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | mutants |
-| coverage, lines and branches | 90% | 98.4% / 97.9% | 98.4% / 97.9% | 98.4% / 97.9% | coverage |
-| ECO: start cells moved / cells added | 0 / at most 1,392 | | 0 / 1,128 | | goals, frozen |
-| skew within clk, SS / FF | at most 80 ps | 25.2 / 18.0 ps | 31.4 / 17.3 ps | 27.4 / 17.3 ps | own clock reports |
-| skew within pclk, clk_div2, clk_div4, SS | at most 80 ps | 3.0, 2.2, 3.0 ps | 14.6, 1.7, 2.5 ps | under 3 ps | own clock reports |
-| divider flops, clocked early to start the divided trees | no timed path to another register | none | none | none | own clock reports |
-| skew clk to clk_div2 at crossing flops, SS / FF | at most 80 ps | 40.5 / 11.7 ps | 19.4 / 15.6 ps | 21.0 / 14.9 ps | own clock reports |
-| skew clk to clk_div4 at crossing flops, SS / FF | at most 80 ps | 46.6 / 14.7 ps | 22.5 / 8.6 ps | 21.7 / 7.7 ps | own clock reports |
-| port registers against the mean clk arrival (tree target) | within 40 ps | 14.7 / 9.0 ps | 15.1 / 6.5 ps | 14.6 / 6.3 ps | own clock reports |
-| insertion delay of clk, SS | at most 350 ps | 285.3 ps | 298.6 ps | 296.3 ps | own clock reports |
-| insertion delay of clk_div2 / clk_div4, SS | at most 420 ps | 304.8 / 310.7 ps | 287.2 / 296.9 ps | 286.5 / 295.2 ps | own clock reports |
-| paths between clk, clk_div2 and clk_div4 | no false path, multicycle only with an RTL enable | all timed, none multicycle | all timed, none multicycle | all timed, none multicycle | own clock reports |
-| SLVT share of cells | at most 32% | 7.6% | 6.5% | 6.5% | own clock reports |
-| die area of the frozen outline | at most 27,563.7 um2 | 27,563.66 um2 | 27,563.66 um2 | 27,563.66 um2 | goals |
-| starting utilization, outline | 52%, 1.6:1 (2.0: at most 56% on the same outline) | 52.34% (at most 56%), 1.608 | as 1.0 | 52.25%, 1.608 | floorplan check (CI) |
-| M7 corridors (a third of the tracks) | nothing routed in them | clear | clear | clear | floorplan check on the final DEF, abstract check |
-| scan chains | every flop shifts | 16 chains, 0 wrong bits, longest 1,117 flops | 16 chains, 0 wrong bits, longest 1,133 flops | 16 chains, 0 wrong bits, longest 1,111 flops | own scan flush |
-| control outputs after reset | never unknown | known on RTL and netlist | known on RTL and netlist | known on RTL and netlist | own four-state run |
+| target | limit | release 3.0 | release 2.0 | release 1.1 | release 1.0 | source |
+|---|---|---|---|---|---|---|
+| throughput, UI per clk cycle (random PAM4) | at least 3.99 | 4.00 | 4.00 | 4.00 | 4.00 | bench +test=workload |
+| loop latency from the port register | at most 10 cycles | 10 | 10 | 10 | 10 | bench +test=phase_step |
+| loop latency at the registers, first / second word of a pair | at most 10 cycles | 10 / 9 | 10 / 9 | 10 / 9 | 10 / 9 | own latency probe (RTL), full rate and under stalls |
+| setup at SS with 5% OCV, func / shift | slack 0 or more | +17.6 ps / +3.47 ns | +17.9 ps / +3.42 ns | +24.4 ps / +3.34 ns | +23.3 ps / +3.51 ns | slack, 42 of 42 items |
+| hold at SS and FF, func / shift | slack 0 or more | +7.7 / +7.0 ps (FF) | +7.4 / +3.9 ps (FF) | +4.0 / +6.1 ps (FF) | +6.2 / +6.2 ps (FF) | slack |
+| port registers against the mean clk arrival, SS / FF | within 5% of the period (44.4 ps, 2.0: 41.7 ps) | 11.8 / 8.1 ps | 14.7 / 9.0 ps | 15.1 / 6.5 ps | 14.6 / 6.3 ps | clocks |
+| clock slew | at most 60 ps | 34.1 ps | 36.4 ps | 46.9 ps | 46.4 ps | clocks |
+| clock slew at every clock-tree pin, SS / FF, func and shift | at most 60 ps (3.0) | 56.1 / 41.6 ps | reported only: 65.2 / 60.6 ps | reported only | reported only | own clock reports |
+| static IR drop per rail (2.0 mW a macro, 2.0: 2.14 mW) | at most 3% | 1.14% VDD, 1.12% VSS | 1.04% VDD, 0.99% VSS | 0.98% VDD, 0.93% VSS | 0.98% VDD, 0.93% VSS | ir |
+| power on the workload, TT |  | 33.1 mW | 35.1 mW | 33.1 mW | 32.9 mW | power |
+| DRC | no class beyond a stock block's | 0 violations | 0 violations | 0 violations | 0 violations | drc |
+| LVS | clean | 7 of 7 | 7 of 7 | 7 of 7 | 7 of 7 | lvs |
+| routing on M1 to M7 | no violation, open or short | 0 | 0 | 0 | 0 | routing |
+| electrical (slew, capacitance, fanout) | kit and SDC limits | 13 of 13 | 13 of 13 | 13 of 13 | 13 of 13 | electrical |
+| gate-level simulation | every run passes | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | gatesim |
+| mutants (all / control) | 85% / 70% | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | mutants |
+| coverage, lines and branches | 90% | 98.4% / 97.9% | 98.4% / 97.9% | 98.4% / 97.9% | 98.4% / 97.9% | coverage |
+| ECO: start cells moved / cells added | 0 / at most 1,392 |  |  | 0 / 1,128 |  | goals, frozen |
+| skew within clk, SS / FF | at most 80 ps | 28.6 / 21.6 ps | 25.2 / 18.0 ps | 31.4 / 17.3 ps | 27.4 / 17.3 ps | own clock reports |
+| skew within pclk, clk_div2, clk_div4, SS | at most 80 ps | 3.1, 2.7, 2.6 ps | 3.0, 2.2, 3.0 ps | 14.6, 1.7, 2.5 ps | under 3 ps | own clock reports |
+| divider flops, clocked early to start the divided trees | no timed path to another register | none | none | none | none | own clock reports |
+| skew clk to clk_div2 at crossing flops, SS / FF | at most 80 ps | 19.8 / 11.9 ps | 40.5 / 11.7 ps | 19.4 / 15.6 ps | 21.0 / 14.9 ps | own clock reports |
+| skew clk to clk_div4 at crossing flops, SS / FF | at most 80 ps | 34.6 / 13.0 ps | 46.6 / 14.7 ps | 22.5 / 8.6 ps | 21.7 / 7.7 ps | own clock reports |
+| port registers against the mean clk arrival (tree target) | within 40 ps | 11.8 / 8.1 ps | 14.7 / 9.0 ps | 15.1 / 6.5 ps | 14.6 / 6.3 ps | own clock reports |
+| insertion delay of clk, SS | at most 350 ps | 279.0 ps | 285.3 ps | 298.6 ps | 296.3 ps | own clock reports |
+| insertion delay of clk_div2 / clk_div4, SS | at most 420 ps | 275.0 / 293.0 ps | 304.8 / 310.7 ps | 287.2 / 296.9 ps | 286.5 / 295.2 ps | own clock reports |
+| paths between clk, clk_div2 and clk_div4 | no false path, multicycle only with an RTL enable | all timed, none multicycle | all timed, none multicycle | all timed, none multicycle | all timed, none multicycle | own clock reports |
+| SLVT share of cells | at most 32% | 6.5% | 7.6% | 6.5% | 6.5% | own clock reports |
+| die area | at most 27,563.7 um2 (3.0: at most 24,000 um2) | 23,967.8 um2 (23,968 in sign-off) | 27,563.66 um2 | 27,563.66 um2 | 27,563.66 um2 | goals |
+| starting utilization, outline | 52%, 1.6:1 (2.0: at most 56% on the same outline; 3.0: at most 62% on its own) | 59.91% (at most 62%), 1.602 | 52.34% (at most 56%), 1.608 | as 1.0 | 52.25%, 1.608 | floorplan check (CI) |
+| M7 corridors (a third of the tracks) | nothing routed in them | clear | clear | clear | clear | floorplan check on the final DEF, abstract check |
+| scan chains | every flop shifts | 16 chains, 0 wrong bits, longest 1,117 flops | 16 chains, 0 wrong bits, longest 1,117 flops | 16 chains, 0 wrong bits, longest 1,133 flops | 16 chains, 0 wrong bits, longest 1,111 flops | own scan flush |
+| control outputs after reset | never unknown | known on RTL and netlist | known on RTL and netlist | known on RTL and netlist | known on RTL and netlist | own four-state run |
 
 The clock reports read sign-off's extracted parasitics at SS and FF, one
 corner a session. Figures on paths through the macros rest on their
@@ -166,15 +199,24 @@ The test command is
 which runs the model tests, the testbench with coverage and mutants on
 release 1.0's configuration (`signoff run --only lock,design,bench,coverage,mutants`)
 and `signoff run --only lock,design,bench` on the configurations of release
-1.1 and of the speed grade, each with its patched testbench, and the loop
-latency probe on 1.0's and on the grade's RTL. The layout part runs on the
-speed grade, the design that now changes: the flow through placement, the
-placed-layout checks (constraints that match nothing, unconstrained endpoints,
-macros, supplies, floorplan and scan targets), `signoff run --early` on the
+1.1, the speed grade and the compact part, each with its patched testbench,
+and the loop latency probe on 1.0's and on 1.1's patched RTL. The layout part
+runs on the compact part, the design that now changes: the flow through
+placement, the placed-layout checks (constraints that match nothing,
+unconstrained endpoints, macros, supplies, floorplan and scan targets, with
+the compact core, start bound and pin spacing), `signoff run --early` on the
 placed DEF and the equivalence of the placed netlist with the RTL. The
-bad-input tests of the project's own checks run as well. Release 1.0's and
-1.1's layouts stay out of CI. `.ci/run` installs what it needs and calls it,
-and it took 11 to 19 min on a clean checkout with an empty HOME.
+bad-input tests of the project's own checks run as well. The layouts of
+releases 1.0 to 2.0 stay out of CI. `.ci/run` installs what it needs and calls
+it, and it took 16 min on a clean checkout of commit 9d285f0 with an empty
+HOME (11 to 19 min before the compact part).
+
+`make compact_final` builds the compact part's layout in build/compact from
+1.1's patched RTL, `make compact_handoff` its views into build/compact/handoff
+(the abstract is held to the compact outline and to 1.0's pin sides, order
+and layers), and `make signoff_compact` signs it off with its own checks and
+hand-off. `make released_defs` rebuilds the final DEFs of releases 1.0, 1.1
+and 2.0 and compares them with grade/released_defs.sha256.
 
 `make grade_final` builds the speed grade's layout in build/grade from 1.1's
 patched RTL, `make grade_handoff` its views into build/grade/handoff, and
@@ -196,12 +238,13 @@ then the project's own checks (scan flush through every chain, the
 four-state reset run, the loop latency probe, the clock reports and the
 floorplan check on the final layout), and the hand-off, and then does the
 same for the ECO's layout, whose own checks add release 1.0's testbench on the
-ECO's RTL and final netlist, and for the speed grade. `make signoff SIGNOFF_ARGS=--record` renews
+ECO's RTL and final netlist, for the speed grade and for the compact part. `make signoff SIGNOFF_ARGS=--record` renews
 runs/signoff.csv, and `SIGNOFF_ARGS=--release` applies the release bars. Each
 stage runs again only when the content of its inputs changes. From a clean
 checkout, `make signoff` took 2 h 5 min to 2 h 20 min with 12 sign-off threads
-for 1.0 and 1.1 alone (runs 015 and 016). With the speed grade it has not been
-run as one call, and the grade adds about 1 h 10 min.
+for 1.0 and 1.1 alone (runs 015 and 016). With the speed grade and the
+compact part it has not been run as one call, and each of them adds about
+1 h 10 min to 1 h 45 min.
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 the synthesis, layout and simulation tools named in [tools/](tools/README.rst),
