@@ -65,6 +65,25 @@ The input budget counts from the mean clk arrival at the block's registers
 path short enough for a 33.5 ps hold buffer on ``edg_ready``. In the
 centre-west the same registers sit on a leaf near the mean.
 
+By path class, behind the tree after its repair on placement wires, for
+every setup endpoint within 100 ps of failing (flow/path_classes.tcl with
+``PARASITICS=propagated SLACK_MAX=100``), the classes that differ most:
+
+============  ============  ==================  ==================  ==========
+Launch        Capture       Trial: count, worst  1a: count, worst   Loop
+============  ============  ==================  ==================  ==========
+loop          loop          21, +7.4 ps         21, −0.6 ps         phase loop
+port          edge_out      7, +57.0 ps         23, +13.8 ps
+phase_detect  loop          14, +1.9 ps         14, +17.3 ps        phase loop
+hist_bank     hist_bank     98, +28.6 ps        417, +23.3 ps
+classify      adapt         37, +24.6 ps        30, +35.0 ps        adaptation
+all                         378, +1.9 ps        677, −0.6 ps
+============  ============  ==================  ==================  ==========
+
+The region moved some margin between the loop classes, and it cost margin on
+the port paths and in the banks, whose 417 endpoints within 100 ps against 98
+come from bank logic pushed out of the band.
+
 Decision
 --------
 

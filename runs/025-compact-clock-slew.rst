@@ -65,6 +65,33 @@ The worst tree pin at SS is now the output of bank 2's macro clock driver,
 which drives the macro's two 25 fF pins. Power was read only in sign-off
 (run 026).
 
+By path class the sizing cost the phase loop a few picoseconds behind the
+tree, since faster edges on some branches moved their leaves earlier: on
+placement wires after the clock-tree stage, loop to phase went from +4.5 ps
+(trial) to −7.8 ps and the loop filter's own paths from +7.4 to −4.9 ps, which
+the repair on the global routes then closed. On the final layout, read at SS
+with sign-off's extracted parasitics (run 026's SPEF, ``PARASITICS=spef
+SLACK_MAX=100``), against the trial's classes behind the tree before repair:
+
+============  ============  ===========================  ==========  ==========
+Launch        Capture       Trial: count, worst, TNS     Final ps    Loop
+============  ============  ===========================  ==========  ==========
+classify      adapt         19, −38.4, −420.4            +35.2       adaptation
+slicer        slicer        2, −32.4, −45.4              +40.6
+slicer        bin           1, −29.1, −29.1              over 100
+phase_detect  loop          5, −17.0, −64.3              +17.5       phase loop
+slicer        advance       1, −15.8, −15.8              over 100
+port          edge_out      1, −15.4, −15.4              +61.1
+interp        interp        2, −13.9, −16.9              +31.8       phase loop
+phase         phase         1, −3.5, −3.5                +43.9       phase loop
+loop          phase         1, −1.6, −1.6                +26.3       phase loop
+all                         33, −38.4, −612.4            +17.5
+============  ============  ===========================  ==========  ==========
+
+The least margin is in the phase loop, the phase detector's centred sample to
+the loop filter's pair sum (+17.5 ps here, +17.6 ps in sign-off), as in
+release 2.0.
+
 Decision
 --------
 
