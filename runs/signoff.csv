@@ -31,6 +31,22 @@ vistula_cdr_1200,setup_slack_ns,0.01786
 vistula_cdr_1200,synth_cells,73038
 vistula_cdr_1200,timed_endpoints,62738
 vistula_cdr_1200,wire_length_um,439494
+vistula_cdr_compact,bench_loop_latency_cycles,10
+vistula_cdr_compact,bench_queue_stop_cycles,0
+vistula_cdr_compact,bench_ui_per_cycle,4
+vistula_cdr_compact,cell_area_um2,12159.8
+vistula_cdr_compact,core_area_um2,22613.6
+vistula_cdr_compact,die_area_um2,23967.8
+vistula_cdr_compact,excepted_endpoints,654
+vistula_cdr_compact,exceptions,10
+vistula_cdr_compact,hold_slack_ns,0.006954
+vistula_cdr_compact,max_delays_ns,0.88889
+vistula_cdr_compact,period_ns,0.88889
+vistula_cdr_compact,power_mw,33.1172
+vistula_cdr_compact,setup_slack_ns,0.017632
+vistula_cdr_compact,synth_cells,72589
+vistula_cdr_compact,timed_endpoints,62738
+vistula_cdr_compact,wire_length_um,420453
 vistula_cdr_holdoff,bench_loop_latency_cycles,10
 vistula_cdr_holdoff,bench_queue_stop_cycles,0
 vistula_cdr_holdoff,bench_ui_per_cycle,4
