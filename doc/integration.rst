@@ -89,8 +89,9 @@ VSS    3.888, 14.688, 47.088, 57.888, 68.688, 79.488, 111.888, 122.688, 133.488,
 Every other figure of these notes that concerns the interface, the clocks,
 resets and port budgets holds for release 3.0 as for 1.1. The edge buffer
 sits in the centre-west of the core as in 1.0 to 2.0, and its port paths close
-with margin (+142.7 ps on ``edg_data`` at SS). The figures come from run 026,
-on the layout that the release runs rebuild.
+with margin (+142.7 ps on ``edg_data`` at SS). The figures come from run 028
+at commit b99f841, the release run of release 3.0, whose layout equals that
+of runs 026 and 027 byte for byte.
 
 Release 2.0
 -----------

@@ -28,8 +28,16 @@ The part has its own configuration, signoff/vistula_cdr_compact.toml, with
 the locked limits of 1.0 and a die-area goal of at most 24,000 um². ``make
 signoff_compact`` signs it off with its own checks and hand-off, ``make
 released_defs`` rebuilds the final DEFs of 1.0, 1.1 and 2.0 and compares them
-with the released ones, and ``make signoff`` signs off all four. Against
-release 1.1, with 3.0's figures from run 026:
+with the released ones, and ``make signoff`` signs off all four.
+
+Release 3.0 was built from commit b99f841 by one ``make signoff_compact
+SIGNOFF_ARGS=--release`` from a clean checkout with an empty build folder
+(run 028). It gave SIGNOFF PASS with the release bars (29 checks), compared
+its figures with runs/signoff.csv as run 027 wrote them with ``--record`` from
+a clean checkout of 9782d20, and passed every own check and the hand-off.
+Runs 026 to 028 gave the same final DEF, and ``make released_defs`` at
+b99f841 rebuilt the final DEFs of 1.0, 1.1 and 2.0 byte for byte. Against
+release 1.1, with 3.0's figures from run 028:
 
 =====================================  ====================  ====================
 Figure                                 Release 1.1           Release 3.0

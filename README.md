@@ -14,9 +14,8 @@ Release 2.0, built from commit b6e4f22, is a 1.2 GHz speed grade of 1.1: a
 fresh layout of 1.1's RTL on the same outline and pins (81,647 placed cells),
 signed off with the release bars (run 021). Release 3.0 is 1.1 on a compact
 outline, a die of 23,967.8 um² against 27,563.7 um², laid out afresh with its
-own abstract (81,917 placed cells). Its layout passes every target of the
-specification and every own check (run 026), and its release runs are under
-way (see Status).
+own abstract (81,917 placed cells), signed off with the release bars (run
+028).
 
 ![routed layout of release 3.0](doc/layout_compact.png)
 
@@ -28,24 +27,31 @@ integration notes [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 3.0, the compact outline, is not signed off yet.** Its layout is
-built by `make compact_final` from 1.1's patched RTL on a core of 3525 sites
-by 440 rows (190.350 x 118.800 um) and a die of 194.670 x 123.120 um. The
-trial (run 023) routed with zero overflow on every layer and met timing with
-1.0's scripts, and only its clock slews were over the part's 60 ps at every
-tree pin (91.1 ps at SS). Placing the edge output registers in the band (run
-024) gave four tracks of overflow on M6 and a worse `edg_ready` path, so it was
-dropped. Clock drivers sized and copied after the tree (run 025) brought every
-tree pin to 56.1 ps at SS and 41.6 ps at FF. The first whole sign-off (run 026,
-working build of commit 61cbbd6's flow) passed 28 of 29 checks, every target
-among them, and failed only the record, which needs the part's first
-`--record` run. Its scan flush and reset run needed models of the larger clock
-gates (commit 82354a0) and then passed, as did the other own checks and the
-hand-off, whose abstract keeps 1.0's pin sides, order and layers. The record
-run from a clean checkout of commit 9782d20 (run 027) rebuilt the same final
-DEF byte for byte. The release run with `--release` from a clean checkout is
-the next step. `make released_defs` rebuilt 1.0's, 1.1's and 2.0's final DEFs
-byte for byte at commit 9d285f0.
+**Release 3.0, the compact outline, is signed off.** It was built from commit
+b99f841 by one `make signoff_compact SIGNOFF_ARGS=--release` from a clean
+checkout with an empty build folder (run 028). That call built the compact
+layout from 1.1's patched RTL on a core of 3525 sites by 440 rows (190.350 x
+118.800 um) and a die of 194.670 x 123.120 um (23,967.8 um², against the goal
+of at most 24,000 um²), and gave SIGNOFF PASS with the release bars for
+signoff/vistula_cdr_compact.toml (29 checks). It compared its figures with
+runs/signoff.csv as run 027, the same call with `--record` from a clean
+checkout of commit 9782d20, had written them, and b99f841 adds only those
+figures and run records to 9782d20. The five own checks passed on the compact
+layout in the same call, and so did its hand-off, whose abstract keeps 1.0's
+pin sides, order, directions and layers. Runs 026 to 028 gave the same final
+DEF byte for byte. At commit b99f841 `make released_defs`, from its own clean
+checkout, rebuilt the final DEFs of 1.0, 1.1 (run 016) and 2.0 (run 021)
+byte for byte. signoff/pending is empty.
+
+The trial (run 023) routed with zero overflow on every layer and met timing
+with 1.0's scripts, and only its clock slews were over the part's 60 ps at
+every tree pin (91.1 ps at SS). Placing the edge output registers in the band
+(run 024) gave four tracks of overflow on M6 and a worse `edg_ready` path, so
+it was dropped. Clock drivers sized and copied after the tree (run 025)
+brought every tree pin to 56.1 ps at SS and 41.6 ps at FF. The first whole
+sign-off (run 026) failed only the record, which needed the part's first
+`--record` run, and two own checks that needed models of the larger clock
+gates (commit 82354a0).
 
 **Release 2.0, the 1.2 GHz speed grade, is signed off.** It was built from
 commit b6e4f22 by one `make signoff_grade SIGNOFF_ARGS=--release` from a clean
@@ -123,11 +129,13 @@ RTL freeze: the RTL of commit a785dd1 (core restaged for timing) is frozen,
 and release 1.1 changes it only through eco/holdoff.patch. The outline frozen
 with it is a die of 209.196 x 131.760 um and a core of 204.876 x 127.440 um
 (26,109 um2), which gives 52.25% utilization at the start; flow/config.mk
-holds it, and the locked limits hold the die area as a goal.
+holds it, and the locked limits hold the die area as a goal. Release 3.0's
+outline, a die of 194.670 x 123.120 um and a core of 3525 sites by 440 rows,
+is in flow/config_compact.mk, and its locked limits hold a die area of at
+most 24,000 um².
 
-The figures of release 3.0 come from run 026 (the working build of the flow
-of commit 61cbbd6, whose final DEF runs 027 rebuilt byte for byte from commit
-9782d20). The figures of release 2.0 come from run 021 (commit b6e4f22; runs 019 and
+The figures of release 3.0 come from run 028 (commit b99f841; runs 026 and
+027 gave the same). The figures of release 2.0 come from run 021 (commit b6e4f22; runs 019 and
 020 gave the same), those of release 1.1 from run 016
 (commit 0b17085) and those of release 1.0 from run 012 (commit 4f0c607), from
 the sign-off command unless the source says otherwise. Run 015 gave the same
@@ -185,10 +193,11 @@ build/eco/handoff with `make eco_handoff`.
 
 Every run that decided something has a record in [runs/](runs/), and
 runs/runs.csv is the table of all runs. runs/signoff.csv holds the sign-off
-figures of the three configurations, written by the sign-off command with
+figures of the four configurations, written by the sign-off command with
 `--record` (1.0's by runs 008, 011 and 015, the ECO's by runs 014 and 015, all
-with the same figures, and the speed grade's by runs 019 and 020, with the
-same figures), and runs 012, 016 and 021 matched them.
+with the same figures, the speed grade's by runs 019 and 020, with the
+same figures, and the compact part's by run 027), and runs 012, 016, 021 and
+028 matched them.
 
 ## Building and testing
 
@@ -215,7 +224,7 @@ HOME (11 to 19 min before the compact part).
 1.1's patched RTL, `make compact_handoff` its views into build/compact/handoff
 (the abstract is held to the compact outline and to 1.0's pin sides, order
 and layers), and `make signoff_compact` signs it off with its own checks and
-hand-off. `make released_defs` rebuilds the final DEFs of releases 1.0, 1.1
+hand-off, in 1 h 19 min from a clean checkout (run 027). `make released_defs` rebuilds the final DEFs of releases 1.0, 1.1
 and 2.0 and compares them with grade/released_defs.sha256.
 
 `make grade_final` builds the speed grade's layout in build/grade from 1.1's
