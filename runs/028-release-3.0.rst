@@ -27,7 +27,7 @@ them. The call took 81 min.
 Release 3.0 is signed off at commit b99f841. The final DEF is byte for byte
 that of runs 026 and 027 (b6689603…), and every figure of the sign-off report
 equals run 027's. From a second clean checkout of b99f841, ``make
-released_defs`` rebuilt the final DEFs of releases 1.0, 1.1 and 2.0 in 17 min,
+released_defs`` rebuilt the final DEFs of releases 1.0, 1.1 and 2.0 in 16 min,
 beside the end of the release run, and found them byte for byte as released:
 
 ::

@@ -53,4 +53,4 @@ run,date,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 026,2026-12-25,61cbbd6 flow (build/compact_a4) make signoff_compact,final,17.6,0,7.0,0,0,15636,SIGNOFF FAIL 28 of 29: record has no row yet; own scan flush and reset run lacked ICGx2 to ICGx5 models (added in 82354a0 and then passed); other own checks and hand-off pass
 027,2026-12-25,9782d20 clean checkout make signoff_compact --record,final,17.6,0,7.0,0,0,15636,SIGNOFF PASS 28 checks with the record written; final DEF as run 026; all own checks and hand-off pass; 79 min
 028,2026-12-25,b99f841 clean checkout make signoff_compact --release,final,17.6,0,7.0,0,0,15636,SIGNOFF PASS 29 checks with release bars and record; release 3.0 signed off; final DEF as runs 026 and 027; all own checks and hand-off pass; 81 min
-028,2026-12-25,b99f841 second clean checkout make released_defs,final,,,,,,,1.0 1.1 and 2.0 final DEFs rebuilt byte for byte; 17 min
+028,2026-12-25,b99f841 second clean checkout make released_defs,final,,,,,,,1.0 1.1 and 2.0 final DEFs rebuilt byte for byte; 16 min
