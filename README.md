@@ -66,8 +66,9 @@ with the abstract holding 1.0's outline and 322 pins. Runs 019, 020 and 021
 gave the same final DEF byte for byte, and signoff/pending is empty. Run 022
 repeated run 021 on a newly installed machine, with the same final DEF and
 figures. The grade's trial, its one fix and the
-first whole sign-off are runs 017 and 018. Its layout is shown above, and
-1.0's is [doc/layout.png](doc/layout.png).
+first whole sign-off are runs 017 and 018. Its layout is
+[doc/layout_1200.png](doc/layout_1200.png), and 1.0's is
+[doc/layout.png](doc/layout.png).
 
 **Release 1.1 is signed off.** It was built from commit 0b17085 by one
 `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty
@@ -110,6 +111,9 @@ Still open, though no target is missed:
   to the loop filter's pair sum, +17.6 ps), which has no spare stage.
 - On release 3.0, sign-off's RTL check rests 45 of 47,332 compare points on
   random cycles, not on a proof.
+- Release 3.0's slew repair runs after the tree's own repair, so the clock-tree
+  stage ends 7.8 ps short of setup on placement wires, and the repair on the
+  global routes closes it (run 025).
 - Release 3.0's divider clock mux (a fixed AO22x2 of the RTL's wrapper) drives
   the `clk_div4` root at 56.5 ps on estimated wires, which the slew repair
   cannot size.
