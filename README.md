@@ -221,8 +221,8 @@ the compact core, start bound and pin spacing), `signoff run --early` on the
 placed DEF and the equivalence of the placed netlist with the RTL. The
 bad-input tests of the project's own checks run as well. The layouts of
 releases 1.0 to 2.0 stay out of CI. `.ci/run` installs what it needs and calls
-it, and it took 16 min on a clean checkout of commit 9d285f0 with an empty
-HOME (11 to 19 min before the compact part).
+it, and it took 11 and 16 min on clean checkouts of commits e38a3f6 and
+9d285f0 with an empty HOME (11 to 19 min before the compact part).
 
 `make compact_final` builds the compact part's layout in build/compact from
 1.1's patched RTL, `make compact_handoff` its views into build/compact/handoff
