@@ -9,7 +9,6 @@
 # farther half of the loads and drives them, so the leaves keep their depth.
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 set target $::env(CLOCK_SLEW_TARGET)
 set ::clock_families {
   {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
