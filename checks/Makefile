@@ -143,3 +143,35 @@ checks_test: $(CELL_MODEL_FILE)
 	@printf '%s\n' $(CELL_MODEL_FILE) $(GATE_MODELS) $(RTL_FILES) checks/latency_tb.sv > $(TEST_DIR)/latency.f
 	$(call expect_failure,latency_tb,$(SIMULATE) $(TEST_DIR)/latency.f \
 	    --top latency_tb +limit=9,LATENCY FAIL: 7 of 14 figures above the limit of 9)
+	@printf '%s\n' tests/cases/checks/xcheck_unknown.sv checks/capture_tb.sv > $(TEST_DIR)/capture_short.f
+	$(call expect_failure,capture_tb,$(SIMULATE) $(TEST_DIR)/capture_short.f -f tests/cases/checks/capture/short.f \
+	    --top capture_tb +dump=$(TEST_DIR)/capture_dump.txt,CAPTURE SIM FAIL: the load or input file is short)
+
+# Capture mask list: the scan flops that take macro read data in the capture cycle
+CAPTURE_DIR = $(CHECKS_BUILD)/capture
+CAPTURE_RANDOM_PATTERNS ?= 4
+CAPTURE_SEED ?= 1
+
+.PHONY: mask_list capture_sim
+
+mask_list: $(NETLIST)
+	@mkdir -p $(CAPTURE_DIR)
+	python3 checks/mask_list.py $(NETLIST) --top vistula_cdr $(addprefix --lef ,$(CELL_LEFS)) \
+	    --out $(CAPTURE_DIR)/mask_list.txt --order $(CAPTURE_DIR)/chain_order.json
+
+# Four-state capture run on the netlist: load, one capture pulse and unload
+# for each pattern, then every unknown is checked against the list
+capture_sim: mask_list $(CELL_MODEL_FILE)
+	python3 checks/capture_patterns.py --order $(CAPTURE_DIR)/chain_order.json --random $(CAPTURE_RANDOM_PATTERNS) \
+	    --seed $(CAPTURE_SEED) --out $(CAPTURE_DIR)
+	printf '%s\n' $(CELL_MODEL_FILE) $(GATE_MODELS) $(NETLIST) checks/capture_tb.sv > $(CAPTURE_DIR)/files.f
+	@rm -f $(CAPTURE_DIR)/dump.txt
+	@start=$$(date +%s); \
+	$(SIMULATE) $(CAPTURE_DIR)/files.f -f $(CAPTURE_DIR)/patterns.f --top capture_tb +dump=$(CAPTURE_DIR)/dump.txt \
+	    > $(CAPTURE_DIR)/sim.log 2>&1; status=$$?; \
+	echo "capture_sim: the simulation took $$(( $$(date +%s) - start )) s and exited with $$status"; \
+	grep -E '^capture dump|CAPTURE SIM FAIL' $(CAPTURE_DIR)/sim.log; \
+	python3 checks/capture_compare.py --mask $(CAPTURE_DIR)/mask_list.txt --order $(CAPTURE_DIR)/chain_order.json \
+	    --patterns $(CAPTURE_DIR)/patterns.json --dump $(CAPTURE_DIR)/dump.txt > $(CAPTURE_DIR)/compare.txt; \
+	compared=$$?; cat $(CAPTURE_DIR)/compare.txt; \
+	if [ $$status -ne 0 ] || [ $$compared -ne 0 ]; then echo "capture_sim: failed, see $(CAPTURE_DIR)"; exit 1; fi

@@ -78,6 +78,137 @@ class ScanChains(Folder):
         self.assertFails(self.trace(CASES / "chains.v", [self.folder / "none.lef"]), "cannot read")
 
 
+CAPTURE = CASES / "capture"
+MACRO_LEF = LEF_DIR / "fakeregfile_128x64.lef"
+
+
+class MaskList(Folder):
+    def mask(self, netlist, top="capture"):
+        lef_args = [word for lef in CELL_LEFS + [MACRO_LEF] for word in ("--lef", lef)]
+        return run("python3", "checks/mask_list.py", netlist, "--top", top, "--chains", "2", *lef_args,
+                   "--out", self.folder / "mask_list.txt", "--order", self.folder / "order.json")
+
+    def test_flops_behind_the_macro(self):
+        result = self.mask(CAPTURE / "capture.v")
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        listed = [line for line in (self.folder / "mask_list.txt").read_text().splitlines()
+                  if not line.startswith("#")]
+        expected = [line for line in (CAPTURE / "mask_list.txt").read_text().splitlines()
+                    if not line.startswith("#")]
+        self.assertEqual(listed, expected)
+        self.assertIn("1 macro wdata_in pins", result.stdout)
+        order = json.loads((self.folder / "order.json").read_text())
+        self.assertEqual(order["chains"], json.loads((CAPTURE / "order.json").read_text())["chains"])
+
+    def test_clock_gate_enable_reached(self):
+        result = self.mask(CAPTURE / "capture_icg.v")
+        self.assertFails(result, "ICGx1_ASAP7_75t_R g_bank[0].u_bank.u_clock_gate.u_cell pin ENA is reached")
+        self.assertFalse((self.folder / "mask_list.txt").exists())
+
+    def test_netlist_without_macro(self):
+        self.assertFails(self.mask(CASES / "chains.v", "chains"), "the netlist has no fakeregfile_128x64")
+
+
+class CapturePatterns(Folder):
+    def patterns(self, order):
+        return run("python3", "checks/capture_patterns.py", "--order", order, "--random", "1", "--out", self.folder)
+
+    def edited_order(self, old, new):
+        text = (CAPTURE / "order.json").read_text()
+        self.assertIn(old, text)
+        path = self.folder / "order.json"
+        path.write_text(text.replace(old, new))
+        return path
+
+    def test_bank_pattern_sets_the_x_conditions(self):
+        result = self.patterns(CAPTURE / "order.json")
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        words = [int(line, 16) for line in (self.folder / "loads.hex").read_text().split()]
+        self.assertEqual(len(words), 10)
+        banks = words[5:]
+        # chain 0 holds rmw_valid, rmw_forward, read_stage and read_source, so
+        # all of its bits are set, with the SI inversions of the order
+        self.assertEqual([word & 1 for word in banks], [1, 0, 1, 1, 1])
+        # chain 1: clearing one shift early, read_forward and read_cleared
+        self.assertEqual([(banks[cycle] >> 1) & 1 for cycle in (1, 3, 4)], [1, 1, 0])
+        self.assertIn("+chain1_length=5", (self.folder / "patterns.f").read_text())
+
+    def test_missing_register(self):
+        order = self.edited_order("read_forward$", "read_forwarded$")
+        self.assertFails(self.patterns(order), "bank 0: no flop read_forward on the chains")
+
+    def test_registers_that_need_one_bit(self):
+        # clearing just ahead of read_source[0]: its value one shift before the
+        # end is the bit that read_source[0] ends with
+        text = (CAPTURE / "order.json").read_text()
+        text = text.replace("read_stage$", "@").replace("clearing$", "read_stage$").replace("@", "clearing$")
+        (self.folder / "order.json").write_text(text)
+        self.assertFails(self.patterns(self.folder / "order.json"), "which another register already sets")
+
+
+class CaptureCompare(Folder):
+    def setUp(self):
+        super().setUp()
+        for name in ("mask_list.txt", "dump.txt"):
+            shutil.copy(CAPTURE / name, self.folder / name)
+
+    def edit(self, name, old, new):
+        path = self.folder / name
+        text = path.read_text()
+        self.assertIn(old, text)
+        path.write_text(text.replace(old, new, 1))
+
+    def compare(self):
+        return run("python3", "checks/capture_compare.py", "--mask", self.folder / "mask_list.txt", "--order",
+                   CAPTURE / "order.json", "--patterns", CAPTURE / "patterns.json", "--dump",
+                   self.folder / "dump.txt")
+
+    def test_good_dump(self):
+        result = self.compare()
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("CAPTURE SIM PASS", result.stdout)
+        self.assertRegex(result.stdout, r"banks +2 +0")
+
+    def test_flop_missing_from_the_list(self):
+        self.edit("mask_list.txt", "1 3 1 g_bank[0].u_bank.forward_data[0]$_DFFE_PP_ 0\n", "")
+        result = self.compare()
+        self.assertFails(result, "CAPTURE SIM FAIL: 1 unknowns outside the list")
+        self.assertIn("pattern banks: chain 1 unload cycle 1 (position 3) g_bank[0].u_bank.forward_data[0]",
+                      result.stdout)
+
+    def test_unknown_outside_the_list(self):
+        self.edit("dump.txt", "chain 0 01101", "chain 0 0x101")
+        result = self.compare()
+        self.assertFails(result, "CAPTURE SIM FAIL: 1 unknowns outside the list")
+        self.assertIn("pattern random1: chain 0 unload cycle 1 (position 3) g_bank[0].u_bank.read_source[0]",
+                      result.stdout)
+
+    def test_listed_flop_known_in_the_bank_pattern(self):
+        self.edit("dump.txt", "chain 1 xx011", "chain 1 x1011")
+        self.assertFails(self.compare(), "pattern banks left 1 listed flops known in 1 banks")
+
+    def test_truncated_dump(self):
+        path = self.folder / "dump.txt"
+        path.write_text("".join(path.read_text().splitlines(True)[:-2]))
+        self.assertFails(self.compare(), "is truncated")
+
+    def test_short_chain(self):
+        self.edit("dump.txt", "chain 0 10010", "chain 0 1001")
+        self.assertFails(self.compare(), "chain 0 has 4 bits, its length is 5")
+
+    def test_unreadable_line(self):
+        self.edit("dump.txt", "chain 1 x0110", "chain 1 x0z10")
+        self.assertFails(self.compare(), "cannot read 'chain 1 x0z10'")
+
+    def test_missing_dump(self):
+        (self.folder / "dump.txt").unlink()
+        self.assertFails(self.compare(), "cannot read the unload dump")
+
+    def test_list_of_another_netlist(self):
+        self.edit("mask_list.txt", "1 4 0 g_bank[0].u_bank.rd_data[0]", "1 4 0 g_bank[1].u_bank.rd_data[0]")
+        self.assertFails(self.compare(), "is not at chain 1 position 4")
+
+
 # Slew lines of the clock report, which the cases in clock_good predate
 SLEW_LINES = ("slew register pins 120 worst 41.0 u_core.flop/CLK\n"
               "slew macro pins 24 worst 38.0 g_bank[0].u_bank.u_ram.u_macro/clk\n"
