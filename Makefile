@@ -11,6 +11,7 @@ include checks/Makefile
 include eco/Makefile
 include grade/Makefile
 include compact/Makefile
+include capture/Makefile
 
 SIGNOFF_CONFIG = signoff/vistula_cdr.toml
 PLACED_DEF = $(FLOW_BUILD)/place/vistula_cdr.def
@@ -40,18 +41,22 @@ early: $(PLACE_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 # The flow through placement and its checks run on the compact part, the
-# design that changes. The testbench runs on all four configurations.
-ci: model_test bench eco_bench grade_bench compact_bench latency compact_latency compact_place compact_check_place \
-    compact_check_floorplan compact_check_floorplan_test check_abstract_test compact_early compact_equiv checks_test
+# design that changes. The testbench runs on all five configurations, and the
+# capture constraints are held to their limits on the compact placement.
+ci: model_test bench eco_bench grade_bench compact_bench capture_bench latency compact_latency compact_place \
+    compact_check_place compact_check_floorplan compact_check_floorplan_test check_abstract_test compact_early \
+    capture_early compact_equiv checks_test
 
 # Sign-off: the layout from a clean checkout to GDS, the sign-off command, and
 # the project's own checks of what the command does not measure, for release
-# 1.0, the ECO of release 1.1 on its final layout, and the 1.2 GHz speed grade
-# of release 2.0. make signoff_grade signs off the grade alone, after 1.0's and
+# 1.0, the ECO of release 1.1 on its final layout, the 1.2 GHz speed grade of
+# release 2.0, the compact part of release 3.0 and the capture ECO of release
+# 1.2. make signoff_grade signs off the grade alone, after 1.0's and
 # 1.1's final DEFs have rebuilt byte for byte, so that a release run of the
 # grade fits in a session. make signoff_compact signs off release 3.0, the
-# compact outline, alone, and make released_defs rebuilds the final DEFs of
-# 1.0, 1.1 and 2.0 and compares them with the released ones. A miss of an own
+# compact outline, alone, and make signoff_capture release 1.2, 1.1 with the
+# scan capture mode. make released_defs rebuilds the final DEFs of 1.0, 1.1,
+# 2.0 and 3.0 and compares them with the released ones. A miss of an own
 # check is open when signoff/pending lists its key (a key without a colon).
 OWN_CHECKS = scan_flush xcheck latency clock_reports check_floorplan_final
 # One whole run at a time on this 15-core machine, so it gets 12 of them.
@@ -86,8 +91,18 @@ define compact_signoff
 	else echo "COMPACT HANDOFF FAIL"; failed=1; fi
 endef
 
-.PHONY: signoff signoff_grade signoff_compact
-signoff: final picture eco_final eco_picture grade_final grade_picture compact_final compact_picture
+# capture_signoff: release 1.2's sign-off, own checks and hand-off
+define capture_signoff
+	signoff run $(CAPTURE_CONFIG) -D flow=$(patsubst $(CURDIR)/%,%,$(CAPTURE_FLOW)) \
+	    -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || failed=1; \
+	$(call own_checks,$(CAPTURE_OWN_CHECKS)); \
+	if $(MAKE) --no-print-directory capture_handoff; then echo "CAPTURE HANDOFF PASS"; \
+	else echo "CAPTURE HANDOFF FAIL"; failed=1; fi
+endef
+
+.PHONY: signoff signoff_grade signoff_compact signoff_capture
+signoff: final picture eco_final eco_picture grade_final grade_picture compact_final compact_picture \
+    capture_final capture_picture
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(patsubst $(CURDIR)/%,%,$(FLOW_BUILD)) \
 	    -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || failed=1; \
@@ -99,6 +114,7 @@ signoff: final picture eco_final eco_picture grade_final grade_picture compact_f
 	if $(MAKE) --no-print-directory eco_handoff; then echo "ECO HANDOFF PASS"; else echo "ECO HANDOFF FAIL"; failed=1; fi; \
 	$(grade_signoff); \
 	$(compact_signoff); \
+	$(capture_signoff); \
 	exit $$failed
 
 signoff_grade: released_defs grade_final grade_picture
@@ -109,4 +125,9 @@ signoff_grade: released_defs grade_final grade_picture
 signoff_compact: compact_final compact_picture
 	@failed=0; \
 	$(compact_signoff); \
+	exit $$failed
+
+signoff_capture: capture_final capture_picture
+	@failed=0; \
+	$(capture_signoff); \
 	exit $$failed

@@ -251,7 +251,14 @@ check_floorplan_final: $(FINAL_DB)
 # Hand-off views: GDS, abstract, timing views at both corners, the final
 # netlist with its scan chains, parasitics and the constraints of both modes
 HANDOFF ?= $(CURDIR)/build/handoff
-HANDOFF_SCRIPTS = flow/handoff_liberty.tcl flow/handoff_layout.tcl $(FUNC_SDC) constraints/shift.sdc
+# Modes whose constraints are handed over, and files added as they are
+HANDOFF_MODES ?= func shift
+HANDOFF_SDC_func = $(FUNC_SDC)
+HANDOFF_SDC_shift = constraints/shift.sdc
+HANDOFF_SDC_capture = constraints/capture.sdc
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),vistula_cdr_$(mode).sdc)
+HANDOFF_EXTRA ?=
+HANDOFF_SCRIPTS = flow/handoff_liberty.tcl flow/handoff_layout.tcl $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_$(mode)))
 HANDOFF_VIEWS = $(HANDOFF)/logs/views.sha256
 
 .PHONY: handoff check_abstract check_abstract_test picture
@@ -268,12 +275,12 @@ $(HANDOFF_VIEWS): $(FINAL_DB) $(HANDOFF_SCRIPTS)
 	    { tail -20 $(HANDOFF)/logs/liberty_$$corner.log; exit 1; }; \
 	done
 	ODB_FILE=$(FINAL_DB) SPEF_FILE=$(FLOW_BUILD)/final/vistula_cdr.spef LEF_FILE=$(HANDOFF)/vistula_cdr.lef \
-	    MODES="func $(FUNC_SDC) shift constraints/shift.sdc" HANDOFF_DIR=$(HANDOFF) \
+	    MODES="$(foreach mode,$(HANDOFF_MODES),$(mode) $(HANDOFF_SDC_$(mode)))" HANDOFF_DIR=$(HANDOFF) \
 	    $(LAYOUT_TCL) flow/handoff_layout.tcl > $(HANDOFF)/logs/layout.log 2>&1 || \
 	    { tail -20 $(HANDOFF)/logs/layout.log; exit 1; }
 	cp $(FLOW_BUILD)/final/vistula_cdr.gds $(FLOW_BUILD)/final/vistula_cdr.v $(FLOW_BUILD)/final/vistula_cdr.spef $(HANDOFF)/
 	cd $(HANDOFF) && sha256sum vistula_cdr.gds vistula_cdr.lef vistula_cdr_slow.lib vistula_cdr_fast.lib \
-	    vistula_cdr.v vistula_cdr.spef vistula_cdr_func.sdc vistula_cdr_shift.sdc > logs/views.sha256
+	    vistula_cdr.v vistula_cdr.spef $(HANDOFF_SDCS) > logs/views.sha256
 
 # Abstract against the floorplan: pin sides, supply straps, M7 corridors
 CHECK_ABSTRACT = python3 flow/check_abstract.py --lef $(HANDOFF)/vistula_cdr.lef --netlist $(HANDOFF)/vistula_cdr.v \
@@ -292,9 +299,9 @@ check_abstract_test:
 # hand-off, and so does a layout built from other inputs than this checkout,
 # since the file list names the commit.
 HANDOFF_REPORTS = crossing_paths_slow.txt crossing_paths_fast.txt crossing_skew.txt clock_summary.txt
-HANDOFF_INPUTS = Makefile design.json rtl constraints flow tools checks signoff eco grade compact
+HANDOFF_INPUTS = Makefile design.json rtl constraints flow tools checks signoff eco grade compact capture
 HANDOFF_FILES = vistula_cdr.gds vistula_cdr.lef vistula_cdr_slow.lib vistula_cdr_fast.lib vistula_cdr.v \
-    vistula_cdr.spef vistula_cdr_func.sdc vistula_cdr_shift.sdc $(HANDOFF_REPORTS)
+    vistula_cdr.spef $(HANDOFF_SDCS) $(HANDOFF_REPORTS) $(notdir $(HANDOFF_EXTRA))
 FINAL_DEF = $(FLOW_BUILD)/final/vistula_cdr.def
 
 contents_vistula_cdr.gds = layout with metal fill (GDSII)
@@ -305,6 +312,8 @@ contents_vistula_cdr.v = final netlist with the scan chains
 contents_vistula_cdr.spef = parasitics extracted from the final layout
 contents_vistula_cdr_func.sdc = constraints of the functional mode
 contents_vistula_cdr_shift.sdc = constraints of the scan shift mode
+contents_vistula_cdr_capture.sdc = constraints of the scan capture mode
+contents_mask_list.txt = scan flops that capture unknown macro read data, by chain and unload cycle (test program mask)
 contents_crossing_paths_slow.txt = every path between clk, clk_div2 and clk_div4, setup and hold at SS
 contents_crossing_paths_fast.txt = every path between clk, clk_div2 and clk_div4, setup and hold at FF
 contents_crossing_skew.txt = skew between clk and each divided clock at the crossing flops, SS and FF
@@ -329,7 +338,7 @@ define report_check
 endef
 
 $(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) FORCE
-	rm -f $@ $(addprefix $(HANDOFF)/,$(HANDOFF_REPORTS))
+	rm -f $@ $(addprefix $(HANDOFF)/,$(HANDOFF_REPORTS) $(notdir $(HANDOFF_EXTRA)))
 	$(CHECK_ABSTRACT)
 	$(call report_check,slow)
 	$(call report_check,fast)
@@ -337,7 +346,7 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) FORCE
 	    { echo "handoff: no stamps in $(STAMPS)"; exit 1; }
 	@sha256sum --quiet -c $(HANDOFF)/logs/layout_inputs.sha256 || \
 	    { echo "handoff: the layout in $(FLOW_BUILD) was built from other inputs than this checkout"; exit 1; }
-	cp $(addprefix $(REPORTS)/,$(HANDOFF_REPORTS)) $(HANDOFF)/
+	cp $(addprefix $(REPORTS)/,$(HANDOFF_REPORTS)) $(HANDOFF_EXTRA) $(HANDOFF)/
 	@commit=$$(git rev-parse HEAD) && changes=$$(git status --porcelain -- $(HANDOFF_INPUTS)) || \
 	    { echo "handoff: no commit to name, is this a git checkout?"; exit 1; }; \
 	if [ -n "$$changes" ]; then commit="$$commit + uncommitted changes"; fi; \
