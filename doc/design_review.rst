@@ -11,7 +11,11 @@ specification, the RTL and the planned change. Rows G1 to G4 are the cases
 of a review of the 1.2 GHz speed grade of release 2.0, read against the
 requirements, the plan, the released specification, limits and run records.
 Rows C1 to C5 are the cases of a review of the compact outline of release
-3.0, read against the requirements, the plan and the kit's LEF. Runs are the testbench's ``+test`` names.
+3.0, read against the requirements, the plan and the kit's LEF. Rows T1 to T5
+are the cases of a review of the scan capture mode of release 1.2, read
+against the requirements, the plan, the locked limits, the clock, reset, gate
+and bank RTL, both constraint files and the kit's scan flop and clock gate
+views. Runs are the testbench's ``+test`` names.
 
 .. csv-table::
    :header: ID, Failing case, Severity, Fix, Covered by
@@ -235,6 +239,45 @@ Rows C1 to C5 are the cases of a review of the compact outline of release
    zero overflow on every layer.", "The trial's global route and congestion
    map (run 023: zero on every layer), the attempts' global routes (run 024:
    four tracks on M6, so its region was dropped) and sign-off's routing check"
+   T1, "A mask list taken from one random capture pattern lists about 200 of
+   the 1,152 flops that can capture the macros' unknown read data, since in
+   each bank ``forward_data`` takes it only with ``rmw_valid`` set and
+   ``rmw_forward`` clear, and ``rd_data`` only on a bin read that is neither
+   cleared nor forwarded. A tester pattern that sets ``rmw_valid`` in another
+   bank then unloads X outside the list.", "serious", "The list is derived
+   from the final netlist: every scan flop whose D input a macro read-data pin
+   reaches through combinational logic. The capture simulation checks it on
+   random patterns and on one that sets the conditions in every bank.", "``make
+   capture_sim_final``: 1,152 flops listed (96 a bank), no unknown outside
+   the list in five patterns, and all 1,152 unknown in the all-banks pattern.
+   Its bad-input cases run in CI (``make checks_test``)"
+   T2, "The plan's table had capture newly timing the pclk to clk paths and
+   the gate enables. The kit's scan flop and clock gate keep their D and
+   enable checks whatever the scan enable is, so shift already times those
+   paths, and capture adds only ``scan_en`` to about 15,150 enable pins.",
+   "moderate", "The table names ``scan_en`` as the new check, and the enable
+   pins' hold as the likely miss.", "The trial's endpoints by class (run 029):
+   only one enable pin failed, by 35.2 ps at SS, and every other class kept
+   shift's figures"
+   T3, "Delay at a root mux's ``scan_clk`` input moves the tree and the mean
+   arrival that the port budget counts from together (clk holds 96% of the
+   flops), and spends shift's hold margin between trees.", "moderate", "Delay
+   goes into the ``scan_en`` tree first, at its trunk, then its branches, and
+   endpoint buffers come last. No delay goes at a root mux.", "The ECO's
+   table before and after in func, shift and capture (run 030): four delay
+   buffers at the head of the trunk, no clock cell touched"
+   T4, "The limits held the 10 fF and 5 fF output loads in func only, so in
+   shift and capture the last entry's 3 fF bound the edge stream and the APB
+   outputs.", "low", "The capture limits hold func's loads in shift and
+   capture too. 1.0's released limits stay as they are.", "Sign-off's sdc
+   check on the capture configuration (``load/capture`` and ``load/shift``,
+   runs 029 to 032)"
+   T5, "1.1's design file runs the hold-off test for about 45 minutes at gate
+   level, over the default time-out, and the capture constraints were called
+   written for every part with no run on 2.0 or 3.0.", "low", "The capture
+   configuration keeps 1.1's ``patience``, and capture is signed off on
+   release 1.2 only. 2.0 and 3.0 are listed as not timed in capture.", "The
+   release run (run 032), and the README's rows for 2.0 and 3.0"
 
 Status
 ------

@@ -11,11 +11,39 @@ east edge. Three vertical corridors of M7 stay open over the block for the
 chip's buses. The function, clocking and floorplan are given in the
 specification, and the ports and registers in the interface specification.
 
-Outside the sections on releases 3.0, 2.0 and 1.1, every measured figure in these notes comes
+Outside the sections on releases 1.2, 3.0, 2.0 and 1.1, every measured figure in these notes comes
 from run 012 at commit 4f0c607, the release run of release 1.0. It built the
 layout from a clean checkout and gave SIGNOFF PASS with the release bars in
 both modes at SS, TT and FF. Its layout equals that of runs 009 and 011 byte
 for byte.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with the scan capture mode timed and signed off.
+The function, ports, pins, outline, clocks and timing models are 1.1's, and
+the chip takes it in 1.1's place. ``make capture_handoff`` writes its views
+into build/capture/handoff by the same rules as 1.0's, with two more files:
+the capture constraints and the test program's mask list (see Test).
+
+=================================  =============================================================
+View                               Change from 1.1
+=================================  =============================================================
+GDS                                four BUFx2 cells added beside the ``scan_en`` port buffer on
+                                   the south edge, and their nets routed again. No start cell
+                                   moved.
+LEF                                same outline and the same 322 pins, shapes included (checked
+                                   against 1.0's abstract)
+Timing models                      written afresh from the ECO's layout. They cover functional
+                                   mode, where ``scan_en`` is held at 0, so no arc changes.
+Netlist                            ``scan_en`` passes four more buffers before its tree. The
+                                   chains are as in 1.1.
+SDC                                ``vistula_cdr_capture.sdc`` added. func and shift unchanged.
+``mask_list.txt``                  1,152 scan flops that can capture unknown macro read data
+=================================  =============================================================
+
+Capture setup is +3.34 ns at SS and capture hold +21.2 ps at SS and +6.1 ps
+at FF, the same as shift's. func and shift keep 1.1's figures exactly.
 
 Release 3.0
 -----------
@@ -468,8 +496,41 @@ at SS.
 
 In functional mode the test controls are held at 0, and each ``scan_out``
 follows the last flop of its chain and is timed at half a period of that
-chain's clock. Capture, with ``scan_mode`` at 1 and ``scan_en`` at 0, is not a
-constrained mode and was not timed.
+chain's clock.
+
+Capture, with ``scan_mode`` at 1 and ``scan_en`` at 0, is constrained and
+signed off on release 1.2 only. Releases 1.0, 1.1, 2.0 and 3.0 were not timed
+in capture. A stuck-at pattern on release 1.2 runs as follows:
+
+#. Load every chain with ``scan_en`` at 1 (1,133 shifts).
+#. Drop ``scan_en`` to 0 within 5 ns after the rising ``scan_clk`` edge of the
+   last shift.
+#. Give one rising ``scan_clk`` edge, the capture.
+#. Raise ``scan_en`` to 1 within 5 ns after the capture edge.
+#. Unload with ``scan_en`` at 1, while the next pattern loads.
+
+The tester must keep ``scan_en``, like every other input in shift and capture,
+stable from the rising edge of ``scan_clk`` at the block's registers (the
+chip balances its tree with the block's mean arrival) until 5 ns before the
+next one, and change it only in the first half of the period. Inside the
+block ``scan_en`` reaches its 15,161 enable pins in 65 to 460 ps at FF and 126
+to 888 ps at SS.
+
+The histogram macros are not wrapped for test, so their read data is unknown
+after a load, and a flop that takes it in the capture cycle captures X.
+``mask_list.txt`` in the hand-off lists every such flop, 96 in each bank and
+1,152 in all, one a line with its chain, its position from ``scan_in``
+(0 is the first flop), its unload cycle (the number of shifts after the
+capture edge before its bit is on ``scan_out``, the chain's length less one
+less the position), its instance name and its bank. The tester must mask
+those bits of every unloaded pattern. For example, the line
+``9 1 1108 g_bank[6].u_bank.forward_data[44]$_DFFE_PP_ 6`` masks the bit of
+``scan_out[9]`` after 1,108 shifts. The list is written by make from the
+final netlist, and a four-state simulation of load, capture and unload on that
+netlist found no unknown outside it.
+
+At-speed (transition) test needs launch and capture pulses at the functional
+rate from an on-chip clock controller, which the block does not have.
 
 Estimates and limitations
 -------------------------

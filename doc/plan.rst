@@ -480,15 +480,20 @@ assertion. ``pclk`` is asynchronous to all others. Its crossings use
 synchronizers and held, qualified data, bounded by ``set_max_delay`` with
 ``set_false_path -hold``.
 
-=====  =============  ===========  =====================================================
-Mode   ``scan_mode``  ``scan_en``  Clocks
-=====  =============  ===========  =====================================================
-func   0              0            clk, clk_div2, clk_div4, pclk
-shift  1              1            scan_clk only, selected by every clock-root mux
-=====  =============  ===========  =====================================================
+=======  =============  ===========  =====================================================
+Mode     ``scan_mode``  ``scan_en``  Clocks
+=======  =============  ===========  =====================================================
+func     0              0            clk, clk_div2, clk_div4, pclk
+shift    1              1            scan_clk only, selected by every clock-root mux
+capture  1              from tester  scan_clk only, one pulse with ``scan_en`` at 0
+=======  =============  ===========  =====================================================
 
 In shift, ``scan_mode`` holds every reset inactive and each clock gate is
-enabled through its test input, ``scan_en``.
+enabled through its test input, ``scan_en``. Capture has the same set-up with
+``scan_en`` left to the tester, which drops it after the last shift edge,
+gives one capture pulse and raises it again to unload. Release 1.2 constrains
+and signs off capture (section Scan capture), and the releases before it time
+func and shift only.
 
 Reset sequence
 ~~~~~~~~~~~~~~
@@ -693,7 +698,12 @@ APB inputs                                func   5 ns                    4.7 ns
 ``prdata``, ``pready``, ``pslverr``       func   5 ns          5 fF      4.7 ns
 ``scan_in`` (in), ``scan_out`` (out)      shift  5 ns          5 fF      4.7 ns
 every other port                          shift  5 ns                    4.7 ns
+``scan_en`` and every port but the        capt.  5 ns                    4.7 ns
+clocks and ``scan_mode``
 ========================================  =====  ============  ========  ===========
+
+In shift and capture the edge stream and the APB outputs keep their func loads
+(10 fF and 5 fF). Capture (capt.) is timed on release 1.2 only.
 
 The time left is the period less 3% setup uncertainty and the external delay.
 It has to cover the wire from the pin, the clock offset of the port register
@@ -853,3 +863,91 @@ parasitics, one session a corner and mode.
 
 The edge buffer stays in the centre-west (run 024), for the reasons given
 under Placement. No RTL change was needed.
+
+Scan capture
+------------
+
+Release 1.2 is release 1.1 with the scan capture mode constrained and signed
+off on 1.1's layout. The function, ports, pins, outline and clocks are 1.1's,
+and the RTL does not change. A tester runs stuck-at patterns with
+``scan_mode`` at 1 throughout, in this order:
+
+=========  ===========  ============================================================
+Step       ``scan_en``  ``scan_clk``
+=========  ===========  ============================================================
+Load       1            1,133 shifts, the length of the longest chain
+Drop       1 to 0       changes within 5 ns after the rising edge of the last shift
+Capture    0            one rising edge
+Raise      0 to 1       changes within 5 ns after the capture edge
+Unload     1            1,133 shifts, which load the next pattern at the same time
+=========  ===========  ============================================================
+
+What capture adds
+~~~~~~~~~~~~~~~~~
+
+The kit's scan flop keeps its D-pin checks and the clock gate its enable
+checks whatever the scan enable is, and case analysis on an enable changes no
+delay. Shift therefore already times every functional path on ``scan_clk``,
+the crossings between the balanced trees included. Capture adds only the
+paths of ``scan_en`` itself, which func and shift hold constant:
+
+===========================================  ===========  ===========  ============================
+Paths                                        func         shift        capture
+===========================================  ===========  ===========  ============================
+``scan_en`` to 15,148 scan flop SE pins and  held at 0    held at 1    from the port, setup and
+13 clock-gate test inputs                                              hold at SS and FF
+functional paths on ``scan_clk``             own clocks   timed        timed, the same as shift
+===========================================  ===========  ===========  ============================
+
+constraints/capture.sdc is shift's file with ``scan_en`` left free:
+``scan_mode`` at 1 by case analysis, ``scan_clk`` the only clock, and every port
+but the clocks and ``scan_mode`` at 5 ns each way against the mean
+``scan_clk`` arrival, with func's output loads. It needs no timing exception.
+
+The scan_en tree
+~~~~~~~~~~~~~~~~
+
+The port buffer of ``scan_en`` drives 565 buffers in nine levels to 15,161
+enable pins (run 029). Placement repair built that tree for fanout and slew
+only, since the net was constant in both modes, and its first level also
+drives one flop of bank 6 beside the port. That flop's clock comes 29 ps
+after the mean arrival, behind the bank's gate, so its enable pin missed hold
+by 35.2 ps at SS and 27.6 ps at FF. Every other enable pin passed.
+
+Delay at the head of the trunk reaches every enable pin alike and costs only
+enable setup, which has over 3.7 ns to spare. The capture ECO (run 030) puts
+four BUFx2 cells after the port buffer, in free sites beside it, and leaves
+every other cell of 1.1's layout in place. Capture hold is then +21.2 ps at SS
+and +6.1 ps at FF, bound by the same SI and D paths as shift. No delay goes on
+a root mux's ``scan_clk`` input, since that would move the tree and the mean
+arrival that the port budgets count from together, and spend shift's hold
+margin between the trees.
+
+Mask list
+~~~~~~~~~
+
+The histogram macros are not wrapped for test. After a load their contents,
+and with them their read data, are unknown, so a flop that takes read data in
+the capture cycle captures X. Whether it does depends on the loaded state. In
+each bank ``forward_data`` takes the read data only with ``rmw_valid`` set and
+``rmw_forward`` clear, and ``rd_data`` only on a bin read that is neither
+cleared nor forwarded. One random pattern therefore shows only a few of them.
+
+The list is derived from the final netlist instead (checks/mask_list.py): every
+scan flop whose D input a macro output reaches through combinational logic
+alone. That gives 1,152 flops, 96 in each bank (64 of ``forward_data`` and 32
+of ``rd_data``), on chains 9 to 12. The macros' write-data pins are reached
+as well, but no capture observes them. The tester masks every listed flop in
+every pattern.
+
+The four-state capture simulation (``make capture_sim_final``) checks the
+list on the final netlist. It loads every chain, drives the functional inputs
+to known values, gives one capture pulse with ``scan_en`` at 0 and unloads, on
+four random patterns and one that sets the conditions in every bank. Any
+unknown outside the list fails it, and in the last pattern every bank's listed
+flops must show unknowns. All 1,152 do.
+
+At-speed (transition) test needs an on-chip clock controller, which the block
+does not have, so it is not part of this release. Capture is timed on release
+1.2 only. Releases 1.0, 2.0 and 3.0 keep their configurations, which time
+func and shift.

@@ -1,6 +1,63 @@
 Vistula-CDR release notes
 =========================
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with the scan capture mode constrained and signed
+off, for the tester's stuck-at patterns. Function, ports, pins, outline,
+clocks and the RTL are 1.1's, so the chip takes it in 1.1's place. Releases 1.0
+to 3.0 time func and shift only, and they were not timed in capture.
+
+Capture is shift's set-up with ``scan_en`` left to the tester, and its
+constraints are constraints/capture.sdc. The trial on 1.1's final layout (run
+029) found one miss. A flop of bank 6 beside the ``scan_en`` port takes its
+enable from the port buffer directly, and its enable pin missed hold by 35.2
+ps at SS and 27.6 ps at FF. Every other check passed. The fix is an ECO on 1.1's
+final database (run 030, ``make capture_final``): four BUFx2 cells at the head
+of the ``scan_en`` trunk, in free sites beside the port buffer, with no start
+cell moved and no clock cell touched. func and shift keep 1.1's figures
+exactly, and capture then has shift's margins.
+
+The hand-off adds the capture constraints and the test program's mask list,
+1,152 scan flops that can capture the histogram macros' unknown read data.
+``make`` derives the list from the final netlist, and a four-state capture
+simulation on that netlist checks it (``make capture_sim_final``).
+
+The configuration is signoff/vistula_cdr_capture.toml, with the locked
+capture limits (1.0's, with capture in every clock's modes, 5 ns budgets for
+every port in shift and capture, and func's loads in all three modes), 1.1's
+design file and ``patience``, and a [frozen] table against 1.1's final DEF with
+goals of no moved cell and at most four added. ``make signoff_capture`` signs
+it off with 1.1's own checks and the capture simulation, ``make
+released_defs`` now rebuilds 3.0's final DEF as well, and ``make signoff``
+signs off all five configurations.
+
+=====================================  ====================  ====================
+Figure                                 Release 1.1           Release 1.2
+=====================================  ====================  ====================
+Capture setup, SS / FF                 not timed             +3.34 / +4.06 ns
+Capture hold, SS / FF                  not timed             +21.2 / +6.1 ps
+func setup SS, hold FF                 +24.4 / +4.0 ps       +24.4 / +4.0 ps
+shift hold, SS / FF                    +21.2 / +6.1 ps       +21.2 / +6.1 ps
+Cells added by the ECO                                       4, none moved
+Mask list                                                    1,152 flops
+=====================================  ====================  ====================
+
+Known limitations added by 1.2:
+
+* The mask list covers a single capture pulse. The simulation checks only
+  which bits are unknown, not the known bits' values.
+* The capture simulation starts from an unknown state in scan mode without a
+  functional reset. The divider flops stay unknown and reach no chain in its
+  five patterns, which the list's derivation does not trace.
+* The all-banks pattern relies on the macro model's unknown output after an
+  edge without a read, and stops the read at the last shift edge by loading
+  ``clearing``. On silicon the macro returns data written during the load,
+  which is why every listed flop is masked in every pattern.
+* At-speed (transition) test needs an on-chip clock controller, which the
+  block does not have.
+
 Release 3.0
 -----------
 
