@@ -54,3 +54,5 @@ run,date,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 027,2026-12-25,9782d20 clean checkout make signoff_compact --record,final,17.6,0,7.0,0,0,15636,SIGNOFF PASS 28 checks with the record written; final DEF as run 026; all own checks and hand-off pass; 79 min
 028,2026-12-25,b99f841 clean checkout make signoff_compact --release,final,17.6,0,7.0,0,0,15636,SIGNOFF PASS 29 checks with release bars and record; release 3.0 signed off; final DEF as runs 026 and 027; all own checks and hand-off pass; 81 min
 028,2026-12-25,b99f841 second clean checkout make released_defs,final,,,,,,,1.0 1.1 and 2.0 final DEFs rebuilt byte for byte; 16 min
+029,2026-12-25,051fa7a with the capture constraints and configuration of 368adee: signoff --only timing crossings on 1.1's final layout,eco final (capture trial),24.4,0,-35.2,0,0,15611,capture hold misses at one scan enable pin (-35.2 ps SS and -27.6 ps FF); every other check of the timing groups and crossings passes; func and shift as 1.1
+030,2026-12-25,9127283 files make capture_final + signoff --only timing frozen goals crossings placement routing,capture final,24.4,0,4.0,0,0,15612,four BUFx2 at the head of the scan_en trunk; capture hold +21.2 ps SS and +6.1 ps FF; func and shift unchanged; 4 cells added and none moved; goals read no bench figure in that run
