@@ -23,7 +23,6 @@ read_db $::env(START_DB)
 source $platform/setRC.tcl
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set report [open $::env(REPORT_DIR)/eco.txt w]
 
@@ -114,7 +113,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set count 0
   set setup_least ""
   foreach corner {slow fast} buffer_ps $::env(HOLD_BUFFER_PS) {
-    lassign [enable_slack $corner] hold($corner) hold_pin setup setup_pin
+    lassign [enable_slack $corner] hold($corner) hold_pin setup
     note [format "round %d, %s: worst enable hold %.1f ps at %s, setup %.1f ps, %d delay buffers" \
         $round $corner $hold($corner) $hold_pin $setup [llength $delay_buffers]]
     if {$hold($corner) < $target} {

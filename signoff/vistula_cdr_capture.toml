@@ -74,7 +74,7 @@ reason = "readout data held on clk until the pclk side has seen the synchronized
 [frozen]
 start = "build/eco/flow/final/vistula_cdr.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "The capture ECO only adds delay buffers to the scan_en tree in free sites; no start cell is swept, resized or moved."
+reason = "The capture ECO only adds delay buffers to the scan_en tree in free sites. No start cell is swept, resized or moved."
 
 [[goal]]
 figure = "cells_moved"
