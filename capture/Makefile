@@ -74,7 +74,7 @@ CAPTURE_SPEF_DIR = $(CURDIR)/build/signoff/vistula_cdr_capture/parasitics
 CAPTURE_HANDOFF = $(CAPTURE_BUILD)/handoff
 CAPTURE_MASK_DIR = $(CAPTURE_CHECKS)/capture
 CAPTURE_OWN_CHECKS = capture_scan_flush capture_xcheck capture_latency capture_clock_reports \
-    capture_check_floorplan capture_sim_final
+    capture_check_floorplan capture_equiv capture_sim_final
 
 .PHONY: $(CAPTURE_OWN_CHECKS) capture_mask_list capture_handoff capture_picture
 
@@ -97,6 +97,12 @@ capture_clock_reports: $(CAPTURE_FINAL_DB)
 capture_check_floorplan: $(CAPTURE_FINAL_DB)
 	python3 flow/check_floorplan.py --def $(CAPTURE_DEF) --netlist $(SYNTH_NETLIST) --config flow/config.mk \
 	    --chain-record $(ECO_FLOW)/eco/eco_cells.tsv
+
+# Equivalence of the ECO's final netlist with 1.1's patched RTL, with the
+# stages of 1.1's synthesis as hints
+capture_equiv: $(CAPTURE_FINAL_DB)
+	$(MAKE) --no-print-directory -o $(ECO_SYNTH) equiv FLOW_BUILD=$(ECO_FLOW) NETLIST=$(CAPTURE_NETLIST) \
+	    RTL_FILES="$(ECO_RTL_FILES)" EQUIV_DIR=$(CAPTURE_CHECKS)/equiv
 
 # Mask list and four-state capture run on the final netlist
 capture_mask_list: $(CAPTURE_FINAL_DB)
