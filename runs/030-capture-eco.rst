@@ -79,3 +79,9 @@ The four buffers stand beside the port buffer on the south edge
 ECO's final netlist passed (``make capture_sim_final``): 1,152 flops listed,
 96 in each bank, none unknown outside the list in five patterns, and all 1,152
 unknown in the pattern that sets every bank's conditions.
+
+The equivalence checker proved the ECO's final netlist equal to 1.1's patched
+RTL, with ``scan_en`` and ``scan_mode`` held at 0 and the macros compared at
+their pins (``make capture_equiv``, 1 min 37 s, at commit e157708). The chains
+were not stitched again: the floorplan check holds each one to the length of
+1.1's ECO record, and the scan flush passes through all 16.
