@@ -9,8 +9,9 @@ design = "eco/design.json"
 [vars]
 flow = "build/capture/flow"
 
+# The ECO adds no logic, so the synthesized netlist is 1.1's.
 [files]
-synth = "$flow/synth/vistula_cdr.v"
+synth = "build/eco/flow/synth/vistula_cdr.v"
 def = "$flow/final/vistula_cdr.def"
 gds = "$flow/final/vistula_cdr.gds"
 
