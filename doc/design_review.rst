@@ -271,13 +271,13 @@ views. Runs are the testbench's ``+test`` names.
    outputs.", "low", "The capture limits hold func's loads in shift and
    capture too. 1.0's released limits stay as they are.", "Sign-off's sdc
    check on the capture configuration (``load/capture`` and ``load/shift``,
-   runs 029 to 032)"
+   runs 029 to 033)"
    T5, "1.1's design file runs the hold-off test for about 45 minutes at gate
    level, over the default time-out, and the capture constraints were called
    written for every part with no run on 2.0 or 3.0.", "low", "The capture
    configuration keeps 1.1's ``patience``, and capture is signed off on
    release 1.2 only. 2.0 and 3.0 are listed as not timed in capture.", "The
-   release run (run 032), and the README's rows for 2.0 and 3.0"
+   release run (run 033), and the README's rows for 2.0 and 3.0"
 
 Status
 ------

@@ -57,3 +57,4 @@ run,date,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 029,2026-12-25,051fa7a with the capture constraints and configuration of 368adee: signoff --only timing crossings on 1.1's final layout,eco final (capture trial),24.4,0,-35.2,0,0,15611,capture hold misses at one scan enable pin (-35.2 ps SS and -27.6 ps FF); every other check of the timing groups and crossings passes; func and shift as 1.1
 030,2026-12-25,9127283 files make capture_final + signoff --only timing frozen goals crossings placement routing,capture final,24.4,0,4.0,0,0,15612,four BUFx2 at the head of the scan_en trunk; capture hold +21.2 ps SS and +6.1 ps FF; func and shift unchanged; 4 cells added and none moved; goals read no bench figure in that run
 031,2026-12-25,9127283 clean checkout make signoff_capture --record,capture final,24.4,0,4.0,0,0,15612,SIGNOFF FAIL 26 passed: size equiv and gatesim synth/build found no synthesized netlist in the capture build (configuration fault fixed in bb0e06c); own checks 6 of 6 and hand-off pass; 59 min
+032,2026-12-25,bb0e06c clean checkout make signoff_capture --record,capture final,24.4,0,4.0,0,0,15612,SIGNOFF PASS 29 checks with the record written; final DEF as runs 030 and 031; own checks 7 of 7 and hand-off pass; 61 min

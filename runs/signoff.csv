@@ -31,6 +31,22 @@ vistula_cdr_1200,setup_slack_ns,0.01786
 vistula_cdr_1200,synth_cells,73038
 vistula_cdr_1200,timed_endpoints,62738
 vistula_cdr_1200,wire_length_um,439494
+vistula_cdr_capture,bench_loop_latency_cycles,10
+vistula_cdr_capture,bench_queue_stop_cycles,0
+vistula_cdr_capture,bench_ui_per_cycle,4
+vistula_cdr_capture,cell_area_um2,12127.1
+vistula_cdr_capture,core_area_um2,26109.4
+vistula_cdr_capture,die_area_um2,27563.7
+vistula_cdr_capture,excepted_endpoints,654
+vistula_cdr_capture,exceptions,11
+vistula_cdr_capture,hold_slack_ns,0.003983
+vistula_cdr_capture,max_delays_ns,0.88889
+vistula_cdr_capture,period_ns,0.88889
+vistula_cdr_capture,power_mw,33.1059
+vistula_cdr_capture,setup_slack_ns,0.024391
+vistula_cdr_capture,synth_cells,72589
+vistula_cdr_capture,timed_endpoints,109264
+vistula_cdr_capture,wire_length_um,448709
 vistula_cdr_compact,bench_loop_latency_cycles,10
 vistula_cdr_compact,bench_queue_stop_cycles,0
 vistula_cdr_compact,bench_ui_per_cycle,4
