@@ -43,7 +43,9 @@ SDC                                ``vistula_cdr_capture.sdc`` added. func and s
 =================================  =============================================================
 
 Capture setup is +3.34 ns at SS and capture hold +21.2 ps at SS and +6.1 ps
-at FF, the same as shift's. func and shift keep 1.1's figures exactly.
+at FF, the same as shift's. func and shift keep 1.1's figures exactly. These
+figures come from run 033 at commit 22246a8, the release run of release 1.2,
+whose layout equals that of runs 030 to 032 byte for byte.
 
 Release 3.0
 -----------

@@ -33,6 +33,14 @@ it off with 1.1's own checks and the capture simulation, ``make
 released_defs`` now rebuilds 3.0's final DEF as well, and ``make signoff``
 signs off all five configurations.
 
+Release 1.2 was built from commit 22246a8 by one ``make signoff_capture
+SIGNOFF_ARGS=--release`` from a clean checkout with an empty build folder (run
+033). It gave SIGNOFF PASS with the release bars, compared its figures with
+runs/signoff.csv as run 032 wrote them with ``--record`` from a clean checkout
+of bb0e06c, and passed every own check and the hand-off. ``make
+released_defs`` at 22246a8 rebuilt the final DEFs of 1.0, 1.1, 2.0 and 3.0
+byte for byte. Against release 1.1, with 1.2's figures from run 033:
+
 =====================================  ====================  ====================
 Figure                                 Release 1.1           Release 1.2
 =====================================  ====================  ====================

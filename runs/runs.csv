@@ -58,3 +58,5 @@ run,date,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 030,2026-12-25,9127283 files make capture_final + signoff --only timing frozen goals crossings placement routing,capture final,24.4,0,4.0,0,0,15612,four BUFx2 at the head of the scan_en trunk; capture hold +21.2 ps SS and +6.1 ps FF; func and shift unchanged; 4 cells added and none moved; goals read no bench figure in that run
 031,2026-12-25,9127283 clean checkout make signoff_capture --record,capture final,24.4,0,4.0,0,0,15612,SIGNOFF FAIL 26 passed: size equiv and gatesim synth/build found no synthesized netlist in the capture build (configuration fault fixed in bb0e06c); own checks 6 of 6 and hand-off pass; 59 min
 032,2026-12-25,bb0e06c clean checkout make signoff_capture --record,capture final,24.4,0,4.0,0,0,15612,SIGNOFF PASS 29 checks with the record written; final DEF as runs 030 and 031; own checks 7 of 7 and hand-off pass; 61 min
+033,2026-12-25,22246a8 clean checkout make signoff_capture --release,capture final,24.4,0,4.0,0,0,15612,release 1.2: SIGNOFF PASS 30 checks with release bars and record 18 of 18; own checks 7 of 7 and hand-off pass; final DEF as runs 030 to 032; 58 min
+033,2026-12-25,22246a8 second clean checkout make released_defs,final,,,,,,,1.0 1.1 2.0 and 3.0 final DEFs rebuilt byte for byte; 27 min

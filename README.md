@@ -15,7 +15,9 @@ fresh layout of 1.1's RTL on the same outline and pins (81,647 placed cells),
 signed off with the release bars (run 021). Release 3.0 is 1.1 on a compact
 outline, a die of 23,967.8 um² against 27,563.7 um², laid out afresh with its
 own abstract (81,917 placed cells), signed off with the release bars (run
-028).
+028). Release 1.2 is 1.1 with the scan capture mode timed and signed off,
+after an ECO that adds four delay buffers to 1.1's layout (80,624 placed
+cells), signed off with the release bars (run 033).
 
 ![routed layout of release 3.0](doc/layout_compact.png)
 
@@ -26,6 +28,32 @@ The release notes are [doc/release_notes.rst](doc/release_notes.rst) and the
 integration notes [doc/integration.rst](doc/integration.rst).
 
 ## Status
+
+**Release 1.2, scan capture on release 1.1, is signed off.** It was built
+from commit 22246a8 by one `make signoff_capture SIGNOFF_ARGS=--release` from a
+clean checkout with an empty build folder (run 033, 58 min). That call
+rebuilt 1.0's and 1.1's layouts and the capture ECO on 1.1's final database,
+and gave SIGNOFF PASS with the release bars for
+signoff/vistula_cdr_capture.toml in func, shift and capture, with the frozen
+table against 1.1's final DEF and the goals of no moved cell and at most four
+added. It compared its figures with runs/signoff.csv as run 032, the same call
+with `--record` from a clean checkout of commit bb0e06c, had written them, and
+22246a8 adds only those figures, run records and documents to bb0e06c. The seven
+own checks (1.1's five, the equivalence of the ECO's netlist with 1.1's
+patched RTL, and the four-state capture simulation) and the hand-off, which
+adds the capture constraints and the mask list, passed in the same call. At
+commit 22246a8 `make released_defs`, from its own clean checkout, rebuilt the
+final DEFs of 1.0, 1.1, 2.0 and 3.0 byte for byte (27 min).
+signoff/pending is empty.
+
+The trial (run 029) timed capture on 1.1's final layout. Only one enable pin
+failed, a flop of bank 6 that takes `scan_en` straight from the port buffer,
+by 35.2 ps of hold at SS and 27.6 ps at FF. The ECO (run 030) puts four BUFx2
+cells at the head of the `scan_en` trunk, marked in
+[doc/layout_capture.png](doc/layout_capture.png), and func and shift keep
+1.1's figures exactly. The first whole sign-off (run 031) failed only on the
+configuration's path to the synthesized netlist. Releases 1.0, 1.1, 2.0 and
+3.0 were not timed in capture.
 
 **Release 3.0, the compact outline, is signed off.** It was built from commit
 b99f841 by one `make signoff_compact SIGNOFF_ARGS=--release` from a clean
@@ -128,6 +156,18 @@ Still open, though no target is missed:
   latency starts, and the latency probe does not cover that case.
 - The drop analysis assumes the grid fed along the M7 straps, since no bump map
   is known.
+- Capture is timed on release 1.2 only. Releases 1.0, 1.1, 2.0 and 3.0 keep
+  their configurations, which time func and shift.
+- Release 1.2's mask list covers one capture pulse, and the capture
+  simulation checks which unloaded bits are unknown, not the known bits'
+  values.
+- The capture simulation's all-banks pattern relies on the macro model's
+  unknown output after an edge without a read. The simulation starts in scan
+  mode without a functional reset, and the divider flops stay unknown without
+  reaching a chain in its five patterns, which the list's derivation does not
+  trace.
+- At-speed (transition) test needs an on-chip clock controller, which the
+  block does not have.
 
 RTL freeze: the RTL of commit a785dd1 (core restaged for timing) is frozen,
 and release 1.1 changes it only through eco/holdoff.patch. The outline frozen
@@ -138,48 +178,53 @@ outline, a die of 194.670 x 123.120 um and a core of 3525 sites by 440 rows,
 is in flow/config_compact.mk, and its locked limits hold a die area of at
 most 24,000 um².
 
-The figures of release 3.0 come from run 028 (commit b99f841; runs 026 and
-027 gave the same). The figures of release 2.0 come from run 021 (commit b6e4f22; runs 019 and
+The figures of release 1.2 come from run 033 (commit 22246a8; run 032 gave the
+same), those of release 3.0 from run 028 (commit b99f841; runs 026 and 027
+gave the same). The figures of release 2.0 come from run 021 (commit b6e4f22; runs 019 and
 020 gave the same), those of release 1.1 from run 016
 (commit 0b17085) and those of release 1.0 from run 012 (commit 4f0c607), from
 the sign-off command unless the source says otherwise. Run 015 gave the same
 figures as run 016.
 
-| target | limit | release 3.0 | release 2.0 | release 1.1 | release 1.0 | source |
-|---|---|---|---|---|---|---|
-| throughput, UI per clk cycle (random PAM4) | at least 3.99 | 4.00 | 4.00 | 4.00 | 4.00 | bench +test=workload |
-| loop latency from the port register | at most 10 cycles | 10 | 10 | 10 | 10 | bench +test=phase_step |
-| loop latency at the registers, first / second word of a pair | at most 10 cycles | 10 / 9 | 10 / 9 | 10 / 9 | 10 / 9 | own latency probe (RTL), full rate and under stalls |
-| setup at SS with 5% OCV, func / shift | slack 0 or more | +17.6 ps / +3.47 ns | +17.9 ps / +3.42 ns | +24.4 ps / +3.34 ns | +23.3 ps / +3.51 ns | slack, 42 of 42 items |
-| hold at SS and FF, func / shift | slack 0 or more | +7.7 / +7.0 ps (FF) | +7.4 / +3.9 ps (FF) | +4.0 / +6.1 ps (FF) | +6.2 / +6.2 ps (FF) | slack |
-| port registers against the mean clk arrival, SS / FF | within 5% of the period (44.4 ps, 2.0: 41.7 ps) | 11.8 / 8.1 ps | 14.7 / 9.0 ps | 15.1 / 6.5 ps | 14.6 / 6.3 ps | clocks |
-| clock slew | at most 60 ps | 34.1 ps | 36.4 ps | 46.9 ps | 46.4 ps | clocks |
-| clock slew at every clock-tree pin, SS / FF, func and shift | at most 60 ps (3.0) | 56.1 / 41.6 ps | reported only: 65.2 / 60.6 ps | reported only | reported only | own clock reports |
-| static IR drop per rail (2.0 mW a macro, 2.0: 2.14 mW) | at most 3% | 1.14% VDD, 1.12% VSS | 1.04% VDD, 0.99% VSS | 0.98% VDD, 0.93% VSS | 0.98% VDD, 0.93% VSS | ir |
-| power on the workload, TT |  | 33.1 mW | 35.1 mW | 33.1 mW | 32.9 mW | power |
-| DRC | no class beyond a stock block's | 0 violations | 0 violations | 0 violations | 0 violations | drc |
-| LVS | clean | 7 of 7 | 7 of 7 | 7 of 7 | 7 of 7 | lvs |
-| routing on M1 to M7 | no violation, open or short | 0 | 0 | 0 | 0 | routing |
-| electrical (slew, capacitance, fanout) | kit and SDC limits | 13 of 13 | 13 of 13 | 13 of 13 | 13 of 13 | electrical |
-| gate-level simulation | every run passes | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | gatesim |
-| mutants (all / control) | 85% / 70% | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | mutants |
-| coverage, lines and branches | 90% | 98.4% / 97.9% | 98.4% / 97.9% | 98.4% / 97.9% | 98.4% / 97.9% | coverage |
-| ECO: start cells moved / cells added | 0 / at most 1,392 |  |  | 0 / 1,128 |  | goals, frozen |
-| skew within clk, SS / FF | at most 80 ps | 28.6 / 21.6 ps | 25.2 / 18.0 ps | 31.4 / 17.3 ps | 27.4 / 17.3 ps | own clock reports |
-| skew within pclk, clk_div2, clk_div4, SS | at most 80 ps | 3.1, 2.7, 2.6 ps | 3.0, 2.2, 3.0 ps | 14.6, 1.7, 2.5 ps | under 3 ps | own clock reports |
-| divider flops, clocked early to start the divided trees | no timed path to another register | none | none | none | none | own clock reports |
-| skew clk to clk_div2 at crossing flops, SS / FF | at most 80 ps | 19.8 / 11.9 ps | 40.5 / 11.7 ps | 19.4 / 15.6 ps | 21.0 / 14.9 ps | own clock reports |
-| skew clk to clk_div4 at crossing flops, SS / FF | at most 80 ps | 34.6 / 13.0 ps | 46.6 / 14.7 ps | 22.5 / 8.6 ps | 21.7 / 7.7 ps | own clock reports |
-| port registers against the mean clk arrival (tree target) | within 40 ps | 11.8 / 8.1 ps | 14.7 / 9.0 ps | 15.1 / 6.5 ps | 14.6 / 6.3 ps | own clock reports |
-| insertion delay of clk, SS | at most 350 ps | 279.0 ps | 285.3 ps | 298.6 ps | 296.3 ps | own clock reports |
-| insertion delay of clk_div2 / clk_div4, SS | at most 420 ps | 275.0 / 293.0 ps | 304.8 / 310.7 ps | 287.2 / 296.9 ps | 286.5 / 295.2 ps | own clock reports |
-| paths between clk, clk_div2 and clk_div4 | no false path, multicycle only with an RTL enable | all timed, none multicycle | all timed, none multicycle | all timed, none multicycle | all timed, none multicycle | own clock reports |
-| SLVT share of cells | at most 32% | 6.5% | 7.6% | 6.5% | 6.5% | own clock reports |
-| die area | at most 27,563.7 um2 (3.0: at most 24,000 um2) | 23,967.8 um2 (23,968 in sign-off) | 27,563.66 um2 | 27,563.66 um2 | 27,563.66 um2 | goals |
-| starting utilization, outline | 52%, 1.6:1 (2.0: at most 56% on the same outline; 3.0: at most 62% on its own) | 59.91% (at most 62%), 1.602 | 52.34% (at most 56%), 1.608 | as 1.0 | 52.25%, 1.608 | floorplan check (CI) |
-| M7 corridors (a third of the tracks) | nothing routed in them | clear | clear | clear | clear | floorplan check on the final DEF, abstract check |
-| scan chains | every flop shifts | 16 chains, 0 wrong bits, longest 1,117 flops | 16 chains, 0 wrong bits, longest 1,117 flops | 16 chains, 0 wrong bits, longest 1,133 flops | 16 chains, 0 wrong bits, longest 1,111 flops | own scan flush |
-| control outputs after reset | never unknown | known on RTL and netlist | known on RTL and netlist | known on RTL and netlist | known on RTL and netlist | own four-state run |
+| target | limit | release 1.2 | release 3.0 | release 2.0 | release 1.1 | release 1.0 | source |
+|---|---|---|---|---|---|---|---|
+| throughput, UI per clk cycle (random PAM4) | at least 3.99 | 4.00 | 4.00 | 4.00 | 4.00 | 4.00 | bench +test=workload |
+| loop latency from the port register | at most 10 cycles | 10 | 10 | 10 | 10 | 10 | bench +test=phase_step |
+| loop latency at the registers, first / second word of a pair | at most 10 cycles | 10 / 9 | 10 / 9 | 10 / 9 | 10 / 9 | 10 / 9 | own latency probe (RTL), full rate and under stalls |
+| setup at SS with 5% OCV, func / shift | slack 0 or more | +24.4 ps / +3.34 ns | +17.6 ps / +3.47 ns | +17.9 ps / +3.42 ns | +24.4 ps / +3.34 ns | +23.3 ps / +3.51 ns | slack, 42 of 42 items |
+| hold at SS and FF, func / shift | slack 0 or more | +4.0 / +6.1 ps (FF) | +7.7 / +7.0 ps (FF) | +7.4 / +3.9 ps (FF) | +4.0 / +6.1 ps (FF) | +6.2 / +6.2 ps (FF) | slack |
+| setup in capture, SS / FF | slack 0 or more | +3.34 / +4.06 ns | not timed | not timed | not timed | not timed | slack |
+| hold in capture, SS / FF | slack 0 or more | +21.2 / +6.1 ps | not timed | not timed | not timed | not timed | slack |
+| port registers against the mean clk arrival, SS / FF | within 5% of the period (44.4 ps, 2.0: 41.7 ps) | 15.1 / 6.5 ps | 11.8 / 8.1 ps | 14.7 / 9.0 ps | 15.1 / 6.5 ps | 14.6 / 6.3 ps | clocks |
+| clock slew | at most 60 ps | 46.9 ps | 34.1 ps | 36.4 ps | 46.9 ps | 46.4 ps | clocks |
+| clock slew at every clock-tree pin, SS / FF, func and shift | at most 60 ps (3.0) | reported only | 56.1 / 41.6 ps | reported only: 65.2 / 60.6 ps | reported only | reported only | own clock reports |
+| static IR drop per rail (2.0 mW a macro, 2.0: 2.14 mW) | at most 3% | 0.98% VDD, 0.93% VSS | 1.14% VDD, 1.12% VSS | 1.04% VDD, 0.99% VSS | 0.98% VDD, 0.93% VSS | 0.98% VDD, 0.93% VSS | ir |
+| power on the workload, TT |  | 33.1 mW | 33.1 mW | 35.1 mW | 33.1 mW | 32.9 mW | power |
+| DRC | no class beyond a stock block's | 0 violations | 0 violations | 0 violations | 0 violations | 0 violations | drc |
+| LVS | clean | 7 of 7 | 7 of 7 | 7 of 7 | 7 of 7 | 7 of 7 | lvs |
+| routing on M1 to M7 | no violation, open or short | 0 | 0 | 0 | 0 | 0 | routing |
+| electrical (slew, capacitance, fanout) | kit and SDC limits | 19 of 19 (three modes) | 13 of 13 | 13 of 13 | 13 of 13 | 13 of 13 | electrical |
+| gate-level simulation | every run passes | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | gatesim |
+| mutants (all / control) | 85% / 70% | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | mutants |
+| coverage, lines and branches | 90% | 98.4% / 97.9% | 98.4% / 97.9% | 98.4% / 97.9% | 98.4% / 97.9% | 98.4% / 97.9% | coverage |
+| ECO: start cells moved / cells added | 0 / at most 1,392 |  |  |  | 0 / 1,128 |  | goals, frozen |
+| capture ECO: start cells moved / cells added | 0 / at most 4 | 0 / 4 |  |  |  |  | goals, frozen |
+| skew within clk, SS / FF | at most 80 ps | 31.4 / 17.3 ps | 28.6 / 21.6 ps | 25.2 / 18.0 ps | 31.4 / 17.3 ps | 27.4 / 17.3 ps | own clock reports |
+| skew within pclk, clk_div2, clk_div4, SS | at most 80 ps | 14.6, 1.7, 2.5 ps | 3.1, 2.7, 2.6 ps | 3.0, 2.2, 3.0 ps | 14.6, 1.7, 2.5 ps | under 3 ps | own clock reports |
+| divider flops, clocked early to start the divided trees | no timed path to another register | none | none | none | none | none | own clock reports |
+| skew clk to clk_div2 at crossing flops, SS / FF | at most 80 ps | 19.4 / 15.6 ps | 19.8 / 11.9 ps | 40.5 / 11.7 ps | 19.4 / 15.6 ps | 21.0 / 14.9 ps | own clock reports |
+| skew clk to clk_div4 at crossing flops, SS / FF | at most 80 ps | 22.5 / 8.6 ps | 34.6 / 13.0 ps | 46.6 / 14.7 ps | 22.5 / 8.6 ps | 21.7 / 7.7 ps | own clock reports |
+| port registers against the mean clk arrival (tree target) | within 40 ps | 15.1 / 6.5 ps | 11.8 / 8.1 ps | 14.7 / 9.0 ps | 15.1 / 6.5 ps | 14.6 / 6.3 ps | own clock reports |
+| insertion delay of clk, SS | at most 350 ps | 298.6 ps | 279.0 ps | 285.3 ps | 298.6 ps | 296.3 ps | own clock reports |
+| insertion delay of clk_div2 / clk_div4, SS | at most 420 ps | 287.2 / 296.9 ps | 275.0 / 293.0 ps | 304.8 / 310.7 ps | 287.2 / 296.9 ps | 286.5 / 295.2 ps | own clock reports |
+| paths between clk, clk_div2 and clk_div4 | no false path, multicycle only with an RTL enable | all timed, none multicycle | all timed, none multicycle | all timed, none multicycle | all timed, none multicycle | all timed, none multicycle | own clock reports |
+| SLVT share of cells | at most 32% | 6.5% | 6.5% | 7.6% | 6.5% | 6.5% | own clock reports |
+| die area | at most 27,563.7 um2 (3.0: at most 24,000 um2) | 27,563.66 um2 | 23,967.8 um2 (23,968 in sign-off) | 27,563.66 um2 | 27,563.66 um2 | 27,563.66 um2 | goals |
+| starting utilization, outline | 52%, 1.6:1 (2.0: at most 56% on the same outline; 3.0: at most 62% on its own) | as 1.0 | 59.91% (at most 62%), 1.602 | 52.34% (at most 56%), 1.608 | as 1.0 | 52.25%, 1.608 | floorplan check (CI) |
+| M7 corridors (a third of the tracks) | nothing routed in them | clear | clear | clear | clear | clear | floorplan check on the final DEF, abstract check |
+| scan chains | every flop shifts | 16 chains, 0 wrong bits, longest 1,133 flops | 16 chains, 0 wrong bits, longest 1,117 flops | 16 chains, 0 wrong bits, longest 1,117 flops | 16 chains, 0 wrong bits, longest 1,133 flops | 16 chains, 0 wrong bits, longest 1,111 flops | own scan flush |
+| control outputs after reset | never unknown | known on RTL and netlist | known on RTL and netlist | known on RTL and netlist | known on RTL and netlist | known on RTL and netlist | own four-state run |
+| capture mask list (macro read data) | every flop that can capture an unknown | 1,152 flops, 96 a bank; no unknown outside the list in 5 patterns | not made | not made | not made | not made | own capture simulation |
 
 The clock reports read sign-off's extracted parasitics at SS and FF, one
 corner a session. Figures on paths through the macros rest on their
@@ -193,15 +238,17 @@ crossing flops, are written by `make clock_reports` and copied by
 `make handoff` into build/handoff (crossing_paths_slow.txt,
 crossing_paths_fast.txt, crossing_skew.txt and clock_summary.txt). For release
 1.1 the same reports come from `make eco_clock_reports` and go into
-build/eco/handoff with `make eco_handoff`.
+build/eco/handoff with `make eco_handoff`, and for release 1.2 from `make
+capture_clock_reports` into build/capture/handoff with `make capture_handoff`,
+together with the capture constraints and the test program's mask list.
 
 Every run that decided something has a record in [runs/](runs/), and
 runs/runs.csv is the table of all runs. runs/signoff.csv holds the sign-off
-figures of the four configurations, written by the sign-off command with
+figures of the five configurations, written by the sign-off command with
 `--record` (1.0's by runs 008, 011 and 015, the ECO's by runs 014 and 015, all
 with the same figures, the speed grade's by runs 019 and 020, with the
-same figures, and the compact part's by run 027), and runs 012, 016, 021 and
-028 matched them.
+same figures, the compact part's by run 027 and release 1.2's by run 032),
+and runs 012, 016, 021, 028 and 033 matched them.
 
 ## Building and testing
 
@@ -212,24 +259,35 @@ The test command is
 which runs the model tests, the testbench with coverage and mutants on
 release 1.0's configuration (`signoff run --only lock,design,bench,coverage,mutants`)
 and `signoff run --only lock,design,bench` on the configurations of release
-1.1, the speed grade and the compact part, each with its patched testbench,
-and the loop latency probe on 1.0's and on 1.1's patched RTL. The layout part
-runs on the compact part, the design that now changes: the flow through
-placement, the placed-layout checks (constraints that match nothing,
-unconstrained endpoints, macros, supplies, floorplan and scan targets, with
-the compact core, start bound and pin spacing), `signoff run --early` on the
-placed DEF and the equivalence of the placed netlist with the RTL. The
-bad-input tests of the project's own checks run as well. The layouts of
-releases 1.0 to 2.0 stay out of CI. `.ci/run` installs what it needs and calls
-it, and it took 11 and 16 min on clean checkouts of commits e38a3f6 and
-9d285f0 with an empty HOME (11 to 19 min before the compact part).
+1.1, the speed grade, the compact part and release 1.2, each with its patched
+testbench, and the loop latency probe on 1.0's and on 1.1's patched RTL. The
+layout part runs on the compact part: the flow through placement, the
+placed-layout checks (constraints that match nothing, unconstrained
+endpoints, macros, supplies, floorplan and scan targets, with the compact
+core, start bound and pin spacing), `signoff run --early` on the placed DEF
+and the equivalence of the placed netlist with the RTL. `signoff run --early`
+also runs with release 1.2's configuration on that placed DEF, since CI
+builds no other layout, so the capture constraints are held to their limits
+at every landing. The bad-input tests of the project's own checks run as
+well, the capture simulation's among them. The layouts of releases 1.0 to 2.0
+and 1.2 stay out of CI. `.ci/run` installs what it needs and calls it, and it
+took 16 min on a clean checkout of commit 5d4dadb with an empty HOME, beside
+a sign-off run (11 to 19 min before release 1.2).
 
 `make compact_final` builds the compact part's layout in build/compact from
 1.1's patched RTL, `make compact_handoff` its views into build/compact/handoff
 (the abstract is held to the compact outline and to 1.0's pin sides, order
 and layers), and `make signoff_compact` signs it off with its own checks and
-hand-off, in 1 h 19 min from a clean checkout (run 027). `make released_defs` rebuilds the final DEFs of releases 1.0, 1.1
-and 2.0 and compares them with grade/released_defs.sha256.
+hand-off, in 1 h 19 min from a clean checkout (run 027). `make released_defs` rebuilds the final DEFs of releases 1.0, 1.1,
+2.0 and 3.0 and compares them with grade/released_defs.sha256.
+
+`make capture_final` builds release 1.2's layout in build/capture: the
+capture ECO (flow/capture_eco.tcl) on 1.1's final database, then 1.1's
+finishing stages. `make capture_sim_final` writes the mask list from its
+final netlist and runs the four-state capture simulation, `make
+capture_handoff` writes its views, the capture constraints and the mask list
+into build/capture/handoff, and `make signoff_capture` signs it off with 1.1's
+own checks, the capture simulation and the hand-off.
 
 `make grade_final` builds the speed grade's layout in build/grade from 1.1's
 patched RTL, `make grade_handoff` its views into build/grade/handoff, and
@@ -251,13 +309,14 @@ then the project's own checks (scan flush through every chain, the
 four-state reset run, the loop latency probe, the clock reports and the
 floorplan check on the final layout), and the hand-off, and then does the
 same for the ECO's layout, whose own checks add release 1.0's testbench on the
-ECO's RTL and final netlist, for the speed grade and for the compact part. `make signoff SIGNOFF_ARGS=--record` renews
+ECO's RTL and final netlist, for the speed grade, the compact part and
+release 1.2. `make signoff SIGNOFF_ARGS=--record` renews
 runs/signoff.csv, and `SIGNOFF_ARGS=--release` applies the release bars. Each
 stage runs again only when the content of its inputs changes. From a clean
 checkout, `make signoff` took 2 h 5 min to 2 h 20 min with 12 sign-off threads
-for 1.0 and 1.1 alone (runs 015 and 016). With the speed grade and the
-compact part it has not been run as one call, and each of them adds about
-1 h 10 min to 1 h 45 min.
+for 1.0 and 1.1 alone (runs 015 and 016). With the speed grade, the compact
+part and release 1.2 it has not been run as one call, and each of them adds
+about 1 h 10 min to 1 h 45 min.
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 the synthesis, layout and simulation tools named in [tools/](tools/README.rst),
