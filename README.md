@@ -271,8 +271,8 @@ builds no other layout, so the capture constraints are held to their limits
 at every landing. The bad-input tests of the project's own checks run as
 well, the capture simulation's among them. The layouts of releases 1.0 to 2.0
 and 1.2 stay out of CI. `.ci/run` installs what it needs and calls it, and it
-took 16 min on a clean checkout of commit 5d4dadb with an empty HOME, beside
-a sign-off run (11 to 19 min before release 1.2).
+took 16 min on clean checkouts of commits 5d4dadb (beside a sign-off run) and
+a30e0b2 with an empty HOME (11 to 19 min before release 1.2).
 
 `make compact_final` builds the compact part's layout in build/compact from
 1.1's patched RTL, `make compact_handoff` its views into build/compact/handoff
