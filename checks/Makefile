@@ -147,17 +147,22 @@ checks_test: $(CELL_MODEL_FILE)
 	$(call expect_failure,capture_tb,$(SIMULATE) $(TEST_DIR)/capture_short.f -f tests/cases/checks/capture/short.f \
 	    --top capture_tb +dump=$(TEST_DIR)/capture_dump.txt,CAPTURE SIM FAIL: the load or input file is short)
 
-# Capture mask list: the scan flops that take macro read data in the capture cycle
+# Capture mask list: the scan flops that take macro read data in the capture
+# cycle, traced with capture's constants. The derivation's report names the
+# non-scan flops it traced and what they reach.
 CAPTURE_DIR = $(CHECKS_BUILD)/capture
 CAPTURE_RANDOM_PATTERNS ?= 4
 CAPTURE_SEED ?= 1
+CAPTURE_CONSTANTS = scan_mode=1 scan_en=0
 
 .PHONY: mask_list capture_sim
 
 mask_list: $(NETLIST)
 	@mkdir -p $(CAPTURE_DIR)
 	python3 checks/mask_list.py $(NETLIST) --top vistula_cdr $(addprefix --lef ,$(CELL_LEFS)) \
-	    --out $(CAPTURE_DIR)/mask_list.txt --order $(CAPTURE_DIR)/chain_order.json
+	    $(addprefix --liberty ,$(CHECK_LIBS)) $(addprefix --constant ,$(CAPTURE_CONSTANTS)) \
+	    --out $(CAPTURE_DIR)/mask_list.txt --order $(CAPTURE_DIR)/chain_order.json > $(CAPTURE_DIR)/mask_list.log 2>&1; \
+	    status=$$?; cat $(CAPTURE_DIR)/mask_list.log; exit $$status
 
 # Four-state capture run on the netlist: load, one capture pulse and unload
 # for each pattern, then every unknown is checked against the list

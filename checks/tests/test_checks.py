@@ -80,13 +80,20 @@ class ScanChains(Folder):
 
 CAPTURE = CASES / "capture"
 MACRO_LEF = LEF_DIR / "fakeregfile_128x64.lef"
+LIB_DIR = LEF_DIR.parent / "lib" / "NLDM"
+CELL_LIBS = sorted(path for vt in ("LVT", "RVT", "SLVT") for path in LIB_DIR.glob(f"asap7sc7p5t_*_{vt}_SS_nldm_2*.lib*"))
 
 
 class MaskList(Folder):
-    def mask(self, netlist, top="capture"):
+    def mask(self, netlist, top="capture", constants=("scan_en=0",)):
         lef_args = [word for lef in CELL_LEFS + [MACRO_LEF] for word in ("--lef", lef)]
-        return run("python3", "checks/mask_list.py", netlist, "--top", top, "--chains", "2", *lef_args,
-                   "--out", self.folder / "mask_list.txt", "--order", self.folder / "order.json")
+        lib_args = [word for lib in CELL_LIBS for word in ("--liberty", lib)]
+        constant_args = [word for constant in constants for word in ("--constant", constant)]
+        return run("python3", "checks/mask_list.py", netlist, "--top", top, "--chains", "2", *lef_args, *lib_args,
+                   *constant_args, "--out", self.folder / "mask_list.txt", "--order", self.folder / "order.json")
+
+    def listed(self):
+        return [line for line in (self.folder / "mask_list.txt").read_text().splitlines() if not line.startswith("#")]
 
     def test_flops_behind_the_macro(self):
         result = self.mask(CAPTURE / "capture.v")
@@ -107,6 +114,38 @@ class MaskList(Folder):
 
     def test_netlist_without_macro(self):
         self.assertFails(self.mask(CASES / "chains.v", "chains"), "the netlist has no fakeregfile_128x64")
+
+    def test_resets_held_off_by_scan_mode(self):
+        result = self.mask(CAPTURE / "capture_resets.v", constants=("scan_mode=1", "scan_en=0"))
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("non-scan flops traced: 3", result.stdout)
+        expected = [line for line in (CAPTURE / "mask_list.txt").read_text().splitlines()
+                    if not line.startswith("#")]
+        self.assertEqual(self.listed(), expected)
+        self.assertIn("traced with scan_mode=1 scan_en=0", (self.folder / "mask_list.txt").read_text())
+
+    def test_synchronizer_into_a_scan_flop(self):
+        result = self.mask(CAPTURE / "capture_unblocked.v", constants=("scan_mode=1", "scan_en=0"))
+        self.assertFails(result, "data pin D of SDFHx1_ASAP7_75t_R g_bank[0].u_bank.rmw_valid$_DFF_P_ is reached"
+                         " from non-scan flop u_resets.u_engine_sync.stage[1]$_DFF_PP0_")
+        self.assertIn("1 D, clock or asynchronous pins are reached from non-scan flops", result.stdout)
+        self.assertFalse((self.folder / "mask_list.txt").exists())
+
+    def test_scan_mode_left_free(self):
+        result = self.mask(CAPTURE / "capture_resets.v", constants=("scan_en=0",))
+        self.assertFails(result, "2 D, clock or asynchronous pins are reached from non-scan flops")
+        self.assertIn("clock pin CLK of SDFHx1_ASAP7_75t_R g_bank[0].u_bank.read_cleared$_DFFE_PP_", result.stdout)
+        self.assertFalse((self.folder / "mask_list.txt").exists())
+
+    def test_constant_on_a_missing_port(self):
+        self.assertFails(self.mask(CAPTURE / "capture.v", constants=("scan_mode=1",)),
+                         "the top has no input port scan_mode")
+
+    def test_missing_liberty(self):
+        result = run("python3", "checks/mask_list.py", CAPTURE / "capture.v", "--top", "capture", "--chains", "2",
+                     *[word for lef in CELL_LEFS + [MACRO_LEF] for word in ("--lef", lef)],
+                     "--liberty", self.folder / "none.lib", "--out", self.folder / "mask_list.txt")
+        self.assertFails(result, "cannot read")
 
 
 class CapturePatterns(Folder):
