@@ -12,6 +12,7 @@ include eco/Makefile
 include grade/Makefile
 include compact/Makefile
 include capture/Makefile
+include compact_capture/Makefile
 
 SIGNOFF_CONFIG = signoff/vistula_cdr.toml
 PLACED_DEF = $(FLOW_BUILD)/place/vistula_cdr.def
@@ -41,22 +42,25 @@ early: $(PLACE_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 # The flow through placement and its checks run on the compact part, the
-# design that changes. The testbench runs on all five configurations, and the
-# capture constraints are held to their limits on the compact placement.
-ci: model_test bench eco_bench grade_bench compact_bench capture_bench latency compact_latency compact_place \
-    compact_check_place compact_check_floorplan compact_check_floorplan_test check_abstract_test compact_early \
-    capture_early compact_equiv checks_test
+# design that changes. The testbench runs on all six configurations, and the
+# capture constraints are held to their limits on the compact placement,
+# which is release 3.1's own layout up to its ECO.
+ci: model_test bench eco_bench grade_bench compact_bench capture_bench compact_capture_bench latency compact_latency \
+    compact_place compact_check_place compact_check_floorplan compact_check_floorplan_test check_abstract_test \
+    compact_early compact_capture_early compact_equiv checks_test
 
 # Sign-off: the layout from a clean checkout to GDS, the sign-off command, and
 # the project's own checks of what the command does not measure, for release
 # 1.0, the ECO of release 1.1 on its final layout, the 1.2 GHz speed grade of
-# release 2.0, the compact part of release 3.0 and the capture ECO of release
-# 1.2. make signoff_grade signs off the grade alone, after 1.0's and
-# 1.1's final DEFs have rebuilt byte for byte, so that a release run of the
-# grade fits in a session. make signoff_compact signs off release 3.0, the
-# compact outline, alone, and make signoff_capture release 1.2, 1.1 with the
-# scan capture mode. make released_defs rebuilds the final DEFs of 1.0, 1.1,
-# 2.0 and 3.0 and compares them with the released ones. A miss of an own
+# release 2.0, the compact part of release 3.0, the capture ECO of release
+# 1.2 and the capture ECO of release 3.1 on the compact part. make
+# signoff_grade signs off the grade alone, after 1.0's and 1.1's final DEFs
+# have rebuilt byte for byte, so that a release run of the grade fits in a
+# session. make signoff_compact signs off release 3.0, the compact outline,
+# alone, make signoff_capture release 1.2, 1.1 with the scan capture mode, and
+# make signoff_compact_capture release 3.1, 3.0 with the scan capture mode.
+# make released_defs rebuilds the final DEFs of 1.0, 1.1, 2.0, 3.0 and 1.2
+# and compares them with the released ones. A miss of an own
 # check is open when signoff/pending lists its key (a key without a colon).
 OWN_CHECKS = scan_flush xcheck latency clock_reports check_floorplan_final
 # One whole run at a time on this 15-core machine, so it gets 12 of them.
@@ -100,9 +104,18 @@ define capture_signoff
 	else echo "CAPTURE HANDOFF FAIL"; failed=1; fi
 endef
 
-.PHONY: signoff signoff_grade signoff_compact signoff_capture
+# compact_capture_signoff: release 3.1's sign-off, own checks and hand-off
+define compact_capture_signoff
+	signoff run $(COMPACT_CAPTURE_CONFIG) -D flow=$(patsubst $(CURDIR)/%,%,$(COMPACT_CAPTURE_FLOW)) \
+	    -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || failed=1; \
+	$(call own_checks,$(COMPACT_CAPTURE_OWN_CHECKS)); \
+	if $(MAKE) --no-print-directory compact_capture_handoff; then echo "COMPACT CAPTURE HANDOFF PASS"; \
+	else echo "COMPACT CAPTURE HANDOFF FAIL"; failed=1; fi
+endef
+
+.PHONY: signoff signoff_grade signoff_compact signoff_capture signoff_compact_capture
 signoff: final picture eco_final eco_picture grade_final grade_picture compact_final compact_picture \
-    capture_final capture_picture
+    capture_final capture_picture compact_capture_final compact_capture_picture
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(patsubst $(CURDIR)/%,%,$(FLOW_BUILD)) \
 	    -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || failed=1; \
@@ -115,6 +128,7 @@ signoff: final picture eco_final eco_picture grade_final grade_picture compact_f
 	$(grade_signoff); \
 	$(compact_signoff); \
 	$(capture_signoff); \
+	$(compact_capture_signoff); \
 	exit $$failed
 
 signoff_grade: released_defs grade_final grade_picture
@@ -130,4 +144,9 @@ signoff_compact: compact_final compact_picture
 signoff_capture: capture_final capture_picture
 	@failed=0; \
 	$(capture_signoff); \
+	exit $$failed
+
+signoff_compact_capture: compact_capture_final compact_capture_picture
+	@failed=0; \
+	$(compact_capture_signoff); \
 	exit $$failed

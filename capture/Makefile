@@ -1,11 +1,17 @@
 # Release 1.2: release 1.1 with the scan capture mode, included by the top
 # Makefile. Capture hold at the scan enable pins is mended by an ECO on 1.1's
 # final database in CAPTURE_BUILD. Each stage runs again when the content of
-# its inputs changes.
+# its inputs changes. Release 3.1 runs the same two stages on 3.0's final
+# database, with the CAPTURE_START and settings variables of
+# compact_capture/Makefile.
 
 include tools/capture.mk
 
 CAPTURE_BUILD ?= $(CURDIR)/build/capture
+CAPTURE_START_DB ?= $(ECO_FINAL_DB)
+CAPTURE_START_STAMP ?= $(ECO_STAMPS)/final.sha256
+CAPTURE_START_SDC ?= $(ECO_FLOW)/final/vistula_cdr.sdc
+CAPTURE_BACKEND_CONFIG ?= flow/config_backend.mk
 CAPTURE_FLOW = $(CAPTURE_BUILD)/flow
 CAPTURE_STAMPS = $(CAPTURE_FLOW)/stamps
 CAPTURE_DB = $(CAPTURE_FLOW)/eco/vistula_cdr.odb
@@ -18,26 +24,26 @@ CAPTURE_CONFIG = signoff/vistula_cdr_capture.toml
 # (own report, run 029). A BUFx2 adds about 12 ps at FF and twice that at SS,
 # so the target of 15 ps takes four of them in the trunk. Enable setup has
 # over 3.8 ns to spare.
-CAPTURE_HOLD_TARGET = 15
-CAPTURE_HOLD_BUFFER = BUFx2_ASAP7_75t_R
-CAPTURE_HOLD_BUFFER_PS = 24 12
-CAPTURE_SETUP_MARGIN = 1000
+CAPTURE_HOLD_TARGET ?= 15
+CAPTURE_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
+CAPTURE_HOLD_BUFFER_PS ?= 24 12
+CAPTURE_SETUP_MARGIN ?= 1000
+CAPTURE_SETTINGS = HOLD_TARGET=$(CAPTURE_HOLD_TARGET) HOLD_BUFFER=$(CAPTURE_HOLD_BUFFER) \
+    HOLD_BUFFER_PS="$(CAPTURE_HOLD_BUFFER_PS)" SETUP_MARGIN=$(CAPTURE_SETUP_MARGIN)
 
 .PHONY: capture_layout capture_final
 
 capture_layout: $(CAPTURE_DB)
 capture_final: $(CAPTURE_FINAL_DB)
 
-# The ECO on 1.1's final database
-$(CAPTURE_STAMPS)/eco.sha256: $(ECO_FINAL_DB) FORCE
-	$(call stamp,$@,$(ECO_STAMPS)/final.sha256 flow/capture_eco.tcl constraints/capture.sdc capture/Makefile,$(CAPTURE_LAYOUT_TCL))
+# The ECO on the start's final database
+$(CAPTURE_STAMPS)/eco.sha256: $(CAPTURE_START_DB) FORCE
+	$(call stamp,$@,$(CAPTURE_START_STAMP) flow/capture_eco.tcl constraints/capture.sdc,$(CAPTURE_LAYOUT_TCL) $(CAPTURE_SETTINGS))
 
 $(CAPTURE_DB): $(CAPTURE_STAMPS)/eco.sha256
 	@mkdir -p $(@D)
 	@date +'capture ECO started %T'
-	START_DB=$(ECO_FINAL_DB) CAPTURE_SDC=constraints/capture.sdc REPORT_DIR=$(@D) OUT_DB=$@.new \
-	    HOLD_TARGET=$(CAPTURE_HOLD_TARGET) HOLD_BUFFER=$(CAPTURE_HOLD_BUFFER) HOLD_BUFFER_PS="$(CAPTURE_HOLD_BUFFER_PS)" \
-	    SETUP_MARGIN=$(CAPTURE_SETUP_MARGIN) \
+	START_DB=$(CAPTURE_START_DB) CAPTURE_SDC=constraints/capture.sdc REPORT_DIR=$(@D) OUT_DB=$@.new $(CAPTURE_SETTINGS) \
 	    $(CAPTURE_LAYOUT_TCL) flow/capture_eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
 	@date +'capture ECO ended %T'
 	mv $@.new $@
@@ -45,14 +51,14 @@ $(CAPTURE_DB): $(CAPTURE_STAMPS)/eco.sha256
 	@echo "router violations: $$(grep -c '^violation type' $(@D)/eco_route_drc.rpt || true)"
 
 # Filler cells, metal fill, the final database, netlist, parasitics and GDS,
-# by the same stages as 1.1's finishing
+# by the same stages as the start's finishing
 $(CAPTURE_STAMPS)/final.sha256: $(CAPTURE_DB) FORCE
 	$(call stamp,$@,$(CAPTURE_STAMPS)/eco.sha256 $(FINAL_SCRIPTS),$(CAPTURE_ORFS))
 
 $(CAPTURE_FINAL_DB): $(CAPTURE_STAMPS)/final.sha256
 	@mkdir -p $(@D) $(CAPTURE_RESULTS)
 	cp $(CAPTURE_DB) $(CAPTURE_RESULTS)/5_2_route.odb
-	cp $(ECO_FLOW)/final/vistula_cdr.sdc $(CAPTURE_RESULTS)/5_1_grt.sdc
+	cp $(CAPTURE_START_SDC) $(CAPTURE_RESULTS)/5_1_grt.sdc
 	@date +'capture finishing started %T'
 	$(CAPTURE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report \
 	    > $(@D)/flow.log 2>&1 || { tail -20 $(@D)/flow.log; exit 1; }
@@ -132,13 +138,9 @@ $(CAPTURE_PICTURE): $(CAPTURE_FINAL_DB) flow/picture_eco.tcl
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture_eco.tcl > $(CAPTURE_FLOW)/final/picture.log 2>&1
 	@test -s $@ || { tail -5 $(CAPTURE_FLOW)/final/picture.log; exit 1; }
 
-# CI: the capture configuration with 1.1's testbench, and its constraints on
-# the compact part's placement, the one layout that CI builds
-.PHONY: capture_bench capture_early
+# CI: the capture configuration with 1.1's testbench. Its constraints are held
+# to their limits on the compact placement by release 3.1's early run.
+.PHONY: capture_bench
 
 capture_bench: $(ECO_STAMPS)/sources.sha256
 	signoff run $(CAPTURE_CONFIG) --only lock,design,bench -j 6 --out build/signoff/capture_bench_ci
-
-capture_early: eco_sources
-	$(COMPACT_MAKE) place
-	signoff run $(CAPTURE_CONFIG) --early $(COMPACT_FLOW)/place/vistula_cdr.def

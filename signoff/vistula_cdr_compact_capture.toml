@@ -1,0 +1,90 @@
+# Release 3.1: release 3.0, the compact part, with the scan capture mode, and
+# an ECO on 3.0's final layout for hold at the scan enable pins in capture
+include = "signoff/vistula_cdr_compact_capture.limits.toml"
+# The hold-off run takes about 45 minutes on the final netlist in gate-level
+# simulation, over the default time-out of 20.
+patience = 3
+design = "eco/design.json"
+
+[vars]
+flow = "build/compact_capture/flow"
+
+# The ECO adds no logic, so the synthesized netlist is 3.0's.
+[files]
+synth = "build/compact/flow/synth/vistula_cdr.v"
+def = "$flow/final/vistula_cdr.def"
+gds = "$flow/final/vistula_cdr.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout scripts"
+
+[power]
+workload = "test=workload"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_advance.engine_ready", "u_advance.status_clear_busy", "u_advance.status_idle", "u_advance.status_running",
+        "u_apb.cmd_req", "u_apb.read_req", "u_config_sync.cmd_ack", "u_config_sync.read_ack", "u_resets.engine_hold"]
+reason = "request and acknowledge toggles of the command and readout handshakes, and status levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_resets.u_engine_sync.stage"]
+reason = "the engine reset enters through its own synchronizer, asserted at once and released on clk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_resets.u_apb_clk_sync.stage", "u_resets.u_apb_sync.stage"]
+reason = "the APB reset enters through a pclk synchronizer and a clk one, which resets the clk end of the handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.snap_*", "u_apb.cmd_code", "u_apb.read_item", "u_apb.read_bank", "u_apb.read_index"]
+reason = "configuration snapshot and command or readout request held on pclk until acknowledged; the clk side takes them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.read_data", "u_config_sync.read_error"]
+reason = "readout data held on clk until the pclk side has seen the synchronized acknowledge"
+
+# The ECO starts from release 3.0's final layout and keeps its ports, pins,
+# outline and the place of every start cell.
+[frozen]
+start = "build/compact/flow/final/vistula_cdr.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "The capture ECO only adds delay buffers to the scan_en tree in free sites. No start cell is swept, resized or moved."
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Delay buffers at the head of the scan_en trunk. On 3.0's layout the worst
+# enable pin missed capture hold by 26.5 ps at SS and 19.7 ps at FF. With a
+# target of 15 ps and a BUFx2 of about 24 ps at SS and 12 ps at FF, that is
+# max(ceil(41.5 / 24), ceil(34.7 / 12)) = 3 buffers.
+[[goal]]
+figure = "cells_added"
+max = 3
