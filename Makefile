@@ -59,8 +59,8 @@ ci: model_test bench eco_bench grade_bench compact_bench capture_bench compact_c
 # session. make signoff_compact signs off release 3.0, the compact outline,
 # alone, make signoff_capture release 1.2, 1.1 with the scan capture mode, and
 # make signoff_compact_capture release 3.1, 3.0 with the scan capture mode.
-# make released_defs rebuilds the final DEFs of 1.0, 1.1, 2.0, 3.0 and 1.2
-# and compares them with the released ones. A miss of an own
+# make released_defs rebuilds the final DEFs of 1.0, 1.1, 2.0, 3.0, 1.2 and
+# 3.1 and compares them with the released ones. A miss of an own
 # check is open when signoff/pending lists its key (a key without a colon).
 OWN_CHECKS = scan_flush xcheck latency clock_reports check_floorplan_final
 # One whole run at a time on this 15-core machine, so it gets 12 of them.

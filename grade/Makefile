@@ -74,7 +74,7 @@ grade_handoff: grade_sources $(HANDOFF_VIEWS)
 grade_picture: grade_sources
 	$(GRADE_MAKE) picture
 
-# Releases 1.0, 1.1, 2.0, 3.0 and 1.2 stay buildable: their final DEFs rebuild
-# byte for byte as released.
-released_defs: $(FINAL_DB) $(ECO_FINAL_DB) grade_final compact_final capture_final
+# Releases 1.0, 1.1, 2.0, 3.0, 1.2 and 3.1 stay buildable: their final DEFs
+# rebuild byte for byte as released.
+released_defs: $(FINAL_DB) $(ECO_FINAL_DB) grade_final compact_final capture_final compact_capture_final
 	sha256sum -c grade/released_defs.sha256
