@@ -15,7 +15,11 @@ Rows C1 to C5 are the cases of a review of the compact outline of release
 are the cases of a review of the scan capture mode of release 1.2, read
 against the requirements, the plan, the locked limits, the clock, reset, gate
 and bank RTL, both constraint files and the kit's scan flop and clock gate
-views. Runs are the testbench's ``+test`` names.
+views. Rows K1 to K3 are the cases of a review of scan capture on the compact
+part, release 3.1, read against the requirements, the plan, the locked
+limits, the reset, clock and divider RTL, and 1.2's mask-list derivation,
+capture simulation, configuration and run records. Runs are the testbench's
+``+test`` names.
 
 .. csv-table::
    :header: ID, Failing case, Severity, Fix, Covered by
@@ -278,6 +282,31 @@ views. Runs are the testbench's ``+test`` names.
    configuration keeps 1.1's ``patience``, and capture is signed off on
    release 1.2 only. 2.0 and 3.0 are listed as not timed in capture.", "The
    release run (run 033), and the README's rows for 2.0 and 3.0"
+   K1, "A trace of unknowns widened to the flops that no chain loads, with no
+   constants applied, reaches from ``u_resets.u_engine_sync.stage[1]``
+   through the engine reset the D pin of every synchronously reset register,
+   every bank gate's enable and the divider resets, and from
+   ``u_clocks.phase[0]`` the clock pins behind the ``clk_div2`` mux.
+   ``scan_mode`` blocks all of these in capture, but a trace through the
+   gates alone cannot see it.", "serious", "The derivation applies capture's
+   constants (``scan_mode`` at 1, ``scan_en`` at 0) through each cell's
+   Liberty function, traces from the macros and from every unloaded flop,
+   and refuses to write a list if an unloaded flop reaches a D, clock or
+   asynchronous pin. 1.2's list must come out identical.", "Run 036: 1.2's
+   1,152 flops again line for line, 3.1's list with no pin reached from the
+   eight unloaded flops, and 3,664 pins reached when ``scan_mode`` is left
+   free. The bad-input cases (a synchronizer into a scan flop's D pin,
+   ``scan_mode`` left free) run in ``make checks_test``"
+   K2, "A configuration that points its synthesized netlist at an empty build
+   fails size, equiv and gatesim, as 1.2's run 031 did.", "low", "Release
+   3.1's configuration takes 3.0's synthesized netlist, since the capture ECO
+   adds no logic, and the ECO's DEF and GDS.", "The record run of release
+   3.1 (run 037)"
+   K3, "With an ECO, a list and simulation made on 3.0's netlist would not
+   be those of the netlist that is handed over.", "low", "Both run on the
+   final netlist of the ECO's layout, and the list's header names that
+   netlist and its SHA-256.", "The hand-off's mask_list.txt of release 3.1
+   (runs 037 and 038)"
 
 Status
 ------

@@ -501,10 +501,10 @@ follows the last flop of its chain and is timed at half a period of that
 chain's clock.
 
 Capture, with ``scan_mode`` at 1 and ``scan_en`` at 0, is constrained and
-signed off on release 1.2 only. Releases 1.0, 1.1, 2.0 and 3.0 were not timed
-in capture. A stuck-at pattern on release 1.2 runs as follows:
+signed off on releases 1.2 and 3.1 only. Releases 1.0, 1.1, 2.0 and 3.0 were
+not timed in capture. A stuck-at pattern runs as follows:
 
-#. Load every chain with ``scan_en`` at 1 (1,133 shifts).
+#. Load every chain with ``scan_en`` at 1 (1,133 shifts on 1.2, 1,117 on 3.1).
 #. Drop ``scan_en`` to 0 within 5 ns after the rising ``scan_clk`` edge of the
    last shift.
 #. Give one rising ``scan_clk`` edge, the capture.
@@ -516,20 +516,32 @@ stable from the rising edge of ``scan_clk`` at the block's registers (the
 chip balances its tree with the block's mean arrival) until 5 ns before the
 next one, and change it only in the first half of the period. Inside the
 block ``scan_en`` reaches its 15,161 enable pins in 65 to 460 ps at FF and 126
-to 888 ps at SS.
+to 888 ps at SS on 1.2, and in 51 to 708 ps at FF and 100 to 1,444 ps at SS on
+3.1.
 
 The histogram macros are not wrapped for test, so their read data is unknown
 after a load, and a flop that takes it in the capture cycle captures X.
-``mask_list.txt`` in the hand-off lists every such flop, 96 in each bank and
-1,152 in all, one a line with its chain, its position from ``scan_in``
+``mask_list.txt`` in each release's hand-off lists every such flop, 96 in each
+bank and 1,152 in all, one a line with its chain, its position from ``scan_in``
 (0 is the first flop), its unload cycle (the number of shifts after the
 capture edge before its bit is on ``scan_out``, the chain's length less one
 less the position), its instance name and its bank. The tester must mask
 those bits of every unloaded pattern. For example, the line
 ``9 1 1108 g_bank[6].u_bank.forward_data[44]$_DFFE_PP_ 6`` masks the bit of
-``scan_out[9]`` after 1,108 shifts. The list is written by make from the
-final netlist, and a four-state simulation of load, capture and unload on that
-netlist found no unknown outside it.
+``scan_out[9]`` after 1,108 shifts on 1.2. The same flop is
+``10 14 1101 g_bank[6].u_bank.forward_data[44]$_DFFE_PP_ 6`` on 3.1, whose
+chains were stitched on its own placement, so each release needs its own
+list. The header names the netlist the list was derived from, with its
+SHA-256, which must be that of the hand-off's netlist. The list is written by
+make from the final netlist, and a four-state simulation of load, capture and
+unload on that netlist found no unknown outside it.
+
+The list also holds for a tester that powers the block up and scans without
+a functional reset. The reset synchronizers and the divider flops are then
+unknown, but ``scan_mode`` at 1 holds their outputs off in capture, and the
+derivation, which applies that constant, found that none of them reaches a
+scan flop, a clock pin or an asynchronous pin. This rests on ``scan_mode``
+staying at 1 through every load, capture and unload.
 
 At-speed (transition) test needs launch and capture pulses at the functional
 rate from an on-chip clock controller, which the block does not have.

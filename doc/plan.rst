@@ -868,9 +868,12 @@ Scan capture
 ------------
 
 Release 1.2 is release 1.1 with the scan capture mode constrained and signed
-off on 1.1's layout. The function, ports, pins, outline and clocks are 1.1's,
-and the RTL does not change. A tester runs stuck-at patterns with
-``scan_mode`` at 1 throughout, in this order:
+off on 1.1's layout, and release 3.1 is release 3.0, the compact part, with
+the same mode signed off on 3.0's layout. In each the function, ports, pins,
+outline and clocks are those of the release it starts from, and the RTL does
+not change. A tester runs stuck-at patterns with ``scan_mode`` at 1
+throughout, in this order (1,133 shifts are 1.2's longest chain, and 3.1's
+is 1,117):
 
 =========  ===========  ============================================================
 Step       ``scan_en``  ``scan_clk``
@@ -923,6 +926,15 @@ a root mux's ``scan_clk`` input, since that would move the tree and the mean
 arrival that the port budgets count from together, and spend shift's hold
 margin between the trees.
 
+On 3.0's layout the tree is deeper, 871 buffers in 13 levels with 1.35 ns
+from the port to the latest pin at SS (run 034), but its first level is the
+same: one flop of bank 6 on the port buffer's own net, clocked 45 ps after
+the mean at SS and 29 ps at FF behind its gate. Its enable pin missed hold by
+26.5 ps at SS and 19.7 ps at FF, and every other pin passed. Release 3.1 runs
+the same ECO script on 3.0's final database (run 035). It finds the port
+buffer by query and sizes the delay from its own timing, and put in three
+BUFx2 cells. Enable setup keeps 3.1 ns at SS.
+
 Mask list
 ~~~~~~~~~
 
@@ -935,10 +947,28 @@ cleared nor forwarded. One random pattern therefore shows only a few of them.
 
 The list is derived from the final netlist instead (checks/mask_list.py): every
 scan flop whose D input a macro output reaches through combinational logic
-alone. That gives 1,152 flops, 96 in each bank (64 of ``forward_data`` and 32
-of ``rd_data``), on chains 9 to 12. The macros' write-data pins are reached
-as well, but no capture observes them. The tester masks every listed flop in
+within the capture cycle. That gives 1,152 flops, 96 in each bank (64 of
+``forward_data`` and 32 of ``rd_data``), on chains 9 to 12, in both 1.2 and
+3.1. The chains of 3.1 are stitched on 3.0's placement, so a flop's position
+differs between the two lists. The macros' write-data pins are reached as
+well, but no capture observes them. The tester masks every listed flop in
 every pattern.
+
+The macros are not the only unknowns. A tester powers the block up and scans
+without a functional reset, so the eight flops that no chain loads are
+unknown too: the two stages of each of the three reset synchronizers and the
+divider's two ``phase`` flops. In capture ``scan_mode`` holds them off, since
+each synchronizer's output is ORed with it and the divided-clock muxes select
+``scan_clk``. The derivation therefore applies capture's constants,
+``scan_mode`` at 1 and ``scan_en`` at 0, through every cell by its function
+in the kit's Liberty views, and traces from the unloaded flops as well as
+from the macros. A D, clock or asynchronous pin reached from an unloaded flop
+would be a fault of the test design, not a list entry, and the script then
+writes no list. None is reached in 1.2 or 3.1. Without the constant on
+``scan_mode`` the same trace reaches 3,511 D pins of synchronously reset
+registers, 140 clock pins behind the divided-clock muxes, the 13 gate
+enables and the divider resets (run 036). The list's header names the
+netlist it was derived from, with its SHA-256.
 
 The four-state capture simulation (``make capture_sim_final``) checks the
 list on the final netlist. It loads every chain, drives the functional inputs
@@ -948,6 +978,6 @@ unknown outside the list fails it, and in the last pattern every bank's listed
 flops must show unknowns. All 1,152 do.
 
 At-speed (transition) test needs an on-chip clock controller, which the block
-does not have, so it is not part of this release. Capture is timed on release
-1.2 only. Releases 1.0, 2.0 and 3.0 keep their configurations, which time
-func and shift.
+does not have, so it is not part of these releases. Capture is timed on
+releases 1.2 and 3.1 only. Releases 1.0, 1.1, 2.0 and 3.0 keep their
+configurations, which time func and shift.

@@ -1,6 +1,43 @@
 Vistula-CDR release notes
 =========================
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0, the compact part, with the scan capture mode
+constrained and signed off, as release 1.2 did for 1.1. Function, ports, pins,
+outline, clocks and the RTL are 3.0's, so the chip takes it in 3.0's place.
+Releases 1.0, 1.1, 2.0 and 3.0 were not timed in capture.
+
+The trial on 3.0's final layout (run 034) found the same kind of miss as on
+1.1. One flop of bank 6 beside the ``scan_en`` port takes its enable from the
+port buffer directly, and its enable pin missed hold by 26.5 ps at SS and 19.7
+ps at FF. Every other check passed. The fix is 1.2's ECO script, run on 3.0's
+final database (run 035, ``make compact_capture_final``). It put three BUFx2
+cells at the head of the ``scan_en`` trunk, in free sites beside the port
+buffer, with no start cell moved and no clock cell touched. func and shift
+keep 3.0's figures exactly, and capture then has shift's margins.
+
+The mask list is now derived with capture's constants applied (run 036). A
+tester powers up and scans without a functional reset, so the reset
+synchronizers and the divider flops, which no chain loads, are unknown too.
+The derivation traces from them as well as from the macros, with
+``scan_mode`` at 1 and ``scan_en`` at 0 propagated through every cell, and
+finds that none of them reaches a scan flop, clock pin or asynchronous pin.
+It gives 1.2's list again line for line, and 1,152 flops on 3.1's chains. The
+hand-off's list names the netlist it was derived from and its SHA-256. Each
+release needs its own list, since 3.1's chains are stitched on 3.0's
+placement.
+
+The configuration is signoff/vistula_cdr_compact_capture.toml, with the
+locked limits (1.2's capture limits with 3.0's cell ceiling and die goal),
+1.1's design file, 3.0's ``patience``, and a [frozen] table against 3.0's
+final DEF with goals of no moved cell and at most three added. ``make
+signoff_compact_capture`` signs it off with 3.0's own checks, the ECO's
+equivalence and the capture simulation, ``make released_defs`` now rebuilds
+1.2's final DEF as well, and ``make signoff`` signs off all six
+configurations.
+
 Release 1.2
 -----------
 
@@ -58,7 +95,9 @@ Known limitations added by 1.2:
   which bits are unknown, not the known bits' values.
 * The capture simulation starts from an unknown state in scan mode without a
   functional reset. The divider flops stay unknown and reach no chain in its
-  five patterns, which the list's derivation does not trace.
+  five patterns, which the list's derivation did not trace in this release.
+  Release 3.1's derivation traces them and the reset synchronizers, and gives
+  1.2's list again.
 * The all-banks pattern relies on the macro model's unknown output after an
   edge without a read, and stops the read at the last shift edge by loading
   ``clearing``. On silicon the macro returns data written during the load,
