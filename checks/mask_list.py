@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Capture mask list: the scan flops that take macro read data in the capture cycle.
-
-The trace runs with capture's constants applied through each cell's Liberty
-function, from the macros' read data and from every state element that no
-chain loads. Pins reached from the macros' outputs give the list. A D, clock
-or asynchronous pin reached from an unloaded state element is a fault of the
-test design, and no list is written.
-"""
+"""Capture mask list: the scan flops that take macro read data in the capture cycle."""
 
 import argparse
 import gzip
@@ -537,7 +530,8 @@ def main():
 
     # Faults
     # Any other pin in these cones would take an unknown that the list does
-    # not name, so the list is refused rather than written short.
+    # not name, so the list is refused rather than written short. An unloaded
+    # flop that reaches a scan flop is a fault of the test design, not an entry.
     for fault in faults + unloaded_faults:
         print(f"mask_list: {fault}")
     if unloaded_faults:
