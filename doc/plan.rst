@@ -956,8 +956,10 @@ every pattern.
 
 The macros are not the only unknowns. A tester powers the block up and scans
 without a functional reset, so the eight flops that no chain loads are
-unknown too: the two stages of each of the three reset synchronizers and the
-divider's two ``phase`` flops. In capture ``scan_mode`` holds them off, since
+unknown too: the two stages of each reset synchronizer
+(``u_resets.u_engine_sync``, ``u_resets.u_apb_sync`` and
+``u_resets.u_apb_clk_sync``) and the divider's ``u_clocks.phase[0]`` and
+``phase[1]``. In capture ``scan_mode`` holds them off, since
 each synchronizer's output is ORed with it and the divided-clock muxes select
 ``scan_clk``. The derivation therefore applies capture's constants,
 ``scan_mode`` at 1 and ``scan_en`` at 0, through every cell by its function
