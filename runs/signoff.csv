@@ -63,6 +63,22 @@ vistula_cdr_compact,setup_slack_ns,0.017632
 vistula_cdr_compact,synth_cells,72589
 vistula_cdr_compact,timed_endpoints,62738
 vistula_cdr_compact,wire_length_um,420453
+vistula_cdr_compact_capture,bench_loop_latency_cycles,10
+vistula_cdr_compact_capture,bench_queue_stop_cycles,0
+vistula_cdr_compact_capture,bench_ui_per_cycle,4
+vistula_cdr_compact_capture,cell_area_um2,12160
+vistula_cdr_compact_capture,core_area_um2,22613.6
+vistula_cdr_compact_capture,die_area_um2,23967.8
+vistula_cdr_compact_capture,excepted_endpoints,654
+vistula_cdr_compact_capture,exceptions,11
+vistula_cdr_compact_capture,hold_slack_ns,0.006954
+vistula_cdr_compact_capture,max_delays_ns,0.88889
+vistula_cdr_compact_capture,period_ns,0.88889
+vistula_cdr_compact_capture,power_mw,33.1172
+vistula_cdr_compact_capture,setup_slack_ns,0.017632
+vistula_cdr_compact_capture,synth_cells,72589
+vistula_cdr_compact_capture,timed_endpoints,109264
+vistula_cdr_compact_capture,wire_length_um,420455
 vistula_cdr_holdoff,bench_loop_latency_cycles,10
 vistula_cdr_holdoff,bench_queue_stop_cycles,0
 vistula_cdr_holdoff,bench_ui_per_cycle,4
