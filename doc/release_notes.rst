@@ -35,8 +35,38 @@ locked limits (1.2's capture limits with 3.0's cell ceiling and die goal),
 final DEF with goals of no moved cell and at most three added. ``make
 signoff_compact_capture`` signs it off with 3.0's own checks, the ECO's
 equivalence and the capture simulation, ``make released_defs`` now rebuilds
-1.2's final DEF as well, and ``make signoff`` signs off all six
+1.2's and 3.1's final DEFs as well, and ``make signoff`` signs off all six
 configurations.
+
+Release 3.1 was built from commit 1d006c3 by one ``make
+signoff_compact_capture SIGNOFF_ARGS=--release`` from a clean checkout with an
+empty build folder (run 038). It gave SIGNOFF PASS with the release bars,
+compared its figures with runs/signoff.csv as run 037 wrote them with
+``--record`` from a clean checkout of f574bbc, and passed every own check and
+the hand-off. ``make released_defs`` at 1d006c3 rebuilt the final DEFs of 1.0,
+1.1, 2.0, 3.0, 1.2 and 3.1 byte for byte. Against release 3.0, with 3.1's
+figures from run 038:
+
+=====================================  ====================  ====================
+Figure                                 Release 3.0           Release 3.1
+=====================================  ====================  ====================
+Capture setup, SS / FF                 not timed             +3.13 / +3.93 ns
+Capture hold, SS / FF                  not timed             +25.7 / +7.0 ps
+func setup SS, hold FF                 +17.6 / +7.7 ps       +17.6 / +7.7 ps
+shift hold, SS / FF                    +25.7 / +7.0 ps       +25.7 / +7.0 ps
+Cells added by the ECO                                       3, none moved
+Mask list                                                    1,152 flops
+=====================================  ====================  ====================
+
+Known limitations added by 3.1:
+
+* The mask list covers a single capture pulse, as in 1.2, and is traced one
+  cycle deep.
+* The capture simulation holds the resets inactive, so only the divider
+  flops stay unknown in it. That the reset synchronizers reach no chain in
+  capture rests on the derivation alone.
+* The enable network of 3.0's layout, which 3.1 keeps, reaches 241.4 ps of
+  slew at SS at one enable pin, under the kit's 320 ps limit.
 
 Release 1.2
 -----------

@@ -64,3 +64,5 @@ run,date,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 035,2026-12-26,ad5e3f9 make compact_capture_final + signoff --only timing crossings frozen goals placement routing equiv size,compact capture final,17.6,0,7.0,0,0,15636,three BUFx2 at the head of the scan_en trunk; capture hold +25.7 ps SS and +7.0 ps FF; func and shift unchanged; 3 cells added and none moved; goals read no bench figure in that run; final DEF 693563df also from a clean checkout
 036,2026-12-26,e91ab90 make capture_mask_list and compact_capture_sim_final,final netlists of 1.2 and 3.1,,,,,,,mask list under capture's constants: 1.2's 1152 flops again line for line; 3.1's 1152 flops with no pin reached from the 8 unloaded flops; 3664 pins reached with scan_mode left free; capture simulation 5 patterns pass on 3.1
 037,2026-12-26,f574bbc clean checkout make signoff_compact_capture --record,compact capture final,17.6,0,7.0,0,0,15636,SIGNOFF PASS 29 checks with the record written; final DEF as run 035 (693563df) on 3.0's rebuilt final DEF (b6689603); own checks 7 of 7 and hand-off pass; 65 min
+038,2026-12-26,1d006c3 clean checkout make signoff_compact_capture --release,compact capture final,17.6,0,7.0,0,0,15636,release 3.1: SIGNOFF PASS 30 checks with release bars and record 18 of 18; own checks 7 of 7 and hand-off pass; final DEF as runs 035 and 037; 70 min
+038,2026-12-26,1d006c3 second clean checkout make released_defs,final,,,,,,,1.0 1.1 2.0 3.0 1.2 and 3.1 final DEFs rebuilt byte for byte; 33 min
