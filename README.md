@@ -42,7 +42,7 @@ in func, shift and capture, with the frozen table against 3.0's final DEF and
 the goals of no moved cell, at most three added and a die of at most 24,000
 um². It compared its figures with runs/signoff.csv as run 037, the same call
 with `--record` from a clean checkout of commit f574bbc, had written them, and
-1d006c3 adds only those figures and a run record to f574bbc. The seven own
+1d006c3 adds only those figures, the run's record and its row to f574bbc. The seven own
 checks (3.0's five, the equivalence of the ECO's netlist with 1.1's patched
 RTL, and the four-state capture simulation) and the hand-off, which adds the
 capture constraints and 3.1's mask list, passed in the same call. At commit
