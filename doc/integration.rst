@@ -153,8 +153,9 @@ SDC                                constraints/func_1200.sdc in functional mode 
                                    follow the period), constraints/shift.sdc unchanged
 Insertion delay at SS              clk 285.3 ps, ``clk_div2`` 304.8 ps and ``clk_div4`` 310.7 ps
                                    (298.6, 287.2 and 296.9 ps in 1.1)
-Resets                             the same minimum lengths in cycles: 64 clk cycles of
-                                   ``rst_n`` (53.3 ns) and 4 ``pclk`` cycles of ``presetn``
+Resets                             the same minimum lengths in cycles: 64 clk cycles (53.3 ns)
+                                   and 5 ``pclk`` cycles of ``rst_n``, and 4 ``pclk`` cycles of
+                                   ``presetn``
 Supply                             the same grid. The static drop was computed with 2.14 mW for
                                    each macro: 1.04% on VDD and 0.99% on VSS.
 =================================  =============================================================
@@ -444,8 +445,8 @@ on every port and state.
 Reset        Minimum low      Alone                                       First access after release
 ===========  ===============  ==========================================  ==========================================
 ``rst_n``    64 clk cycles    The engine, both streams, the banks and     The APB registers answer at once.
-             (57 ns)          the counters are reset. The APB registers   Engine-side reads and CTRL writes end
-                              keep their values.                          with ``pslverr`` until ENGINE_READY
+             (57 ns) and 5    the counters are reset. The APB registers   Engine-side reads and CTRL writes end
+             pclk cycles      keep their values.                          with ``pslverr`` until ENGINE_READY
                                                                           rises, about 138 clk cycles and up to
                                                                           3 pclk cycles after release.
                                                                           ``smp_ready`` stays low until a START.
@@ -468,8 +469,8 @@ A typical start-up runs as follows:
    STATUS.IDLE then rises.
 #. Read the counters and histograms.
 
-COMMIT applies every field except PERIOD, LEVELS and RECORD_LEN at the next
-group boundary, during a record or while IDLE, without a new START. The
+COMMIT applies every field except PERIOD, LEVELS, RECORD_LEN and HOLDOFF at
+the next group boundary, during a record or while IDLE, without a new START. The
 interface specification (section Records and commands) gives the commands in
 full.
 

@@ -97,12 +97,28 @@ Bit    Name    Accepted          Effect
 =====  ======  ================  ==================================================
 
 A write to CTRL carries a snapshot of all configuration registers, so those
-registers can be written at any time and never stall the bus. Only one command
-is in flight at a time. STATUS.CMD_BUSY is 1 from the CTRL write until the
-engine has taken the command and its snapshot. A CTRL write while CMD_BUSY is 1
-or ENGINE_READY is 0, or a START while IDLE is 0, ends with ``pslverr`` and does
-nothing. The host polls CMD_BUSY between commands. A write with more than one
-bit set is refused with ``pslverr``, and a write of 0 does nothing.
+registers can be written at any time and never stall the bus. CTRL decodes bits
+3:0 and ignores bits 31:4, so 0x00000104 is a CLEAR and 0x00000010 does nothing.
+Only one command is in flight at a time. STATUS.CMD_BUSY is 1 from the CTRL
+write until the engine has taken the command and its snapshot. A command while
+CMD_BUSY is 1 or ENGINE_READY is 0, a START while IDLE is 0, and a write with
+more than one of bits 3:0 set end with ``pslverr`` and do nothing. A write of 0
+does nothing and is never refused.
+
+The host polls CMD_BUSY between commands. CMD_BUSY falls at the fifth pclk edge
+after the edge that ends the write's setup phase, so a STATUS read whose setup
+phase ends at the sixth edge or later shows it at 0. The acknowledge takes two
+edges to rise through its pclk synchronizer, the request drops at the next edge,
+and the acknowledge takes two more to fall. The clk end answers each change of
+the request within four clk cycles, well inside one pclk cycle.
+
+With ``edg_ready`` high, STATUS.IDLE rises within 200 clk cycles and three pclk
+cycles of the record's last word, or of the DRAIN if that comes later. The last
+word passes the input buffer behind at most seven others, the 9 core stages and
+4 cycles of binning in 21 cycles. A clear in progress can hold the queues for
+another 129 cycles, and a queue then holds at most 30 entries, written one a
+cycle, which makes 180. Words that each leave two entries in one bank halve the
+core's rate, which adds at most 17 cycles.
 
 A COMMIT applies every field except PERIOD, LEVELS, RECORD_LEN and HOLDOFF,
 which take effect only at START. It applies them at the next group boundary
@@ -151,7 +167,10 @@ Address                 Name         Access  Reset       Fields
 0x0000                  ID           RO      0x56434452
 0x0004                  CTRL         WO      0           0 START, 1 DRAIN, 2 CLEAR, 3 COMMIT
 0x0008                  STATUS       RO      0x00000003  0 ENGINE_READY, 1 IDLE, 2 CMD_BUSY, 3 CLEAR_BUSY,
-                                                         4 RUNNING
+                                                         4 RUNNING, set from the end of the START sequence
+                                                         until the record ends by RECORD_LEN or DRAIN
+                                                         (during the START sequence and the drain neither
+                                                         RUNNING nor IDLE is set)
 0x0010                  PERIOD       RW      0x00040000  19:0 T, unsigned 4.16 samples
 0x0014                  LOOP         RW      0x00010600  4:0 KP, 12:8 KI, 16 LOOP_EN
 0x0018                  THRESH       RW      0x00C08040  7:0 T0, 15:8 T1, 23:16 T2
@@ -169,8 +188,9 @@ Address                 Name         Access  Reset       Fields
 0x004C                  NOCROSS      RO      0           transitions with no flagged crossing
 0x0050                  QSTALL       RO      0           cycles with a word waiting and a queue stopping
                                                          the core
-0x0054                  CUR_PERIOD   RO                  19:0 T of the loop now
-0x0058                  CUR_THRESH   RO                  23:0 threshold set of the newest word
+0x0054                  CUR_PERIOD   RO                  19:0 T of the loop filter
+0x0058                  CUR_THRESH   RO                  23:0 threshold set of the newest record word
+                                                         decided
 0x0100 + 8b             BELOW[b]     RO      0           hits of bank b below WIN_LO
 0x0104 + 8b             ABOVE[b]     RO      0           hits of bank b above the window
 0x4000 + 0x400b + 4i    BIN[b][i]    RO      0           bin i = 0 to 255 of bank b
@@ -178,10 +198,20 @@ Address                 Name         Access  Reset       Fields
 
 Bank b = 0 to 11 holds the types 0>1, 0>2, 0>3, 1>0, 1>2, 1>3, 2>0, 2>1, 2>3,
 3>0, 3>1 and 3>2 in that order. A threshold select of 0, 1 or 2 chooses T0, T1
-or T2, and 3 is read as T2. STATUS shows its reset value once both resets and
-the self-clear are over. A PERIOD below 4.0 reads back as written and is
-floored to 4.0 at START. CUR_PERIOD and CUR_THRESH are defined from the first
-START on.
+or T2, and 3 is read as T2. A PERIOD below 4.0 reads back as written and is
+floored to 4.0 at START.
+
+STATUS reaches its reset value once both resets and the self-clear are over.
+Each bit crosses to pclk through its own synchronizer, so bits that change in
+the same clk cycle can reach STATUS one pclk cycle apart. IDLE is set one clk
+cycle after ENGINE_READY and can likewise rise one pclk cycle after it, so the
+first read that shows ENGINE_READY can return 0x00000001 and the next one
+0x00000003. A START is accepted once a read has shown IDLE.
+
+CUR_PERIOD and CUR_THRESH are defined from the first START on. At IDLE,
+CUR_PERIOD already includes the updates of pairs whose new period would apply
+only to words beyond the record, and CUR_THRESH is the set with which the
+record's last word was decided. A COMMIT while IDLE changes neither.
 
 Every counter is 32 bits and saturates at 2^32 − 1, and an engine reset clears
 them all. START also clears WORDS, HITS, SLIPS and NOCROSS. CLEAR and the
@@ -192,19 +222,25 @@ banks add up to HITS.
 
 Registers from 0x0040 up are held by the engine and are read through a
 handshake. Such a read holds ``pready`` low for at most 8 pclk cycles and ends
-with ``pslverr`` while ENGINE_READY is 0. Every other register answers with
+with ``pslverr`` while ENGINE_READY is 0. Every other access answers with
 ``pready`` high in the first access-phase cycle. Access to an unmapped or
 unaligned address, a write to a read-only register or a read of CTRL ends with
 ``pslverr`` and ``prdata`` = 0 and has no side effect.
+
+pclk may stop between accesses. The engine keeps running its record and takes a
+command written before the stop, and the next access is answered once pclk runs
+again. A STATUS read whose setup phase ends at the first or second pclk edge
+after the restart can still show the state from before the stop, because the
+bits pass two-flop synchronizers.
 
 Resets
 ------
 
 Each reset is asserted asynchronously and released through a synchronizer.
-``rst_n`` must be low for at least 64 clk cycles and ``presetn`` for 4 pclk
-cycles. In shift, ``scan_mode`` holds both resets inactive. No port accepts a
-transfer while the logic behind it is in reset, and for the engine that
-includes the self-clear.
+``rst_n`` must be low for at least 64 clk cycles and 5 pclk cycles, and
+``presetn`` for 4 pclk cycles. In shift, ``scan_mode`` holds both resets
+inactive. No port accepts a transfer while the logic behind it is in reset, and
+for the engine that includes the self-clear.
 
 .. list-table::
    :header-rows: 1
@@ -255,10 +291,12 @@ stays unchanged while the words in and just before capture make no symmetric
 transition. The word grouping never reaches a group end, so the level update
 repeats its last step at every word until the level reaches 0 or 255 (16320 in
 1/64 units), while the threshold set of new words stays as it was. Leaving
-capture can give each divided clock one extra edge, and the first group after
-it makes one step from sums that span the capture. ``scan_mode`` must change
-only while clk, pclk and ``scan_clk`` are low, so that no clock-root mux makes
-a runt edge.
+capture or shift can give each divided clock one extra edge. With the core at
+rest and ``clk_div2`` high, for example, entering and leaving shift gives
+``clk_div2`` one more rising edge, and the loop can take an extra update. After
+capture the first group makes one step from sums that span the capture.
+``scan_mode`` must change only while clk, pclk and ``scan_clk`` are low, so
+that no clock-root mux makes a runt edge.
 
 Where requests meet
 -------------------
@@ -288,7 +326,9 @@ Where requests meet
      - Every hit that has reached a bank when the clear starts is erased, the
        ones waiting in its queue included. Hits still in the core or in binning
        wait in the queue and are counted after the clear, and which word is the
-       first counted is not defined. HITS is not cleared, so the totals add up
+       first counted is not defined. It is the same word in every bank, because
+       the clear starts in all twelve banks at the same edge and the hits of one
+       word reach every bank together. HITS is not cleared, so the totals add up
        only for a clear while IDLE.
    * - CLEAR while CLEAR_BUSY is 1
      - ``pslverr`` if CMD_BUSY is 1. Otherwise the clear starts again and ends

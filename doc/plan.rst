@@ -233,6 +233,15 @@ its decision d. At the end of the group, with ADAPT_EN set::
 
     L[d] = clamp(L[d] + ((SUM[d] - CNT[d]·L[d]) >>> KA), 0, 16320)
 
+SUM[d] − CNT[d]·L[d] is CNT[d] times the distance from L[d] to the group's
+mean, so an update multiplies the level's error by 1 − CNT[d]·2^-KA. A group
+holds at most 16 instants at T = 4, and CNT[d] reaches 16 when all of them
+decide d. KA must therefore lie between 4 and 15. That keeps the factor in
+[0, 1) for every CNT[d] from 1 to 16, and the level approaches the mean without
+overshoot. At KA = 3 a full group gives a factor of −1 and the level
+oscillates, and below 3 it can diverge to the clamps. For example KA = 4 with
+CNT[d] = 16 moves the level onto the group's mean in one update.
+
 With ADAPT_EN set, Θ(w) holds the midpoints Tj = (L[j] + L[j+1]) >> 7, computed
 from the levels after the updates of every group g with 4g + 12 ≤ w
 (``ADAPT_WORDS``). From START until the first update they come from the initial
@@ -256,6 +265,9 @@ Every transition makes a hit with its bank and TIE. The bank bins it::
     TIE <  WIN_LO                          below counter
     TIE >= WIN_HI                          above counter
     bin = (TIE - WIN_LO) >> BIN_SHIFT      above counter if bin > 255
+
+The rules apply in the order given, so with WIN_LO above WIN_HI a TIE that meets
+both of the first two is counted below.
 
 Bins and the below and above counters are 32-bit and saturate at 2^32 − 1. Bin
 b sits in macro word b/2, in bits 31:0 for even b and 63:32 for odd b. The
@@ -537,6 +549,13 @@ The clk end stays in reset for the pulse plus the 10 cycles of the release
 steps, so a pulse of 38 cycles would do. We set the minimum at 64 clk cycles
 (57 ns) so that the handshake has ended at both ends while ``rst_n`` is still
 low, without relying on the release steps, with 16 cycles in hand.
+
+The pclk part of this count is up to four pclk edges, which a slower pclk
+stretches past 64 clk cycles (at 25 MHz, 64 clk cycles are less than two pclk
+cycles). ``rst_n`` must therefore also stay low for 5 pclk cycles. Four pclk
+cycles cover the four edges, and the two clk cycles before them and the three
+clk cycles for the withdrawn request fit in the fifth. At 100 MHz the 64 clk
+cycles are the longer bound.
 
 ``presetn`` must stay low for 4 pclk cycles. The APB registers take their reset
 at the first pclk edge. ``presetn`` reaches the clk end of each handshake
