@@ -19,3 +19,6 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # One of the flow's own Tcl scripts on a database
 LAYOUT_TCL = $(LAYPNR) -threads $(THREADS) -exit
+
+# The last fixes on the routed database, on the threads of the later stages
+ROUTE_FIX_TCL = $(LAYPNR) -threads $(LONG_THREADS) -exit
