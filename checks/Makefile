@@ -180,3 +180,19 @@ capture_sim: mask_list $(CELL_MODEL_FILE)
 	    --patterns $(CAPTURE_DIR)/patterns.json --dump $(CAPTURE_DIR)/dump.txt > $(CAPTURE_DIR)/compare.txt; \
 	compared=$$?; cat $(CAPTURE_DIR)/compare.txt; \
 	if [ $$status -ne 0 ] || [ $$compared -ne 0 ]; then echo "capture_sim: failed, see $(CAPTURE_DIR)"; exit 1; fi
+
+# Reset cones: every register that an asynchronously asserted reset reaches
+# (the reset ports, and the output of every flop with a clear or preset) must
+# be reset by it, traced in functional mode
+RESET_DIR ?= $(CHECKS_BUILD)/reset_cones
+RESET_CONSTANTS = scan_mode=0 scan_en=0
+RESET_PORTS = rst_n=0 presetn=0
+
+.PHONY: reset_cones
+
+reset_cones: $(NETLIST)
+	@mkdir -p $(RESET_DIR)
+	python3 checks/reset_cones.py $(NETLIST) --top vistula_cdr $(addprefix --lef ,$(CELL_LEFS)) \
+	    $(addprefix --liberty ,$(CHECK_LIBS)) $(addprefix --constant ,$(RESET_CONSTANTS)) \
+	    $(addprefix --reset ,$(RESET_PORTS)) > $(RESET_DIR)/reset_cones.log 2>&1; \
+	    status=$$?; grep -v '^reset_cones: .* pin .* is reached from' $(RESET_DIR)/reset_cones.log; exit $$status

@@ -68,11 +68,14 @@ def read_liberty(paths):
                 stack.append(kind)
                 if kind == "cell" and len(stack) == 2:
                     cell = cells.setdefault(name, {"outputs": {}, "inputs": set(), "clocks": set(),
-                                                   "asynchronous": set(), "state": None})
+                                                   "asynchronous": set(), "state": None,
+                                                   "registers": [], "pins": {}})
                 elif kind == "pin" and cell is not None and stack[-2] == "cell":
                     pin = {"name": name}
                 elif kind in ("ff", "latch") and cell is not None and stack[-2] == "cell":
                     cell["state"] = kind
+                    cell["registers"].append({"kind": kind, "variables": [word.strip() for word in name.split(",")],
+                                              "attributes": {}})
                 elif kind == "statetable" and cell is not None and cell["state"] is None:
                     cell["state"] = "table"
                 if line.count("}") >= line.count("{"):
@@ -85,6 +88,9 @@ def read_liberty(paths):
                     pin[key] = value
                 elif stack and stack[-1] in ("ff", "latch") and key in ("clear", "preset"):
                     cell["asynchronous"].update(re.findall(r"[A-Za-z_]\w*", value))
+                    cell["registers"][-1]["attributes"][key] = value
+                elif stack and stack[-1] in ("ff", "latch") and cell["registers"]:
+                    cell["registers"][-1]["attributes"][key] = value
                 elif stack and stack[-1] == "cell" and key == "clock_gating_integrated_cell":
                     cell["state"] = "gate"
             for _ in range(line.count("}")):
@@ -92,6 +98,7 @@ def read_liberty(paths):
                     raise NetlistError(f"{path}: unbalanced braces")
                 closed = stack.pop()
                 if closed == "pin" and pin is not None:
+                    cell["pins"][pin["name"]] = pin
                     if pin.get("direction") == "output" and "function" in pin:
                         cell["outputs"][pin["name"]] = pin["function"]
                     elif pin.get("direction") == "input":

@@ -1,11 +1,23 @@
 // Reset synchronizers and the engine reset sequencer
 //
-// rst_n and presetn are synchronized into every domain that they reset, with
-// asynchronous assertion and release at the second edge. The divider leaves
+// rst_n and presetn are synchronized into every domain that they reset. The
+// engine synchronizer and the APB one on pclk assert at once, through an
+// asynchronous clear, and release at the second edge. The divider leaves
 // reset with the engine synchronizer, and the engine's functional reset is held
 // for 8 more clk cycles, two clk_div4 periods with the gates open. The ends of
 // the pclk handshakes are reset by either reset, and the pclk end learns of the
 // engine reset through a synchronizer.
+//
+// The handshake ends are reset on clock edges only, because their resets
+// also cut the load of registers that they do not reset (the configuration,
+// the snapshot, the held answer and bank_reading): an assertion between edges
+// could load some bits of such a register and not others. The clk end takes
+// presetn through a synchronizer without an asynchronous clear, two or three
+// clk edges after presetn falls, and the engine reset through engine_hold,
+// one or two edges after rst_n falls; both release as before. The pclk end
+// takes the APB reset through apb_link_n, which takes the synchronizer's first
+// stage: it asserts one or two pclk edges after presetn falls and releases
+// with apb_rst.
 
 module cdr_resets (
   input  logic clk,
@@ -24,27 +36,35 @@ module cdr_resets (
   logic engine_sync_n;
   logic apb_sync_clk_n;
   logic apb_sync_n;
+  logic apb_next_n;
+  logic apb_link_n;
   logic engine_seen;
 
   cdr_reset_sync u_engine_sync (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_mode  (scan_mode),
-    .rst_sync_n (engine_sync_n)
+    .rst_sync_n (engine_sync_n),
+    .rst_next_n ()
   );
 
-  cdr_reset_sync u_apb_clk_sync (
+  // The clk end's copy of presetn asserts on clk edges only.
+  cdr_reset_sync #(
+    .ASYNC (1'b0)
+  ) u_apb_clk_sync (
     .clk        (clk),
     .rst_n      (presetn),
     .scan_mode  (scan_mode),
-    .rst_sync_n (apb_sync_clk_n)
+    .rst_sync_n (apb_sync_clk_n),
+    .rst_next_n ()
   );
 
   cdr_reset_sync u_apb_sync (
     .clk        (pclk),
     .rst_n      (presetn),
     .scan_mode  (scan_mode),
-    .rst_sync_n (apb_sync_n)
+    .rst_sync_n (apb_sync_n),
+    .rst_next_n (apb_next_n)
   );
 
   // Sequencer
@@ -65,7 +85,10 @@ module cdr_resets (
 
   assign divider_rst_n = engine_sync_n;
   assign engine_rst = (!engine_sync_n || engine_hold) && !scan_mode;
-  assign link_rst = engine_rst || !apb_sync_clk_n;
+
+  // clk end of the handshakes: engine_hold is engine_rst taken on clk edges,
+  // from the first edge after rst_n falls until engine_rst releases.
+  assign link_rst = (engine_hold && !scan_mode) || !apb_sync_clk_n;
 
   // APB side
   cdr_sync u_engine_seen_sync (
@@ -74,7 +97,18 @@ module cdr_resets (
     .q   (engine_seen)
   );
 
+  // pclk end of the handshakes: the APB reset taken on pclk edges. scan_mode
+  // presets the flop, which holds it in shift and keeps it out of the scan
+  // chains with the synchronizers.
+  always_ff @(posedge pclk or posedge scan_mode) begin
+    if (scan_mode) begin
+      apb_link_n <= 1'b1;
+    end else begin
+      apb_link_n <= apb_next_n;
+    end
+  end
+
   assign apb_rst = !apb_sync_n;
-  assign link_rst_pclk = apb_rst || (engine_seen && !scan_mode);
+  assign link_rst_pclk = (!apb_link_n || engine_seen) && !scan_mode;
 
 endmodule

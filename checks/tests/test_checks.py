@@ -148,6 +148,70 @@ class MaskList(Folder):
         self.assertFails(result, "cannot read")
 
 
+RESETS = CASES / "resets"
+
+
+class ResetCones(Folder):
+    def cones(self, netlist, resets=("rst_n=0",), constants=(), libs=CELL_LIBS):
+        lef_args = [word for lef in CELL_LEFS for word in ("--lef", lef)]
+        lib_args = [word for lib in libs for word in ("--liberty", lib)]
+        reset_args = [word for reset in resets for word in ("--reset", reset)]
+        constant_args = [word for constant in constants for word in ("--constant", constant)]
+        return run("python3", "checks/reset_cones.py", netlist, "--top", "resets", *lef_args, *lib_args,
+                   *reset_args, *constant_args)
+
+    def test_synchronizer_into_a_mux_select(self):
+        result = self.cones(RESETS / "sync_into_mux.v")
+        self.assertFails(result, "data pin D of DFFHQNx1_ASAP7_75t_R u_core.data$_DFF_P_ is reached from flop"
+                         " u_resets.u_engine_sync.stage[1]$_DFF_PP0_ (preset), which does not reset it")
+        self.assertIn("RESET CONES FAIL: 1 pins of 1 registers", result.stdout)
+        self.assertNotIn("RESET CONES PASS", result.stdout)
+
+    def test_register_reset_by_the_synchronizer(self):
+        result = self.cones(RESETS / "sync_into_mux_reset.v")
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("source flop u_resets.u_engine_sync.stage[1]$_DFF_PP0_ (preset): 1 pins reached (1 data),"
+                      " all reset", result.stdout)
+        self.assertIn("source port rst_n: 2 pins reached (2 asynchronous), all reset", result.stdout)
+        self.assertTrue(result.stdout.rstrip().endswith("RESET CONES PASS"), result.stdout)
+
+    def test_missing_liberty_function(self):
+        libs = [lib for lib in CELL_LIBS if "SIMPLE" not in lib.name] + [RESETS / "no_function.lib"]
+        result = self.cones(RESETS / "sync_into_mux.v", libs=libs)
+        self.assertFails(result, "cell OR2x2_ASAP7_75t_R has no output function in its Liberty view")
+        self.assertIn("RESET CONES FAIL", result.stdout)
+
+    def test_cell_without_liberty_view(self):
+        libs = [lib for lib in CELL_LIBS if "SIMPLE" not in lib.name]
+        self.assertFails(self.cones(RESETS / "sync_into_mux.v", libs=libs),
+                         "cell OR2x2_ASAP7_75t_R is in no Liberty file")
+
+    def test_unknown_cell(self):
+        result = self.cones(RESETS / "unknown_cell.v")
+        self.assertFails(result, "cell OR2x9_ASAP7_75t_R is in no LEF file")
+        self.assertIn("RESET CONES FAIL", result.stdout)
+
+    def test_no_source(self):
+        result = self.cones(RESETS / "no_source.v", resets=(), constants=("scan_mode=0",))
+        self.assertFails(result, "no source: no reset port is given and no flop has a live clear or preset"
+                         " (2 flops have asynchronous pins that the constants hold)")
+        self.assertIn("RESET CONES FAIL", result.stdout)
+
+    def test_synchronizer_without_clear(self):
+        result = self.cones(RESETS / "no_source.v", constants=("scan_mode=0",))
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("sources: 1 reset ports and 0 clears or presets of 0 flops", result.stdout)
+        self.assertIn("source port rst_n: 1 pins reached (1 data), all reset", result.stdout)
+
+    def test_reset_port_that_is_not_there(self):
+        self.assertFails(self.cones(RESETS / "sync_into_mux.v", resets=("presetn=0",)),
+                         "the top has no input port presetn to take as a reset")
+
+    def test_unreadable_netlist(self):
+        broken = self.folder / "broken.v"
+        broken.write_text((RESETS / "sync_into_mux.v").read_text().replace("assign data_out = held;", "assign ;"))
+        self.assertFails(self.cones(broken), "RESET CONES FAIL")
+
 class CapturePatterns(Folder):
     def patterns(self, order):
         return run("python3", "checks/capture_patterns.py", "--order", order, "--random", "1", "--out", self.folder)

@@ -1,0 +1,60 @@
+// sync_into_mux.v with the flop reset by the synchronizer: an AND gate with the
+// released second stage after the hold mux.
+module resets (clk,
+    rst_n,
+    load,
+    data_in,
+    data_out);
+ input clk;
+ input rst_n;
+ input load;
+ input data_in;
+ output data_out;
+
+ wire tie_high;
+ wire stage_0_qn;
+ wire stage_0;
+ wire stage_1_qn;
+ wire select;
+ wire select_n;
+ wire held;
+ wire next;
+ wire data_qn;
+ wire stage_1;
+ wire cleared;
+
+ TIEHIx1_ASAP7_75t_R tie (.H(tie_high));
+ DFFASRHQNx1_ASAP7_75t_R \u_resets.u_engine_sync.stage[0]$_DFF_PP0_  (.CLK(clk),
+    .D(tie_high),
+    .QN(stage_0_qn),
+    .RESETN(rst_n),
+    .SETN(tie_high));
+ INVx1_ASAP7_75t_R stage_inverter (.A(stage_0_qn),
+    .Y(stage_0));
+ DFFASRHQNx1_ASAP7_75t_R \u_resets.u_engine_sync.stage[1]$_DFF_PP0_  (.CLK(clk),
+    .D(stage_0),
+    .QN(stage_1_qn),
+    .RESETN(rst_n),
+    .SETN(tie_high));
+ OR2x2_ASAP7_75t_R select_or (.A(stage_1_qn),
+    .B(load),
+    .Y(select));
+ INVx1_ASAP7_75t_R select_inverter (.A(select),
+    .Y(select_n));
+ AO22x1_ASAP7_75t_R hold_mux (.A1(select),
+    .A2(data_in),
+    .B1(select_n),
+    .B2(held),
+    .Y(next));
+ INVx1_ASAP7_75t_R release_inverter (.A(stage_1_qn),
+    .Y(stage_1));
+ AND2x2_ASAP7_75t_R reset_and (.A(next),
+    .B(stage_1),
+    .Y(cleared));
+ DFFHQNx1_ASAP7_75t_R \u_core.data$_DFF_P_  (.CLK(clk),
+    .D(cleared),
+    .QN(data_qn));
+ INVx1_ASAP7_75t_R data_inverter (.A(data_qn),
+    .Y(held));
+ assign data_out = held;
+endmodule
