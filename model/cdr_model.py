@@ -10,6 +10,8 @@ POSITION_MAX = 15 * ONE + ONE // 2
 PERIOD_MIN = 4 * ONE
 PERIOD_MAX = 16 * ONE - 1
 CORRECTION_LIMIT = ONE // 2
+# The integral path stays within PERIOD/512 of the start period.
+BOUND_SHIFT = 9
 LEVEL_MAX = 16320
 COUNT_MAX = (1 << 32) - 1
 
@@ -160,6 +162,9 @@ class Engine:
         self.config = config
         self.period = max(config.period, PERIOD_MIN)
         self.loop_period = self.period
+        span = self.period >> BOUND_SHIFT
+        self.period_lower = max(self.period - span, PERIOD_MIN)
+        self.period_upper = min(self.period + span, PERIOD_MAX)
         self.position = 0
         self.pending = {}
         self.pair_error = 0
@@ -296,7 +301,7 @@ class Engine:
             pair_error = signed(self.pair_error + word_error, 22)
             if config.loop_en:
                 correction = clamp(pair_error >> config.kp, -CORRECTION_LIMIT, CORRECTION_LIMIT)
-                self.loop_period = clamp(self.loop_period + (pair_error >> config.ki), PERIOD_MIN, PERIOD_MAX)
+                self.loop_period = clamp(self.loop_period + (pair_error >> config.ki), self.period_lower, self.period_upper)
             else:
                 correction = 0
             self.pending[2 * pair + LOOP_WORDS] = (correction, self.loop_period)

@@ -6,6 +6,8 @@
 // that. The same update is registered on gclk one edge earlier, together with the
 // next period plus the correction, so that the phase accumulator can prepare its
 // operands for the word that takes the correction with two-operand sums only.
+// The integral path is held to PERIOD +/- PERIOD/512 (and to [4, 16)), because
+// outside that range the detector cannot pull the loop back into lock.
 module cdr_loop (
   input  logic                 gclk,
   input  logic                 clk_div2,
@@ -24,6 +26,7 @@ module cdr_loop (
 
   localparam logic [19:0] PERIOD_MIN = 20'h4_0000;
   localparam logic [19:0] PERIOD_MAX = 20'hF_FFFF;
+  localparam int unsigned BOUND_SHIFT = 9;
   localparam logic signed [16:0] CORRECTION_MAX = 17'sh0_8000;
   localparam logic signed [16:0] CORRECTION_MIN = -17'sh0_8000;
 
@@ -53,6 +56,14 @@ module cdr_loop (
   logic               div2_toggle;
   logic               div2_seen;
   logic [19:0]        period_floor;
+  logic [19:0]        floor_span;
+  logic [20:0]        floor_high;
+  logic [19:0]        start_lower;
+  logic [19:0]        start_upper;
+  logic [19:0]        period_lower;
+  logic [19:0]        period_upper;
+  logic signed [21:0] lower_gap;
+  logic signed [21:0] upper_gap;
 
   // The even word of a pair enters the sum stage at a clk_div2 edge and the odd
   // word one edge later. Every register read at a clk_div2 edge is loaded only
@@ -113,18 +124,20 @@ module cdr_loop (
       pair_valid <= pair_total_valid;
   end
 
-  // second-order update, period clamp decoded from the upper bits
+  // Second-order update. The clamp compares the integral step with the room left
+  // below and above the period, which is registered with the period, so that the
+  // select does not wait for the sum.
   assign update = pair_valid & loop_en;
   assign period_sum = {3'b000, period} + {integral_step[21], integral_step};
-  assign period_low = period_sum[22] | (period_sum[21:18] == 4'd0);
-  assign period_high = !period_sum[22] & (period_sum[21:20] != 2'd0);
+  assign period_low = integral_step < lower_gap;
+  assign period_high = integral_step > upper_gap;
 
   always_comb begin
     updated_period = period;
     if (update && period_low)
-      updated_period = PERIOD_MIN;
+      updated_period = period_lower;
     else if (update && period_high)
-      updated_period = PERIOD_MAX;
+      updated_period = period_upper;
     else if (update)
       updated_period = period_sum[19:0];
   end
@@ -141,22 +154,38 @@ module cdr_loop (
   always_comb begin
     updated_jump = 21'(period);
     if (update && period_low)
-      updated_jump = 21'({3'b000, PERIOD_MIN} + jump_correction_wide);
+      updated_jump = 21'({3'b000, period_lower} + jump_correction_wide);
     else if (update && period_high)
-      updated_jump = 21'({3'b000, PERIOD_MAX} + jump_correction_wide);
+      updated_jump = 21'({3'b000, period_upper} + jump_correction_wide);
     else if (update)
       updated_jump = jump_sum;
   end
 
+  // Bounds of the integral path around the start period
   assign period_floor = start_period < PERIOD_MIN ? PERIOD_MIN : start_period;
+  assign floor_span = period_floor >> BOUND_SHIFT;
+  assign floor_high = {1'b0, period_floor} + {1'b0, floor_span};
+  assign start_lower = period_floor - floor_span < PERIOD_MIN ? PERIOD_MIN : period_floor - floor_span;
+  assign start_upper = floor_high > {1'b0, PERIOD_MAX} ? PERIOD_MAX : floor_high[19:0];
+
+  always_ff @(posedge clk_div2) begin
+    if (core_rst) begin
+      period_lower <= start_lower;
+      period_upper <= start_upper;
+    end
+  end
 
   always_ff @(posedge clk_div2) begin
     if (core_rst) begin
       period <= period_floor;
       period_triple <= {2'b00, period_floor} + {1'b0, period_floor, 1'b0};
+      lower_gap <= $signed({2'b00, start_lower}) - $signed({2'b00, period_floor});
+      upper_gap <= $signed({2'b00, start_upper}) - $signed({2'b00, period_floor});
     end else begin
       period <= updated_period;
       period_triple <= {2'b00, updated_period} + {1'b0, updated_period, 1'b0};
+      lower_gap <= $signed({2'b00, period_lower}) - $signed({2'b00, updated_period});
+      upper_gap <= $signed({2'b00, period_upper}) - $signed({2'b00, updated_period});
     end
   end
 

@@ -31,6 +31,9 @@ XTABLE_EDGES = (1 << 8) | (2 << 14) | (2 << 16) | (2 << 20) | (2 << 22)
 
 LEVEL_PAIRS = ((0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3))
 
+PULL_IN_PERIOD = 0x4B388
+RELOCK_PERIOD = 0x4A0E8
+
 
 @dataclass
 class Waveform:
@@ -45,6 +48,7 @@ class Waveform:
     step_word: int = -1
     step: float = 0.0
     shape: str = "linear"
+    ramp: float = 1.0
     noise: float = 2.0
 
 
@@ -71,6 +75,9 @@ def signal(wave, symbols, centres, time):
     k = np.searchsorted(centres, time, side="right") - 1
     u = (time - centres[k]) / (centres[k + 1] - centres[k])
     if wave.shape == "cosine":
+        # a raised-cosine ramp of `ramp` UI centred on the boundary
+        if wave.ramp != 1.0:
+            u = np.clip((u - 0.5) / wave.ramp + 0.5, 0.0, 1.0)
         u = (1 - np.cos(np.pi * u)) / 2
     levels = np.array(wave.levels, dtype=float)
     return levels[symbols[k]] + (levels[symbols[k + 1]] - levels[symbols[k]]) * u
@@ -153,11 +160,25 @@ def first_moved_update(case, result):
 
 
 CASES = [
-    Case("random_t4", 1001, 101, Waveform(ui=4.0, start=0.5)),
+    Case("random_t4_bounded", 1001, 101, Waveform(ui=4.0, start=0.5)),
 
     # A 0.1% offset from PERIOD = 4.0, inside the loop's pull-in range, and a phase step of 1.5
     # samples once the loop has locked.
-    Case("offset_step", 1200, 300, Waveform(ui=4.004, start=0.5, step_word=400, step=1.5)),
+    Case("offset_step_bounded", 1200, 300, Waveform(ui=4.004, start=0.5, step_word=400, step=1.5)),
+
+    # Acquisition at PERIOD equal to the UI, with raised-cosine ramps 0.84 UI long, the first
+    # boundary at sample 4.99 and 1 LSB of noise. Without the bound on the integral path T runs
+    # away below the UI in this record and the loop never locks.
+    Case("pull_in", 3000, 8, Waveform(ui=PULL_IN_PERIOD / model.ONE, start=4.99 - PULL_IN_PERIOD / model.ONE / 2,
+                                      jitter=0.0, shape="cosine", ramp=0.84, noise=1.0),
+         {"period": PULL_IN_PERIOD}),
+
+    # UI 0.1% above PERIOD, ramps 0.60 UI long, and a step of 1.73 samples (0.37 UI) at word 1200.
+    # Without the bound T runs 1.2% below the UI after the step and the loop never locks again.
+    Case("relock", 4000, 257, Waveform(ui=RELOCK_PERIOD / model.ONE * 1.001,
+                                       start=1.91 - RELOCK_PERIOD / model.ONE * 1.001 / 2, jitter=0.0,
+                                       shape="cosine", ramp=0.60, noise=1.0, step_word=1200, step=1.73),
+         {"period": RELOCK_PERIOD}),
 
     # One slow wander of 4.6 samples peak to peak takes P below -5 once (a slip) and across -1
     # both ways.
@@ -207,7 +228,7 @@ CASES = [
     # The record starts two samples off the symbol centres, and the words held off are those in
     # which the loop settles, with hits outside the narrow window on both sides. The two types that
     # are never crossed show that NOCROSS still counts in the held-off words.
-    Case("holdoff_random", 300, 120, Waveform(ui=4.4, start=2.0),
+    Case("holdoff_random_bounded", 300, 120, Waveform(ui=4.4, start=2.0),
          {"period": round(4.4 * model.ONE), "xtable": XTABLE_MISSED, "win_lo": -128, "win_hi": 128,
           "bin_shift": 0, "holdoff": 64}),
 
