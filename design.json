@@ -67,7 +67,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 16,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",

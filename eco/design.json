@@ -67,7 +67,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 24,
+    "seconds": 26,
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",

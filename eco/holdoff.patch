@@ -429,7 +429,7 @@ diff -ruN orig/tb/vistula_cdr_tb.sv new/tb/vistula_cdr_tb.sv
    // Resets
    task automatic engine_reset(input int edges);
      @(negedge clk);
-@@ -1824,6 +1867,186 @@
+@@ -1860,6 +1903,186 @@
      readout("t16, xtable, no_trans, split_window and late_cross");
    endtask
  
@@ -536,17 +536,17 @@ diff -ruN orig/tb/vistula_cdr_tb.sv new/tb/vistula_cdr_tb.sv
 +    wait_status(ST_READY, ST_READY, "ENGINE_READY after presetn");
 +
 +    // random record at full rate and under the latency stalls
-+    holdoff_play("holdoff_random", FULL, FULL, 1, 1'b0, "holdoff_random at full rate");
++    holdoff_play("holdoff_random_bounded", FULL, FULL, 1, 1'b0, "holdoff_random_bounded at full rate");
 +    $display("holdoff: HOLDOFF %0d in a record of %0d words, %0d hits binned", case_holdoff(), meta[0], meta[3]);
 +    if (case_holdoff() == 0 || case_holdoff() >= meta[0]) begin
-+      fail($sformatf("case holdoff_random holds off %0d of its %0d words, not a part of the record", case_holdoff(),
-+                     meta[0]));
++      fail($sformatf("case holdoff_random_bounded holds off %0d of its %0d words, not a part of the record",
++                     case_holdoff(), meta[0]));
 +    end
-+    holdoff_play("holdoff_random", HALF, FULL, 1, 1'b1, "holdoff_random, input stalls");
-+    holdoff_play("holdoff_random", FULL, QUARTER, 1, 1'b0, "holdoff_random, output stalls");
++    holdoff_play("holdoff_random_bounded", HALF, FULL, 1, 1'b1, "holdoff_random_bounded, input stalls");
++    holdoff_play("holdoff_random_bounded", FULL, QUARTER, 1, 1'b0, "holdoff_random_bounded, output stalls");
 +
 +    // START as soon as CLEAR is taken, with the last record's hits still in the banks
-+    load_case("holdoff_random");
++    load_case("holdoff_random_bounded");
 +    program_case(1'b0);
 +    arm_streams(FULL, FULL);
 +    clear_expected();
@@ -560,9 +560,9 @@ diff -ruN orig/tb/vistula_cdr_tb.sv new/tb/vistula_cdr_tb.sv
 +    if (!overlapped) begin
 +      fail("START right after CLEAR: the clear had ended before START was written");
 +    end
-+    end_record("holdoff_random started right after CLEAR");
-+    show_pace("holdoff_random started right after CLEAR");
-+    balance("holdoff_random started right after CLEAR");
++    end_record("holdoff_random_bounded started right after CLEAR");
++    show_pace("holdoff_random_bounded started right after CLEAR");
++    balance("holdoff_random_bounded started right after CLEAR");
 +
 +    // transition carried into the first binned word
 +    holdoff_play("holdoff_carry", FULL, FULL, 1, 1'b0, "holdoff_carry");
@@ -572,7 +572,7 @@ diff -ruN orig/tb/vistula_cdr_tb.sv new/tb/vistula_cdr_tb.sv
 +    // runs. The other fields are written again as they were at START, so the
 +    // COMMIT changes nothing in the record.
 +    clear_histograms();
-+    load_case("holdoff_random");
++    load_case("holdoff_random_bounded");
 +    program_case(1'b0);
 +    held_word = int'(case_holdoff() / 2);
 +    arm_streams(FULL, FULL);
@@ -587,8 +587,8 @@ diff -ruN orig/tb/vistula_cdr_tb.sv new/tb/vistula_cdr_tb.sv
 +    apb_write(A_HOLDOFF, HOLDOFF_FAR);
 +    command(CMD_COMMIT);
 +    smp_limit = MAX_WORDS;
-+    end_record($sformatf("holdoff_random with presetn and HOLDOFF written at word %0d", held_word));
-+    balance($sformatf("holdoff_random with presetn and HOLDOFF written at word %0d", held_word));
++    end_record($sformatf("holdoff_random_bounded with presetn and HOLDOFF written at word %0d", held_word));
++    balance($sformatf("holdoff_random_bounded with presetn and HOLDOFF written at word %0d", held_word));
 +
 +    // The next START takes the written value, so the same words bin nothing.
 +    // The beats, NOCROSS and the loop stay those of the model.
@@ -603,20 +603,20 @@ diff -ruN orig/tb/vistula_cdr_tb.sv new/tb/vistula_cdr_tb.sv
 +    expect_read(A_HOLDOFF, HOLDOFF_FAR, "HOLDOFF before the next START");
 +    arm_streams(FULL, FULL);
 +    start_record();
-+    end_record($sformatf("holdoff_random again with HOLDOFF %h", HOLDOFF_FAR));
++    end_record($sformatf("holdoff_random_bounded again with HOLDOFF %h", HOLDOFF_FAR));
 +
 +    // HOLDOFF at the record length and beyond it
 +    holdoff_record("holdoff_beyond", FULL, FULL, 1, 1'b0, "holdoff_beyond");
 +    expect_empty_case();
 +    holdoff_record("holdoff_beyond_max", FULL, FULL, 1, 1'b0, "holdoff_beyond_max");
 +    expect_empty_case();
-+    balance($sformatf("holdoff_random with HOLDOFF %h, holdoff_beyond and holdoff_beyond_max", HOLDOFF_FAR));
++    balance($sformatf("holdoff_random_bounded with HOLDOFF %h, holdoff_beyond and holdoff_beyond_max", HOLDOFF_FAR));
 +  endtask
 +
    // Check after a COMMIT that moved the window below every TIE. No bin or
    // BELOW counter holds more than the model's count for the old window, every
    // hit missing there is counted ABOVE, and the moved hits cover those counted
-@@ -2000,7 +2223,7 @@
+@@ -2036,7 +2259,7 @@
    initial begin
      int limit_us;
      if (!$value$plusargs("watchdog_us=%d", limit_us)) begin
@@ -625,7 +625,7 @@ diff -ruN orig/tb/vistula_cdr_tb.sv new/tb/vistula_cdr_tb.sv
      end
      #(longint'(limit_us) * 1000);
      abort("watchdog: the run did not finish");
-@@ -2055,7 +2278,7 @@
+@@ -2091,7 +2314,7 @@
      pwrite = 1'b0;
      paddr = 16'h0;
      pwdata = 32'h0;
@@ -634,7 +634,7 @@ diff -ruN orig/tb/vistula_cdr_tb.sv new/tb/vistula_cdr_tb.sv
      counter_count = 2 * BANKS;
      bank_count = BANKS;
      bin_count = ALL_BINS;
-@@ -2069,6 +2292,10 @@
+@@ -2105,6 +2328,10 @@
      if (!$value$plusargs("seed=%d", seed)) begin
        seed = 1;
      end
@@ -645,7 +645,7 @@ diff -ruN orig/tb/vistula_cdr_tb.sv new/tb/vistula_cdr_tb.sv
      smp_random = 32'h9E37_79B9 ^ (32'(seed) * 32'h0001_0003);
      edg_random = 32'h7F4A_7C15 ^ (32'(seed) * 32'h0100_0001);
      main_random = 32'h2545_F491 ^ (32'(seed) * 32'h0010_0101);
-@@ -2089,7 +2316,12 @@
+@@ -2125,7 +2352,12 @@
          play_case("t4_cross", FULL, FULL, 1'b0);
          readout("t4_cross");
        end

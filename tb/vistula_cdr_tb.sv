@@ -1167,7 +1167,7 @@ module vistula_cdr_tb;
     longint      first;
     longint      slots;
     real         rate;
-    play_case("random_t4", FULL, FULL, 1'b0);
+    play_case("random_t4_bounded", FULL, FULL, 1'b0);
     first = beat_cycle[0];
     slots = 0;
     for (int i = 0; i < beat_next && i < MAX_WORDS; i++) begin
@@ -1182,7 +1182,7 @@ module vistula_cdr_tb;
     if (rate < 3.9) begin
       fail($sformatf("%.4f UI a cycle at full rate, below 3.9", rate));
     end
-    readout("random_t4");
+    readout("random_t4_bounded");
   endtask
 
   // One word repeated at T = 4.0 with the loop off, so the instants sit on
@@ -1258,7 +1258,7 @@ module vistula_cdr_tb;
     logic [31:0] stops_before;
     int          gaps;
     start = cycle;
-    play_case("random_t4", RANDOM, RANDOM, seed[0]);
+    play_case("random_t4_bounded", RANDOM, RANDOM, seed[0]);
     apb_read(A_QSTALL, stops);
     $display("stalls: %0d cycles for %0d words, %0d queue stop cycles", cycle - start, smp_total, stops);
 
@@ -1266,7 +1266,7 @@ module vistula_cdr_tb;
     play_case("level_pairs", FULL, FULL, 1'b0);
     apb_read(A_QSTALL, stops);
     $display("stalls: level_pairs brings the queue stop cycles to %0d", stops);
-    readout("random_t4 with stalls, then level_pairs");
+    readout("random_t4_bounded with stalls, then level_pairs");
 
     // Two hits a word in two macro words to every bank in turn, at full rate.
     // One of each word's hits meets the tail that the word before left, with
@@ -1299,7 +1299,7 @@ module vistula_cdr_tb;
         end
       end
     end
-    readout("random_t4 with stalls, level_pairs and merge");
+    readout("random_t4_bounded with stalls, level_pairs and merge");
   endtask
 
   task automatic test_reset_engine();
@@ -1340,8 +1340,8 @@ module vistula_cdr_tb;
     after_engine_reset(hot, "rst_n in traffic");
     check_registers("registers after rst_n");
 
-    // random_t4, input starved and edge stream stopped, so the core's gates are closed
-    load_case("random_t4");
+    // random_t4_bounded, input starved and edge stream stopped, so the core's gates are closed
+    load_case("random_t4_bounded");
     program_case(1'b0);
     arm_streams(FULL, FULL);
     stop_word = 100 + int'(next_random(main_random) % 200);
@@ -1373,7 +1373,7 @@ module vistula_cdr_tb;
     bit          err;
     bit          aborted;
 
-    load_case("random_t4");
+    load_case("random_t4_bounded");
     program_case(1'b0);
     arm_streams(LIGHT, LIGHT);
     start_record();
@@ -1409,8 +1409,8 @@ module vistula_cdr_tb;
     check_registers("registers after presetn");
     wait_status(ST_READY, ST_READY, "ENGINE_READY after presetn");
     $display("reset_apb: presetn at word %0d, record goes on", stop_word);
-    end_record("random_t4 through presetn");
-    readout("random_t4 through presetn");
+    end_record("random_t4_bounded through presetn");
+    readout("random_t4_bounded through presetn");
   endtask
 
   // Command transfer with a reset placed offset clk cycles after the write
@@ -1463,7 +1463,7 @@ module vistula_cdr_tb;
     realtime     begun;
 
     // both resets together at their minimum lengths, in traffic
-    load_case("random_t4");
+    load_case("random_t4_bounded");
     program_case(1'b0);
     arm_streams(RANDOM, RANDOM);
     start_record();
@@ -1792,15 +1792,42 @@ module vistula_cdr_tb;
     end_record(case_name);
   endtask
 
+  // Bound of the integral path at IDLE: PERIOD (floored at 4.0) +/- PERIOD/512,
+  // within [4.0, 16.0). It is checked from the registers alone, apart from the
+  // model's final period.
+  task automatic check_period_bound(input string what);
+    logic [19:0] start_period;
+    logic [19:0] span;
+    logic [20:0] lower;
+    logic [20:0] upper;
+    logic [31:0] period;
+    start_period = cfg_shadow[0][19:0] < 20'h4_0000 ? 20'h4_0000 : cfg_shadow[0][19:0];
+    span = start_period >> 9;
+    lower = {1'b0, start_period} - {1'b0, span};
+    upper = {1'b0, start_period} + {1'b0, span};
+    if (lower < 21'h4_0000) begin
+      lower = 21'h4_0000;
+    end
+    if (upper > 21'hF_FFFF) begin
+      upper = 21'hF_FFFF;
+    end
+    apb_read(A_CUR_PERIOD, period);
+    $display("%s: CUR_PERIOD %h at IDLE, bounds %h to %h around PERIOD %h", what, period, lower, upper, start_period);
+    if (period < 32'(lower) || period > 32'(upper)) begin
+      fail($sformatf("%s: CUR_PERIOD %h at IDLE lies outside %h to %h, PERIOD %h +/- PERIOD/512", what, period, lower,
+                     upper, start_period));
+    end
+  endtask
+
   task automatic test_phase_step();
     int     pair;
     int     first;
     int     used;
     longint latency;
-    play_case("offset_step", FULL, FULL, 1'b0);
+    play_case("offset_step_bounded", FULL, FULL, 1'b0);
     pair = int'(meta[6]);
     if (meta[6] == 32'hFFFF_FFFF || 2 * pair + 9 >= smp_total) begin
-      abort("offset_step: meta.hex names no loop update moved by the step");
+      abort("offset_step_bounded: meta.hex names no loop update moved by the step");
     end
     first = 2 * pair;
     used = 2 * pair + 9;
@@ -1812,7 +1839,16 @@ module vistula_cdr_tb;
     if (latency > 10) begin
       fail($sformatf("loop latency %0d clk cycles, above 10", latency));
     end
-    readout("offset_step");
+    check_period_bound("offset_step_bounded");
+    readout("offset_step_bounded");
+
+    // acquisition at PERIOD, and a relock after a step of 0.37 UI
+    play_case("pull_in", FULL, FULL, 1'b0);
+    check_period_bound("pull_in");
+    play_case("relock", FULL, FULL, 1'b0);
+    $display("phase_step: relock steps at word %0d and moves pair %0d first", meta[7], meta[6]);
+    check_period_bound("relock");
+    readout("offset_step_bounded, pull_in and relock");
   endtask
 
   task automatic test_misc();
@@ -1979,7 +2015,7 @@ module vistula_cdr_tb;
     command(CMD_CLEAR);
     wait_engine_ready();
     clear_expected();
-    load_case("random_t4");
+    load_case("random_t4_bounded");
     program_case(1'b0);
     arm_streams(FULL, FULL);
     smp_limit = COMMIT_WORD;
@@ -1991,7 +2027,7 @@ module vistula_cdr_tb;
     apb_write(A_WIN_HI, 32'h0000_F000);
     command(CMD_COMMIT);
     smp_limit = MAX_WORDS;
-    end_record($sformatf("random_t4 with a COMMIT at word %0d", COMMIT_WORD));
+    end_record($sformatf("random_t4_bounded with a COMMIT at word %0d", COMMIT_WORD));
     read_histograms();
     check_moved("COMMIT in a record", longint'(meta[3]) - longint'(data));
   endtask
