@@ -9,8 +9,8 @@ include flow/Makefile
 include tools/checks.mk
 include checks/Makefile
 include eco/Makefile
-include grade/Makefile
 include compact/Makefile
+include full/Makefile
 include capture/Makefile
 include compact_capture/Makefile
 
@@ -23,9 +23,9 @@ PLACED_DEF = $(FLOW_BUILD)/place/vistula_cdr.def
 model_test:
 	python3 -m pytest -q tests
 
-# Testbench, coverage and mutants on the RTL
-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/bench
+# Testbench, coverage and mutants on the patched RTL
+bench: eco_sources
+	signoff run $(CAPTURE_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/bench
 
 # Constraints, macros and supplies of the placed layout, one mode a session
 check_place: $(PLACE_DB)
@@ -42,27 +42,19 @@ early: $(PLACE_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 # The flow through placement and its checks run on the compact part, the
-# design that changes. The testbench runs on all six configurations, and the
-# capture constraints are held to their limits on the compact placement,
-# which is release 3.1's own layout up to its ECO.
-ci: model_test bench eco_bench grade_bench compact_bench capture_bench compact_capture_bench latency compact_latency \
+# denser layout. The testbench runs on the configurations of releases 1.3 and
+# 3.2, and the capture constraints are held to their limits on the compact
+# placement, which is release 3.2's own layout up to its ECO.
+ci: model_test bench compact_capture_bench compact_latency \
     compact_place compact_check_place compact_check_floorplan compact_check_floorplan_test check_abstract_test \
-    compact_early compact_capture_early compact_equiv checks_test
+    compact_capture_early compact_equiv compact_reset_cones checks_test
 
-# Sign-off: the layout from a clean checkout to GDS, the sign-off command, and
+# Sign-off: the layouts from a clean checkout to GDS, the sign-off command, and
 # the project's own checks of what the command does not measure, for release
-# 1.0, the ECO of release 1.1 on its final layout, the 1.2 GHz speed grade of
-# release 2.0, the compact part of release 3.0, the capture ECO of release
-# 1.2 and the capture ECO of release 3.1 on the compact part. make
-# signoff_grade signs off the grade alone, after 1.0's and 1.1's final DEFs
-# have rebuilt byte for byte, so that a release run of the grade fits in a
-# session. make signoff_compact signs off release 3.0, the compact outline,
-# alone, make signoff_capture release 1.2, 1.1 with the scan capture mode, and
-# make signoff_compact_capture release 3.1, 3.0 with the scan capture mode.
-# make released_defs rebuilds the final DEFs of 1.0, 1.1, 2.0, 3.0, 1.2 and
-# 3.1 and compares them with the released ones. A miss of an own
-# check is open when signoff/pending lists its key (a key without a colon).
-OWN_CHECKS = scan_flush xcheck latency clock_reports check_floorplan_final
+# 1.3 (the full-size layout) and release 3.2 (the compact layout), each in
+# func, shift and capture. make signoff_capture and make
+# signoff_compact_capture sign off one of them alone. A miss of an own check is
+# open when signoff/pending lists its key (a key without a colon).
 # One whole run at a time on this 15-core machine, so it gets 12 of them.
 SIGNOFF_THREADS ?= 12
 # --record renews runs/signoff.csv, which is then committed.
@@ -77,25 +69,7 @@ define own_checks
 	done
 endef
 
-# grade_signoff: the speed grade's sign-off, own checks and hand-off
-define grade_signoff
-	signoff run $(GRADE_CONFIG) -D flow=$(patsubst $(CURDIR)/%,%,$(GRADE_FLOW)) \
-	    -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || failed=1; \
-	$(call own_checks,$(GRADE_OWN_CHECKS)); \
-	if $(MAKE) --no-print-directory grade_handoff; then echo "GRADE HANDOFF PASS"; \
-	else echo "GRADE HANDOFF FAIL"; failed=1; fi
-endef
-
-# compact_signoff: the compact part's sign-off, own checks and hand-off
-define compact_signoff
-	signoff run $(COMPACT_CONFIG) -D flow=$(patsubst $(CURDIR)/%,%,$(COMPACT_FLOW)) \
-	    -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || failed=1; \
-	$(call own_checks,$(COMPACT_OWN_CHECKS)); \
-	if $(MAKE) --no-print-directory compact_handoff; then echo "COMPACT HANDOFF PASS"; \
-	else echo "COMPACT HANDOFF FAIL"; failed=1; fi
-endef
-
-# capture_signoff: release 1.2's sign-off, own checks and hand-off
+# capture_signoff: release 1.3's sign-off, own checks and hand-off
 define capture_signoff
 	signoff run $(CAPTURE_CONFIG) -D flow=$(patsubst $(CURDIR)/%,%,$(CAPTURE_FLOW)) \
 	    -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || failed=1; \
@@ -104,7 +78,7 @@ define capture_signoff
 	else echo "CAPTURE HANDOFF FAIL"; failed=1; fi
 endef
 
-# compact_capture_signoff: release 3.1's sign-off, own checks and hand-off
+# compact_capture_signoff: release 3.2's sign-off, own checks and hand-off
 define compact_capture_signoff
 	signoff run $(COMPACT_CAPTURE_CONFIG) -D flow=$(patsubst $(CURDIR)/%,%,$(COMPACT_CAPTURE_FLOW)) \
 	    -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || failed=1; \
@@ -113,32 +87,11 @@ define compact_capture_signoff
 	else echo "COMPACT CAPTURE HANDOFF FAIL"; failed=1; fi
 endef
 
-.PHONY: signoff signoff_grade signoff_compact signoff_capture signoff_compact_capture
-signoff: final picture eco_final eco_picture grade_final grade_picture compact_final compact_picture \
-    capture_final capture_picture compact_capture_final compact_capture_picture
+.PHONY: signoff signoff_capture signoff_compact_capture
+signoff: capture_final capture_picture compact_capture_final compact_capture_picture
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(patsubst $(CURDIR)/%,%,$(FLOW_BUILD)) \
-	    -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || failed=1; \
-	$(call own_checks,$(OWN_CHECKS)); \
-	if $(MAKE) --no-print-directory handoff; then echo "HANDOFF PASS"; else echo "HANDOFF FAIL"; failed=1; fi; \
-	signoff run $(ECO_CONFIG) -D flow=$(patsubst $(CURDIR)/%,%,$(ECO_FLOW)) \
-	    -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || failed=1; \
-	$(call own_checks,$(ECO_OWN_CHECKS)); \
-	if $(MAKE) --no-print-directory eco_handoff; then echo "ECO HANDOFF PASS"; else echo "ECO HANDOFF FAIL"; failed=1; fi; \
-	$(grade_signoff); \
-	$(compact_signoff); \
 	$(capture_signoff); \
 	$(compact_capture_signoff); \
-	exit $$failed
-
-signoff_grade: released_defs grade_final grade_picture
-	@failed=0; \
-	$(grade_signoff); \
-	exit $$failed
-
-signoff_compact: compact_final compact_picture
-	@failed=0; \
-	$(compact_signoff); \
 	exit $$failed
 
 signoff_capture: capture_final capture_picture

@@ -1,7 +1,7 @@
-# Release 3.0: release 1.1 on the compact outline, included by the top
-# Makefile. It is a fresh layout of 1.1's patched RTL (the copy that
-# eco/Makefile makes) at 1.125 GHz, built by the rules of flow/Makefile in a
-# folder of its own, with the compact part's settings.
+# The compact layout: release 3.0's outline and settings, included by the top
+# Makefile. It is a fresh layout of the patched RTL (the copy that eco/Makefile
+# makes) at 1.125 GHz, built by the rules of flow/Makefile in a folder of its
+# own. Release 3.2 is this layout with the capture ECO of compact_capture/Makefile.
 
 COMPACT_BUILD ?= $(CURDIR)/build/compact
 COMPACT_FLOW = $(COMPACT_BUILD)/flow
@@ -23,7 +23,8 @@ COMPACT_MAKE = $(MAKE) --no-print-directory $(COMPACT_VARS)
 
 COMPACT_STAGES = compact_synth compact_floorplan compact_place compact_cts compact_grt compact_route \
     compact_route_fix compact_final
-COMPACT_PLACE_CHECKS = compact_check_place compact_check_floorplan compact_check_floorplan_test compact_equiv
+COMPACT_PLACE_CHECKS = compact_check_place compact_check_floorplan compact_check_floorplan_test compact_equiv \
+    compact_reset_cones
 
 .PHONY: $(COMPACT_STAGES) $(COMPACT_PLACE_CHECKS) compact_early compact_bench
 

@@ -299,7 +299,7 @@ check_abstract_test:
 # hand-off, and so does a layout built from other inputs than this checkout,
 # since the file list names the commit.
 HANDOFF_REPORTS = crossing_paths_slow.txt crossing_paths_fast.txt crossing_skew.txt clock_summary.txt
-HANDOFF_INPUTS = Makefile design.json rtl constraints flow tools checks signoff eco grade compact capture compact_capture
+HANDOFF_INPUTS = Makefile design.json rtl constraints flow tools checks signoff eco grade compact full capture compact_capture
 HANDOFF_FILES = vistula_cdr.gds vistula_cdr.lef vistula_cdr_slow.lib vistula_cdr_fast.lib vistula_cdr.v \
     vistula_cdr.spef $(HANDOFF_SDCS) $(HANDOFF_REPORTS) $(notdir $(HANDOFF_EXTRA))
 FINAL_DEF = $(FLOW_BUILD)/final/vistula_cdr.def

@@ -1,5 +1,5 @@
-# Release 1.2: release 1.1 with the scan capture mode, and an ECO on 1.1's
-# final layout for hold at the scan enable pins in capture
+# Release 1.3: the patched RTL laid out afresh on 1.0's outline, in func, shift
+# and capture
 include = "signoff/vistula_cdr_capture.limits.toml"
 # The hold-off run takes about 45 minutes on the final netlist in gate-level
 # simulation, over the default time-out of 20.
@@ -7,11 +7,10 @@ patience = 3
 design = "eco/design.json"
 
 [vars]
-flow = "build/capture/flow"
+flow = "build/full/flow"
 
-# The ECO adds no logic, so the synthesized netlist is 1.1's.
 [files]
-synth = "build/eco/flow/synth/vistula_cdr.v"
+synth = "$flow/synth/vistula_cdr.v"
 def = "$flow/final/vistula_cdr.def"
 gds = "$flow/final/vistula_cdr.gds"
 
@@ -69,22 +68,3 @@ reason = "configuration snapshot and command or readout request held on pclk unt
 scheme = "qualified"
 from = ["u_config_sync.read_data", "u_config_sync.read_error"]
 reason = "readout data held on clk until the pclk side has seen the synchronized acknowledge"
-
-# The ECO starts from release 1.1's final layout and keeps its ports, pins,
-# outline and the place of every start cell.
-[frozen]
-start = "build/eco/flow/final/vistula_cdr.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "The capture ECO only adds delay buffers to the scan_en tree in free sites. No start cell is swept, resized or moved."
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# Delay buffers at the head of the scan_en trunk. On 1.1's layout the worst
-# enable pin missed capture hold by 35.7 ps at SS and 29.0 ps at FF. With a
-# target of 15 ps and a BUFx2 of about 24 ps at SS and 12 ps at FF, that is
-# max(ceil(50.7 / 24), ceil(44.0 / 12)) = 4 buffers.
-[[goal]]
-figure = "cells_added"
-max = 4
