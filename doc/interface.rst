@@ -236,9 +236,14 @@ bits pass two-flop synchronizers.
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a synchronizer.
-``rst_n`` must be low for at least 64 clk cycles and 5 pclk cycles, and
-``presetn`` for 4 pclk cycles. In shift, ``scan_mode`` holds both resets
+Either reset port may fall at any time. ``rst_n`` resets the engine at once,
+through its synchronizer's asynchronous clear, and is released through the same
+synchronizer. ``presetn`` passes two-flop synchronizers on pclk and on clk
+without an asynchronous clear, so the APB side is reset from the second pclk
+edge after ``presetn`` falls and the clk end of the handshakes from the second
+or third clk edge. No register is then loaded in part by a reset that falls
+inside a clock cycle. ``rst_n`` must be low for at least 64 clk cycles and 5
+pclk cycles, and ``presetn`` for 4 pclk cycles. In shift, ``scan_mode`` holds both resets
 inactive. No port accepts a transfer while the logic behind it is in reset, and
 for the engine that includes the self-clear.
 
@@ -268,10 +273,11 @@ for the engine that includes the self-clear.
      - The registers keep their values and APB stays available. A command in
        flight is dropped and CMD_BUSY clears. An engine-side read in flight,
        and every one started before ENGINE_READY rises, ends with ``pslverr``.
-     - The registers return to their reset values and an access in flight is
-       dropped. ``pready`` stays low while the APB side is in reset, until two
-       pclk edges after ``presetn`` rises, and an access still presented then
-       is carried out afresh.
+     - The registers return to their reset values from the third pclk edge
+       after ``presetn`` falls, and an access in flight is dropped. ``pready``
+       stays low while the APB side is in reset, until two pclk edges after
+       ``presetn`` rises, and an access still presented then is carried out
+       afresh.
    * - Handshakes
      - The clk end of each handshake is reset.
      - The clk end of each handshake is reset. A command whose handshake

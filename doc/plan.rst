@@ -511,8 +511,18 @@ Reset sequence
 ~~~~~~~~~~~~~~
 
 ``rst_n`` resets the engine (clk, ``clk_div2`` and ``clk_div4``) and
-``presetn`` the APB registers. Both are synchronized with asynchronous assertion
-and synchronous release. Every core and bank clock gate is open while a
+``presetn`` the APB registers. The engine synchronizer asserts at once, through
+an asynchronous clear, and releases on clk. Every other copy of a reset acts on
+clock edges only: ``presetn`` passes two-flop synchronizers without a clear on
+pclk and on clk, and the clk end of the handshakes takes the engine reset from
+``engine_hold``, one or two clk edges after ``rst_n`` falls. These copies gate
+the loads of registers that they do not reset (the configuration fields, the
+APB snapshot, the held answer and ``bank_reading``), and a reset that asserted
+between edges could load some bits of such a register and not others. The
+project's reset-cone check holds every register that an asynchronously asserted
+reset reaches to be reset by it. The synchronizers without a clear are preset
+by ``scan_mode``, which holds them inactive in shift and capture and keeps them
+out of the scan chains. Every core and bank clock gate is open while a
 functional reset is asserted, because a gated register would otherwise never
 see its synchronous reset. The divider flops have asynchronous resets and stop
 the divided clocks while the engine is in reset. The clk end of every pclk
@@ -557,12 +567,16 @@ cycles cover the four edges, and the two clk cycles before them and the three
 clk cycles for the withdrawn request fit in the fifth. At 100 MHz the 64 clk
 cycles are the longer bound.
 
-``presetn`` must stay low for 4 pclk cycles. The APB registers take their reset
-at the first pclk edge. ``presetn`` reaches the clk end of each handshake
-through a clk synchronizer within a fraction of a pclk cycle, and the clk end
-drops any request or response it holds. That change must then pass the two-flop
-pclk synchronizer back before the pclk end leaves reset, so that it does not
-see a stale acknowledge. The sum is 1 + 1 + 2 = 4 pclk cycles.
+``presetn`` must stay low for 4 pclk cycles. Its pclk synchronizer asserts the
+APB reset at the second pclk edge after the fall, and the registers take it at
+the third. ``presetn`` reaches the clk end of each handshake through the clk
+synchronizer within three clk cycles (2.7 ns), and the clk end drops any
+request or response it holds. That change must then pass the two-flop pclk
+synchronizer back before the pclk end leaves reset, two pclk edges after
+``presetn`` rises, so that it does not see a stale acknowledge. Four pclk
+cycles cover the three edges that the APB side needs to enter reset with one in
+hand, and the way back from the clk end (under one pclk cycle plus two edges)
+ends before the release.
 
 Floorplan
 ---------

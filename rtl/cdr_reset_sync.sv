@@ -1,16 +1,12 @@
 // Reset synchronizer
 //
 // With ASYNC at 1 the reset asserts at once, through the stages' asynchronous
-// clear, and releases at the second clock edge. rst_next_n is the first stage:
-// it asserts with rst_sync_n and releases one edge before it, so a flop that
-// takes it asserts on a clock edge and releases together with rst_sync_n.
-//
-// With ASYNC at 0 the stages have no clear from the reset, which asserts and
-// releases at the second clock edge, so nothing behind it changes between
-// edges. scan_mode presets them instead: that holds them inactive in shift
-// and gives them an asynchronous pin, so the layout leaves them out of the
-// scan chains with the other synchronizers. rst_next_n is then rst_sync_n,
-// since the first stage may be metastable.
+// clear, and releases at the second clock edge. With ASYNC at 0 the stages
+// have no clear from the reset, which then asserts and releases at the second
+// clock edge, so nothing behind it changes between edges. scan_mode presets
+// them instead: that holds them inactive in shift and gives them an
+// asynchronous pin, so the layout leaves them out of the scan chains with the
+// other synchronizers.
 
 module cdr_reset_sync #(
   parameter bit ASYNC = 1'b1
@@ -18,8 +14,7 @@ module cdr_reset_sync #(
   input  logic clk,
   input  logic rst_n,
   input  logic scan_mode,
-  output logic rst_sync_n,
-  output logic rst_next_n
+  output logic rst_sync_n
 );
 
   logic [1:0] stage;
@@ -37,8 +32,6 @@ module cdr_reset_sync #(
         stage <= {stage[0], 1'b1};
       end
     end
-
-    assign rst_next_n = stage[0] | scan_mode;
   end else begin : g_clocked
     always_ff @(posedge clk or posedge scan_mode) begin
       if (scan_mode) begin
@@ -47,8 +40,6 @@ module cdr_reset_sync #(
         stage <= {stage[0], rst_n};
       end
     end
-
-    assign rst_next_n = rst_sync_n;
   end
 
   assign rst_sync_n = stage[1] | scan_mode;

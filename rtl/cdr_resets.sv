@@ -1,23 +1,21 @@
 // Reset synchronizers and the engine reset sequencer
 //
 // rst_n and presetn are synchronized into every domain that they reset. The
-// engine synchronizer and the APB one on pclk assert at once, through an
-// asynchronous clear, and release at the second edge. The divider leaves
-// reset with the engine synchronizer, and the engine's functional reset is held
-// for 8 more clk cycles, two clk_div4 periods with the gates open. The ends of
-// the pclk handshakes are reset by either reset, and the pclk end learns of the
-// engine reset through a synchronizer.
+// engine synchronizer asserts at once, through an asynchronous clear, and
+// releases at the second clk edge. The divider leaves reset with it, and the
+// engine's functional reset is held for 8 more clk cycles, two clk_div4
+// periods with the gates open. The ends of the pclk handshakes are reset by
+// either reset, and the pclk end learns of the engine reset through a
+// synchronizer.
 //
-// The handshake ends are reset on clock edges only, because their resets
-// also cut the load of registers that they do not reset (the configuration,
-// the snapshot, the held answer and bank_reading): an assertion between edges
-// could load some bits of such a register and not others. The clk end takes
-// presetn through a synchronizer without an asynchronous clear, two or three
-// clk edges after presetn falls, and the engine reset through engine_hold,
-// one or two edges after rst_n falls; both release as before. The pclk end
-// takes the APB reset through apb_link_n, which takes the synchronizer's first
-// stage: it asserts one or two pclk edges after presetn falls and releases
-// with apb_rst.
+// Every copy of presetn, and the engine reset at the clk end of the
+// handshakes, is taken on clock edges, because these resets also cut the
+// loads of registers that they do not reset (the configuration, the snapshot,
+// the held answer and bank_reading): an assertion between edges could load
+// some bits of such a register and not others. presetn passes two-flop
+// synchronizers without an asynchronous clear on pclk and on clk, and asserts
+// at the second or third edge; the engine reset reaches the clk end through
+// engine_hold, one or two edges after rst_n falls.
 
 module cdr_resets (
   input  logic clk,
@@ -36,16 +34,13 @@ module cdr_resets (
   logic engine_sync_n;
   logic apb_sync_clk_n;
   logic apb_sync_n;
-  logic apb_next_n;
-  logic apb_link_n;
   logic engine_seen;
 
   cdr_reset_sync u_engine_sync (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_mode  (scan_mode),
-    .rst_sync_n (engine_sync_n),
-    .rst_next_n ()
+    .rst_sync_n (engine_sync_n)
   );
 
   // The clk end's copy of presetn asserts on clk edges only.
@@ -55,16 +50,16 @@ module cdr_resets (
     .clk        (clk),
     .rst_n      (presetn),
     .scan_mode  (scan_mode),
-    .rst_sync_n (apb_sync_clk_n),
-    .rst_next_n ()
+    .rst_sync_n (apb_sync_clk_n)
   );
 
-  cdr_reset_sync u_apb_sync (
+  cdr_reset_sync #(
+    .ASYNC (1'b0)
+  ) u_apb_sync (
     .clk        (pclk),
     .rst_n      (presetn),
     .scan_mode  (scan_mode),
-    .rst_sync_n (apb_sync_n),
-    .rst_next_n (apb_next_n)
+    .rst_sync_n (apb_sync_n)
   );
 
   // Sequencer
@@ -97,18 +92,7 @@ module cdr_resets (
     .q   (engine_seen)
   );
 
-  // pclk end of the handshakes: the APB reset taken on pclk edges. scan_mode
-  // presets the flop, which holds it in shift and keeps it out of the scan
-  // chains with the synchronizers.
-  always_ff @(posedge pclk or posedge scan_mode) begin
-    if (scan_mode) begin
-      apb_link_n <= 1'b1;
-    end else begin
-      apb_link_n <= apb_next_n;
-    end
-  end
-
   assign apb_rst = !apb_sync_n;
-  assign link_rst_pclk = (!apb_link_n || engine_seen) && !scan_mode;
+  assign link_rst_pclk = apb_rst || (engine_seen && !scan_mode);
 
 endmodule
