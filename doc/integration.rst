@@ -461,8 +461,9 @@ A typical start-up runs as follows:
    release them.
 #. Poll STATUS until it reads 0x00000003 (ENGINE_READY and IDLE, no command
    or clear busy).
-#. Write the configuration registers. PERIOD must lie within about 0.15% of
-   the record's UI, which is the loop's pull-in range.
+#. Write the configuration registers. PERIOD must lie within the loop's
+   pull-in range of the record's UI: 0.14% up to 8 samples a UI and 0.05%
+   above (specification, Phase detector and loop filter).
 #. Write CTRL.START and poll until CMD_BUSY clears. START commits every field
    and sets up the engine, and ``smp_ready`` then rises.
 #. Stream the record. It ends after RECORD_LEN words or on a DRAIN, and
@@ -560,9 +561,12 @@ Estimates and limitations
   map or chip grid was available, and 2.0 mW a macro. Both the drop and the
   power are estimates. The activity came from a simulation without cell
   delays, so glitch power is left out.
-* The loop's pull-in range of about 0.15% comes from the specification's
-  analysis of the loop gain. The testbench runs one record 0.1% off and none
-  nearer the bound.
+* The loop's pull-in range and lock times come from a study of the reference
+  model (specification, Phase detector and loop filter), not from the RTL or
+  the netlist, which the testbench compares with the model on its records
+  (one 0.1% off, ``pull_in`` and ``relock``). Records with transitions of about
+  half a UI, and records at 8 samples a UI and more near the edge of the range,
+  can lock late or not at all.
 * The estimate was about 50,000 placed cells. Synthesis gave 72,134 cells and
   placement 79,720 with taps, clock trees and repair. Most of them are in the
   twelve banks with their queues and counters (about 3,000 cells each) and in

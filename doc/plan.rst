@@ -207,7 +207,24 @@ end of a record never completes its pair and makes no update.
 The loop filter runs once a ``clk_div2`` cycle. With LOOP_EN set::
 
     corr_m = clamp(E_m >>> KP, -32768, 32768)
-    T_m'   = clamp(T + (E_m >>> KI), 4·2^16, 16·2^16 - 1)
+    T_m'   = clamp(T + (E_m >>> KI), T_lo, T_hi)
+
+The bounds on T are set at START from T_0, the programmed PERIOD floored at
+4·2^16::
+
+    T_lo = max(T_0 - (T_0 >> 9), 4·2^16)
+    T_hi = min(T_0 + (T_0 >> 9), 16·2^16 - 1)
+
+The integral path can therefore move T by at most T_0/512 (0.195%) from
+PERIOD. For example, PERIOD = 0x4B388 (4.7013 samples) gives T_0 >> 9 = 601,
+so T stays between 0x4B12F and 0x4B5E1. The bound is needed because the
+detector has little gain while the phase error is near half a UI. At KI = 6
+the integral path can move T out of the pull-in range in that time, before the
+proportional path has moved the phase, and once the loop slips cycles the
+integral path drifts T further from the UI instead of back. Without the bound
+the loop never locks on the committed ``pull_in`` record and never locks again
+after the step of the ``relock`` record, and it ends them with T 1.0% and 1.3%
+below the UI.
 
 With LOOP_EN clear, corr_m = 0 and T is unchanged. The update from pair m
 applies from word 2m + 9 (``LOOP_WORDS``). T(w) = T_m' for w ≥ 2m + 9 until the
@@ -220,9 +237,66 @@ LOOP resets to KP = 0, KI = 6 and LOOP_EN = 1. A phase error of one sample
 gives the detector about 6,000 to 7,000 units a pair, and the correction is
 counted in 2^-16 samples, so even KP = 0, the strongest setting, corrects only
 about a tenth of the error a pair at T = 4. That gain is already near the
-stability limit of a loop with a 9-word delay. The loop's pull-in range is
-about 0.15% in frequency, so PERIOD must be programmed within 0.15% of the
-record's UI. The offset record of the ``phase_step`` run is 0.1% off.
+stability limit of a loop with a 9-word delay. A longer UI has fewer and
+flatter transitions a word, so the detector's gain falls as the UI grows and
+lock takes longer.
+
+We measured the loop at the reset configuration with ``python3
+model/loop_study.py`` (its default options, 9,600 records of 12,000 words on
+the reference model, 14 minutes on four processes). The records hold random
+PAM4 symbols at the default levels, with raised-cosine transitions 0.5 to
+1.0 UI long, a random phase and 1 LSB rms of noise. For acquisition the UI is
+0 to 0.19% off PERIOD, with 200 records at each offset. Step records are 0.1%
+off and move the waveform 1 to 2 samples earlier or later at word 5,000. Burst
+records are 0.1% off and replace 100 to 400 words from word 5,000 with random
+samples. There are 300 records of each kind for every PERIOD. The UI lies
+above PERIOD at PERIOD = 4.0, because T cannot follow it below 4 samples, and
+on either side elsewhere. A record is locked from the first word after which
+every instant decides the symbol that the waveform holds there, up to the end
+of the record or to the step or burst, provided that at least 2,000 instants
+follow. A run of right decisions alone does not show lock at long UIs, because
+a loop that slips cycles slowly there can decide right for 500 words between
+slips. Lock time is counted in words from START, and relock from the end of
+the step or burst. The pull-in range is the largest offset up to which every
+acquisition record locked.
+
+======  ========================  =======  =========  ===========  ============  ==========  ======
+PERIOD  Locked at 0, 0.05, 0.10,  Pull-in  Lock       Step relock  Burst relock  Bursts not  Not
+        0.14 and 0.19% (of 200)            (median,   (median,     (median,      relocked    locked
+                                           worst)     worst)       worst)                    before
+======  ========================  =======  =========  ===========  ============  ==========  ======
+4.0     200, 200, 200, 200, 200   0.19%    0, 11,146  28, 311      0, 305        0           0
+4.7     200, 200, 200, 200, 200   0.19%    0, 2,894   12, 865      5, 980        0           0
+6.0     200, 200, 200, 200, 200   0.19%    0, 7,724   0, 809       0, 2,799      0           0
+8.0     200, 200, 200, 200, 187   0.14%    0, 5,704   0, 534       0, 4,182      0           1
+11.0    200, 200, 199, 199, 116   0.05%    0, 6,660   0, 2,265     0, 4,465      2           7
+15.5    200, 199, 200, 193, 85    0.00%    0, 9,891   0, 0         0, 4,301      0           38
+======  ========================  =======  =========  ===========  ============  ==========  ======
+
+The median lock time is 0 because in most records the starting phase already
+decides every symbol right. Every step record that was locked before its step
+locked again. The last column counts the step and burst records, out of 600,
+that had not locked by word 5,000, and they are left out of the relock figures.
+PERIOD must therefore be programmed within 0.14% of the record's UI up to
+8 samples a UI and within 0.05% above that, although at 15.5 samples one
+record in 200 did not lock even at 0.05%. The offset record of the
+``phase_step`` run is 0.1% off.
+
+Two kinds of record lock late or not at all:
+
+* Transitions of 0.5 to about 0.6 UI. The flat middle of each symbol gives the
+  detector a dead band, and a loop that slips cycles lets the integral path
+  drift T to the bound on the far side of the UI, which lies up to 0.295% from
+  it when PERIOD is 0.1% off. The loop slips cycles there until the phase
+  happens to settle. Three acquisition records at PERIOD = 4.0 and 0.05% took
+  8,181 to 11,146 words, four at 11.0 and 15.5 never locked, and the two
+  bursts at 11.0 that never relocked ended with T 0.27% below the UI.
+* Longer transitions at 8 samples a UI and more, with PERIOD near the edge of
+  the pull-in range. These make the other failures at 0.19% for PERIOD = 8.0
+  and at 0.05% and 0.14% for 15.5. In the records that we traced, the loop
+  settles with T at the UI and the phase about 0.4 UI from the symbol centre,
+  where the detector's average error is near zero, and then decides some
+  symbols wrong near their boundaries for the rest of the record.
 
 Threshold adaptation
 ~~~~~~~~~~~~~~~~~~~~
@@ -317,6 +391,18 @@ changes with the buffer's fill and the core's stops, and the histograms would
 then depend on backpressure. The mark travels with its word instead, like
 everything else the core carries, and the hold-off gives the same result under
 any stalls.
+
+Verification
+------------
+
+The reference model ``model/cdr_model.py`` gives every output of the engine
+word by word, and ``tests/gen_cases.py`` writes the cases in ``tests/cases``
+from it. The testbench reads the ``random_t4_bounded``,
+``offset_step_bounded``, ``holdoff_random_bounded``, ``pull_in`` and
+``relock`` folders with the other cases. The ``random_t4``, ``offset_step``
+and ``holdoff_random`` folders hold the outputs of the loop without the bound
+on T for the same three records, and only the model tests read them, which
+check that the model with the bound lifted gives them exactly.
 
 Sizes and margins
 -----------------

@@ -174,7 +174,7 @@ CASES = [
          {"period": PULL_IN_PERIOD}),
 
     # UI 0.1% above PERIOD, ramps 0.60 UI long, and a step of 1.73 samples (0.37 UI) at word 1200.
-    # Without the bound T runs 1.2% below the UI after the step and the loop never locks again.
+    # Without the bound T runs 1.3% below the UI after the step and the loop never locks again.
     Case("relock", 4000, 257, Waveform(ui=RELOCK_PERIOD / model.ONE * 1.001,
                                        start=1.91 - RELOCK_PERIOD / model.ONE * 1.001 / 2, jitter=0.0,
                                        shape="cosine", ramp=0.60, noise=1.0, step_word=1200, step=1.73),

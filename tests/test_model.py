@@ -6,6 +6,7 @@ from dataclasses import replace
 from functools import cache
 from pathlib import Path
 
+import numpy as np
 import pytest
 
 ROOT = Path(__file__).resolve().parents[1]
@@ -219,7 +220,7 @@ def test_bin_saturates():
 # loop and adaptation delays
 
 def test_loop_correction_lands_on_word_nine():
-    config, _, result = built("random_t4")
+    config, _, result = built("random_t4_bounded")
     period = config.period
     for w in range(LOOP_DELAY):
         trace = result.trace[w]
@@ -241,10 +242,168 @@ def test_level_update_lands_on_word_twelve():
     assert result.trace[ADAPT_DELAY]["thresholds"] != start
 
 
+# bound on the loop period
+
+LOCKED = ["random_t4", "offset_step", "holdoff_random"]
+LOCK_WORDS = 500
+
+# Two records that lose lock without the bound. PERIOD equals the UI in the first, and the
+# second, with the UI 0.1% above PERIOD, steps 1.73 samples (0.37 UI) later at word 4,500.
+ACQUISITION = gen_cases.Case(
+    "acquisition", 16000, 42,
+    gen_cases.Waveform(ui=gen_cases.PULL_IN_PERIOD / model.ONE, start=4.99 - gen_cases.PULL_IN_PERIOD / model.ONE / 2,
+                       jitter=0.0, shape="cosine", ramp=0.84, noise=1.0),
+    {"period": gen_cases.PULL_IN_PERIOD})
+STEP_UI = gen_cases.RELOCK_PERIOD / model.ONE * 1.001
+PHASE_STEP = gen_cases.Case(
+    "phase_step", 9000, 48,
+    gen_cases.Waveform(ui=STEP_UI, start=1.91 - STEP_UI / 2, jitter=0.0, shape="cosine", ramp=0.60, noise=1.0,
+                       step_word=4500, step=1.73),
+    {"period": gen_cases.RELOCK_PERIOD})
+
+
+class Unbounded(model.Engine):
+    def __init__(self, config):
+        super().__init__(config)
+        self.period_lower = model.PERIOD_MIN
+        self.period_upper = model.PERIOD_MAX
+
+
+def run_unbounded(config, words):
+    engine = Unbounded(config)
+    for data in words:
+        engine.step(data)
+    return engine.result
+
+
+def clean_words(case, result):
+    # Redraw the symbols as make_samples does. A word is clean when every instant in it decides
+    # the symbol that the waveform holds at that time.
+    wave = case.waveform
+    rng = np.random.RandomState(case.seed)
+    count = int(16 * case.words / wave.ui) + 8
+    symbols = rng.randint(0, 4, count)
+    jitter = rng.normal(0.0, wave.jitter, count)
+    centres = gen_cases.symbol_centres(wave, count, jitter)
+    boundaries = (centres[:-1] + centres[1:]) / 2
+
+    words, times, decisions = [], [], []
+    for trace in result.trace:
+        for k, (_, _, d) in enumerate(trace["slots"]):
+            words.append(trace["word"])
+            times.append(16 * trace["word"] + (trace["position"] + k * trace["period"]) / model.ONE)
+            decisions.append(d)
+    times = np.array(times)
+    if wave.step_word >= 0:
+        times[times >= 16 * wave.step_word] -= wave.step
+
+    wrong = symbols[np.searchsorted(boundaries, times)] != np.array(decisions)
+    clean = np.ones(len(result.trace), dtype=bool)
+    clean[np.array(words)[wrong]] = False
+    return clean
+
+
+def first_lock(clean, start=0, end=None):
+    # first word of the first LOCK_WORDS clean words in a row
+    run = 0
+    for w in range(start, len(clean) if end is None else end):
+        run = run + 1 if clean[w] else 0
+        if run == LOCK_WORDS:
+            return w - LOCK_WORDS + 1
+    return None
+
+
+@pytest.mark.parametrize("period, lower, upper", [
+    (0x4B388, 0x4B388 - 601, 0x4B388 + 601),
+    (0x40000, 0x40000, 0x40200),
+    (0x3FFFF, 0x40000, 0x40200),
+    (0, 0x40000, 0x40200),
+    (0xFFC00, 0xFFC00 - 0x7FE, 0xFFFFF),
+    (0xFFFFF, 0xFFFFF - 0x7FF, 0xFFFFF),
+])
+def test_period_bounds(period, lower, upper):
+    engine = model.Engine(model.Config(period=period))
+    assert (engine.period_lower, engine.period_upper) == (lower, upper)
+
+
+@pytest.mark.parametrize("name", LOCKED)
+def test_unbounded_loop_gives_the_locked_cases(name, tmp_path, monkeypatch):
+    # The locked folders hold the loop without the bound on the records of the bounded cases.
+    case = replace(CASES[name + "_bounded"], name=name)
+    monkeypatch.setattr(model, "Engine", Unbounded)
+    gen_cases.write_case(case, tmp_path)
+    folder = ROOT / "tests" / "cases" / name
+    assert sorted(path.name for path in folder.iterdir()) == sorted(path.name for path in tmp_path.iterdir())
+    for path in sorted(tmp_path.iterdir()):
+        assert (folder / path.name).read_bytes() == path.read_bytes(), f"{name}/{path.name}"
+
+
+@pytest.mark.parametrize("name", CASES)
+def test_bound_changes_only_records_that_reach_it(name):
+    config, words, bounded = built(name)
+    unbounded = run_unbounded(config, words)
+    engine = model.Engine(config)
+    moved = next((pair for pair, (ours, theirs) in enumerate(zip(bounded.updates, unbounded.updates))
+                  if ours != theirs), None)
+
+    if moved is None:
+        assert name.removesuffix("_bounded") not in LOCKED
+        assert bounded.trace == unbounded.trace
+        assert bounded.beats == unbounded.beats
+        assert bank_totals(bounded) == bank_totals(unbounded)
+        return
+
+    # The first update that differs is the first one that the bound clamps.
+    _, _, _, period = bounded.updates[moved]
+    _, _, _, free_period = unbounded.updates[moved]
+    assert period in (engine.period_lower, engine.period_upper)
+    assert not engine.period_lower <= free_period <= engine.period_upper
+    first = 2 * moved + LOOP_DELAY
+    assert bounded.trace[:first] == unbounded.trace[:first]
+    assert bounded.trace[first]["period"] != unbounded.trace[first]["period"]
+
+    if name.removesuffix("_bounded") in LOCKED:
+        locked = committed(name.removesuffix("_bounded"))["beats"]
+        before = [beat for beat in locked if (beat >> 44) & 0xFFFF < first]
+        assert bounded.beats[:len(before)] == before
+        assert bounded.beats != locked
+
+
+@pytest.mark.parametrize("case", [ACQUISITION, CASES["pull_in"]], ids=lambda case: case.name)
+def test_acquisition_locks_only_with_the_bound(case):
+    config, words, bounded = gen_cases.build(case)
+    unbounded = run_unbounded(config, words)
+    engine = model.Engine(config)
+
+    assert first_lock(clean_words(case, bounded)) is not None
+
+    # without the bound T leaves the bounded range for good
+    assert first_lock(clean_words(case, unbounded)) is None
+    assert unbounded.updates[-1][3] < engine.period_lower
+
+
+@pytest.mark.parametrize("case", [PHASE_STEP, CASES["relock"]], ids=lambda case: case.name)
+def test_phase_step_relocks_only_with_the_bound(case):
+    step = case.waveform.step_word
+    config, words, bounded = gen_cases.build(case)
+    unbounded = run_unbounded(config, words)
+    engine = model.Engine(config)
+
+    clean = clean_words(case, bounded)
+    assert first_lock(clean, end=step) is not None
+    assert first_lock(clean, start=step) is not None
+
+    # without the bound the loop is locked before the step and never after it
+    clean = clean_words(case, unbounded)
+    assert first_lock(clean, end=step) is not None
+    assert first_lock(clean, start=step) is None
+    assert not engine.period_lower <= unbounded.updates[-1][3] <= engine.period_upper
+
+
 # case properties
 
-@pytest.mark.parametrize("name", ["random_t4", "offset_step", "t4_cross", "t16", "alt03", "adapt", "xtable",
-                                  "level_pairs", "split_window", "alt12", "holdoff_carry"])
+@pytest.mark.parametrize("name", ["random_t4_bounded", "offset_step_bounded", "t4_cross", "t16", "alt03", "adapt",
+                                  "xtable", "level_pairs", "split_window", "alt12", "holdoff_carry"])
 def test_tie_histograms_centred(name):
     # A threshold offset moves a rising type and its falling type apart, so the sampling phase is
     # judged on each pair together and each type alone gets twice the margin. A loop that slips
@@ -269,8 +428,8 @@ def test_tie_histograms_centred(name):
         assert abs(sum(values) / len(values)) < 0.05 * ui, f"levels {sorted(levels)}"
 
 
-def test_random_t4_takes_four_instants_a_word():
-    _, words, result = built("random_t4")
+def test_random_t4_bounded_takes_four_instants_a_word():
+    _, words, result = built("random_t4_bounded")
     instants = sum(trace["instants"] for trace in result.trace)
     assert instants / len(words) >= 3.99
     assert result.slips == 0
@@ -290,8 +449,8 @@ def test_t4_cross_moves_across_minus_one_and_slips():
 
 
 def test_phase_step_moves_the_pair_of_its_word():
-    case = CASES["offset_step"]
-    _, _, result = built("offset_step")
+    case = CASES["offset_step_bounded"]
+    _, _, result = built("offset_step_bounded")
     _, _, reference = gen_cases.build(case, stepped=False)
     pair = case.waveform.step_word // 2
     assert result.updates[:pair] == reference.updates[:pair]
@@ -378,7 +537,7 @@ def test_holdoff_cases_add_up_to_hits(name):
 
 @pytest.mark.parametrize("name", RELEASE_ONE)
 def test_holdoff_zero_gives_the_committed_results(name):
-    # The committed files of every earlier case predate the register, so they are the reference.
+    # These cases write no HOLDOFF, so their committed files are the reference for HOLDOFF = 0.
     files = committed(name)
     assert model.HOLDOFF not in files["registers"]
     for registers in (files["registers"], {**files["registers"], model.HOLDOFF: 0}):
@@ -393,7 +552,7 @@ def test_holdoff_zero_gives_the_committed_results(name):
         assert not any(hit[6] for hit in result.transitions)
 
 
-@pytest.mark.parametrize("name", ["random_t4", "t4_cross", "adapt", "split_window"])
+@pytest.mark.parametrize("name", ["random_t4_bounded", "t4_cross", "adapt", "split_window"])
 def test_holdoff_changes_only_the_banks(name):
     config, words, reference = built(name)
     holdoff = len(words) // 3
@@ -417,8 +576,8 @@ def test_holdoff_changes_only_the_banks(name):
     assert held.hits == sum(1 for hit in reference.transitions if hit[0] >= holdoff)
 
 
-def test_holdoff_random_leaves_out_the_settling():
-    config, words, result = built("holdoff_random")
+def test_holdoff_random_bounded_leaves_out_the_settling():
+    config, words, result = built("holdoff_random_bounded")
     reference = model.run(replace(config, holdoff=0), words)
     assert 0 < config.holdoff < len(words)
     assert result.hits < reference.hits
