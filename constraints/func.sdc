@@ -101,11 +101,11 @@ set_output_delay {*}$pclk_mean -min 0 [get_ports {scan_out[15]}]
 
 # Resets
 # rst_n and presetn are asynchronous. rst_n reaches only the engine
-# synchronizer's clears and the divider, and presetn only the first stages of
-# its synchronizers on pclk and clk. presetn gets an input delay of 0 on pclk so
-# that its paths to those D pins have a launch; the bound below replaces the
-# pclk requirement. Both are bounded to one clk period so that a change meets
-# every synchronizer first stage within the same cycle.
+# synchronizer's clears and the divider, and presetn only the first stage of
+# its pclk synchronizer. presetn gets an input delay of 0 on pclk so that its
+# path to that D pin has a launch; the bound below replaces the pclk
+# requirement. Both are bounded to one clk period so that a change meets every
+# synchronizer first stage within the same cycle.
 set_input_delay 0 -clock pclk [get_ports presetn]
 set_max_delay 888.89 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -12,10 +12,12 @@
 // handshakes, is taken on clock edges, because these resets also cut the
 // loads of registers that they do not reset (the configuration, the snapshot,
 // the held answer and bank_reading): an assertion between edges could load
-// some bits of such a register and not others. presetn passes two-flop
-// synchronizers without an asynchronous clear on pclk and on clk, and asserts
-// at the second or third edge; the engine reset reaches the clk end through
-// engine_hold, one or two edges after rst_n falls.
+// some bits of such a register and not others. presetn passes a two-flop
+// synchronizer without an asynchronous clear on pclk. The clk end takes the
+// APB reset one pclk edge after the APB side, through apb_late_n and a clk
+// synchronizer, so that a command that the APB side answered before its reset
+// has reached the clk end first and is carried out whole. The engine reset
+// reaches the clk end through engine_hold, one or two edges after rst_n falls.
 
 module cdr_resets (
   input  logic clk,
@@ -34,6 +36,7 @@ module cdr_resets (
   logic engine_sync_n;
   logic apb_sync_clk_n;
   logic apb_sync_n;
+  logic apb_late_n;
   logic engine_seen;
 
   cdr_reset_sync u_engine_sync (
@@ -43,16 +46,6 @@ module cdr_resets (
     .rst_sync_n (engine_sync_n)
   );
 
-  // The clk end's copy of presetn asserts on clk edges only.
-  cdr_reset_sync #(
-    .ASYNC (1'b0)
-  ) u_apb_clk_sync (
-    .clk        (clk),
-    .rst_n      (presetn),
-    .scan_mode  (scan_mode),
-    .rst_sync_n (apb_sync_clk_n)
-  );
-
   cdr_reset_sync #(
     .ASYNC (1'b0)
   ) u_apb_sync (
@@ -60,6 +53,25 @@ module cdr_resets (
     .rst_n      (presetn),
     .scan_mode  (scan_mode),
     .rst_sync_n (apb_sync_n)
+  );
+
+  // APB reset one pclk edge later, for the clk end. scan_mode presets the
+  // flop, which holds it in shift and keeps it out of the scan chains.
+  always_ff @(posedge pclk or posedge scan_mode) begin
+    if (scan_mode) begin
+      apb_late_n <= 1'b1;
+    end else begin
+      apb_late_n <= apb_sync_n;
+    end
+  end
+
+  cdr_reset_sync #(
+    .ASYNC (1'b0)
+  ) u_apb_clk_sync (
+    .clk        (clk),
+    .rst_n      (apb_late_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (apb_sync_clk_n)
   );
 
   // Sequencer

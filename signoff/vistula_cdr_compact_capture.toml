@@ -42,8 +42,9 @@ workload = "test=workload"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_advance.engine_ready", "u_advance.status_clear_busy", "u_advance.status_idle", "u_advance.status_running",
-        "u_apb.cmd_req", "u_apb.read_req", "u_config_sync.cmd_ack", "u_config_sync.read_ack", "u_resets.engine_hold"]
-reason = "request and acknowledge toggles of the command and readout handshakes, and status levels, each through a two-flop synchronizer"
+        "u_apb.cmd_req", "u_apb.read_req", "u_config_sync.cmd_ack", "u_config_sync.read_ack", "u_resets.engine_hold",
+        "u_resets.apb_late_n"]
+reason = "request and acknowledge toggles of the command and readout handshakes, status levels, and the APB reset on its way to the clk end, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -56,8 +57,8 @@ reason = "the engine reset enters through its own synchronizer, asserted at once
 scheme = "reset"
 modes = ["func"]
 from = ["presetn"]
-to = ["u_resets.u_apb_clk_sync.stage", "u_resets.u_apb_sync.stage"]
-reason = "the APB reset enters through a pclk synchronizer and a clk one, which resets the clk end of the handshakes"
+to = ["u_resets.u_apb_sync.stage"]
+reason = "the APB reset enters through a pclk synchronizer, whose output reaches the clk end of the handshakes one pclk edge later"
 
 [[crossing]]
 scheme = "qualified"
