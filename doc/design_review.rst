@@ -18,8 +18,15 @@ and bank RTL, both constraint files and the kit's scan flop and clock gate
 views. Rows K1 to K3 are the cases of a review of scan capture on the compact
 part, release 3.1, read against the requirements, the plan, the locked
 limits, the reset, clock and divider RTL, and 1.2's mask-list derivation,
-capture simulation, configuration and run records. Runs are the testbench's
-``+test`` names.
+capture simulation, configuration and run records. Rows L1 to L4 are the
+cases of a review of the loop's period bound and the reset change of releases
+1.3 and 3.2, read against the requirements, the plan, the interface
+specification, the loop, reset, APB and handshake RTL and the loop study, with
+simulations of the loop filter alone and of the reset and handshake modules
+with a stub of the engine. It also found the loop filter equal to the plan's
+formulas over 199,596 updates, the command and read outcomes whole at 86
+offsets of ``presetn`` and under ``rst_n``, and the minimum reset lengths
+sufficient. Runs are the testbench's ``+test`` names.
 
 .. csv-table::
    :header: ID, Failing case, Severity, Fix, Covered by
@@ -307,6 +314,27 @@ capture simulation, configuration and run records. Runs are the testbench's
    final netlist of the ECO's layout, and the list's header names that
    netlist and its SHA-256.", "The hand-off's mask_list.txt of release 3.1
    (runs 037 and 038)"
+   L1, "``presetn`` falls up to 10 ns before the setup edge of a COMMIT. The
+   clk end, on its own ``presetn`` synchronizer, enters reset about 3 ns
+   later, while the APB side answers for two more pclk edges: the write ends
+   without ``pslverr`` and the command is dropped (15 of 86 offsets).",
+   "moderate", "The clk end takes the APB reset one pclk edge after the APB
+   side (``apb_late_n``), so an answered command reaches it first and is
+   carried out whole.", "``reset_apb``, ``presetn`` falling around a COMMIT
+   write"
+   L2, "The plan held PERIOD within 0.05% of the UI above 8 samples a UI, but
+   at 15.5 one record in 200 did not lock at 0.05%.", "moderate", "0.05%
+   from 8 to 11 samples a UI, and no range established above 11.", "Loop
+   study (run 040)"
+   L3, "The study counts a lock only with 2,000 instants after it, so its
+   worst lock times sit just under the 12,000-word record's limit; 24,000-word
+   records locked as late as word 17,633.", "moderate", "The figures are
+   stated as within a 12,000-word record, with the longer records' latest
+   lock.", "Loop study (run 040)"
+   L4, "The integration notes called both resets asserted asynchronously, and
+   the interface gave exact edges for ``presetn``, which a synchronizer
+   without a clear can move by one.", "low", "Worded as third or fourth, and
+   two or three, pclk edges.", "Documents only"
 
 Status
 ------

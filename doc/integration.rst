@@ -434,9 +434,11 @@ the chip's limit leaves after them.
 Resets and start-up
 -------------------
 
-``rst_n`` resets the engine and ``presetn`` the APB side. Both are asserted
-asynchronously and released through synchronizers inside the block, and in
-shift ``scan_mode`` holds both inactive. Both clocks must run while either
+``rst_n`` resets the engine and ``presetn`` the APB side. Either pin may fall
+at any time. ``rst_n`` acts on the engine at once and is released through a
+synchronizer, while ``presetn`` passes a synchronizer both ways and acts from
+the third or fourth pclk edge, and in shift ``scan_mode`` holds both
+inactive. Both clocks must run while either
 reset is low, because each reset clears the handshakes at both of their ends.
 The interface specification (section Resets) gives the effect of each reset
 on every port and state.
@@ -450,8 +452,8 @@ Reset        Minimum low      Alone                                       First 
                                                                           rises, about 138 clk cycles and up to
                                                                           3 pclk cycles after release.
                                                                           ``smp_ready`` stays low until a START.
-``presetn``  4 pclk cycles    The APB registers return to their reset     ``pready`` stays low until two pclk
-             (40 ns)          values. The engine keeps running its        edges after release, and an access
+``presetn``  4 pclk cycles    The APB registers return to their reset     ``pready`` stays low until two or three
+             (40 ns)          values. The engine keeps running its        pclk edges after release, and an access
                               record.                                     presented then is carried out afresh.
 ===========  ===============  ==========================================  ==========================================
 

@@ -238,11 +238,12 @@ Resets
 
 Either reset port may fall at any time. ``rst_n`` resets the engine at once,
 through its synchronizer's asynchronous clear, and is released through the same
-synchronizer. ``presetn`` passes two-flop synchronizers on pclk and on clk
-without an asynchronous clear, so the APB side is reset from the second pclk
-edge after ``presetn`` falls and the clk end of the handshakes from the second
-or third clk edge. No register is then loaded in part by a reset that falls
-inside a clock cycle. ``rst_n`` must be low for at least 64 clk cycles and 5
+synchronizer. ``presetn`` passes a two-flop synchronizer on pclk without an
+asynchronous clear, so the APB side is reset from the third or fourth pclk edge
+after ``presetn`` falls, and the clk end of the handshakes one pclk edge after
+the APB side. No register is then loaded in part by a reset that falls inside
+a clock cycle, and an access that ends before the APB side's reset is carried
+out whole, its command included. ``rst_n`` must be low for at least 64 clk cycles and 5
 pclk cycles, and ``presetn`` for 4 pclk cycles. In shift, ``scan_mode`` holds both resets
 inactive. No port accepts a transfer while the logic behind it is in reset, and
 for the engine that includes the self-clear.
@@ -273,9 +274,10 @@ for the engine that includes the self-clear.
      - The registers keep their values and APB stays available. A command in
        flight is dropped and CMD_BUSY clears. An engine-side read in flight,
        and every one started before ENGINE_READY rises, ends with ``pslverr``.
-     - The registers return to their reset values from the third pclk edge
-       after ``presetn`` falls, and an access in flight is dropped. ``pready``
-       stays low while the APB side is in reset, until two pclk edges after
+     - The registers return to their reset values from the third or fourth
+       pclk edge after ``presetn`` falls. An access that ends before then is
+       carried out, and one still in flight is dropped. ``pready`` stays low
+       while the APB side is in reset, until two or three pclk edges after
        ``presetn`` rises, and an access still presented then is carried out
        afresh.
    * - Handshakes

@@ -257,8 +257,11 @@ of the record or to the step or burst, provided that at least 2,000 instants
 follow. A run of right decisions alone does not show lock at long UIs, because
 a loop that slips cycles slowly there can decide right for 500 words between
 slips. Lock time is counted in words from START, and relock from the end of
-the step or burst. The pull-in range is the largest offset up to which every
-acquisition record locked.
+the step or burst. The 2,000 instants that must follow cap what a record can
+show: a lock later than about word 11,500 at PERIOD = 4.0, or word 10,000 at
+15.5, counts as no lock, and the worst times are those seen within a
+12,000-word record. The pull-in range is the largest offset up to which every
+acquisition record locked within its record.
 
 ======  ========================  =======  =========  ===========  ============  ==========  ======
 PERIOD  Locked at 0, 0.05, 0.10,  Pull-in  Lock       Step relock  Burst relock  Bursts not  Not
@@ -278,9 +281,12 @@ decides every symbol right. Every step record that was locked before its step
 locked again. The last column counts the step and burst records, out of 600,
 that had not locked by word 5,000, and they are left out of the relock figures.
 PERIOD must therefore be programmed within 0.14% of the record's UI up to
-8 samples a UI and within 0.05% above that, although at 15.5 samples one
-record in 200 did not lock even at 0.05%. The offset record of the
-``phase_step`` run is 0.1% off.
+8 samples a UI and within 0.05% from 8 to 11. Above 11 samples a UI no range
+is established: at 15.5 one record in 200 did not lock within its record even
+at 0.05%. Longer records of 24,000 words locked every record at PERIOD = 4.0
+and 0.05%, the latest at word 17,633, so a slow lock can take longer than the
+table's worst figures. The offset record of the ``phase_step`` run is 0.1%
+off.
 
 Two kinds of record lock late or not at all:
 
@@ -289,8 +295,9 @@ Two kinds of record lock late or not at all:
   drift T to the bound on the far side of the UI, which lies up to 0.295% from
   it when PERIOD is 0.1% off. The loop slips cycles there until the phase
   happens to settle. Three acquisition records at PERIOD = 4.0 and 0.05% took
-  8,181 to 11,146 words, four at 11.0 and 15.5 never locked, and the two
-  bursts at 11.0 that never relocked ended with T 0.27% below the UI.
+  8,181 to 11,146 words, four at 11.0 and 15.5 did not lock within their
+  records, and the two bursts at 11.0 that did not relock ended with T 0.27%
+  below the UI.
 * Longer transitions at 8 samples a UI and more, with PERIOD near the edge of
   the pull-in range. These make the other failures at 0.19% for PERIOD = 8.0
   and at 0.05% and 0.14% for 15.5. In the records that we traced, the loop
@@ -599,15 +606,18 @@ Reset sequence
 ``rst_n`` resets the engine (clk, ``clk_div2`` and ``clk_div4``) and
 ``presetn`` the APB registers. The engine synchronizer asserts at once, through
 an asynchronous clear, and releases on clk. Every other copy of a reset acts on
-clock edges only: ``presetn`` passes two-flop synchronizers without a clear on
-pclk and on clk, and the clk end of the handshakes takes the engine reset from
+clock edges only. ``presetn`` passes a two-flop synchronizer without a clear on
+pclk, the clk end of the handshakes takes that APB reset one pclk edge later
+(``apb_late_n``, then a clk synchronizer), and it takes the engine reset from
 ``engine_hold``, one or two clk edges after ``rst_n`` falls. These copies gate
 the loads of registers that they do not reset (the configuration fields, the
 APB snapshot, the held answer and ``bank_reading``), and a reset that asserted
-between edges could load some bits of such a register and not others. The
-project's reset-cone check holds every register that an asynchronously asserted
-reset reaches to be reset by it. The synchronizers without a clear are preset
-by ``scan_mode``, which holds them inactive in shift and capture and keeps them
+between edges could load some bits of such a register and not others. Because
+the clk end enters reset after the APB side, a command that the APB side has
+answered reaches the clk end first and is carried out whole. The project's
+reset-cone check holds every register that an asynchronously asserted reset
+reaches to be reset by it. The synchronizers without a clear are preset by
+``scan_mode``, which holds them inactive in shift and capture and keeps them
 out of the scan chains. Every core and bank clock gate is open while a
 functional reset is asserted, because a gated register would otherwise never
 see its synchronous reset. The divider flops have asynchronous resets and stop
@@ -654,15 +664,15 @@ clk cycles for the withdrawn request fit in the fifth. At 100 MHz the 64 clk
 cycles are the longer bound.
 
 ``presetn`` must stay low for 4 pclk cycles. Its pclk synchronizer asserts the
-APB reset at the second pclk edge after the fall, and the registers take it at
-the third. ``presetn`` reaches the clk end of each handshake through the clk
-synchronizer within three clk cycles (2.7 ns), and the clk end drops any
-request or response it holds. That change must then pass the two-flop pclk
-synchronizer back before the pclk end leaves reset, two pclk edges after
-``presetn`` rises, so that it does not see a stale acknowledge. Four pclk
-cycles cover the three edges that the APB side needs to enter reset with one in
-hand, and the way back from the clk end (under one pclk cycle plus two edges)
-ends before the release.
+APB reset at the second or third pclk edge after the fall, and the registers
+take it one edge later. ``apb_late_n`` passes it on at the next pclk edge, and
+the clk end enters reset within three clk cycles (2.7 ns) of that and drops
+any request or response it holds. That change must then pass the two-flop
+pclk synchronizer back before the pclk end leaves reset, two or three pclk
+edges after ``presetn`` rises, so that it does not see a stale acknowledge.
+With ``presetn`` low for 4 pclk cycles, the clk end is in reset by the fourth
+edge at the latest plus 2.7 ns, its change reaches the pclk side two edges
+later, and the pclk end leaves reset at the sixth edge at the earliest.
 
 Floorplan
 ---------
