@@ -66,3 +66,5 @@ run,date,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 037,2026-12-26,f574bbc clean checkout make signoff_compact_capture --record,compact capture final,17.6,0,7.0,0,0,15636,SIGNOFF PASS 29 checks with the record written; final DEF as run 035 (693563df) on 3.0's rebuilt final DEF (b6689603); own checks 7 of 7 and hand-off pass; 65 min
 038,2026-12-26,1d006c3 clean checkout make signoff_compact_capture --release,compact capture final,17.6,0,7.0,0,0,15636,release 3.1: SIGNOFF PASS 30 checks with release bars and record 18 of 18; own checks 7 of 7 and hand-off pass; final DEF as runs 035 and 037; 70 min
 038,2026-12-26,1d006c3 second clean checkout make released_defs,final,,,,,,,1.0 1.1 2.0 3.0 1.2 and 3.1 final DEFs rebuilt byte for byte; 33 min
+039,2026-12-26,7f049c0 and e92f48a make full_synth + make reset_cones,synthesis,,,,,,,reset cones: 525 register pins reached from an asynchronously asserted reset that does not reset them before the mend; RESET CONES PASS after it (clk end one pclk edge behind the APB side's synchronizer)
+040,2026-12-26,0a93397 python3 model/loop_study.py + bench on 7f049c0 and 0a93397 RTL,model and RTL bench,,,,,,,loop bound PERIOD +/- PERIOD/512: pull_in and relock lock only with it; 7 of 12 bench runs fail on the unbounded RTL; study of 9600 records: pull-in 0.19% up to 6 samples a UI and 0.05% at 11

@@ -456,8 +456,13 @@ module vistula_cdr_tb;
   // started right after a reset has its setup edge in the first pclk cycle.
   // One process serves every access, so the tasks that the simulator inlines
   // at each call stay small.
+  // With apb_through_reset set, presetn neither stops an access from starting
+  // nor ends one that pready has already answered. Such an access is abandoned
+  // only at a falling edge that finds presetn low and pready low, so the bench
+  // sees every answer that the design gives while its reset takes effect.
   bit          apb_request;
   bit          apb_done;
+  bit          apb_through_reset;
   bit          apb_write_q;
   logic [15:0] apb_addr_q;
   logic [31:0] apb_wdata_q;
@@ -475,6 +480,7 @@ module vistula_cdr_tb;
     int waits;
     apb_request = 1'b0;
     apb_done = 1'b0;
+    apb_through_reset = 1'b0;
     forever begin
       wait (apb_request);
       apb_request = 1'b0;
@@ -484,7 +490,7 @@ module vistula_cdr_tb;
       if (pclk !== 1'b0) begin
         @(negedge pclk);
       end
-      if (presetn !== 1'b1) begin
+      if (presetn !== 1'b1 && !apb_through_reset) begin
         apb_aborted_q = 1'b1;
       end else begin
         paddr = apb_addr_q;
@@ -493,14 +499,14 @@ module vistula_cdr_tb;
         psel = 1'b1;
         penable = 1'b0;
         @(negedge pclk);
-        if (presetn !== 1'b1) begin
+        if (presetn !== 1'b1 && (pready !== 1'b1 || !apb_through_reset)) begin
           apb_aborted_q = 1'b1;
         end else begin
           penable = 1'b1;
           waits = 0;
           while (pready !== 1'b1 && !apb_aborted_q) begin
             @(negedge pclk);
-            if (presetn !== 1'b1) begin
+            if (presetn !== 1'b1 && (pready !== 1'b1 || !apb_through_reset)) begin
               apb_aborted_q = 1'b1;
             end
             waits++;
@@ -1367,9 +1373,66 @@ module vistula_cdr_tb;
     readout("t4_cross after rst_n");
   endtask
 
+  // presetn falls cut_ns from the setup edge of a COMMIT (negative before it)
+  // and stays low for four pclk cycles, the minimum. The COMMIT carries a new
+  // THRESH. It must be in force if the write ended OKAY, and must not be if
+  // it ended with pslverr or had no answer before the APB side went into
+  // reset. presetn also resets the THRESH register, so the set in force is
+  // read as CUR_THRESH once more words have been decided.
+  localparam int CUTS = 9;
+  localparam real CUT_NS [CUTS] = '{-25.0, -15.0, -5.0, -3.0, -1.0, 0.2, 3.0, 7.0, 9.8};
+  localparam int CUT_WORDS = 64;
+
+  task automatic commit_cut(input real cut_ns, input logic [31:0] thresh, inout logic [31:0] in_force);
+    logic [31:0] data;
+    logic [31:0] expected;
+    bit          err;
+    bit          aborted;
+    string       ended;
+
+    apb_write(A_THRESH, thresh);
+    wait_status(ST_READY | ST_CMD_BUSY, ST_READY, "ENGINE_READY without a command before the cut COMMIT");
+
+    // The COMMIT's setup edge comes 25 ns after this falling edge.
+    apb_through_reset = 1'b1;
+    @(negedge pclk);
+    fork
+      begin
+        repeat (2) @(negedge pclk);
+        apb_xfer(1'b1, A_CTRL, CMD_COMMIT, data, err, aborted);
+      end
+      begin
+        #(25.0 + cut_ns);
+        presetn = 1'b0;
+        #40.0;
+        presetn = 1'b1;
+      end
+    join
+    apb_through_reset = 1'b0;
+    ended = aborted ? "with no answer" : (err ? "with pslverr" : "OKAY");
+
+    // APB side out of reset by the third pclk edge after presetn rises
+    repeat (3) @(posedge pclk);
+    expect_read(A_THRESH, cfg_reset[2], "THRESH after presetn");
+    wait_status(ST_READY | ST_CMD_BUSY, ST_READY, "ENGINE_READY without a command after presetn");
+
+    smp_limit = smp_next + CUT_WORDS;
+    wait_words(smp_limit);
+    apb_read(A_CUR_THRESH, data);
+    expected = (aborted || err) ? in_force : thresh;
+    $display("reset_apb: presetn %.1f ns from the COMMIT's setup edge, the write ended %s, CUR_THRESH %h", cut_ns, ended,
+             data);
+    if (data !== expected) begin
+      fail($sformatf("COMMIT of THRESH %h with presetn %.1f ns from its setup edge ended %s, but CUR_THRESH reads %h, not %h",
+                     thresh, cut_ns, ended, data, expected));
+    end
+    in_force = data;
+  endtask
+
   task automatic test_reset_apb();
     int          stop_word;
     logic [31:0] data;
+    logic [31:0] in_force;
     bit          err;
     bit          aborted;
 
@@ -1411,6 +1474,28 @@ module vistula_cdr_tb;
     $display("reset_apb: presetn at word %0d, record goes on", stop_word);
     end_record("random_t4_bounded through presetn");
     readout("random_t4_bounded through presetn");
+
+    // COMMIT cut by presetn, in an unbounded record of the same words. The
+    // new thresholds change the decisions, so the beats are not compared.
+    apb_write(A_RECORD_LEN, 32'h0);
+    arm_streams(FULL, FULL);
+    beat_check = 1'b0;
+    smp_poison = 1'b0;
+    smp_limit = CUT_WORDS;
+    start_record();
+    wait_words(CUT_WORDS);
+    apb_read(A_CUR_THRESH, in_force);
+    if (in_force !== cfg_reset[2]) begin
+      fail($sformatf("CUR_THRESH %h after START with THRESH at its reset value", in_force));
+    end
+    for (int k = 0; k < CUTS; k++) begin
+      commit_cut(CUT_NS[k], 32'h00B0_7050 + 32'(k) * 32'h0001_0101, in_force);
+    end
+    command(CMD_DRAIN);
+    wait_status(ST_IDLE | ST_RUNNING, ST_IDLE, "IDLE after the cut COMMITs");
+    smp_run = 1'b0;
+    smp_withdraw = 1'b1;
+    forbid_ready = 1'b1;
   endtask
 
   // Command transfer with a reset placed offset clk cycles after the write
