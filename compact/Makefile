@@ -11,14 +11,17 @@ COMPACT_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(op
 COMPACT_SPEF_DIR = $(CURDIR)/build/signoff/vistula_cdr_compact/parasitics
 
 # The flow's variables for the compact part
-# The start follows from 1.1's netlist on the planned core and is held at 62%
-# or less.
+# The start follows from the patched netlist on the planned core and is held at
+# 62% or less. Sign-off's extraction read the hold of the APB inputs about
+# 5 to 7 ps lower than the last fixes' own (pwdata[31] at +0.5 ps at FF in shift,
+# run 041), so the last fixes aim at 10 ps of hold here.
 COMPACT_VARS = FLOW_BUILD=$(COMPACT_FLOW) DESIGN_JSON=$(COMPACT_JSON) RTL_FILES="$(COMPACT_RTL_FILES)" \
     FUNC_SDC=constraints/func.sdc FLOW_CONFIGS="flow/config.mk flow/config_compact.mk" \
     BACKEND_CONFIGS="flow/config_backend.mk flow/config_compact_backend.mk" CTS_EXTRA_SCRIPTS="flow/cts_finish_1200.tcl flow/cts_finish_compact.tcl flow/clock_slew_repair.tcl" \
     FLOORPLAN_CHECK_ARGS="--max-start-utilization 62 --core 3525 440 --min-pin-pitch 0.57" CHECKS_BUILD=$(COMPACT_BUILD)/checks \
     REPORTS=$(COMPACT_BUILD)/reports SPEF_DIR=$(COMPACT_SPEF_DIR) HANDOFF=$(COMPACT_BUILD)/handoff \
-    PICTURE=$(COMPACT_BUILD)/vistula_cdr_compact.png FINAL_FROM=route_fix CLOCK_SLEW_MODES="func shift"
+    PICTURE=$(COMPACT_BUILD)/vistula_cdr_compact.png FINAL_FROM=route_fix FIX_HOLD_TARGET=10 \
+    CLOCK_SLEW_MODES="func shift"
 COMPACT_MAKE = $(MAKE) --no-print-directory $(COMPACT_VARS)
 
 COMPACT_STAGES = compact_synth compact_floorplan compact_place compact_cts compact_grt compact_route \
