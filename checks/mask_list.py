@@ -299,6 +299,137 @@ def chain_order(instances, loads, chains):
     return order
 
 
+def evaluate_bits(tree, values, full):
+    """A function over truth tables held as integers, one bit a row."""
+    kind = tree[0]
+    if kind == "var":
+        return values[tree[1]]
+    if kind == "const":
+        return full if tree[1] else 0
+    if kind == "not":
+        return full ^ evaluate_bits(tree[1], values, full)
+    left, right = evaluate_bits(tree[1], values, full), evaluate_bits(tree[2], values, full)
+    if kind == "and":
+        return left & right
+    if kind == "or":
+        return left | right
+    return left ^ right
+
+
+class SideCheck:
+    """Whether a cell's output still depends on one reached input once its other inputs are unfolded.
+
+    The per-cell trace counts an output as reached when its function is
+    sensitive to the reached input for some value of the other inputs. Those
+    other inputs can be related (a repair buffer that copies one of them, for
+    example), and then no value that they can take together lets the reached
+    input through. The other inputs are unfolded back through a few
+    combinational cells to nets that count as free, with the held nets as
+    constants. When the unfolding meets no other reached net and the output
+    does not depend on the reached input for any value of the free nets, the
+    output does not depend on it at all. Any other case stays reached.
+    """
+
+    def __init__(self, netlist, depth=3, limit=12):
+        self.cleared = 0
+        self.netlist = netlist
+        self.depth = depth
+        self.limit = limit
+        self.trees = {}
+        self.driver = {}
+        for name, (cell, _) in netlist.instances.items():
+            if netlist.functions.combinational(cell):
+                for output, net in netlist.output_nets(name).items():
+                    self.driver[net] = (name, output)
+        for target, source in netlist.assigns:
+            self.driver.setdefault(target, ("assign", source))
+
+    def tree(self, cell, output):
+        key = (cell, output)
+        if key not in self.trees:
+            self.trees[key] = parse_function(self.netlist.functions.cells[cell]["outputs"][output])
+        return self.trees[key]
+
+    def blocks(self, name, output, pin, reached):
+        """True when output of instance name is independent of its input pin."""
+        cell = self.netlist.instances[name][0]
+        inputs = {member: net for member, net, direction in self.netlist.members(name) if direction == "INPUT"}
+        free = []
+        nodes = {}
+        order = []
+
+        def unfold(net, level):
+            if net in nodes:
+                return True
+            literal = LITERAL.match(net)
+            if literal:
+                nodes[net] = ("const", int(literal.group(1)))
+            elif net in self.netlist.value:
+                nodes[net] = ("const", self.netlist.value[net])
+            elif net in reached:
+                return False
+            elif net not in self.driver or level >= self.depth:
+                nodes[net] = ("free", len(free))
+                free.append(net)
+            elif self.driver[net][0] == "assign":
+                if not unfold(self.driver[net][1], level):
+                    return False
+                nodes[net] = ("alias", self.driver[net][1])
+            else:
+                instance, driven = self.driver[net]
+                members = {member: bit for member, bit, direction in self.netlist.members(instance)
+                           if direction == "INPUT"}
+                for bit in members.values():
+                    if not unfold(bit, level + 1):
+                        return False
+                nodes[net] = ("cell", self.netlist.instances[instance][0], driven, members)
+                order.append(net)
+            return True
+
+        for member, net in inputs.items():
+            if member != pin and not unfold(net, 1):
+                return False
+        if len(free) > self.limit:
+            return False
+
+        # Row r holds the reached input in bit 0 and free net i in bit i + 1.
+        count = len(free) + 1
+        rows = 1 << count
+        full = (1 << rows) - 1
+        patterns = []
+        for bit in range(count):
+            block = (1 << (1 << bit)) - 1
+            pattern = 0
+            for start in range(1 << bit, rows, 1 << (bit + 1)):
+                pattern |= block << start
+            patterns.append(pattern)
+
+        tables = {}
+
+        def table(net):
+            if net not in tables:
+                node = nodes[net]
+                if node[0] == "const":
+                    tables[net] = full if node[1] else 0
+                elif node[0] == "free":
+                    tables[net] = patterns[node[1] + 1]
+                elif node[0] == "alias":
+                    tables[net] = table(node[1])
+                else:
+                    _, driver_cell, driven, members = node
+                    values = {member: table(bit) for member, bit in members.items()}
+                    tables[net] = evaluate_bits(self.tree(driver_cell, driven), values, full)
+            return tables[net]
+
+        values = {member: (patterns[0] if member == pin else table(net)) for member, net in inputs.items()}
+        result = evaluate_bits(self.tree(cell, output), values, full)
+        low = result & (full ^ patterns[0])
+        high = (result & patterns[0]) >> 1
+        if low == high:
+            self.cleared += 1
+        return low == high
+
+
 def bank_of(macro):
     match = BANK.search(macro)
     return match.group(1) if match else macro
@@ -384,8 +515,12 @@ class Netlist:
                     evaluate_instance(name)
         return len(self.value)
 
-    def cone(self, start):
-        """Sequential pins and output ports reached from the start nets within one cycle."""
+    def cone(self, start, side=None):
+        """Sequential pins and output ports reached from the start nets within one cycle.
+
+        With side, a cell's output that its other inputs, unfolded, show to be
+        independent of the reached input is not followed.
+        """
         reached = set()
         seen = set(net for net in start if net not in self.value)
         stack = list(seen)
@@ -404,7 +539,8 @@ class Netlist:
                     outputs = self.output_nets(name)
                     analysis = self.functions.analyse(cell, self.constants_of(name))
                     targets = [outputs[output] for output, (bit, sensitive) in analysis.items()
-                               if bit is None and pin in sensitive and output in outputs]
+                               if bit is None and pin in sensitive and output in outputs
+                               and not (side and side.blocks(name, output, pin, seen))]
                 for target in targets:
                     if target not in seen and target not in self.value:
                         seen.add(target)
@@ -513,10 +649,12 @@ def main():
                           if cell in cells and cells[cell]["state"] in ("ff", "latch")
                           and "SI" not in directions[cell])
         unloaded_reached = {}
+        side = SideCheck(netlist)
         for name in unloaded:
             start = [net for _, net, direction in netlist.members(name) if direction == "OUTPUT"]
-            for key in netlist.cone(start):
+            for key in netlist.cone(start, side):
                 unloaded_reached.setdefault(key, set()).add(name)
+
     except NetlistError as error:
         sys.exit(f"mask_list: {error}")
 
@@ -534,6 +672,8 @@ def main():
         print(f"  reached among them: {count} {pin} pins")
     for pin, count in sorted(unloaded_macro_inputs.items()):
         print(f"  reached from them: {count} macro {pin} pins")
+    if side.cleared:
+        print(f"  paths closed by related inputs of the cells they pass: {side.cleared}")
 
     # Faults
     # Any other pin in these cones would take an unknown that the list does

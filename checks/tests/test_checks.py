@@ -131,6 +131,20 @@ class MaskList(Folder):
         self.assertIn("1 D, clock or asynchronous pins are reached from non-scan flops", result.stdout)
         self.assertFalse((self.folder / "mask_list.txt").exists())
 
+    def test_related_inputs_close_a_path(self):
+        result = self.mask(CAPTURE / "capture_related.v", constants=("scan_mode=1", "scan_en=0"))
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("paths closed by related inputs of the cells they pass: 1", result.stdout)
+        expected = [line for line in (CAPTURE / "mask_list.txt").read_text().splitlines()
+                    if not line.startswith("#")]
+        self.assertEqual(self.listed(), expected)
+
+    def test_unrelated_inputs_leave_a_path_open(self):
+        result = self.mask(CAPTURE / "capture_unrelated.v", constants=("scan_mode=1", "scan_en=0"))
+        self.assertFails(result, "data pin D of SDFHx1_ASAP7_75t_R g_bank[0].u_bank.rmw_valid$_DFF_P_ is reached"
+                         " from non-scan flop u_resets.u_engine_sync.stage[1]$_DFF_PP0_")
+        self.assertFalse((self.folder / "mask_list.txt").exists())
+
     def test_scan_mode_left_free(self):
         result = self.mask(CAPTURE / "capture_resets.v", constants=("scan_en=0",))
         self.assertFails(result, "2 D, clock or asynchronous pins are reached from non-scan flops")
