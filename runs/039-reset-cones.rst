@@ -88,6 +88,23 @@ than before and the clk end one pclk edge after it, both inside the 4 pclk
 cycles that ``presetn`` must stay low (specification, Reset sequence). The
 testbench's reset runs pass unchanged.
 
+Testbench
+---------
+
+The ``reset_apb`` run now writes a COMMIT of new thresholds with ``presetn``
+falling at nine offsets, from 25 ns before the write's setup edge to inside
+its access phase, and checks through CUR_THRESH that a write that ended OKAY
+took effect and any other did not. On the first mend above, with the clk end
+on its own ``presetn`` synchronizer, five offsets failed:
+
+.. code-block:: none
+
+   ERROR at 189220 ns: COMMIT of THRESH 00b17151 with presetn -15.0 ns from its setup edge ended OKAY, but CUR_THRESH reads 00c08040, not 00b17151
+   BENCH FAIL 5 errors in test reset_apb
+
+With ``apb_late_n`` all nine pass. A zero-delay simulation cannot show the
+torn load of the original fault, which the reset-cone check covers instead.
+
 Not checked
 -----------
 

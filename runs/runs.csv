@@ -68,3 +68,7 @@ run,date,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 038,2026-12-26,1d006c3 second clean checkout make released_defs,final,,,,,,,1.0 1.1 2.0 3.0 1.2 and 3.1 final DEFs rebuilt byte for byte; 33 min
 039,2026-12-26,7f049c0 and e92f48a make full_synth + make reset_cones,synthesis,,,,,,,reset cones: 525 register pins reached from an asynchronously asserted reset that does not reset them before the mend; RESET CONES PASS after it (clk end one pclk edge behind the APB side's synchronizer)
 040,2026-12-26,0a93397 python3 model/loop_study.py + bench on 7f049c0 and 0a93397 RTL,model and RTL bench,,,,,,,loop bound PERIOD +/- PERIOD/512: pull_in and relock lock only with it; 7 of 12 bench runs fail on the unbounded RTL; study of 9600 records: pull-in 0.19% up to 6 samples a UI and 0.05% at 11
+041,2026-12-26,e92f48a to 19aefe7 make full_final compact_final + signoff --only slack crossings,final,23.5,0,7.3,0,0,15567,repaired RTL laid out afresh at full size and on the compact outline; capture met at every enable pin as built so no capture ECO; compact shift hold +0.5 ps at pwdata[31] then +3.0 ps with the last fixes aiming at 10 ps; crossings refused a forked synchronizer stage and CI found presetn's synchronizer inputs unconstrained (both mended)
+042,2026-12-26,19aefe7 clean checkout make signoff --record,final 1.3,23.5,0,7.3,0,0,15567,SIGNOFF PASS 28 checks; own checks 7 of 8 (capture_sim_final refused the list on a reconvergent AO32) and hand-off failed; final DEF cfbe8658; 141 min for both releases
+042,2026-12-26,19aefe7 clean checkout make signoff --record,final 3.2,15.9,0,3.0,0,0,15520,SIGNOFF PASS 28 checks; own checks 7 of 8 (compact_capture_sim_final refused the list) and hand-off failed; final DEF 5e76f789
+043,2026-12-26,dde2359 on run 042's build make capture_sim_final capture_handoff compact_capture_sim_final compact_capture_handoff,final netlists of 1.3 and 3.2,,,,,,,mask lists 1152 flops each with one path closed by related inputs; capture simulations and both hand-offs pass
