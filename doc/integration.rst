@@ -11,11 +11,70 @@ east edge. Three vertical corridors of M7 stay open over the block for the
 chip's buses. The function, clocking and floorplan are given in the
 specification, and the ports and registers in the interface specification.
 
-Outside the sections on releases 1.2, 3.0, 2.0 and 1.1, every measured figure in these notes comes
-from run 012 at commit 4f0c607, the release run of release 1.0. It built the
-layout from a clean checkout and gave SIGNOFF PASS with the release bars in
-both modes at SS, TT and FF. Its layout equals that of runs 009 and 011 byte
-for byte.
+This tree builds releases 1.3 and 3.2, described in the next section.
+Outside that section and those on releases 1.2, 3.0, 2.0 and 1.1, every
+measured figure in these notes comes from run 012 at commit 4f0c607, the
+release run of release 1.0. It built the layout from a clean checkout and gave
+SIGNOFF PASS with the release bars in both modes at SS, TT and FF. Releases
+1.0 to 3.1 are built at commit 7f049c0.
+
+Releases 1.3 and 3.2
+--------------------
+
+Release 1.3 takes the place of 1.0 to 1.2 on their outline and pins, and
+release 3.2 that of 3.0 and 3.1 on theirs. Both are fresh layouts of the same
+RTL, which adds two repairs to 1.2's and 3.1's function, and both are timed in
+func, shift and capture. ``make capture_handoff`` and ``make
+compact_capture_handoff`` write their views into build/capture/handoff and
+build/compact_capture/handoff, with the constraints of the three modes and the
+test program's mask list.
+
+=================================  =======================================  =======================================
+Item                               Release 1.3                              Release 3.2
+=================================  =======================================  =======================================
+Die, core                          1.0's: 209.196 x 131.760 um, core        3.0's: 194.670 x 123.120 um, core
+                                   204.876 x 127.440 um                     190.350 x 118.800 um
+Pins, corridors, supply            1.0's                                    3.0's
+Placed cells                       82,261 with taps, trees and repair       81,795
+Scan                               15,232 scan flops in 16 chains: 11 of    the same lengths, stitched on its own
+                                   1,116 and 2 of 1,117 on clk, 167 on      placement
+                                   ``clk_div2``, 57 on ``clk_div4`` and
+                                   498 on pclk
+Timing models, GDS, netlist,       new layout                               new layout
+parasitics
+Mask list                          1,152 flops, its own positions           1,152 flops, its own positions
+=================================  =======================================  =======================================
+
+What the chip sees change against 1.2 and 3.1:
+
+- The loop's period is held within PERIOD/512 of the programmed PERIOD. A
+  record must lie within the pull-in range given in the specification (Phase
+  detector and loop filter) to lock.
+- ``presetn`` reaches the APB side through a synchronizer without a clear.
+  The APB registers take their reset at the third or fourth pclk edge after
+  the pin falls, not at once, and an access that ends before then is carried
+  out whole. ``pready`` stays low until two or three pclk edges after
+  ``presetn`` rises. The minimum lengths of both resets are unchanged.
+- Nine flops stay out of the chains, one more than before: the three reset
+  synchronizers' two stages, ``u_resets.apb_late_n`` and the two divider
+  flops. ``scan_mode`` presets the ``presetn`` synchronizers and
+  ``apb_late_n``, and holds every reset inactive in shift and capture as
+  before.
+- The mask lists differ from 1.2's and 3.1's in their positions, because the
+  chains were stitched on the new placements. For example
+  ``g_bank[6].u_bank.forward_data[44]$_DFFE_PP_`` is
+  ``10 23 1092 g_bank[6].u_bank.forward_data[44]$_DFFE_PP_ 6`` on 1.3 and
+  ``10 8 1107 g_bank[6].u_bank.forward_data[44]$_DFFE_PP_ 6`` on 3.2.
+
+Their figures come from run 042 at commit 19aefe7, which signed both off in
+all three modes at SS, TT and FF, and the README gives them against every
+target. The least setup slack lies in the phase loop (+23.5 ps on 1.3 and
++15.9 ps on 3.2 at SS), and the least hold slack at the APB data inputs at FF
+(+7.3 ps on 1.3, +3.0 ps on 3.2 in shift and capture). Capture setup is +3.26
+ns (1.3) and +3.22 ns (3.2) at SS. The static drop is 0.98% and 1.13% on VDD
+with 2.0 mW a macro, and the workload takes 33.0 and 32.9 mW at TT. The
+clock insertion at SS is 290.5 ps (1.3) and 280.4 ps (3.2) for clk, and the
+port registers sit within 9.3 ps of the mean clk arrival.
 
 Release 1.2
 -----------
@@ -505,10 +564,11 @@ follows the last flop of its chain and is timed at half a period of that
 chain's clock.
 
 Capture, with ``scan_mode`` at 1 and ``scan_en`` at 0, is constrained and
-signed off on releases 1.2 and 3.1 only. Releases 1.0, 1.1, 2.0 and 3.0 were
-not timed in capture. A stuck-at pattern runs as follows:
+signed off on releases 1.2, 3.1, 1.3 and 3.2. Releases 1.0, 1.1, 2.0 and 3.0
+were not timed in capture. A stuck-at pattern runs as follows:
 
-#. Load every chain with ``scan_en`` at 1 (1,133 shifts on 1.2, 1,117 on 3.1).
+#. Load every chain with ``scan_en`` at 1 (1,133 shifts on 1.2, 1,117 on 3.1,
+   1.3 and 3.2).
 #. Drop ``scan_en`` to 0 within 5 ns after the rising ``scan_clk`` edge of the
    last shift.
 #. Give one rising ``scan_clk`` edge, the capture.

@@ -1077,25 +1077,33 @@ cleared nor forwarded. One random pattern therefore shows only a few of them.
 The list is derived from the final netlist instead (checks/mask_list.py): every
 scan flop whose D input a macro output reaches through combinational logic
 within the capture cycle. That gives 1,152 flops, 96 in each bank (64 of
-``forward_data`` and 32 of ``rd_data``), on chains 9 to 12, in both 1.2 and
-3.1. The chains of 3.1 are stitched on 3.0's placement, so a flop's position
-differs between the two lists. The macros' write-data pins are reached as
+``forward_data`` and 32 of ``rd_data``), on chains 9 to 12, in 1.2, 3.1, 1.3
+and 3.2. Each layout's chains are stitched on its own placement, so a flop's
+position differs between the lists. The macros' write-data pins are reached as
 well, but no capture observes them. The tester masks every listed flop in
 every pattern.
 
 The macros are not the only unknowns. A tester powers the block up and scans
-without a functional reset, so the eight flops that no chain loads are
+without a functional reset, so the nine flops that no chain loads are
 unknown too: the two stages of each reset synchronizer
 (``u_resets.u_engine_sync``, ``u_resets.u_apb_sync`` and
-``u_resets.u_apb_clk_sync``) and the divider's ``u_clocks.phase[0]`` and
-``phase[1]``. In capture ``scan_mode`` holds them off, since
+``u_resets.u_apb_clk_sync``), ``u_resets.apb_late_n`` between the last two,
+and the divider's ``u_clocks.phase[0]`` and ``phase[1]``. (1.2 and 3.1 had
+eight, without ``apb_late_n``.) In capture ``scan_mode`` holds them off, since
 each synchronizer's output is ORed with it and the divided-clock muxes select
 ``scan_clk``. The derivation therefore applies capture's constants,
 ``scan_mode`` at 1 and ``scan_en`` at 0, through every cell by its function
 in the kit's Liberty views, and traces from the unloaded flops as well as
 from the macros. A D, clock or asynchronous pin reached from an unloaded flop
 would be a fault of the test design, not a list entry, and the script then
-writes no list. None is reached in 1.2 or 3.1. Without the constant on
+writes no list. Synthesis and repair can merge the OR with ``scan_mode`` into
+later cells, where a repair buffer copies one of a cell's inputs onto another
+(an AO32 in 1.3 and 3.2). A cell's own function then lets the reached input
+through for some values of its other inputs that the netlist can never
+give. On the trace from an unloaded flop, the script therefore unfolds a
+reached cell's other inputs three cells back to free nets, and stops at the
+cell when its output is independent of the reached input for every value of
+those nets. None is reached in 1.2, 3.1, 1.3 or 3.2. Without the constant on
 ``scan_mode`` the same trace reaches 3,511 D pins of synchronously reset
 registers, 140 clock pins behind the divided-clock muxes, the 13 gate
 enables and the divider resets (run 036). The list's header names the

@@ -1,6 +1,81 @@
 Vistula-CDR release notes
 =========================
 
+Releases 1.3 and 3.2
+--------------------
+
+Releases 1.3 and 3.2 carry two repairs of the RTL that every earlier release
+shares, and are fresh layouts of it: 1.3 on release 1.0's outline and pins
+(the full-size part, in place of 1.0 to 1.2) and 3.2 on release 3.0's (the
+compact part, in place of 3.0 and 3.1). Both are timed and signed off in func,
+shift and capture, with the function, ports, registers, clocks and targets of
+releases 1.2 and 3.1 otherwise unchanged. Release 2.0, the speed grade, has
+no repaired release.
+
+The loop filter bounds the loop's period T to PERIOD ± PERIOD/512 (and to
+[4, 16) as before). Without the bound, the integral path could carry T out of
+the pull-in range while the phase error sat near half a UI, and the loop then
+never locked, or never locked again after a phase step or a burst of noise.
+With it, every acquisition record of the loop study locked at up to 0.14%
+from PERIOD up to 8 samples a UI, and every step and burst record relocked
+there. The specification (Phase detector and loop filter) gives the pull-in
+range, lock and relock times for PERIOD from 4 to 15.5 samples a UI, and the
+two kinds of record that still lock late or not at all. Three committed
+records change their expected outputs with the bound and are read from new
+``*_bounded`` folders.
+
+The copies of ``presetn`` and of the engine reset that gate the loads of
+registers they do not reset now act on clock edges only. ``presetn`` passes a
+two-flop synchronizer without a clear on pclk, the clk end of the handshakes
+takes that reset one pclk edge later, and the engine reset reaches the clk end
+through ``engine_hold``. A ``presetn`` falling inside a clk cycle can no
+longer load part of a new configuration, or set ``bank_reading`` without a
+bank request and hold ``pready`` low for good, and a command that the APB side
+answers before its own reset is carried out whole. The APB side enters reset
+at the third or fourth pclk edge after ``presetn`` falls rather than at once.
+The project's reset-cone check (run 039) finds every register that an
+asynchronously asserted reset reaches and does not reset. It found 525 such
+register pins before the change and none after.
+
+On both layouts capture met hold at every scan enable pin as built, so no
+capture ECO follows them.
+
+Both releases were built from commit 19aefe7 by one ``make signoff
+SIGNOFF_ARGS=--record`` from a clean checkout with an empty build folder (run
+042, 141 min), which gave SIGNOFF PASS for both configurations (28 checks
+each) and wrote their figures to runs/signoff.csv. Every own check passed but
+the capture simulation, whose mask-list derivation refused both lists on a
+reconvergent cell, and with it the hand-offs. At commit dde2359, which mends
+the derivation, the capture simulations and both hand-offs passed on the same
+build (run 043). The release bars (``--release``) were not run. Against
+releases 1.2 and 3.1, with 1.3's and 3.2's figures from run 042:
+
+=====================================  ==============  ==============  ==============  ==============
+Figure                                 Release 1.2     Release 1.3     Release 3.1     Release 3.2
+=====================================  ==============  ==============  ==============  ==============
+func setup SS                          +24.4 ps        +23.5 ps        +17.6 ps        +15.9 ps
+func hold FF                           +4.0 ps         +7.4 ps         +7.7 ps         +8.7 ps
+shift hold FF                          +6.1 ps         +7.3 ps         +7.0 ps         +3.0 ps
+Capture setup, SS / FF                 +3.34 / +4.06   +3.26 / +3.99   +3.13 / +3.93   +3.22 / +3.97
+                                       ns              ns              ns              ns
+Capture hold, SS / FF                  +21.2 / +6.1    +22.5 / +7.3    +25.7 / +7.0    +25.5 / +3.0
+                                       ps              ps              ps              ps
+Placed cells                           80,624          82,261          81,920          81,795
+Static drop, VDD                       0.98%           0.98%           1.14%           1.13%
+Power on the workload, TT              33.1 mW         33.0 mW         33.1 mW         32.9 mW
+Cells added by a capture ECO           4               none            3               none
+Mask list                              1,152 flops     1,152 flops     1,152 flops     1,152 flops
+=====================================  ==============  ==============  ==============  ==============
+
+Known limitations added by 1.3 and 3.2:
+
+* Records whose transitions last about half a UI, and records at 8 samples a
+  UI and more near the edge of the pull-in range, can lock late or not at
+  all (specification, Phase detector and loop filter).
+* The APB data inputs hold the least hold margin in shift at FF on the
+  compact part (+3.0 ps in the trial of run 041).
+* The reset-cone check follows one combinational stage from each source.
+
 Release 3.1
 -----------
 
