@@ -202,7 +202,9 @@ supplies, floorplan and scan targets, with the compact core, start bound and
 pin spacing), `signoff run --early` with release 3.2's configuration on the
 placed DEF, the equivalence of the placed netlist with the RTL and the reset
 cones of the placed netlist. The bad-input tests of the project's own checks
-run as well. `.ci/run` installs what it needs and calls it, and with an empty HOME it took 16 min on a clean checkout of commit dde2359, beside a sign-off run.
+run as well. `.ci/run` installs what it needs and calls it. With an empty
+HOME it took 16 min on a clean checkout of commit dde2359, beside a sign-off
+run, and 17 min alone on one of commit 551c39f.
 
 `make signoff` builds both layouts from a clean checkout to GDS, runs the
 sign-off command on signoff/vistula_cdr_capture.toml (release 1.3) and
