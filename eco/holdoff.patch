@@ -536,17 +536,17 @@ diff -ruN orig/tb/vistula_cdr_tb.sv new/tb/vistula_cdr_tb.sv
 +    wait_status(ST_READY, ST_READY, "ENGINE_READY after presetn");
 +
 +    // random record at full rate and under the latency stalls
-+    holdoff_play("holdoff_random_bounded", FULL, FULL, 1, 1'b0, "holdoff_random_bounded at full rate");
++    holdoff_play("holdoff_random", FULL, FULL, 1, 1'b0, "holdoff_random at full rate");
 +    $display("holdoff: HOLDOFF %0d in a record of %0d words, %0d hits binned", case_holdoff(), meta[0], meta[3]);
 +    if (case_holdoff() == 0 || case_holdoff() >= meta[0]) begin
-+      fail($sformatf("case holdoff_random_bounded holds off %0d of its %0d words, not a part of the record",
++      fail($sformatf("case holdoff_random holds off %0d of its %0d words, not a part of the record",
 +                     case_holdoff(), meta[0]));
 +    end
-+    holdoff_play("holdoff_random_bounded", HALF, FULL, 1, 1'b1, "holdoff_random_bounded, input stalls");
-+    holdoff_play("holdoff_random_bounded", FULL, QUARTER, 1, 1'b0, "holdoff_random_bounded, output stalls");
++    holdoff_play("holdoff_random", HALF, FULL, 1, 1'b1, "holdoff_random, input stalls");
++    holdoff_play("holdoff_random", FULL, QUARTER, 1, 1'b0, "holdoff_random, output stalls");
 +
 +    // START as soon as CLEAR is taken, with the last record's hits still in the banks
-+    load_case("holdoff_random_bounded");
++    load_case("holdoff_random");
 +    program_case(1'b0);
 +    arm_streams(FULL, FULL);
 +    clear_expected();
@@ -560,9 +560,9 @@ diff -ruN orig/tb/vistula_cdr_tb.sv new/tb/vistula_cdr_tb.sv
 +    if (!overlapped) begin
 +      fail("START right after CLEAR: the clear had ended before START was written");
 +    end
-+    end_record("holdoff_random_bounded started right after CLEAR");
-+    show_pace("holdoff_random_bounded started right after CLEAR");
-+    balance("holdoff_random_bounded started right after CLEAR");
++    end_record("holdoff_random started right after CLEAR");
++    show_pace("holdoff_random started right after CLEAR");
++    balance("holdoff_random started right after CLEAR");
 +
 +    // transition carried into the first binned word
 +    holdoff_play("holdoff_carry", FULL, FULL, 1, 1'b0, "holdoff_carry");
@@ -572,7 +572,7 @@ diff -ruN orig/tb/vistula_cdr_tb.sv new/tb/vistula_cdr_tb.sv
 +    // runs. The other fields are written again as they were at START, so the
 +    // COMMIT changes nothing in the record.
 +    clear_histograms();
-+    load_case("holdoff_random_bounded");
++    load_case("holdoff_random");
 +    program_case(1'b0);
 +    held_word = int'(case_holdoff() / 2);
 +    arm_streams(FULL, FULL);
@@ -587,8 +587,8 @@ diff -ruN orig/tb/vistula_cdr_tb.sv new/tb/vistula_cdr_tb.sv
 +    apb_write(A_HOLDOFF, HOLDOFF_FAR);
 +    command(CMD_COMMIT);
 +    smp_limit = MAX_WORDS;
-+    end_record($sformatf("holdoff_random_bounded with presetn and HOLDOFF written at word %0d", held_word));
-+    balance($sformatf("holdoff_random_bounded with presetn and HOLDOFF written at word %0d", held_word));
++    end_record($sformatf("holdoff_random with presetn and HOLDOFF written at word %0d", held_word));
++    balance($sformatf("holdoff_random with presetn and HOLDOFF written at word %0d", held_word));
 +
 +    // The next START takes the written value, so the same words bin nothing.
 +    // The beats, NOCROSS and the loop stay those of the model.
@@ -603,14 +603,14 @@ diff -ruN orig/tb/vistula_cdr_tb.sv new/tb/vistula_cdr_tb.sv
 +    expect_read(A_HOLDOFF, HOLDOFF_FAR, "HOLDOFF before the next START");
 +    arm_streams(FULL, FULL);
 +    start_record();
-+    end_record($sformatf("holdoff_random_bounded again with HOLDOFF %h", HOLDOFF_FAR));
++    end_record($sformatf("holdoff_random again with HOLDOFF %h", HOLDOFF_FAR));
 +
 +    // HOLDOFF at the record length and beyond it
 +    holdoff_record("holdoff_beyond", FULL, FULL, 1, 1'b0, "holdoff_beyond");
 +    expect_empty_case();
 +    holdoff_record("holdoff_beyond_max", FULL, FULL, 1, 1'b0, "holdoff_beyond_max");
 +    expect_empty_case();
-+    balance($sformatf("holdoff_random_bounded with HOLDOFF %h, holdoff_beyond and holdoff_beyond_max", HOLDOFF_FAR));
++    balance($sformatf("holdoff_random with HOLDOFF %h, holdoff_beyond and holdoff_beyond_max", HOLDOFF_FAR));
 +  endtask
 +
    // Check after a COMMIT that moved the window below every TIE. No bin or

@@ -12,6 +12,10 @@ PERIOD_MAX = 16 * ONE - 1
 CORRECTION_LIMIT = ONE // 2
 # The integral path stays within PERIOD/512 of the start period.
 BOUND_SHIFT = 9
+# After CALM_PAIRS updates in a row whose pair sum is at most CALM_ERROR for each
+# instant of the pair, the integral path takes one more bit of shift.
+CALM_PAIRS = 512
+CALM_ERROR = 1024
 LEVEL_MAX = 16320
 COUNT_MAX = (1 << 32) - 1
 
@@ -165,9 +169,11 @@ class Engine:
         span = self.period >> BOUND_SHIFT
         self.period_lower = max(self.period - span, PERIOD_MIN)
         self.period_upper = min(self.period + span, PERIOD_MAX)
+        self.calm = 0
         self.position = 0
         self.pending = {}
         self.pair_error = 0
+        self.pair_instants = 0
 
         self.levels = [64 * level for level in config.levels]
         self.start_levels = tuple(self.levels)
@@ -296,12 +302,17 @@ class Engine:
         # loop filter, once a pair
         if w % 2 == 0:
             self.pair_error = word_error
+            self.pair_instants = count
         else:
             pair = w // 2
             pair_error = signed(self.pair_error + word_error, 22)
             if config.loop_en:
+                if abs(pair_error) > CALM_ERROR * (self.pair_instants + count):
+                    self.calm = 0
+                shift = config.ki + (self.calm >= CALM_PAIRS)
+                self.calm = min(self.calm + 1, CALM_PAIRS)
                 correction = clamp(pair_error >> config.kp, -CORRECTION_LIMIT, CORRECTION_LIMIT)
-                self.loop_period = clamp(self.loop_period + (pair_error >> config.ki), self.period_lower, self.period_upper)
+                self.loop_period = clamp(self.loop_period + (pair_error >> shift), self.period_lower, self.period_upper)
             else:
                 correction = 0
             self.pending[2 * pair + LOOP_WORDS] = (correction, self.loop_period)

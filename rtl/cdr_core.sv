@@ -90,6 +90,7 @@ module cdr_core (
   logic [S-1:0][3:0]      bank_3;
   logic [S-1:0][1:0]      select_3;
   logic signed [19:0]     word_sum;
+  logic [2:0]             word_instants_3;
   logic [S-1:0]           slot_hit_valid;
   logic [S-1:0][3:0]      slot_hit_bank;
   logic [S-1:0][12:0]     slot_hit_tie;
@@ -145,12 +146,20 @@ module cdr_core (
     .slip_1             (slip_1)
   );
 
+  // The valid instants of a word are a prefix of its slots.
+  always_comb begin
+    word_instants_3 = '0;
+    for (int k = 0; k < S; k++)
+      word_instants_3 = word_instants_3 + 3'(instant_valid_3[k]);
+  end
+
   cdr_loop u_loop (
     .gclk            (gclk),
     .clk_div2        (clk_div2),
     .core_rst        (core_rst),
     .word_sum        (word_sum),
     .word_sum_valid  (word_valid_stage[3]),
+    .word_instants   (word_instants_3),
     .kp              (kp),
     .ki              (ki),
     .loop_en         (loop_en),

@@ -7,13 +7,17 @@
 // next period plus the correction, so that the phase accumulator can prepare its
 // operands for the word that takes the correction with two-operand sums only.
 // The integral path is held to PERIOD +/- PERIOD/512 (and to [4, 16)), because
-// outside that range the detector cannot pull the loop back into lock.
+// outside that range the detector cannot pull the loop back into lock. After 512
+// updates in a row whose pair sum stays within 1024 for each instant of the pair,
+// the integral path takes one more bit of shift (the tracking gear), so that T
+// no longer swings across the flat tops of symbols with short ramps.
 module cdr_loop (
   input  logic                 gclk,
   input  logic                 clk_div2,
   input  logic                 core_rst,
   input  logic signed [19:0]   word_sum,
   input  logic                 word_sum_valid,
+  input  logic [2:0]           word_instants,
   input  logic [4:0]           kp,
   input  logic [4:0]           ki,
   input  logic                 loop_en,
@@ -27,6 +31,7 @@ module cdr_loop (
   localparam logic [19:0] PERIOD_MIN = 20'h4_0000;
   localparam logic [19:0] PERIOD_MAX = 20'hF_FFFF;
   localparam int unsigned BOUND_SHIFT = 9;
+  localparam logic [9:0] CALM_PAIRS = 10'd512;
   localparam logic signed [16:0] CORRECTION_MAX = 17'sh0_8000;
   localparam logic signed [16:0] CORRECTION_MIN = -17'sh0_8000;
 
@@ -64,6 +69,14 @@ module cdr_loop (
   logic [19:0]        period_upper;
   logic signed [21:0] lower_gap;
   logic signed [21:0] upper_gap;
+  logic [2:0]         first_instants;
+  logic [3:0]         pair_instants;
+  logic signed [21:0] calm_limit;
+  logic               pair_large;
+  logic               step_large;
+  logic [9:0]         calm_count;
+  logic               calm_after;
+  logic               tracking;
 
   // The even word of a pair enters the sum stage at a clk_div2 edge and the odd
   // word one edge later. Every register read at a clk_div2 edge is loaded only
@@ -87,10 +100,14 @@ module cdr_loop (
 
   // pair sum
   always_ff @(posedge gclk) begin
-    if (!pair_second)
+    if (!pair_second) begin
       first_sum <= word_sum;
-    if (pair_second)
+      first_instants <= word_instants;
+    end
+    if (pair_second) begin
       pair_total <= {{2{first_sum[19]}}, first_sum} + {{2{word_sum[19]}}, word_sum};
+      pair_instants <= {1'b0, first_instants} + {1'b0, word_instants};
+    end
     if (core_rst) begin
       first_valid <= 1'b0;
       pair_total_valid <= 1'b0;
@@ -115,8 +132,25 @@ module cdr_loop (
       correction_clamped = CORRECTION_MAX;
   end
 
+  // Tracking gear. The shift for this pair follows the calm count as it stands
+  // after the update that is applied at the same clk_div2 edge.
+  assign calm_limit = {8'd0, pair_instants, 10'd0};
+  assign pair_large = (pair_total > calm_limit) | (pair_total < -calm_limit);
+  assign calm_after = update ? (!step_large & (calm_count >= CALM_PAIRS - 10'd1)) : (calm_count == CALM_PAIRS);
+  assign tracking = calm_after & !pair_large;
+
   always_ff @(posedge clk_div2) begin
-    integral_step <= integral;
+    if (core_rst)
+      calm_count <= '0;
+    else if (update && step_large)
+      calm_count <= 10'd1;
+    else if (update && calm_count != CALM_PAIRS)
+      calm_count <= calm_count + 10'd1;
+  end
+
+  always_ff @(posedge clk_div2) begin
+    integral_step <= tracking ? integral >>> 1 : integral;
+    step_large <= pair_large;
     correction_step <= correction_clamped;
     if (core_rst)
       pair_valid <= 1'b0;

@@ -307,6 +307,7 @@ module vistula_cdr_tb;
   logic [63:0] edg_data_seen;
   int          edg_quiet;
   longint      beat_cycle [MAX_WORDS];
+  logic [63:0] beat_seen [MAX_WORDS];
   logic [3:0]  beat_slots [MAX_WORDS];
 
   // One stall decision: 1 offers a word or takes a beat in the coming cycle
@@ -416,6 +417,7 @@ module vistula_cdr_tb;
       if (beat_next < MAX_WORDS) begin
         beat_cycle[beat_next] = cycle;
         beat_slots[beat_next] = edg_data_seen[63:60];
+        beat_seen[beat_next] = edg_data_seen;
       end
       beat_next = beat_next + 1;
     end
@@ -1173,7 +1175,7 @@ module vistula_cdr_tb;
     longint      first;
     longint      slots;
     real         rate;
-    play_case("random_t4_bounded", FULL, FULL, 1'b0);
+    play_case("random_t4", FULL, FULL, 1'b0);
     first = beat_cycle[0];
     slots = 0;
     for (int i = 0; i < beat_next && i < MAX_WORDS; i++) begin
@@ -1188,7 +1190,7 @@ module vistula_cdr_tb;
     if (rate < 3.9) begin
       fail($sformatf("%.4f UI a cycle at full rate, below 3.9", rate));
     end
-    readout("random_t4_bounded");
+    readout("random_t4");
   endtask
 
   // One word repeated at T = 4.0 with the loop off, so the instants sit on
@@ -1264,7 +1266,7 @@ module vistula_cdr_tb;
     logic [31:0] stops_before;
     int          gaps;
     start = cycle;
-    play_case("random_t4_bounded", RANDOM, RANDOM, seed[0]);
+    play_case("random_t4", RANDOM, RANDOM, seed[0]);
     apb_read(A_QSTALL, stops);
     $display("stalls: %0d cycles for %0d words, %0d queue stop cycles", cycle - start, smp_total, stops);
 
@@ -1272,7 +1274,7 @@ module vistula_cdr_tb;
     play_case("level_pairs", FULL, FULL, 1'b0);
     apb_read(A_QSTALL, stops);
     $display("stalls: level_pairs brings the queue stop cycles to %0d", stops);
-    readout("random_t4_bounded with stalls, then level_pairs");
+    readout("random_t4 with stalls, then level_pairs");
 
     // Two hits a word in two macro words to every bank in turn, at full rate.
     // One of each word's hits meets the tail that the word before left, with
@@ -1305,7 +1307,7 @@ module vistula_cdr_tb;
         end
       end
     end
-    readout("random_t4_bounded with stalls, level_pairs and merge");
+    readout("random_t4 with stalls, level_pairs and merge");
   endtask
 
   task automatic test_reset_engine();
@@ -1346,8 +1348,8 @@ module vistula_cdr_tb;
     after_engine_reset(hot, "rst_n in traffic");
     check_registers("registers after rst_n");
 
-    // random_t4_bounded, input starved and edge stream stopped, so the core's gates are closed
-    load_case("random_t4_bounded");
+    // random_t4, input starved and edge stream stopped, so the core's gates are closed
+    load_case("random_t4");
     program_case(1'b0);
     arm_streams(FULL, FULL);
     stop_word = 100 + int'(next_random(main_random) % 200);
@@ -1436,7 +1438,7 @@ module vistula_cdr_tb;
     bit          err;
     bit          aborted;
 
-    load_case("random_t4_bounded");
+    load_case("random_t4");
     program_case(1'b0);
     arm_streams(LIGHT, LIGHT);
     start_record();
@@ -1472,8 +1474,8 @@ module vistula_cdr_tb;
     check_registers("registers after presetn");
     wait_status(ST_READY, ST_READY, "ENGINE_READY after presetn");
     $display("reset_apb: presetn at word %0d, record goes on", stop_word);
-    end_record("random_t4_bounded through presetn");
-    readout("random_t4_bounded through presetn");
+    end_record("random_t4 through presetn");
+    readout("random_t4 through presetn");
 
     // COMMIT cut by presetn, in an unbounded record of the same words. The
     // new thresholds change the decisions, so the beats are not compared.
@@ -1548,7 +1550,7 @@ module vistula_cdr_tb;
     realtime     begun;
 
     // both resets together at their minimum lengths, in traffic
-    load_case("random_t4_bounded");
+    load_case("random_t4");
     program_case(1'b0);
     arm_streams(RANDOM, RANDOM);
     start_record();
@@ -1909,10 +1911,10 @@ module vistula_cdr_tb;
     int     first;
     int     used;
     longint latency;
-    play_case("offset_step_bounded", FULL, FULL, 1'b0);
+    play_case("offset_step", FULL, FULL, 1'b0);
     pair = int'(meta[6]);
     if (meta[6] == 32'hFFFF_FFFF || 2 * pair + 9 >= smp_total) begin
-      abort("offset_step_bounded: meta.hex names no loop update moved by the step");
+      abort("offset_step: meta.hex names no loop update moved by the step");
     end
     first = 2 * pair;
     used = 2 * pair + 9;
@@ -1924,8 +1926,8 @@ module vistula_cdr_tb;
     if (latency > 10) begin
       fail($sformatf("loop latency %0d clk cycles, above 10", latency));
     end
-    check_period_bound("offset_step_bounded");
-    readout("offset_step_bounded");
+    check_period_bound("offset_step");
+    readout("offset_step");
 
     // acquisition at PERIOD, and a relock after a step of 0.37 UI
     play_case("pull_in", FULL, FULL, 1'b0);
@@ -1933,7 +1935,100 @@ module vistula_cdr_tb;
     play_case("relock", FULL, FULL, 1'b0);
     $display("phase_step: relock steps at word %0d and moves pair %0d first", meta[7], meta[6]);
     check_period_bound("relock");
-    readout("offset_step_bounded, pull_in and relock");
+    readout("offset_step, pull_in and relock");
+    test_tracking();
+  endtask
+
+  // Decision at every instant that the beats report from the lock word on,
+  // formed from the samples as the specification defines it, against the symbol
+  // that the waveform holds there (symbols.hex of the case).
+  logic [31:0] truth_mem [MAX_WORDS * 5];
+
+  function automatic int sample_at(input int word, input int index);
+    logic [127:0] data;
+    if (index < 0) begin
+      data = word_mem[word - 1];
+      return int'(data[8 * (index + 16) +: 8]);
+    end
+    data = word_mem[word];
+    return int'(data[8 * index +: 8]);
+  endfunction
+
+  task automatic check_decisions(input string name);
+    logic [31:0] thresh;
+    longint      centre;
+    longint      ui;
+    longint      time16;
+    int          lock;
+    int          word;
+    int          p6;
+    int          index;
+    int          fraction;
+    int          y;
+    int          decision;
+    int          symbol;
+    int          checked;
+    int          wrong;
+    need_file({"tests/cases/", name, "/symbols.hex"});
+    for (int i = 0; i < 3; i++) begin
+      truth_mem[i] = 32'hFFFF_FFFF;
+    end
+    $readmemh({"tests/cases/", name, "/symbols.hex"}, truth_mem);
+    if (truth_mem[0] == 32'hFFFF_FFFF || truth_mem[2] == 32'hFFFF_FFFF) begin
+      abort({"case ", name, ": symbols.hex is incomplete"});
+    end
+    lock = int'(truth_mem[0]);
+    centre = longint'($signed(truth_mem[1]));
+    ui = longint'(truth_mem[2]);
+    thresh = cfg_reset[2];
+    checked = 0;
+    wrong = 0;
+    for (int b = 0; b < beat_next && b < MAX_WORDS; b++) begin
+      word = int'(beat_seen[b][59:44]);
+      if (word < lock) begin
+        continue;
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (!beat_seen[b][60 + k]) begin
+          continue;
+        end
+        p6 = int'($signed(beat_seen[b][11 * k +: 11]));
+        index = p6 >>> 6;
+        fraction = p6 & 63;
+        y = 64 * sample_at(word, index) + fraction * (sample_at(word, index + 1) - sample_at(word, index));
+        decision = 0;
+        for (int j = 0; j < 3; j++) begin
+          if (y >= 64 * int'(thresh[8 * j +: 8])) begin
+            decision = decision + 1;
+          end
+        end
+        time16 = longint'(word) * 16 * 65536 + longint'(p6) * 1024;
+        index = int'((time16 - centre + ui / 2) / ui);
+        if (time16 - centre + ui / 2 < 0 || 3 + index >= MAX_WORDS * 5) begin
+          abort($sformatf("%s: instant at word %0d slot %0d lies outside symbols.hex", name, word, k));
+        end
+        symbol = int'(truth_mem[3 + index]);
+        checked = checked + 1;
+        if (decision != symbol) begin
+          wrong = wrong + 1;
+          if (wrong <= 5) begin
+            fail($sformatf("%s: word %0d slot %0d at %0.3f samples decides %0d where the waveform holds %0d",
+                           name, word, k, real'(p6) / 64.0, decision, symbol));
+          end
+        end
+      end
+    end
+    $display("%s: %0d instants from word %0d on, %0d decided wrong", name, checked, lock, wrong);
+    if (checked < 3 * (int'(meta[0]) - lock)) begin
+      fail($sformatf("%s: only %0d instants checked", name, checked));
+    end
+  endtask
+
+  task automatic test_tracking();
+    play_case("short_ramps", FULL, FULL, 1'b0);
+    check_period_bound("short_ramps");
+    check_decisions("short_ramps");
+    readout("short_ramps");
   endtask
 
   task automatic test_misc();
@@ -2100,7 +2195,7 @@ module vistula_cdr_tb;
     command(CMD_CLEAR);
     wait_engine_ready();
     clear_expected();
-    load_case("random_t4_bounded");
+    load_case("random_t4");
     program_case(1'b0);
     arm_streams(FULL, FULL);
     smp_limit = COMMIT_WORD;
@@ -2112,7 +2207,7 @@ module vistula_cdr_tb;
     apb_write(A_WIN_HI, 32'h0000_F000);
     command(CMD_COMMIT);
     smp_limit = MAX_WORDS;
-    end_record($sformatf("random_t4_bounded with a COMMIT at word %0d", COMMIT_WORD));
+    end_record($sformatf("random_t4 with a COMMIT at word %0d", COMMIT_WORD));
     read_histograms();
     check_moved("COMMIT in a record", longint'(meta[3]) - longint'(data));
   endtask
@@ -2206,6 +2301,7 @@ module vistula_cdr_tb;
       "alt03": test_alt03();
       "adapt": test_adapt();
       "phase_step": test_phase_step();
+      "tracking": test_tracking();
       "t4_cross": begin
         play_case("t4_cross", FULL, FULL, 1'b0);
         readout("t4_cross");

@@ -33,6 +33,7 @@ LEVEL_PAIRS = ((0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3))
 
 PULL_IN_PERIOD = 0x4B388
 RELOCK_PERIOD = 0x4A0E8
+SHORT_RAMPS_PERIOD = 0x40083
 
 
 @dataclass
@@ -160,11 +161,11 @@ def first_moved_update(case, result):
 
 
 CASES = [
-    Case("random_t4_bounded", 1001, 101, Waveform(ui=4.0, start=0.5)),
+    Case("random_t4", 1001, 101, Waveform(ui=4.0, start=0.5)),
 
     # A 0.1% offset from PERIOD = 4.0, inside the loop's pull-in range, and a phase step of 1.5
     # samples once the loop has locked.
-    Case("offset_step_bounded", 1200, 300, Waveform(ui=4.004, start=0.5, step_word=400, step=1.5)),
+    Case("offset_step", 1200, 300, Waveform(ui=4.004, start=0.5, step_word=400, step=1.5)),
 
     # Acquisition at PERIOD equal to the UI, with raised-cosine ramps 0.84 UI long, the first
     # boundary at sample 4.99 and 1 LSB of noise. Without the bound on the integral path T runs
@@ -179,6 +180,15 @@ CASES = [
                                        start=1.91 - RELOCK_PERIOD / model.ONE * 1.001 / 2, jitter=0.0,
                                        shape="cosine", ramp=0.60, noise=1.0, step_word=1200, step=1.73),
          {"period": RELOCK_PERIOD}),
+
+    # PERIOD equal to the UI, 0.05% above the floor of 4.0, with raised-cosine ramps 0.53 UI long.
+    # The instants sit on flat symbol tops where the detector sees little of the phase. Without
+    # the tracking gear T swings between its bounds, and from word 2075 on some instants land
+    # 0.32 UI from the symbol centre and decide wrong.
+    Case("short_ramps", 4096, 106, Waveform(ui=SHORT_RAMPS_PERIOD / model.ONE,
+                                            start=14.62 - SHORT_RAMPS_PERIOD / model.ONE / 2, jitter=0.0,
+                                            shape="cosine", ramp=0.53, noise=1.0),
+         {"period": SHORT_RAMPS_PERIOD}),
 
     # One slow wander of 4.6 samples peak to peak takes P below -5 once (a slip) and across -1
     # both ways.
@@ -228,7 +238,7 @@ CASES = [
     # The record starts two samples off the symbol centres, and the words held off are those in
     # which the loop settles, with hits outside the narrow window on both sides. The two types that
     # are never crossed show that NOCROSS still counts in the held-off words.
-    Case("holdoff_random_bounded", 300, 120, Waveform(ui=4.4, start=2.0),
+    Case("holdoff_random", 300, 120, Waveform(ui=4.4, start=2.0),
          {"period": round(4.4 * model.ONE), "xtable": XTABLE_MISSED, "win_lo": -128, "win_hi": 128,
           "bin_shift": 0, "holdoff": 64}),
 
@@ -278,6 +288,31 @@ def boundary_note(case, result):
             f"bank {bank} ({a}>{b}) TIE {tie} bin {kind}, after {len(earlier)} held off in word {holdoff - 1}")
 
 
+def symbol_truth(case, result):
+    # The symbol that the waveform holds at each instant, and the first word after which every
+    # instant decides it. Instants before the first symbol centre are not judged.
+    wave = case.waveform
+    count = int(16 * case.words / wave.ui) + 8
+    rng = np.random.RandomState(case.seed)
+    symbols = rng.randint(0, 4, count)
+    centres = symbol_centres(wave, count, np.zeros(count))
+    lock = 0
+    for trace in result.trace:
+        for p6, _, d in trace["slots"]:
+            index = int(np.rint((16 * trace["word"] + p6 / 64 - centres[0]) / wave.ui))
+            if index < 0 or symbols[index] != d:
+                lock = trace["word"] + 1
+    return lock, centres[0], symbols
+
+
+def write_truth(case, result, folder):
+    lock, first_centre, symbols = symbol_truth(case, result)
+    assert lock <= 1024, f"{case.name}: the loop locks at word {lock}"
+    values = [lock, round(first_centre * model.ONE) & 0xFFFFFFFF, case.config["period"]] + [int(s) for s in symbols]
+    notes = ["lock word, centre of the first symbol and UI in 2^-16 samples, then one symbol a UI"]
+    write_hex(folder / "symbols.hex", values, 8, notes)
+
+
 def write_hex(path, values, digits, notes=()):
     lines = [HEADER] + [f"// {note}" for note in notes] + [format(value, f"0{digits}x") for value in values]
     path.write_text("\n".join(lines) + "\n")
@@ -314,6 +349,8 @@ def write_case(case, folder):
     write_hex(folder / "beats.hex", result.beats, 16)
     write_hex(folder / "bins.hex", [count for bank in result.banks for count in bank.bins], 8)
     write_hex(folder / "counters.hex", [count for bank in result.banks for count in (bank.below, bank.above)], 8)
+    if case.name == "short_ramps":
+        write_truth(case, result, folder)
     return meta
 
 

@@ -66,6 +66,7 @@ def committed(name):
         "beats": read_hex(folder / "beats.hex"),
         "bins": read_hex(folder / "bins.hex"),
         "counters": read_hex(folder / "counters.hex"),
+        "symbols": read_hex(folder / "symbols.hex") if (folder / "symbols.hex").exists() else [],
     }
 
 
@@ -220,7 +221,7 @@ def test_bin_saturates():
 # loop and adaptation delays
 
 def test_loop_correction_lands_on_word_nine():
-    config, _, result = built("random_t4_bounded")
+    config, _, result = built("random_t4")
     period = config.period
     for w in range(LOOP_DELAY):
         trace = result.trace[w]
@@ -242,13 +243,12 @@ def test_level_update_lands_on_word_twelve():
     assert result.trace[ADAPT_DELAY]["thresholds"] != start
 
 
-# bound on the loop period
+# bound on the loop period and tracking gear
 
-LOCKED = ["random_t4", "offset_step", "holdoff_random"]
 LOCK_WORDS = 500
 
-# Two records that lose lock without the bound. PERIOD equals the UI in the first, and the
-# second, with the UI 0.1% above PERIOD, steps 1.73 samples (0.37 UI) later at word 4,500.
+# An acquisition with PERIOD equal to the UI, and a record with the UI 0.1% above PERIOD that
+# steps 1.73 samples (0.37 UI) later at word 4,500.
 ACQUISITION = gen_cases.Case(
     "acquisition", 16000, 42,
     gen_cases.Waveform(ui=gen_cases.PULL_IN_PERIOD / model.ONE, start=4.99 - gen_cases.PULL_IN_PERIOD / model.ONE / 2,
@@ -260,20 +260,6 @@ PHASE_STEP = gen_cases.Case(
     gen_cases.Waveform(ui=STEP_UI, start=1.91 - STEP_UI / 2, jitter=0.0, shape="cosine", ramp=0.60, noise=1.0,
                        step_word=4500, step=1.73),
     {"period": gen_cases.RELOCK_PERIOD})
-
-
-class Unbounded(model.Engine):
-    def __init__(self, config):
-        super().__init__(config)
-        self.period_lower = model.PERIOD_MIN
-        self.period_upper = model.PERIOD_MAX
-
-
-def run_unbounded(config, words):
-    engine = Unbounded(config)
-    for data in words:
-        engine.step(data)
-    return engine.result
 
 
 def clean_words(case, result):
@@ -326,83 +312,94 @@ def test_period_bounds(period, lower, upper):
     assert (engine.period_lower, engine.period_upper) == (lower, upper)
 
 
-@pytest.mark.parametrize("name", LOCKED)
-def test_unbounded_loop_gives_the_locked_cases(name, tmp_path, monkeypatch):
-    # The locked folders hold the loop without the bound on the records of the bounded cases.
-    case = replace(CASES[name + "_bounded"], name=name)
-    monkeypatch.setattr(model, "Engine", Unbounded)
-    gen_cases.write_case(case, tmp_path)
-    folder = ROOT / "tests" / "cases" / name
-    assert sorted(path.name for path in folder.iterdir()) == sorted(path.name for path in tmp_path.iterdir())
-    for path in sorted(tmp_path.iterdir()):
-        assert (folder / path.name).read_bytes() == path.read_bytes(), f"{name}/{path.name}"
+def integral_shifts(config, result):
+    # The shift that each update applied, found from the update's step of T. None where the
+    # bound clamped the step or where both shifts give the same step.
+    engine = model.Engine(config)
+    shifts = []
+    previous = engine.period
+    for _, error, _, period in result.updates:
+        steps = {config.ki + extra: error >> (config.ki + extra) for extra in (0, 1)}
+        inside = engine.period_lower < period < engine.period_upper
+        matches = [shift for shift, step in steps.items() if previous + step == period]
+        shifts.append(matches[0] if inside and len(matches) == 1 else None)
+        previous = period
+    return shifts
 
 
 @pytest.mark.parametrize("name", CASES)
-def test_bound_changes_only_records_that_reach_it(name):
-    config, words, bounded = built(name)
-    unbounded = run_unbounded(config, words)
-    engine = model.Engine(config)
-    moved = next((pair for pair, (ours, theirs) in enumerate(zip(bounded.updates, unbounded.updates))
-                  if ours != theirs), None)
-
-    if moved is None:
-        assert name.removesuffix("_bounded") not in LOCKED
-        assert bounded.trace == unbounded.trace
-        assert bounded.beats == unbounded.beats
-        assert bank_totals(bounded) == bank_totals(unbounded)
+def test_gear_follows_calm_pairs(name):
+    config, _, result = built(name)
+    if not config.loop_en:
         return
+    calm = 0
+    for (pair, error, _, _), shift in zip(result.updates, integral_shifts(config, result)):
+        instants = result.trace[2 * pair]["instants"] + result.trace[2 * pair + 1]["instants"]
+        calm = 0 if abs(error) > 1024 * instants else calm
+        if shift is not None:
+            assert shift == config.ki + (calm >= 512)
+        calm = min(calm + 1, 512)
 
-    # The first update that differs is the first one that the bound clamps.
-    _, _, _, period = bounded.updates[moved]
-    _, _, _, free_period = unbounded.updates[moved]
-    assert period in (engine.period_lower, engine.period_upper)
-    assert not engine.period_lower <= free_period <= engine.period_upper
-    first = 2 * moved + LOOP_DELAY
-    assert bounded.trace[:first] == unbounded.trace[:first]
-    assert bounded.trace[first]["period"] != unbounded.trace[first]["period"]
 
-    if name.removesuffix("_bounded") in LOCKED:
-        locked = committed(name.removesuffix("_bounded"))["beats"]
-        before = [beat for beat in locked if (beat >> 44) & 0xFFFF < first]
-        assert bounded.beats[:len(before)] == before
-        assert bounded.beats != locked
+def test_gear_engages_in_long_records():
+    config, _, result = built("short_ramps")
+    shifts = integral_shifts(config, result)
+    assert config.ki in shifts[:512] and config.ki + 1 not in shifts[:512]
+    assert config.ki + 1 in shifts[512:]
+
+
+@pytest.mark.parametrize("name", [name for name, case in CASES.items() if case.words <= 1024])
+def test_gear_leaves_short_records(name):
+    config, _, result = built(name)
+    assert config.ki + 1 not in integral_shifts(config, result)
+
+
+@pytest.mark.parametrize("name", CASES)
+def test_period_stays_within_bounds(name):
+    config, _, result = built(name)
+    engine = model.Engine(config)
+    assert all(engine.period_lower <= period <= engine.period_upper for *_, period in result.updates)
 
 
 @pytest.mark.parametrize("case", [ACQUISITION, CASES["pull_in"]], ids=lambda case: case.name)
-def test_acquisition_locks_only_with_the_bound(case):
-    config, words, bounded = gen_cases.build(case)
-    unbounded = run_unbounded(config, words)
-    engine = model.Engine(config)
-
-    assert first_lock(clean_words(case, bounded)) is not None
-
-    # without the bound T leaves the bounded range for good
-    assert first_lock(clean_words(case, unbounded)) is None
-    assert unbounded.updates[-1][3] < engine.period_lower
+def test_acquisition_locks(case):
+    _, _, result = gen_cases.build(case)
+    assert first_lock(clean_words(case, result)) is not None
 
 
 @pytest.mark.parametrize("case", [PHASE_STEP, CASES["relock"]], ids=lambda case: case.name)
-def test_phase_step_relocks_only_with_the_bound(case):
+def test_phase_step_relocks(case):
     step = case.waveform.step_word
-    config, words, bounded = gen_cases.build(case)
-    unbounded = run_unbounded(config, words)
-    engine = model.Engine(config)
-
-    clean = clean_words(case, bounded)
+    _, _, result = gen_cases.build(case)
+    clean = clean_words(case, result)
     assert first_lock(clean, end=step) is not None
     assert first_lock(clean, start=step) is not None
 
-    # without the bound the loop is locked before the step and never after it
-    clean = clean_words(case, unbounded)
-    assert first_lock(clean, end=step) is not None
-    assert first_lock(clean, start=step) is None
-    assert not engine.period_lower <= unbounded.updates[-1][3] <= engine.period_upper
+
+def test_short_ramps_decide_right_after_lock():
+    case = CASES["short_ramps"]
+    _, _, result = built("short_ramps")
+    lock, _, _ = gen_cases.symbol_truth(case, result)
+    assert 0 < lock <= 64
+    assert committed("short_ramps")["symbols"][0] == lock
+
+
+def test_short_ramps_decide_wrong_without_the_gear(monkeypatch):
+    # With the gear held off, T swings between its bounds and the instants leave the flat tops
+    # after the loop has decided right for 2,000 words.
+    monkeypatch.setattr(model, "CALM_PAIRS", 1 << 30)
+    case = CASES["short_ramps"]
+    _, _, result = gen_cases.build(case)
+    lock, _, _ = gen_cases.symbol_truth(case, result)
+    assert lock > 2000
+    clean = clean_words(case, result)
+    assert clean[64:2000].all()
+    assert not clean[lock - 1]
 
 
 # case properties
 
-@pytest.mark.parametrize("name", ["random_t4_bounded", "offset_step_bounded", "t4_cross", "t16", "alt03", "adapt",
+@pytest.mark.parametrize("name", ["random_t4", "offset_step", "t4_cross", "t16", "alt03", "adapt",
                                   "xtable", "level_pairs", "split_window", "alt12", "holdoff_carry"])
 def test_tie_histograms_centred(name):
     # A threshold offset moves a rising type and its falling type apart, so the sampling phase is
@@ -428,8 +425,8 @@ def test_tie_histograms_centred(name):
         assert abs(sum(values) / len(values)) < 0.05 * ui, f"levels {sorted(levels)}"
 
 
-def test_random_t4_bounded_takes_four_instants_a_word():
-    _, words, result = built("random_t4_bounded")
+def test_random_t4_takes_four_instants_a_word():
+    _, words, result = built("random_t4")
     instants = sum(trace["instants"] for trace in result.trace)
     assert instants / len(words) >= 3.99
     assert result.slips == 0
@@ -449,8 +446,8 @@ def test_t4_cross_moves_across_minus_one_and_slips():
 
 
 def test_phase_step_moves_the_pair_of_its_word():
-    case = CASES["offset_step_bounded"]
-    _, _, result = built("offset_step_bounded")
+    case = CASES["offset_step"]
+    _, _, result = built("offset_step")
     _, _, reference = gen_cases.build(case, stepped=False)
     pair = case.waveform.step_word // 2
     assert result.updates[:pair] == reference.updates[:pair]
@@ -552,7 +549,7 @@ def test_holdoff_zero_gives_the_committed_results(name):
         assert not any(hit[6] for hit in result.transitions)
 
 
-@pytest.mark.parametrize("name", ["random_t4_bounded", "t4_cross", "adapt", "split_window"])
+@pytest.mark.parametrize("name", ["random_t4", "t4_cross", "adapt", "split_window"])
 def test_holdoff_changes_only_the_banks(name):
     config, words, reference = built(name)
     holdoff = len(words) // 3
@@ -576,8 +573,8 @@ def test_holdoff_changes_only_the_banks(name):
     assert held.hits == sum(1 for hit in reference.transitions if hit[0] >= holdoff)
 
 
-def test_holdoff_random_bounded_leaves_out_the_settling():
-    config, words, result = built("holdoff_random_bounded")
+def test_holdoff_random_leaves_out_the_settling():
+    config, words, result = built("holdoff_random")
     reference = model.run(replace(config, holdoff=0), words)
     assert 0 < config.holdoff < len(words)
     assert result.hits < reference.hits
