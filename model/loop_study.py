@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Pull-in range, lock time and recovery of the bounded loop over the range of PERIOD."""
+"""Pull-in range, lock time, recovery and tracking of the loop over the range of PERIOD."""
 
 import argparse
 import time
@@ -19,6 +19,13 @@ LOCK_INSTANTS = 2000
 RECORD_WORDS = 12000
 EVENT_WORD = 5000
 EVENT_OFFSET = 0.10
+
+# Tracking records are long, with ramps of about half a UI, where the instants
+# sit on flat symbol tops.
+TRACKING_WORDS = 60000
+TRACKING_SPLIT = 12000
+TRACKING_RAMPS = (0.5, 0.6)
+TRACKING_OFFSETS = (0.0, 0.05)
 
 
 @dataclass
@@ -48,18 +55,22 @@ class Record:
 
 
 def make_record(kind, row, column, index, base):
-    seed = (base, ("acquisition", "step", "burst").index(kind), row, column, index)
+    seed = (base, ("acquisition", "step", "burst", "tracking").index(kind), row, column, index)
     rng = np.random.default_rng(seed)
     period = round(PERIODS[row] * model.ONE)
 
     # UI below PERIOD only where T can follow it, that is above 4.0
-    offset = OFFSETS[column] if kind == "acquisition" else EVENT_OFFSET
+    offset = EVENT_OFFSET
+    if kind == "acquisition":
+        offset = OFFSETS[column]
+    if kind == "tracking":
+        offset = TRACKING_OFFSETS[column]
     if PERIODS[row] > 4.0 and rng.random() < 0.5:
         offset = -offset
     ui = period / model.ONE * (1 + offset / 100)
 
-    record = Record(kind, row, column, period, ui, offset, rng.uniform(0.0, ui), rng.uniform(0.5, 1.0),
-                    RECORD_WORDS, seed)
+    ramps, words = (TRACKING_RAMPS, TRACKING_WORDS) if kind == "tracking" else ((0.5, 1.0), RECORD_WORDS)
+    record = Record(kind, row, column, period, ui, offset, rng.uniform(0.0, ui), rng.uniform(*ramps), words, seed)
     if kind == "step":
         record.event_word = EVENT_WORD
         record.step = rng.uniform(1.0, 2.0) * rng.choice([-1.0, 1.0])
@@ -153,6 +164,16 @@ def measure(record):
         lock = settled(word_index, wrong, 0, record.words)
         return record, lock, "not locked", final_period
 
+    # A tracking record counts only when it locked before TRACKING_SPLIT. It then
+    # fails on any wrong decision after that word.
+    if record.kind == "tracking":
+        if settled(word_index, wrong, 0, TRACKING_SPLIT) is None:
+            return record, None, f"not locked before word {TRACKING_SPLIT}", final_period
+        late = np.flatnonzero(wrong & (word_index >= TRACKING_SPLIT))
+        if len(late):
+            return record, None, f"decided wrong at word {word_index[late[0]]} after locking", final_period
+        return record, 0, "", final_period
+
     # A step or a burst counts only on a record that was locked before it.
     if settled(word_index, wrong, 0, record.event_word) is None:
         return record, None, f"not locked before the {record.kind}", final_period
@@ -173,6 +194,7 @@ def main():
     parser.add_argument("--records", type=int, default=200, help="acquisition records per PERIOD and offset")
     parser.add_argument("--steps", type=int, default=300, help="phase-step records per PERIOD")
     parser.add_argument("--bursts", type=int, default=300, help="burst records per PERIOD")
+    parser.add_argument("--tracking", type=int, default=50, help="tracking records per PERIOD and offset")
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
 
@@ -182,13 +204,18 @@ def main():
             records += [make_record("acquisition", row, column, i, arguments.seed) for i in range(arguments.records)]
         records += [make_record("step", row, 0, i, arguments.seed) for i in range(arguments.steps)]
         records += [make_record("burst", row, 0, i, arguments.seed) for i in range(arguments.bursts)]
+        for column in range(len(TRACKING_OFFSETS)):
+            records += [make_record("tracking", row, column, i, arguments.seed) for i in range(arguments.tracking)]
 
     began = time.time()
     outcomes = {}
     unlocked = [0] * len(PERIODS)
+    tracking = {}
     with Pool(arguments.processes) as pool:
         for record, words, failure, final_period in pool.imap_unordered(measure, records, chunksize=4):
-            if words is None and "before" in failure:
+            if record.kind == "tracking":
+                tracking.setdefault(record.row, []).append(failure)
+            elif words is None and "before" in failure:
                 unlocked[record.row] += 1
             else:
                 outcomes.setdefault((record.kind, record.row, record.column), []).append(words)
@@ -199,7 +226,7 @@ def main():
     # one row a PERIOD
     header = ["PERIOD"] + [f"{offset:.2f}%" for offset in OFFSETS] + [
         "pull-in", "lock median", "lock worst", "step median", "step worst", "steps lost",
-        "burst median", "burst worst", "bursts lost", "unlocked before"]
+        "burst median", "burst worst", "bursts lost", "unlocked before", "wrong after lock", "tracking unlocked"]
     rows = []
     for row, period in enumerate(PERIODS):
         locked = [outcomes[("acquisition", row, column)] for column in range(len(OFFSETS))]
@@ -214,13 +241,16 @@ def main():
         rows.append([f"{period:.1f}"] + [str(count) for count in counts] + [pull_in, *spread(times)]
                     + [*spread([words for words in steps if words is not None]), str(steps.count(None))]
                     + [*spread([words for words in bursts if words is not None]), str(bursts.count(None)),
-                       str(unlocked[row])])
+                       str(unlocked[row])]
+                    + [str(sum("wrong" in failure for failure in tracking.get(row, []))),
+                       str(sum("not locked" in failure for failure in tracking.get(row, [])))])
 
     widths = [max(len(line[j]) for line in [header] + rows) for j in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     print()
     print(f"{arguments.records} acquisition records per offset, {arguments.steps} steps and "
-          f"{arguments.bursts} bursts per PERIOD, lock in words from START, relock in words after the event")
+          f"{arguments.bursts} bursts per PERIOD, lock in words from START, relock in words after the event, "
+          f"{arguments.tracking} tracking records of {TRACKING_WORDS} words per PERIOD and offset")
     print(rule)
     for line in [header] + rows:
         print("  ".join(text.ljust(width) for text, width in zip(line, widths)).rstrip())
