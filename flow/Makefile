@@ -186,7 +186,7 @@ $(ROUTE_DB): $(STAMPS)/route.sha256
 # route_fix: endpoints under the targets (ps) on extracted wires are repaired
 # with the routed cells in place, and their nets routed again.
 ROUTE_FIX_DB = $(FLOW_BUILD)/route_fix/vistula_cdr.odb
-ROUTE_FIX_SCRIPTS = flow/route_fix.tcl flow/shift_mode.tcl constraints/shift.sdc
+ROUTE_FIX_SCRIPTS = flow/route_fix.tcl flow/shift_mode.tcl constraints/shift.sdc constraints/capture.sdc
 FIX_SETUP_TARGET ?= 5
 FIX_HOLD_TARGET ?= 4
 FIX_ROUNDS ?= 2
@@ -206,6 +206,7 @@ $(ROUTE_FIX_DB): $(STAMPS)/route_fix.sha256
 	@rm -f $(@D)/route_fix_drc.rpt
 	@date +'last fixes started %T'
 	ROUTE_DB=$(ROUTE_DB) SDC_FILE=$(FLOW_BUILD)/route/vistula_cdr.sdc SHIFT_SDC=constraints/shift.sdc \
+	    CAPTURE_SDC=constraints/capture.sdc \
 	    PROJECT_ROOT=$(CURDIR) REPORT_DIR=$(@D) OUT_DB=$@.new $(FIX_SETTINGS) \
 	    $(ROUTE_FIX_TCL) flow/route_fix.tcl > $(@D)/route_fix.log 2>&1 || { tail -20 $(@D)/route_fix.log; exit 1; }
 	@date +'last fixes ended %T'

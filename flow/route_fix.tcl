@@ -1,7 +1,8 @@
-# Last fixes on the routed database: setup and hold on extracted wires in both
-# modes at both corners, and where an endpoint is under its target, repair of
-# that endpoint with every routed cell held in place, then incremental routing.
-# Writes a routed database without filler cells, which finishing puts back.
+# Last fixes on the routed database: setup, hold, slew and capacitance on
+# extracted wires in func, shift and capture at both corners, and where an
+# endpoint is under its target or a pin over its limit, repair with every
+# routed cell held in place, then incremental routing. Writes a routed
+# database without filler cells, which finishing puts back.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
@@ -25,6 +26,14 @@ read_db $::env(ROUTE_DB)
 source $platform/setRC.tcl
 set ::functional_sdc $::env(SDC_FILE)
 source $::env(PROJECT_ROOT)/flow/shift_mode.tcl
+
+# Capture: scan_en is constant in func and shift, so the slews of its tree and
+# its hold at the scan enable pins are seen only here.
+set_mode capture
+define_scene capture_slow -mode capture -liberty $::env(SLOW_LIB_FILES)
+define_scene capture_fast -mode capture -liberty $::env(FAST_LIB_FILES)
+read_sdc $::env(CAPTURE_SDC)
+set_mode func
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -35,6 +44,17 @@ proc note {text} {
   puts $::report $text
   flush $::report
   utl::info FLW 980 $text
+}
+
+proc electrical_misses {} {
+  set count 0
+  foreach mode {func shift capture} {
+    set_mode $mode
+    incr count [sta::max_slew_violation_count]
+    incr count [sta::max_capacitance_violation_count]
+  }
+  set_mode func
+  return $count
 }
 
 proc worst {kind} {
@@ -56,9 +76,10 @@ for {set round 1} {$round <= $::env(ROUNDS) + 1} {incr round} {
       -slack_max $setup_target]]
   set short_hold [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
       -slack_max $hold_target]]
-  note [format "round %d: worst setup %.1f ps, worst hold %.1f ps; %d endpoints under %g ps setup, %d under %g ps hold" \
-      $round $setup $hold $short_setup $setup_target $short_hold $hold_target]
-  if {($short_setup == 0 && $short_hold == 0) || $round > $::env(ROUNDS)} break
+  set electrical [electrical_misses]
+  note [format "round %d: worst setup %.1f ps, worst hold %.1f ps; %d endpoints under %g ps setup, %d under %g ps hold; %d slew or capacitance misses" \
+      $round $setup $hold $short_setup $setup_target $short_hold $hold_target $electrical]
+  if {($short_setup == 0 && $short_hold == 0 && $electrical == 0) || $round > $::env(ROUNDS)} break
 
   # Routed cells stay where they are, so that only new and resized cells move
   # at legalization and only their nets are routed again.
@@ -67,6 +88,9 @@ for {set round 1} {$round <= $::env(ROUNDS) + 1} {incr round} {
     dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
   }
   global_route -start_incremental
+  if {$electrical} {
+    repair_design
+  }
   if {$short_setup} {
     repair_timing -setup -setup_margin $setup_target -skip_gate_cloning -skip_pin_swap
   }
