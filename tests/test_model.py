@@ -348,6 +348,22 @@ def test_gear_engages_in_long_records():
     assert config.ki + 1 in shifts[512:]
 
 
+def test_gear_waits_511_updates_after_a_loud_one():
+    # In relock the last loud update before the gear engages again is 824.
+    config, _, result = built("relock")
+    loud = [pair for pair, error, _, _ in result.updates
+            if abs(error) > 1024 * (result.trace[2 * pair]["instants"] + result.trace[2 * pair + 1]["instants"])]
+    last = max(pair for pair in loud if pair < 1300)
+    assert last == 824
+    shifts = integral_shifts(config, result)
+    assert config.ki + 1 not in shifts[last:last + 512]
+    known = [(pair, shift) for pair, shift in enumerate(shifts) if shift is not None]
+    before = [pair for pair, shift in known if pair < last + 512]
+    after = [(pair, shift) for pair, shift in known if pair >= last + 512]
+    assert before[-1] >= last + 500
+    assert after[0][1] == config.ki + 1 and after[0][0] <= last + 520
+
+
 @pytest.mark.parametrize("name", [name for name, case in CASES.items() if case.words <= 1024])
 def test_gear_leaves_short_records(name):
     config, _, result = built(name)
@@ -391,10 +407,10 @@ def test_short_ramps_decide_wrong_without_the_gear(monkeypatch):
     case = CASES["short_ramps"]
     _, _, result = gen_cases.build(case)
     lock, _, _ = gen_cases.symbol_truth(case, result)
-    assert lock > 2000
+    assert lock == 2084
     clean = clean_words(case, result)
-    assert clean[64:2000].all()
-    assert not clean[lock - 1]
+    assert clean[64:2075].all()
+    assert [w for w in range(2075, lock) if not clean[w]] == [2075, 2078, 2080, 2081, 2083]
 
 
 # case properties
