@@ -26,7 +26,11 @@ simulations of the loop filter alone and of the reset and handshake modules
 with a stub of the engine. It also found the loop filter equal to the plan's
 formulas over 199,596 updates, the command and read outcomes whole at 86
 offsets of ``presetn`` and under ``rst_n``, and the minimum reset lengths
-sufficient. Runs are the testbench's ``+test`` names.
+sufficient. Rows M1 to M6 are the cases of a review of the loop's tracking
+gear, read against the requirements, the plan, the loop and core RTL, the
+model and its tests, with a unit simulation of the loop filter over 15,527
+updates against the plan's rule, which it followed exactly. Runs are the
+testbench's ``+test`` names.
 
 .. csv-table::
    :header: ID, Failing case, Severity, Fix, Covered by
@@ -335,6 +339,36 @@ sufficient. Runs are the testbench's ``+test`` names.
    the interface gave exact edges for ``presetn``, which a synchronizer
    without a clear can move by one.", "low", "Worded as third or fourth, and
    two or three, pclk edges.", "Documents only"
+   M1, "The plan said that the 512 updates after a loud one use KI. In
+   ``relock`` update 824 is loud (E = 10,775 with 7 instants) and update
+   1,336 already uses KI + 1, so it is the loud update and the 511 after it,
+   and the longest record that never reaches the gear has 1,025 words.",
+   "moderate", "The plan states the rule as m ≥ 512 with updates m − 511 to m
+   all quiet.", "Model tests ``test_gear_follows_calm_pairs`` and
+   ``test_gear_waits_511_updates_after_a_loud_one``"
+   M2, "The loop study's table predated the gear, which changes relock. At
+   PERIOD 4.7 step record 4 relocked in 23 words without it and in 350 with
+   it.", "moderate", "The study was run again on the repaired model and the
+   table replaced.", "Loop study (run 044)"
+   M3, "The plan said that ``short_ramps`` decides wrong from word 2,075 on
+   without the gear, but only five instants in words 2,075 to 2,083 do.",
+   "low", "Stated as five instants.", "Model test
+   ``test_short_ramps_decide_wrong_without_the_gear``"
+   M4, "No committed record has a pair whose sum is exactly 1024 for each of
+   its instants, so a quiet test written with < in place of ≤ gives the same
+   beats on every case.", "low", "None in the design. The boundary is
+   reached only by driving the error sums directly, which the top-level
+   testbench cannot do, so it stays open.", "Not covered by the project's
+   tests"
+   M5, "The proof harness of mutant 0 left the loop filter's new
+   ``word_instants`` input unconnected.", "low", "The harness takes it as a
+   free input.", "The proof's loop task (run 044)"
+   M6, "COMMIT loads KI and LOOP_EN at the ``gclk`` edge at which
+   ``clk_div2`` rises, and the plan does not say which pair first takes
+   them.", "low", "None. A COMMIT during a record is already specified as
+   inexact for the words in the pipeline, and the gear's count and the next
+   shift follow one update signal, so they cannot disagree.", "Documents
+   only"
 
 Status
 ------

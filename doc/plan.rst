@@ -207,7 +207,7 @@ end of a record never completes its pair and makes no update.
 The loop filter runs once a ``clk_div2`` cycle. With LOOP_EN set::
 
     corr_m = clamp(E_m >>> KP, -32768, 32768)
-    T_m'   = clamp(T + (E_m >>> KI), T_lo, T_hi)
+    T_m'   = clamp(T + (E_m >>> (KI + g_m)), T_lo, T_hi)
 
 The bounds on T are set at START from T_0, the programmed PERIOD floored at
 4·2^16::
@@ -221,10 +221,35 @@ so T stays between 0x4B12F and 0x4B5E1. The bound is needed because the
 detector has little gain while the phase error is near half a UI. At KI = 6
 the integral path can move T out of the pull-in range in that time, before the
 proportional path has moved the phase, and once the loop slips cycles the
-integral path drifts T further from the UI instead of back. Without the bound
-the loop never locks on the committed ``pull_in`` record and never locks again
-after the step of the ``relock`` record, and it ends them with T 1.0% and 1.3%
-below the UI.
+integral path drifts T further from the UI instead of back.
+
+g_m is the tracking gear, which adds one bit to the integral shift once the
+loop has been quiet for 512 updates. An update is quiet when
+``|E_m| <= 1024·n_m``, where n_m is the number of instants in words 2m and
+2m + 1. Update m uses KI + 1 (g_m = 1) exactly when m ≥ 512 and updates
+m − 511 to m are all quiet, and KI otherwise. The first 512 updates of a
+record, and a loud update and the 511 after it, therefore use KI, and a
+record of at most 1,025 words never reaches the gear. In the RTL a count of
+quiet updates, saturating at 512, is cleared at START and by a loud update.
+COMMIT leaves it as it is, and a pair made with LOOP_EN clear is no update and
+leaves it alone.
+
+The gear is there for symbols with flat tops. With transitions of about half a
+UI, an instant anywhere on the flat middle of a symbol gives no error, so the
+loop learns of a phase drift only when the instants reach the edge of the top.
+A pair holds eight instants at 4 samples a UI, and at KI = 6 the integral path
+then turns T around so fast, and so far, that the phase crosses the whole top
+before the proportional path has pulled it back. T swings between its bounds,
+and a swing can end with instants 0.3 UI or more from the symbol centre, where
+they decide wrong after thousands of right words. At KI + 1 the swing dies
+out. The same shift from the 512th update on, whatever the errors, narrowed
+the pull-in range to 0.10% at 8 samples a UI and to none at 11 in the loop
+study below, so the gear returns to KI whenever the errors grow, as they do
+while the loop slips cycles. The quiet limit grows with the instants of the
+pair because the error sum does. The
+committed ``short_ramps`` record (PERIOD 0x40083, equal to the UI, ramps of
+0.53 UI) decides every instant right from word 1 to its end. Without the
+gear, five instants in words 2,075 to 2,083 decide wrong.
 
 With LOOP_EN clear, corr_m = 0 and T is unchanged. The update from pair m
 applies from word 2m + 9 (``LOOP_WORDS``). T(w) = T_m' for w ≥ 2m + 9 until the
@@ -242,68 +267,73 @@ flatter transitions a word, so the detector's gain falls as the UI grows and
 lock takes longer.
 
 We measured the loop at the reset configuration with ``python3
-model/loop_study.py`` (its default options, 9,600 records of 12,000 words on
-the reference model, 14 minutes on four processes). The records hold random
-PAM4 symbols at the default levels, with raised-cosine transitions 0.5 to
-1.0 UI long, a random phase and 1 LSB rms of noise. For acquisition the UI is
-0 to 0.19% off PERIOD, with 200 records at each offset. Step records are 0.1%
-off and move the waveform 1 to 2 samples earlier or later at word 5,000. Burst
-records are 0.1% off and replace 100 to 400 words from word 5,000 with random
-samples. There are 300 records of each kind for every PERIOD. The UI lies
-above PERIOD at PERIOD = 4.0, because T cannot follow it below 4 samples, and
-on either side elsewhere. A record is locked from the first word after which
-every instant decides the symbol that the waveform holds there, up to the end
-of the record or to the step or burst, provided that at least 2,000 instants
-follow. A run of right decisions alone does not show lock at long UIs, because
-a loop that slips cycles slowly there can decide right for 500 words between
-slips. Lock time is counted in words from START, and relock from the end of
-the step or burst. The 2,000 instants that must follow cap what a record can
-show: a lock later than about word 11,500 at PERIOD = 4.0, or word 10,000 at
-15.5, counts as no lock, and the worst times are those seen within a
-12,000-word record. The pull-in range is the largest offset up to which every
-acquisition record locked within its record.
+model/loop_study.py`` (its default options, 10,200 records on the reference
+model, 38 minutes on three processes). The records hold random PAM4 symbols
+at the default levels, with raised-cosine transitions, a random phase and
+1 LSB rms of noise. Acquisition, step and burst records have 12,000 words and
+transitions 0.5 to 1.0 UI long. For acquisition the UI is 0 to 0.19% off
+PERIOD, with 200 records at each offset. Step records are 0.1% off and move
+the waveform 1 to 2 samples earlier or later at word 5,000. Burst records are
+0.1% off and replace 100 to 400 words from word 5,000 with random samples.
+There are 300 records of each kind for every PERIOD. Tracking records have
+60,000 words and transitions 0.5 to 0.6 UI long, with the UI at PERIOD or
+0.05% off, 50 records of each for every PERIOD. The UI lies above PERIOD at
+PERIOD = 4.0, because T cannot follow it below 4 samples, and on either side
+elsewhere. A record is locked from the first word after which every instant
+decides the symbol that the waveform holds there, up to the end of the record
+or to the step or burst, provided that at least 2,000 instants follow. A run
+of right decisions alone does not show lock at long UIs, because a loop that
+slips cycles slowly there can decide right for 500 words between slips. Lock
+time is counted in words from START, and relock from the end of the step or
+burst. The 2,000 instants that must follow cap what a record can show: a lock
+later than about word 11,500 at PERIOD = 4.0, or word 10,000 at 15.5, counts
+as no lock, and the worst times are those seen within a 12,000-word record. A
+tracking record counts when it locked before word 12,000, and fails if it
+decides any instant wrong after that word. The pull-in range is the largest
+offset up to which every acquisition record locked within its record.
 
-======  ========================  =======  =========  ===========  ============  ==========  ======
-PERIOD  Locked at 0, 0.05, 0.10,  Pull-in  Lock       Step relock  Burst relock  Bursts not  Not
-        0.14 and 0.19% (of 200)            (median,   (median,     (median,      relocked    locked
-                                           worst)     worst)       worst)                    before
-======  ========================  =======  =========  ===========  ============  ==========  ======
-4.0     200, 200, 200, 200, 200   0.19%    0, 11,146  28, 311      0, 305        0           0
-4.7     200, 200, 200, 200, 200   0.19%    0, 2,894   12, 865      5, 980        0           0
-6.0     200, 200, 200, 200, 200   0.19%    0, 7,724   0, 809       0, 2,799      0           0
-8.0     200, 200, 200, 200, 187   0.14%    0, 5,704   0, 534       0, 4,182      0           1
-11.0    200, 200, 199, 199, 116   0.05%    0, 6,660   0, 2,265     0, 4,465      2           7
-15.5    200, 199, 200, 193, 85    0.00%    0, 9,891   0, 0         0, 4,301      0           38
-======  ========================  =======  =========  ===========  ============  ==========  ======
+======  ========================  =======  =========  ===========  ============  ==========  ======  ========
+PERIOD  Locked at 0, 0.05, 0.10,  Pull-in  Lock       Step relock  Burst relock  Bursts not  Not     Tracking
+        0.14 and 0.19% (of 200)            (median,   (median,     (median,      relocked    locked  records
+                                           worst)     worst)       worst)                    before  wrong
+======  ========================  =======  =========  ===========  ============  ==========  ======  ========
+4.0     200, 200, 200, 200, 200   0.19%    0, 1,086   31, 423      0, 301        0           0       0 of 100
+4.7     200, 200, 200, 200, 200   0.19%    0, 2,894   8, 821       0, 2,609      0           0       0 of 100
+6.0     200, 200, 200, 200, 200   0.19%    0, 7,724   0, 854       0, 3,603      0           0       0 of 100
+8.0     200, 200, 200, 200, 187   0.14%    0, 5,704   0, 1,820     0, 2,729      0           1       0 of 100
+11.0    200, 200, 199, 199, 116   0.05%    0, 6,660   0, 2,265     0, 4,833      3           7       0 of 100
+15.5    200, 199, 200, 193, 85    0.00%    0, 9,891   0, 81        0, 4,111      1           38      0 of 99
+======  ========================  =======  =========  ===========  ============  ==========  ======  ========
 
 The median lock time is 0 because in most records the starting phase already
 decides every symbol right. Every step record that was locked before its step
-locked again. The last column counts the step and burst records, out of 600,
-that had not locked by word 5,000, and they are left out of the relock figures.
-PERIOD must therefore be programmed within 0.14% of the record's UI up to
-8 samples a UI and within 0.05% from 8 to 11. Above 11 samples a UI no range
-is established: at 15.5 one record in 200 did not lock within its record even
-at 0.05%. Longer records of 24,000 words locked every record at PERIOD = 4.0
-and 0.05%, the latest at word 17,633, so a slow lock can take longer than the
-table's worst figures. The offset record of the ``phase_step`` run is 0.1%
-off.
+locked again. The column of records not locked before counts the step and
+burst records, out of 600, that had not locked by word 5,000, and they are
+left out of the relock figures. One tracking record at 15.5 had not locked by
+word 12,000. Longer acquisition records of 24,000 words at PERIOD = 4.0 and
+0.05% all locked, the latest at word 313. The offset record of the
+``phase_step`` run is 0.1% off.
 
-Two kinds of record lock late or not at all:
+Between two measured PERIODs the smaller of their offsets holds, so the
+pull-in range is 0.14% of the record's UI up to 8 samples a UI and 0.05% above
+8 up to 11, and no range is established above 11 samples a UI. PERIOD must be
+programmed within it. At 15.5 one record in 200 did not lock within its record
+even at 0.05%.
 
-* Transitions of 0.5 to about 0.6 UI. The flat middle of each symbol gives the
-  detector a dead band, and a loop that slips cycles lets the integral path
-  drift T to the bound on the far side of the UI, which lies up to 0.295% from
-  it when PERIOD is 0.1% off. The loop slips cycles there until the phase
-  happens to settle. Three acquisition records at PERIOD = 4.0 and 0.05% took
-  8,181 to 11,146 words, four at 11.0 and 15.5 did not lock within their
-  records, and the two bursts at 11.0 that did not relock ended with T 0.27%
-  below the UI.
-* Longer transitions at 8 samples a UI and more, with PERIOD near the edge of
-  the pull-in range. These make the other failures at 0.19% for PERIOD = 8.0
-  and at 0.05% and 0.14% for 15.5. In the records that we traced, the loop
-  settles with T at the UI and the phase about 0.4 UI from the symbol centre,
-  where the detector's average error is near zero, and then decides some
-  symbols wrong near their boundaries for the rest of the record.
+The tracking gear slows the recovery from some steps and bursts. A step or a
+burst whose errors stay under the quiet limit is recovered at KI + 1, and a
+slow recovery can engage the gear again before it ends. On 3,600 further step
+and burst records, relock after a step took longer in the 99th percentile at
+every PERIOD (for example 259 against 197 words at 4.0, and 587 against 417
+at 8.0), and 3 of 1,800 bursts did not relock within their records, against
+none without the gear.
+
+Records at 8 samples a UI and more, with PERIOD near the edge of the pull-in
+range, lock late or not at all. They make the failures at 0.19% for
+PERIOD = 8.0 and at 0.05% and 0.14% for 15.5. In the records that we traced,
+the loop settles with T at the UI and the phase about 0.4 UI from the symbol
+centre, where the detector's average error is near zero, and then decides some
+symbols wrong near their boundaries for the rest of the record.
 
 Threshold adaptation
 ~~~~~~~~~~~~~~~~~~~~
@@ -404,12 +434,11 @@ Verification
 
 The reference model ``model/cdr_model.py`` gives every output of the engine
 word by word, and ``tests/gen_cases.py`` writes the cases in ``tests/cases``
-from it. The testbench reads the ``random_t4_bounded``,
-``offset_step_bounded``, ``holdoff_random_bounded``, ``pull_in`` and
-``relock`` folders with the other cases. The ``random_t4``, ``offset_step``
-and ``holdoff_random`` folders hold the outputs of the loop without the bound
-on T for the same three records, and only the model tests read them, which
-check that the model with the bound lifted gives them exactly.
+from it. The ``short_ramps`` case also holds the symbol that the waveform
+holds at every UI and the word from which the loop decides every instant
+right. For that record the testbench forms the decision at every reported
+instant from the samples, as the interpolators define it, and compares it
+with the waveform's symbol from the lock word on.
 
 Sizes and margins
 -----------------
