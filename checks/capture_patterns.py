@@ -22,9 +22,10 @@ AFTER_LOAD = {"rmw_valid": 1, "rmw_forward": 0, "read_stage": 1, "read_source[0]
 # The macro model's output after an edge without a read is unknown, and the
 # data read at the last shift edge is what the capture edge takes. A word
 # written with known data during the load could otherwise be read back as
-# known, so clearing is set one shift before the end, which holds the read
-# enable low at that edge.
-BEFORE_LAST_SHIFT = {"clearing": 1}
+# known, so the read enable is held low at that edge by the state one shift
+# before the end: clearing set, or else, where the chain order ties clearing's
+# bit to a register of the X conditions, an empty queue with no read pending.
+BEFORE_LAST_SHIFT = ({"clearing": 1}, {"read_pending": 0, "queue_level[0]": 0})
 
 BANK_FLOP = re.compile(r"^g_bank\[(\d+)\]\.u_bank\.(.+)\$[^$]*$")
 
@@ -57,24 +58,54 @@ def bank_registers(chains):
 
 
 def x_constraints(chains, shifts):
-    """Load bits, by chain and shift cycle, that set the X conditions in every bank."""
+    """Load bits, by chain and shift cycle, that set the X conditions in every bank, and the idle
+    condition that each bank takes one shift before the end."""
+    banks = sorted(bank_registers(chains).items())
     bits = {}
-    for bank, registers in sorted(bank_registers(chains).items()):
-        for name, value, shifts_left in ([(name, value, 0) for name, value in AFTER_LOAD.items()] +
-                                         [(name, value, 1) for name, value in BEFORE_LAST_SHIFT.items()]):
-            if name not in registers:
-                raise PatternError(f"bank {bank}: no flop {name} on the chains")
-            chain, position, inverted = registers[name]
-            cycle = shifts - 1 - shifts_left - position
-            if cycle < 0:
-                raise PatternError(f"bank {bank}: {name} at chain {chain} position {position} cannot be set"
-                                   f" {shifts_left} shifts before the end")
-            bit = value ^ inverted
+
+    def wanted(bank, registers, name, value, shifts_left):
+        if name not in registers:
+            return None, f"bank {bank}: no flop {name} on the chains"
+        chain, position, inverted = registers[name]
+        cycle = shifts - 1 - shifts_left - position
+        if cycle < 0:
+            return None, f"bank {bank}: {name} at chain {chain} position {position} cannot be set {shifts_left} shifts before the end"
+        return (chain, cycle, value ^ inverted), None
+
+    for bank, registers in banks:
+        for name, value in AFTER_LOAD.items():
+            want, problem = wanted(bank, registers, name, value, 0)
+            if problem:
+                raise PatternError(problem)
+            chain, cycle, bit = want
             if bits.get((chain, cycle), bit) != bit:
                 raise PatternError(f"bank {bank}: {name} needs load bit {cycle} of chain {chain}, which another"
                                    " register already sets")
             bits[(chain, cycle)] = bit
-    return bits
+
+    idle = {}
+    for bank, registers in banks:
+        problems = []
+        for option in BEFORE_LAST_SHIFT:
+            chosen = {}
+            for name, value in option.items():
+                want, problem = wanted(bank, registers, name, value, 1)
+                if not problem:
+                    chain, cycle, bit = want
+                    if bits.get((chain, cycle), bit) != bit or chosen.get((chain, cycle), bit) != bit:
+                        problem = (f"bank {bank}: {name} needs load bit {cycle} of chain {chain}, which another"
+                                   " register already sets")
+                if problem:
+                    problems.append(problem)
+                    break
+                chosen[(chain, cycle)] = bit
+            else:
+                bits.update(chosen)
+                idle[bank] = option
+                break
+        else:
+            raise PatternError("; ".join(problems))
+    return bits, idle
 
 
 def main():
@@ -90,7 +121,7 @@ def main():
         if sorted(chains) != list(range(len(chains))):
             raise PatternError(f"the chains in {args.order} are not numbered 0 to {len(chains) - 1}")
         shifts = max(len(flops) for flops in chains.values())
-        fixed = x_constraints(chains, shifts)
+        fixed, idle = x_constraints(chains, shifts)
     except PatternError as error:
         sys.exit(f"capture_patterns: {error}")
 
@@ -113,15 +144,18 @@ def main():
 
     with open(out / "patterns.json", "w") as handle:
         json.dump({"seed": args.seed, "shifts": shifts, "patterns": names, "x_pattern": "banks",
-                   "after_load": AFTER_LOAD, "before_last_shift": BEFORE_LAST_SHIFT}, handle, indent=1)
+                   "after_load": AFTER_LOAD, "before_last_shift": {str(bank): option for bank, option in idle.items()}},
+                  handle, indent=1)
     with open(out / "patterns.f", "w") as handle:
         handle.write(f"+chains={len(chains)}\n")
         for chain, flops in chains.items():
             handle.write(f"+chain{chain}_length={len(flops)}\n")
         handle.write(f"+patterns={len(names)} +shifts={shifts} +loads={out / 'loads.hex'}"
                      f" +inputs={out / 'inputs.hex'}\n")
+    queued = [str(bank) for bank, option in idle.items() if "clearing" not in option]
     print(f"capture_patterns: {len(names)} patterns of {shifts} shifts ({', '.join(names)}),"
-          f" {len(fixed)} load bits set for the X conditions of {len(bank_registers(chains))} banks")
+          f" {len(fixed)} load bits set for the X conditions of {len(idle)} banks"
+          + (f", bank {', '.join(queued)} idle by an empty queue" if queued else ""))
 
 
 if __name__ == "__main__":

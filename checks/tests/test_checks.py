@@ -263,6 +263,29 @@ class CapturePatterns(Folder):
         self.assertFails(self.patterns(self.folder / "order.json"), "which another register already sets")
 
 
+    def test_idle_queue_where_clearing_cannot_be_set(self):
+        # The same order with an empty queue and no read pending to fall back
+        # on, one shift before the end, on chain 0's spare end.
+        text = (CAPTURE / "order.json").read_text()
+        text = text.replace("read_stage$", "@").replace("clearing$", "read_stage$").replace("@", "clearing$")
+        text = text.replace('"length": 5, "flops": [\n   {"instance": "g_bank[0].u_bank.rmw_valid',
+                            '"length": 7, "flops": [\n'
+                            '   {"instance": "g_bank[0].u_bank.queue_level[0]$_DFF_P_", "si_inverted": 0},\n'
+                            '   {"instance": "g_bank[0].u_bank.read_pending$_DFF_P_", "si_inverted": 1},\n'
+                            '   {"instance": "g_bank[0].u_bank.rmw_valid')
+        self.assertIn("queue_level", text)
+        (self.folder / "order.json").write_text(text)
+        result = self.patterns(self.folder / "order.json")
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("bank 0 idle by an empty queue", result.stdout)
+        shifts = 7
+        words = [int(line, 16) for line in (self.folder / "loads.hex").read_text().split()]
+        banks = words[shifts:]
+        # queue_level[0] at position 0 and read_pending at 1, one shift early:
+        # cycles 5 and 4 of chain 0, with read_pending's SI inverted
+        self.assertEqual([banks[5] & 1, banks[4] & 1], [0, 1])
+
+
 class CaptureCompare(Folder):
     def setUp(self):
         super().setUp()
