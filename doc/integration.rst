@@ -23,7 +23,7 @@ Releases 1.3 and 3.2
 
 Release 1.3 takes the place of 1.0 to 1.2 on their outline and pins, and
 release 3.2 that of 3.0 and 3.1 on theirs. Both are fresh layouts of the same
-RTL, which adds two repairs to 1.2's and 3.1's function, and both are timed in
+RTL, which adds three repairs to 1.2's and 3.1's function, and both are timed in
 func, shift and capture. ``make capture_handoff`` and ``make
 compact_capture_handoff`` write their views into build/capture/handoff and
 build/compact_capture/handoff, with the constraints of the three modes and the
@@ -35,9 +35,9 @@ Item                               Release 1.3                              Rele
 Die, core                          1.0's: 209.196 x 131.760 um, core        3.0's: 194.670 x 123.120 um, core
                                    204.876 x 127.440 um                     190.350 x 118.800 um
 Pins, corridors, supply            1.0's                                    3.0's
-Placed cells                       82,261 with taps, trees and repair       81,795
-Scan                               15,232 scan flops in 16 chains: 11 of    the same lengths, stitched on its own
-                                   1,116 and 2 of 1,117 on clk, 167 on      placement
+Placed cells                       81,632 with taps, trees and repair       81,738
+Scan                               15,250 scan flops in 16 chains: 4 of     the same lengths, stitched on its own
+                                   1,116 and 9 of 1,117 on clk, 178 on      placement
                                    ``clk_div2``, 57 on ``clk_div4`` and
                                    498 on pclk
 Timing models, GDS, netlist,       new layout                               new layout
@@ -50,6 +50,11 @@ What the chip sees change against 1.2 and 3.1:
 - The loop's period is held within PERIOD/512 of the programmed PERIOD. A
   record must lie within the pull-in range given in the specification (Phase
   detector and loop filter) to lock.
+- Once the loop has been quiet for 512 updates, its integral path shifts by
+  KI + 1 instead of KI, until an update with a large error. A record of up to
+  1,025 words gives the same edge times and histograms as without this, and a
+  longer one stays locked on symbols whose transitions last about half a UI,
+  where the loop used to swing off the symbol centres.
 - ``presetn`` reaches the APB side through a synchronizer without a clear.
   The APB registers take their reset at the third or fourth pclk edge after
   the pin falls, not at once, and an access that ends before then is carried
@@ -63,18 +68,18 @@ What the chip sees change against 1.2 and 3.1:
 - The mask lists differ from 1.2's and 3.1's in their positions, because the
   chains were stitched on the new placements. For example
   ``g_bank[6].u_bank.forward_data[44]$_DFFE_PP_`` is
-  ``10 23 1092 g_bank[6].u_bank.forward_data[44]$_DFFE_PP_ 6`` on 1.3 and
-  ``10 8 1107 g_bank[6].u_bank.forward_data[44]$_DFFE_PP_ 6`` on 3.2.
+  ``9 15 1100 g_bank[6].u_bank.forward_data[44]$_DFFE_PP_ 6`` on 1.3 and
+  ``9 24 1091 g_bank[6].u_bank.forward_data[44]$_DFFE_PP_ 6`` on 3.2.
 
-Their figures come from run 042 at commit 19aefe7, which signed both off in
+Their figures come from run 046 at commit f699504, which signed both off in
 all three modes at SS, TT and FF, and the README gives them against every
-target. The least setup slack lies in the phase loop (+23.5 ps on 1.3 and
-+15.9 ps on 3.2 at SS), and the least hold slack at the APB data inputs at FF
-(+7.3 ps on 1.3, +3.0 ps on 3.2 in shift and capture). Capture setup is +3.26
-ns (1.3) and +3.22 ns (3.2) at SS. The static drop is 0.98% and 1.13% on VDD
-with 2.0 mW a macro, and the workload takes 33.0 and 32.9 mW at TT. The
-clock insertion at SS is 290.5 ps (1.3) and 280.4 ps (3.2) for clk, and the
-port registers sit within 9.3 ps of the mean clk arrival.
+target. The least setup slack lies in the loop filter (+16.4 ps on 1.3 and
++13.6 ps on 3.2 at SS), and the least hold slack on scan inputs at FF (+7.9 ps
+on 1.3, +9.4 ps on 3.2). Capture setup is +3.37 ns (1.3) and +3.55 ns (3.2)
+at SS. The static drop is 0.98% and 1.13% on VDD with 2.0 mW a macro, and the
+workload takes 33.0 and 32.9 mW at TT. The clock insertion at SS is 278.4 ps
+(1.3) and 287.5 ps (3.2) for clk, and the port registers sit within 13.9 ps
+of the mean clk arrival.
 
 Release 1.2
 -----------
@@ -523,8 +528,9 @@ A typical start-up runs as follows:
 #. Poll STATUS until it reads 0x00000003 (ENGINE_READY and IDLE, no command
    or clear busy).
 #. Write the configuration registers. PERIOD must lie within the loop's
-   pull-in range of the record's UI: 0.14% up to 8 samples a UI and 0.05%
-   above (specification, Phase detector and loop filter).
+   pull-in range of the record's UI: 0.14% up to 8 samples a UI, 0.05% above
+   8 up to 11, and no range is established above 11 samples a UI
+   (specification, Phase detector and loop filter).
 #. Write CTRL.START and poll until CMD_BUSY clears. START commits every field
    and sets up the engine, and ``smp_ready`` then rises.
 #. Stream the record. It ends after RECORD_LEN words or on a DRAIN, and
@@ -623,12 +629,13 @@ Estimates and limitations
   map or chip grid was available, and 2.0 mW a macro. Both the drop and the
   power are estimates. The activity came from a simulation without cell
   delays, so glitch power is left out.
-* The loop's pull-in range and lock times come from a study of the reference
-  model (specification, Phase detector and loop filter), not from the RTL or
-  the netlist, which the testbench compares with the model on its records
-  (one 0.1% off, ``pull_in`` and ``relock``). Records with transitions of about
-  half a UI, and records at 8 samples a UI and more near the edge of the range,
-  can lock late or not at all.
+* The loop's pull-in range, lock, relock and tracking figures come from a
+  study of the reference model (specification, Phase detector and loop
+  filter), not from the RTL or the netlist, which the testbench compares with
+  the model on its records (one 0.1% off, ``pull_in``, ``relock`` and
+  ``short_ramps``). Records at 8 samples a UI and more near the edge of the
+  range can lock late or not at all, and the tracking gear makes the slowest
+  recoveries from steps and bursts slower.
 * The estimate was about 50,000 placed cells. Synthesis gave 72,134 cells and
   placement 79,720 with taps, clock trees and repair. Most of them are in the
   twelve banks with their queues and counters (about 3,000 cells each) and in

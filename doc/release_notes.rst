@@ -4,25 +4,29 @@ Vistula-CDR release notes
 Releases 1.3 and 3.2
 --------------------
 
-Releases 1.3 and 3.2 carry two repairs of the RTL that every earlier release
-shares, and are fresh layouts of it: 1.3 on release 1.0's outline and pins
-(the full-size part, in place of 1.0 to 1.2) and 3.2 on release 3.0's (the
-compact part, in place of 3.0 and 3.1). Both are timed and signed off in func,
-shift and capture, with the function, ports, registers, clocks and targets of
-releases 1.2 and 3.1 otherwise unchanged. Release 2.0, the speed grade, has
-no repaired release.
+Releases 1.3 and 3.2 carry three repairs of the RTL that every earlier
+release shares, and are fresh layouts of it: 1.3 on release 1.0's outline and
+pins (the full-size part, in place of 1.0 to 1.2) and 3.2 on release 3.0's
+(the compact part, in place of 3.0 and 3.1). Both are timed and signed off in
+func, shift and capture, with the function, ports, registers, clocks and
+targets of releases 1.2 and 3.1 otherwise unchanged. Release 2.0, the speed
+grade, has no repaired release. The layouts of 1.3 and 3.2 built at commit
+19aefe7 (run 042) have the first two repairs only, and these replace them.
 
 The loop filter bounds the loop's period T to PERIOD ± PERIOD/512 (and to
 [4, 16) as before). Without the bound, the integral path could carry T out of
 the pull-in range while the phase error sat near half a UI, and the loop then
 never locked, or never locked again after a phase step or a burst of noise.
-With it, every acquisition record of the loop study locked at up to 0.14%
-from PERIOD up to 8 samples a UI, and every step and burst record relocked
-there. The specification (Phase detector and loop filter) gives the pull-in
-range, lock and relock times for PERIOD from 4 to 15.5 samples a UI, and the
-two kinds of record that still lock late or not at all. Three committed
-records change their expected outputs with the bound and are read from new
-``*_bounded`` folders.
+
+The loop filter also has a tracking gear. Once 512 updates in a row have had
+an error sum of at most 1024 for each instant of the pair, the integral path
+shifts by KI + 1, and a larger error returns it to KI. At 4 samples a UI with
+transitions of about half a UI, the integral path used to swing T between its
+bounds across the flat symbol tops, and the loop then decided symbols wrong
+after thousands of right words. A record of up to 1,025 words is not changed
+by the gear. The gear slows the slowest recoveries from steps and bursts. The
+specification (Phase detector and loop filter) gives the pull-in range, lock,
+relock and tracking figures for PERIOD from 4 to 15.5 samples a UI.
 
 The copies of ``presetn`` and of the engine reset that gate the loads of
 registers they do not reset now act on clock edges only. ``presetn`` passes a
@@ -37,30 +41,34 @@ The project's reset-cone check (run 039) finds every register that an
 asynchronously asserted reset reaches and does not reset. It found 525 such
 register pins before the change and none after.
 
-On both layouts capture met hold at every scan enable pin as built, so no
-capture ECO follows them.
+The last fixes of the layout flow now time capture beside func and shift and
+repair slew and capacitance, because ``scan_en`` is a constant in the other
+two modes. On the compact layout they resized an inverter of the ``scan_en``
+tree that drove 14 enable pins at 389 ps of slew and gave bank 6's enable pin
+its capture hold (run 045). Neither layout takes a capture ECO.
 
-Both releases were built from commit 19aefe7 by one ``make signoff
+Both releases were built from commit f699504 by one ``make signoff
 SIGNOFF_ARGS=--record`` from a clean checkout with an empty build folder (run
-042, 141 min), which gave SIGNOFF PASS for both configurations (28 checks
-each) and wrote their figures to runs/signoff.csv. Every own check passed but
-the capture simulation, whose mask-list derivation refused both lists on a
-reconvergent cell, and with it the hand-offs. At commit dde2359, which mends
-the derivation, the capture simulations and both hand-offs passed on the same
-build (run 043). The release bars (``--release``) were not run. Against
-releases 1.2 and 3.1, with 1.3's and 3.2's figures from run 042:
+046, 146 min), which gave SIGNOFF PASS for both configurations (28 checks
+each) and wrote their figures to runs/signoff.csv. Every own check of release
+1.3 and both hand-offs passed. Release 3.2's capture simulation failed before
+simulating, because its pattern generator could not open bank 4 on the new
+chain order. At commit 9606765, which lets a bank keep its read port idle by
+an empty queue instead, it passed on the same build with the hand-off (run
+047). The release bars (``--release``) were not run. Against releases 1.2 and
+3.1, with 1.3's and 3.2's figures from run 046:
 
 =====================================  ==============  ==============  ==============  ==============
 Figure                                 Release 1.2     Release 1.3     Release 3.1     Release 3.2
 =====================================  ==============  ==============  ==============  ==============
-func setup SS                          +24.4 ps        +23.5 ps        +17.6 ps        +15.9 ps
-func hold FF                           +4.0 ps         +7.4 ps         +7.7 ps         +8.7 ps
-shift hold FF                          +6.1 ps         +7.3 ps         +7.0 ps         +3.0 ps
-Capture setup, SS / FF                 +3.34 / +4.06   +3.26 / +3.99   +3.13 / +3.93   +3.22 / +3.97
+func setup SS                          +24.4 ps        +16.4 ps        +17.6 ps        +13.6 ps
+func hold FF                           +4.0 ps         +7.9 ps         +7.7 ps         +9.4 ps
+shift hold FF                          +6.1 ps         +7.9 ps         +7.0 ps         +9.4 ps
+Capture setup, SS / FF                 +3.34 / +4.06   +3.37 / +4.03   +3.13 / +3.93   +3.55 / +4.11
                                        ns              ns              ns              ns
-Capture hold, SS / FF                  +21.2 / +6.1    +22.5 / +7.3    +25.7 / +7.0    +25.5 / +3.0
+Capture hold, SS / FF                  +21.2 / +6.1    +22.9 / +7.9    +25.7 / +7.0    +26.5 / +9.4
                                        ps              ps              ps              ps
-Placed cells                           80,624          82,261          81,920          81,795
+Placed cells                           80,624          81,632          81,920          81,738
 Static drop, VDD                       0.98%           0.98%           1.14%           1.13%
 Power on the workload, TT              33.1 mW         33.0 mW         33.1 mW         32.9 mW
 Cells added by a capture ECO           4               none            3               none
@@ -69,11 +77,11 @@ Mask list                              1,152 flops     1,152 flops     1,152 flo
 
 Known limitations added by 1.3 and 3.2:
 
-* Records whose transitions last about half a UI, and records at 8 samples a
-  UI and more near the edge of the pull-in range, can lock late or not at
-  all (specification, Phase detector and loop filter).
-* The APB data inputs hold the least hold margin in shift at FF on the
-  compact part (+3.0 ps in the trial of run 041).
+* Records at 8 samples a UI and more near the edge of the pull-in range can
+  lock late or not at all (specification, Phase detector and loop filter).
+* The tracking gear makes the slowest relocks after steps and bursts slower.
+  In the loop study 4 of 1,800 bursts did not relock within their records,
+  against 2 without the gear.
 * The reset-cone check follows one combinational stage from each source.
 
 Release 3.1

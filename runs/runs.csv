@@ -72,3 +72,8 @@ run,date,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 042,2026-12-26,19aefe7 clean checkout make signoff --record,final 1.3,23.5,0,7.3,0,0,15567,SIGNOFF PASS 28 checks; own checks 7 of 8 (capture_sim_final refused the list on a reconvergent AO32) and hand-off failed; final DEF cfbe8658; 141 min for both releases
 042,2026-12-26,19aefe7 clean checkout make signoff --record,final 3.2,15.9,0,3.0,0,0,15520,SIGNOFF PASS 28 checks; own checks 7 of 8 (compact_capture_sim_final refused the list) and hand-off failed; final DEF 5e76f789
 043,2026-12-26,dde2359 on run 042's build make capture_sim_final capture_handoff compact_capture_sim_final compact_capture_handoff,final netlists of 1.3 and 3.2,,,,,,,mask lists 1152 flops each with one path closed by related inputs; capture simulations and both hand-offs pass
+044,2026-12-26,8284073 to cdf5e3a python3 model/loop_study.py + bench on a669ac1 and 8284073 RTL,model and RTL bench,,,,,,,tracking gear KI+1 after 512 quiet updates (|E| <= 1024 per instant): 0 of 36 and 0 of 60 long records decide wrong after lock against 6 and 14 bounded; pull-in and lock unchanged; step relock tail slower; bench check fails on 5 instants without the gear
+045,2026-12-26,cdf5e3a and ad4c967 make full_final compact_final + signoff --only slack electrical crossings,final,13.6,0,9.4,0,0,15640,compact layout missed slew (15 SE pins at 389 ps) and capture hold (-16.5 ps) on scan_en; last fixes now time capture and repair slew: 16 cells added 2 resized; full-size layout unchanged
+046,2026-12-26,f699504 clean checkout make signoff --record,final 1.3,16.4,0,7.9,0,0,15625,SIGNOFF PASS 28 checks; own checks 8 of 8 and hand-off pass; final DEF 49560936; 146 min for both releases
+046,2026-12-26,f699504 clean checkout make signoff --record,final 3.2,13.6,0,9.4,0,0,15640,SIGNOFF PASS 28 checks; own checks 7 of 8 (compact_capture_sim_final could not build its X pattern: bank 4 clearing and read_stage adjacent); hand-off pass; final DEF 5957645a
+047,2026-12-26,9606765 on run 046's build make compact_capture_sim_final compact_capture_handoff,final netlist of 3.2,,,,,,,X pattern keeps bank 4's read port idle by an empty queue; capture simulation passes with all 1152 listed flops unknown; hand-off passes

@@ -12,20 +12,25 @@ This tree builds two releases, both fresh layouts of the same RTL, timed in
 functional, scan shift and scan capture mode:
 
 - Release 1.3, the full-size part: release 1.0's outline and pins (die
-  209.196 x 131.760 um), 82,261 placed cells.
+  209.196 x 131.760 um), 81,632 placed cells.
 - Release 3.2, the compact part: release 3.0's outline and pins (die
-  194.670 x 123.120 um, 23,967.8 um²), 81,795 placed cells.
+  194.670 x 123.120 um, 23,967.8 um²), 81,738 placed cells.
 
-Both carry two repairs of the RTL that every earlier release shares. The loop
-filter bounds the loop's period to PERIOD ± PERIOD/512, so that its integral
-path can no longer run away and leave the loop unlocked, and every copy of
-`presetn` and the engine reset that gates the loads of registers it does not
-reset now acts on clock edges only, so that a reset falling inside a clock
-cycle cannot load part of a command or leave an engine-side read hanging.
-Releases 1.0, 1.1, 1.2, 2.0, 3.0 and 3.1 do not carry these repairs. They
-are built and signed off at commit 7f049c0, whose README gives their figures;
-1.3 takes the place of 1.0 to 1.2 and 3.2 that of 3.0 and 3.1. The 1.2 GHz
-speed grade, release 2.0, has no repaired release.
+Both carry three repairs of the RTL that every earlier release shares. The
+loop filter bounds the loop's period to PERIOD ± PERIOD/512, so that its
+integral path can no longer run away and leave the loop unlocked. Once the
+loop has been quiet for 512 updates, its integral path takes one more bit of
+shift (the tracking gear), so that T no longer swings across the flat tops of
+symbols whose transitions last about half a UI and the loop stays on the
+symbol centres. Every copy of `presetn` and the engine reset that gates the
+loads of registers it does not reset now acts on clock edges only, so that a
+reset falling inside a clock cycle cannot load part of a command or leave an
+engine-side read hanging. Releases 1.0, 1.1, 1.2, 2.0, 3.0 and 3.1 do not
+carry these repairs. They are built and signed off at commit 7f049c0, whose
+README gives their figures; 1.3 takes the place of 1.0 to 1.2 and 3.2 that of
+3.0 and 3.1. The 1.2 GHz speed grade, release 2.0, has no repaired release.
+The layouts of 1.3 and 3.2 that commit 19aefe7 built (run 042) lack the
+tracking gear and are replaced by these.
 
 ![routed layout of release 3.2](doc/layout_3.2.png)
 
@@ -38,63 +43,78 @@ layout is [doc/layout_1.3.png](doc/layout_1.3.png).
 
 ## Status
 
-**Releases 1.3 and 3.2 are signed off.** Both were built from commit 19aefe7
-by one `make signoff SIGNOFF_ARGS=--record` from a clean checkout with an
-empty build folder (run 042, 141 min), which gave SIGNOFF PASS for
+**Releases 1.3 and 3.2 pass sign-off; release 3.2's capture simulation
+passed only after the run.** Both were built from commit f699504 by one
+`make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty build
+folder (run 046, 146 min), which gave SIGNOFF PASS for
 signoff/vistula_cdr_capture.toml (28 checks) and
-signoff/vistula_cdr_compact_capture.toml (28 checks) in func, shift
-and capture and wrote their figures to runs/signoff.csv. In the same call
-every own check passed but the capture simulation, whose mask-list derivation
-refused both lists on a reconvergent cell, and with it the hand-offs. Commit
-dde2359 mends the derivation, and at that commit, on the same build, the
-capture simulations, the mask lists and both hand-offs passed (run 043). The
-release bars (`--release`) were not run for either release. signoff/pending
-is empty.
+signoff/vistula_cdr_compact_capture.toml (28 checks) in func, shift and
+capture and wrote their figures to runs/signoff.csv. Every own check of
+release 1.3 and both hand-offs passed in that call. Release 3.2's capture
+simulation failed there before simulating: its pattern generator could not
+build the pattern that opens every bank, because bank 4's `clearing` sits
+just ahead of its `read_stage` on the new chain order. Commit 9606765 lets a
+bank fall back on an empty queue to keep its read port idle, and at that
+commit, on the same build, release 3.2's capture simulation and hand-off
+passed (run 047) and release 1.3's patterns came out byte for byte the same.
+So no single run has yet passed every own check of both releases at one
+commit. The release bars (`--release`) were not run. signoff/pending is
+empty.
 
-The loop bound and the reset change are specified in doc/plan.rst (Phase
-detector and loop filter, Reset sequence) and doc/interface.rst (Resets).
-The testbench plays two records that never lock without the bound (`pull_in`
-and `relock`), which fail on the RTL without it (run 040), and writes a COMMIT
-with `presetn` falling at nine offsets around it, which fails on an earlier
-form of the reset change whose clk end entered reset before the APB side
-(run 039). The
-reset-cone check (`make reset_cones`, in CI and in each release's own checks)
-found 525 register pins reached by a reset that does not reset them before
-the change and none after. On both layouts capture met hold at every scan
-enable pin as built, so neither takes a capture ECO (run 041).
+The loop bound, the tracking gear and the reset change are specified in
+doc/plan.rst (Phase detector and loop filter, Reset sequence) and
+doc/interface.rst (Resets). The testbench plays two records that never lock
+without the bound (`pull_in` and `relock`), which fail on the RTL without it
+(run 040), and `short_ramps`, on which it forms the decision at every
+reported instant from the samples and checks it against the waveform's symbol
+from the lock word on; on the RTL without the gear that check fails on five
+instants from word 2,075 (run 044). It writes a COMMIT with `presetn` falling
+at nine offsets around it, which fails on an earlier form of the reset change
+whose clk end entered reset before the APB side (run 039). The reset-cone
+check (`make reset_cones`, in CI and in each release's own checks) found 525
+register pins reached by a reset that does not reset them before the change
+and none after. The last fixes of the layout flow time capture as well as
+func and shift and repair slew and capacitance, since `scan_en` is a constant
+in the other two modes (run 045). Neither layout takes a capture ECO.
 
 Still open, though no target is missed:
 
-- The loop locks late or not at all on two kinds of record (specification,
-  Phase detector and loop filter): transitions of about half a UI, where a
-  loop that slips cycles drifts T to its bound on the far side of the UI, and
-  records at 8 samples a UI and more near the edge of the pull-in range,
-  which settle with the phase about 0.4 UI off the symbol centre. In the
-  study on the model (run 040), 2 of 300 bursts at 11 samples a UI did not
-  relock and four acquisitions at 11 and 15.5 samples a UI within 0.14% of
-  PERIOD did not lock within their 12,000-word records. The pull-in range
-  falls from 0.19% at up to 6 samples a UI to 0.05% at 8 to 11, and none is
+- Records at 8 samples a UI and more near the edge of the pull-in range
+  lock late or not at all, settling with the phase about 0.4 UI off the
+  symbol centre (specification, Phase detector and loop filter). The pull-in
+  range is 0.14% up to 8 samples a UI, 0.05% above 8 up to 11, and none is
   established above 11.
+- The tracking gear makes the slowest recoveries from steps and bursts slower.
+  In the loop study (run 044) the worst step relock rose at 4.0, 6.0, 8.0 and
+  15.5 samples a UI (at 8.0 from 534 to 1,820 words), the worst burst relock
+  at 4.7, 6.0 and 11, and 4 of 1,800 bursts did not relock against 2 before.
+  An independent set of 3,600 records shows the 99th percentile of step
+  relock higher at every PERIOD.
+- No record reaches a pair whose error sum is exactly 1024 for each of its
+  instants, the boundary of the gear's quiet test, so the testbench cannot
+  tell ≤ from < there (design review, M4).
 - The reset-cone check follows one combinational stage from each
   asynchronously asserted reset. That a register which the engine reset
   catches mid-cycle cannot pass a split value on before the reset overwrites
   it rests on every such register being reset within three edges (run 039).
-- Both releases' least setup margin lies in the phase loop, which has no
-  spare stage (`div2_toggle` to `next_jump[20]`, +23.5 ps on 1.3 and +15.9
-  ps on 3.2 at SS).
-- Sign-off's RTL check rests 47 (1.3) and 48 (3.2) of 15,253 compare points
-  on random cycles, not on a proof.
-- Release 1.3's worst clock-tree pin (`clkbuf_0__016012_/A`) sees 59.6 ps
+- Both releases' least setup margin lies in the loop filter, which has no
+  spare stage (`upper_gap` to `next_jump`, +16.4 ps on 1.3 and +13.6 ps on
+  3.2 at SS).
+- Sign-off's RTL check rests 44 of 15,271 compare points on random cycles,
+  not on a proof, in both releases.
+- Release 1.3's worst clock-tree pin (`clkbuf_0__016044_/A`) sees 58.5 ps
   of slew at SS, against the 60 ps to which the own clock reports hold every
   pin of the trees (3.2: 55.8 ps).
-- Release 3.2's least hold slack is +3.0 ps at FF in shift and capture, at
-  the APB data inputs (`pwdata[24]`), whose hold the last fixes' own timing
-  reads 5 to 7 ps higher than sign-off (run 041).
+- The least hold slack is +7.9 ps (1.3) and +9.4 ps (3.2) at FF, on scan
+  inputs within the adaptation and bank 5.
 - The edge buffer sits in the centre-west, about 100 um from the `edg_ready`
   pin. The compact part tried its output registers in the band (run 024) and
   lost margin there.
-- Mutant 0 survives the bench. A sequential proof shows it equal to the RTL at
-  every port, within limits that run 010 states.
+- Mutant 0 survives the bench. A sequential proof showed it equal to the RTL
+  at every port, within limits that run 010 states, on the loop filter of
+  that run. Its premise about the loop filter's outputs did not finish on the
+  filter with the tracking gear (50 minutes, run 044), so the equivalence is
+  not shown for this RTL.
 - The hold-off run starts a record right after CLEAR with 64 words held off,
   which outlast the clear, so no binned hit waits in a queue for a clear in
   that run.
@@ -109,23 +129,18 @@ Still open, though no target is missed:
   trace under capture's constants.
 - At-speed (transition) test needs an on-chip clock controller, which the
   block does not have.
-- The three committed records `random_t4`, `offset_step` and `holdoff_random`
-  keep the outputs of the loop without its bound, because those folders are
-  locked for the project. The testbench reads the bounded outputs of the same
-  records from their `*_bounded` folders, and the model tests check that the
-  model with the bound lifted still gives the locked ones.
 
 RTL freeze: the RTL of commit a785dd1 (core restaged for timing) was frozen,
 and the releases change it through eco/holdoff.patch (the histogram hold-off
-of release 1.1) and the two repairs above, which sit in rtl/ itself. Release
+of release 1.1) and the three repairs above, which sit in rtl/ itself. Release
 1.3's outline, a die of 209.196 x 131.760 um and a core of 204.876 x 127.440
 um, is in flow/config.mk, and release 3.2's, a die of 194.670 x 123.120 um
 and a core of 3525 sites by 440 rows, in flow/config_compact.mk. The locked
 limits hold each die area as a goal.
 
-The figures of releases 1.3 and 3.2 come from run 042 (commit 19aefe7),
-from the sign-off command unless the source says otherwise, and those of the
-mask lists and capture simulations from run 043 (commit dde2359) on the same
+The figures of releases 1.3 and 3.2 come from run 046 (commit f699504),
+from the sign-off command unless the source says otherwise, and those of
+release 3.2's capture simulation from run 047 (commit 9606765) on the same
 build.
 
 | target | limit | release 1.3 | release 3.2 | source |
@@ -133,13 +148,13 @@ build.
 | throughput, UI per clk cycle (random PAM4) | at least 3.99 | 4.00 | 4.00 | bench +test=workload |
 | loop latency from the port register | at most 10 cycles | 10 | 10 | bench +test=phase_step |
 | loop latency at the registers, first / second word of a pair | at most 10 cycles | 10 / 9 | 10 / 9 | own latency probe (RTL), full rate and under stalls |
-| setup at SS with 5% OCV, func / shift | slack 0 or more | +23.5 ps / +3.60 ns | +15.9 ps / +3.62 ns | slack |
-| hold at SS and FF, func / shift | slack 0 or more | +7.4 / +7.3 ps (FF) | +8.7 / +3.0 ps (FF) | slack |
-| setup in capture, SS / FF | slack 0 or more | +3.26 / +3.99 ns | +3.22 / +3.97 ns | slack |
-| hold in capture, SS / FF | slack 0 or more | +22.5 / +7.3 ps | +25.5 / +3.0 ps | slack |
-| port registers against the mean clk arrival, SS / FF | within 5% of the period (44.4 ps) | 9.2 / 6.4 ps | 9.3 / 9.1 ps | clocks |
-| clock slew | at most 60 ps | 33.3 ps | 33.4 ps | clocks |
-| clock slew at every clock-tree pin, SS / FF, func and shift | at most 60 ps | 59.6 / 39.3 ps | 55.8 / 40.8 ps | own clock reports |
+| setup at SS with 5% OCV, func / shift | slack 0 or more | +16.4 ps / +3.55 ns | +13.6 ps / +3.56 ns | slack |
+| hold at SS and FF, func / shift | slack 0 or more | +7.9 / +7.9 ps (FF) | +9.4 / +9.4 ps (FF) | slack |
+| setup in capture, SS / FF | slack 0 or more | +3.37 / +4.03 ns | +3.55 / +4.11 ns | slack |
+| hold in capture, SS / FF | slack 0 or more | +22.9 / +7.9 ps | +26.5 / +9.4 ps | slack |
+| port registers against the mean clk arrival, SS / FF | within 5% of the period (44.4 ps) | 13.9 / 11.2 ps | 8.6 / 8.5 ps | clocks |
+| clock slew | at most 60 ps | 33.2 ps | 33.3 ps | clocks |
+| clock slew at every clock-tree pin, SS / FF, func and shift | at most 60 ps | 58.5 / 46.6 ps | 55.8 / 42.2 ps | own clock reports |
 | static IR drop per rail (2.0 mW a macro) | at most 3% | 0.98% VDD, 0.93% VSS | 1.13% VDD, 1.12% VSS | ir |
 | power on the workload, TT |  | 33.0 mW | 32.9 mW | power |
 | DRC | no class beyond a stock block's | 0 violations | 0 violations | drc |
@@ -149,23 +164,23 @@ build.
 | gate-level simulation | every run passes | 24 of 24 | 24 of 24 | gatesim |
 | mutants (all / control) | 85% / 70% | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | mutants |
 | coverage, lines and branches | 90% | 98.8% / 98.2% | 98.8% / 98.2% | coverage |
-| skew within clk, SS / FF | at most 80 ps | 26.9 / 21.1 ps | 35.0 / 24.2 ps | own clock reports |
-| skew within pclk, clk_div2, clk_div4, SS | at most 80 ps | 2.6, 2.8, 4.6 ps | 2.4, 3.5, 3.7 ps | own clock reports |
+| skew within clk, SS / FF | at most 80 ps | 31.4 / 24.3 ps | 26.8 / 21.1 ps | own clock reports |
+| skew within pclk, clk_div2, clk_div4, SS | at most 80 ps | 4.6, 3.6, 1.4 ps | 3.1, 5.9, 3.7 ps | own clock reports |
 | divider flops, clocked early to start the divided trees | no timed path to another register | none | none | own clock reports |
-| skew clk to clk_div2 at crossing flops, SS / FF | at most 80 ps | 32.2 / 8.8 ps | 34.6 / 17.1 ps | own clock reports |
-| skew clk to clk_div4 at crossing flops, SS / FF | at most 80 ps | 16.6 / 20.2 ps | 24.4 / 15.2 ps | own clock reports |
-| port registers against the mean clk arrival (tree target), SS / FF | within 40 ps | -9.2 / +6.4 ps | +9.3 / +9.0 ps | own clock reports |
-| insertion delay of clk, SS | at most 350 ps | 290.5 ps | 280.4 ps | own clock reports |
-| insertion delay of clk_div2 / clk_div4, SS | at most 420 ps | 302.3 / 273.3 ps | 285.8 / 277.2 ps | own clock reports |
+| skew clk to clk_div2 at crossing flops, SS / FF | at most 80 ps | 24.8 / 13.5 ps | 42.3 / 17.0 ps | own clock reports |
+| skew clk to clk_div4 at crossing flops, SS / FF | at most 80 ps | 17.5 / 13.4 ps | 30.4 / 8.2 ps | own clock reports |
+| port registers against the mean clk arrival (tree target), SS / FF | within 40 ps | +10.2 / +11.2 ps | +7.8 / -7.8 ps | own clock reports |
+| insertion delay of clk, SS | at most 350 ps | 278.4 ps | 287.5 ps | own clock reports |
+| insertion delay of clk_div2 / clk_div4, SS | at most 420 ps | 287.3 / 279.1 ps | 310.8 / 298.9 ps | own clock reports |
 | paths between clk, clk_div2 and clk_div4 | no false path, multicycle only with an RTL enable | all timed, none multicycle | all timed, none multicycle | own clock reports |
-| SLVT share of cells | at most 32% | 6.3% | 8.3% | own clock reports |
+| SLVT share of cells | at most 32% | 5.8% | 7.0% | own clock reports |
 | die area | at most 27,563.7 um2 (3.2: at most 24,000 um2) | 27,563.66 um2 | 23,967.8 um2 (23,968 in sign-off) | goals |
-| starting utilization, outline | 52%, 1.6:1 (1.3: at most 56%; 3.2: at most 62%, on their outlines) | 52.20%, 1.608 | 60.27%, 1.602 | floorplan check |
+| starting utilization, outline | 52%, 1.6:1 (1.3: at most 56%; 3.2: at most 62%, on their outlines) | 52.72%, 1.608 | 60.87%, 1.602 | floorplan check |
 | M7 corridors (a third of the tracks) | nothing routed in them | clear | clear | floorplan check on the final DEF |
 | scan chains | every flop shifts | 16 chains, 0 wrong bits, longest 1,117 flops | 16 chains, 0 wrong bits, longest 1,117 flops | own scan flush |
 | control outputs after reset | never unknown | known on RTL and netlist | known on RTL and netlist | own four-state run |
 | registers reached by an asynchronously asserted reset | every one reset by it | all reset | all reset | own reset cones |
-| capture mask list (macro read data) | every flop that can capture an unknown, none reached from an unloaded flop | 1,152 flops, 96 a bank; none reached from the 9 unloaded flops; no unknown outside the list in 5 patterns | 1,152 flops, 96 a bank; none reached from the 9 unloaded flops; no unknown outside the list in 5 patterns | own capture simulation (run 043) |
+| capture mask list (macro read data) | every flop that can capture an unknown, none reached from an unloaded flop | 1,152 flops, 96 a bank; none reached from the 9 unloaded flops; no unknown outside the list in 5 patterns | 1,152 flops, 96 a bank; none reached from the 9 unloaded flops; no unknown outside the list in 5 patterns (run 047) | own capture simulation |
 
 The clock reports read sign-off's extracted parasitics at SS and FF, one
 corner a session. Figures on paths through the macros rest on their
@@ -203,8 +218,8 @@ pin spacing), `signoff run --early` with release 3.2's configuration on the
 placed DEF, the equivalence of the placed netlist with the RTL and the reset
 cones of the placed netlist. The bad-input tests of the project's own checks
 run as well. `.ci/run` installs what it needs and calls it. With an empty
-HOME it took 16 min on a clean checkout of commit dde2359, beside a sign-off
-run, and 17 min alone on one of commit 551c39f.
+HOME it took 17 min on a clean checkout of commit f699504, beside a sign-off
+run.
 
 `make signoff` builds both layouts from a clean checkout to GDS, runs the
 sign-off command on signoff/vistula_cdr_capture.toml (release 1.3) and
