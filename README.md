@@ -219,7 +219,7 @@ placed DEF, the equivalence of the placed netlist with the RTL and the reset
 cones of the placed netlist. The bad-input tests of the project's own checks
 run as well. `.ci/run` installs what it needs and calls it. With an empty
 HOME it took 17 min on a clean checkout of commit f699504, beside a sign-off
-run.
+run, and 19 min alone on one of commit f969bc4.
 
 `make signoff` builds both layouts from a clean checkout to GDS, runs the
 sign-off command on signoff/vistula_cdr_capture.toml (release 1.3) and
