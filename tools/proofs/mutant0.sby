@@ -6,11 +6,12 @@ step
 [options]
 mode prove
 loop: multiclock on
+loop: depth 3
 phase: depth 8
 step: depth 1
 
 [engines]
-loop: abc pdr
+loop: smtbmc z3
 phase: smtbmc z3
 step: smtbmc z3
 

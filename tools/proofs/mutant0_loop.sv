@@ -68,4 +68,22 @@ module mutant0_loop (
     end
   end
 
+  // Inductive lemmas. The clk_div2 registers hold their ranges from the first
+  // clk_div2 edge of the reset on, and the gclk outputs from the first gclk edge.
+  always_comb begin
+    if (div2_reset) begin
+      assert (u_loop.period_lower >= 20'h4_0000);
+      assert (u_loop.period_lower <= period);
+      assert (period <= u_loop.period_upper);
+      assert (u_loop.lower_gap == $signed({2'b00, u_loop.period_lower}) - $signed({2'b00, period}));
+      assert (u_loop.upper_gap == $signed({2'b00, u_loop.period_upper}) - $signed({2'b00, period}));
+      assert (period_triple == {2'b00, period} + {1'b0, period, 1'b0});
+      assert (u_loop.correction_step >= -17'sh0_8000 && u_loop.correction_step <= 17'sh0_8000);
+    end
+    if (gclk_reset) begin
+      assert (next_jump >= 21'h03_8000 && next_jump <= 21'h10_8000);
+      assert (next_correction >= -17'sh0_8000 && next_correction <= 17'sh0_8000);
+    end
+  end
+
 endmodule
