@@ -11,7 +11,7 @@ CHECK_PERIOD_NS ?= 0.88889
 CHECK_STAGE ?= place
 NETLIST ?= $(FLOW_BUILD)/$(CHECK_STAGE)/vistula_cdr.v
 
-.PHONY: equiv scan_flush xcheck latency clock_reports checks_test
+.PHONY: equiv scan_flush xcheck latency loop_gear clock_reports checks_test
 
 # Netlist of a layout stage
 $(FLOW_BUILD)/%/vistula_cdr.v: $(FLOW_BUILD)/%/vistula_cdr.odb
@@ -82,6 +82,19 @@ latency: $(CELL_MODEL_FILE)
 	    if [ $$status -ne 0 ] || [ "$$verdict" != "LATENCY PASS" ]; then \
 	        echo "latency: failed, see $(LATENCY_DIR)/sim.log"; exit 1; fi
 
+# Tracking gear of the loop filter, on the filter alone, so that pair sums can
+# sit exactly on the quiet limit
+LOOP_GEAR_DIR = $(CHECKS_BUILD)/loop_gear
+LOOP_GEAR_RTL = $(filter %/cdr_pkg.sv %/cdr_loop.sv,$(RTL_FILES))
+
+loop_gear:
+	@mkdir -p $(LOOP_GEAR_DIR)
+	printf '%s\n' $(LOOP_GEAR_RTL) checks/loop_gear_tb.sv > $(LOOP_GEAR_DIR)/files.f
+	@$(SIMULATE) $(LOOP_GEAR_DIR)/files.f --top loop_gear_tb > $(LOOP_GEAR_DIR)/sim.log 2>&1; \
+	    status=$$?; grep -E '^case |updates checked, T|LOOP GEAR (PASS|FAIL)' $(LOOP_GEAR_DIR)/sim.log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^LOOP GEAR PASS$$' $(LOOP_GEAR_DIR)/sim.log; then \
+	        echo "loop_gear: failed, see $(LOOP_GEAR_DIR)/sim.log"; exit 1; fi
+
 # Clock reports of the newest layout with clock trees, one session a corner
 CLOCK_DEF ?= $(firstword $(wildcard $(FLOW_BUILD)/final/vistula_cdr.def $(FLOW_BUILD)/route/vistula_cdr.def \
     $(FLOW_BUILD)/cts/vistula_cdr.def))
@@ -132,6 +145,9 @@ define expect_failure
 	@echo "checks_test: $(1) fails as it should: $$(grep -m1 '$(3)' $(TEST_DIR)/$(1).log)"
 endef
 
+# Mutants of the loop filter that the gear bench must fail, one sed expression each
+LOOP_GEAR_MUTANTS = $(shell sed -n 's/^\([a-z0-9_]*\) .*/\1/p' tests/cases/checks/loop_gear_mutants.txt)
+
 checks_test: $(CELL_MODEL_FILE)
 	python3 checks/tests/test_checks.py
 	@mkdir -p $(TEST_DIR)
@@ -146,6 +162,21 @@ checks_test: $(CELL_MODEL_FILE)
 	@printf '%s\n' tests/cases/checks/xcheck_unknown.sv checks/capture_tb.sv > $(TEST_DIR)/capture_short.f
 	$(call expect_failure,capture_tb,$(SIMULATE) $(TEST_DIR)/capture_short.f -f tests/cases/checks/capture/short.f \
 	    --top capture_tb +dump=$(TEST_DIR)/capture_dump.txt,CAPTURE SIM FAIL: the load or input file is short)
+	@test -n "$(LOOP_GEAR_MUTANTS)" || { echo "checks_test: no loop gear mutants in tests/cases/checks/loop_gear_mutants.txt"; exit 1; }
+	@for mutant in $(LOOP_GEAR_MUTANTS); do \
+	    mkdir -p $(TEST_DIR)/loop_gear_$$mutant; \
+	    sed "$$(sed -n "s/^$$mutant //p" tests/cases/checks/loop_gear_mutants.txt)" $(LOOP_GEAR_RTL) \
+	        > $(TEST_DIR)/loop_gear_$$mutant/cdr_loop.sv; \
+	    if cmp -s $(filter %/cdr_loop.sv,$(LOOP_GEAR_RTL)) $(TEST_DIR)/loop_gear_$$mutant/cdr_loop.sv; then \
+	        echo "checks_test: loop gear mutant $$mutant changes nothing"; exit 1; fi; \
+	    printf '%s\n' $(filter %/cdr_pkg.sv,$(LOOP_GEAR_RTL)) $(TEST_DIR)/loop_gear_$$mutant/cdr_loop.sv \
+	        checks/loop_gear_tb.sv > $(TEST_DIR)/loop_gear_$$mutant/files.f; \
+	    if $(SIMULATE) $(TEST_DIR)/loop_gear_$$mutant/files.f --top loop_gear_tb > $(TEST_DIR)/loop_gear_$$mutant/sim.log 2>&1; then \
+	        echo "checks_test: loop_gear_tb passed mutant $$mutant"; exit 1; fi; \
+	    grep -q 'LOOP GEAR FAIL' $(TEST_DIR)/loop_gear_$$mutant/sim.log || \
+	        { echo "checks_test: loop_gear_tb failed mutant $$mutant without a verdict"; exit 1; }; \
+	    echo "checks_test: loop_gear_tb fails on mutant $$mutant: $$(grep -m1 -o 'LOOP GEAR FAIL.*' $(TEST_DIR)/loop_gear_$$mutant/sim.log)"; \
+	done
 
 # Capture mask list: the scan flops that take macro read data in the capture
 # cycle, traced with capture's constants. The derivation's report names the
