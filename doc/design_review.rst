@@ -356,18 +356,25 @@ testbench's ``+test`` names.
    ``test_short_ramps_decide_wrong_without_the_gear``"
    M4, "No committed record has a pair whose sum is exactly 1024 for each of
    its instants, so a quiet test written with < in place of ≤ gives the same
-   beats on every case.", "low", "None in the design. The boundary is
-   reached only by driving the error sums directly, which the top-level
-   testbench cannot do, so it stays open.", "Not covered by the project's
-   tests"
+   beats on every case.", "low", "None in the design. A unit bench of the
+   loop filter drives the pair sums onto the limit, ±1024·n and
+   ±(1024·n + 1) for n = 0 to 8, and fails on a strict quiet test and on a
+   limit one higher.", "``make loop_gear`` and its mutants in ``make
+   checks_test`` (run 049)"
    M5, "The proof harness of mutant 0 left the loop filter's new
    ``word_instants`` input unconnected.", "low", "The harness takes it as a
-   free input.", "The proof's loop task (run 044)"
+   free input. With the gear's count the loop task no longer finished on abc
+   pdr, so it now carries lemmas on the filter's clamp registers and is
+   proved by induction.", "The proof's loop task (runs 044 and 049)"
    M6, "COMMIT loads KI and LOOP_EN at the ``gclk`` edge at which
    ``clk_div2`` rises, and the plan does not say which pair first takes
    them.", "low", "None. A COMMIT during a record is already specified as
    inexact for the words in the pipeline, and the gear's count and the next
-   shift follow one update signal, so they cannot disagree.", "Documents
+   shift follow one update signal, so they cannot disagree. In zero-delay
+   simulation the ``clk_div2`` registers see the new KP, KI and LOOP_EN at
+   that edge, while the timed layout takes them one update later, so the
+   simulations and the layout differ by one update after such a COMMIT.
+   This was found by reading the RTL and was not simulated.", "Documents
    only"
 
 Status

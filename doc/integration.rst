@@ -71,7 +71,7 @@ What the chip sees change against 1.2 and 3.1:
   ``9 15 1100 g_bank[6].u_bank.forward_data[44]$_DFFE_PP_ 6`` on 1.3 and
   ``9 24 1091 g_bank[6].u_bank.forward_data[44]$_DFFE_PP_ 6`` on 3.2.
 
-Their figures come from run 046 at commit f699504, which signed both off in
+Their figures come from run 048 at commit a26e5d9, which signed both off in
 all three modes at SS, TT and FF, and the README gives them against every
 target. The least setup slack lies in the loop filter (+16.4 ps on 1.3 and
 +13.6 ps on 3.2 at SS), and the least hold slack on scan inputs at FF (+7.9 ps

@@ -440,6 +440,14 @@ right. For that record the testbench forms the decision at every reported
 instant from the samples, as the interpolators define it, and compares it
 with the waveform's symbol from the lock word on.
 
+No record gives a pair whose sum lies exactly on the gear's quiet limit, so
+``make loop_gear`` runs the loop filter alone and drives its word sums and
+instant counts directly. It checks the period, the correction and the next
+jump against the loop law above at every clock edge, over the count of quiet
+updates, the limit itself (E = ±1024·n quiet, ±(1024·n + 1) loud, for n = 0
+to 8), START, LOOP_EN clear, a lone word and both clamps. ``make
+checks_test`` runs it on five mutants of the filter and requires each to fail.
+
 Sizes and margins
 -----------------
 

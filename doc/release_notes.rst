@@ -47,16 +47,13 @@ two modes. On the compact layout they resized an inverter of the ``scan_en``
 tree that drove 14 enable pins at 389 ps of slew and gave bank 6's enable pin
 its capture hold (run 045). Neither layout takes a capture ECO.
 
-Both releases were built from commit f699504 by one ``make signoff
+Both releases were built from commit a26e5d9 by one ``make signoff
 SIGNOFF_ARGS=--record`` from a clean checkout with an empty build folder (run
-046, 146 min), which gave SIGNOFF PASS for both configurations (28 checks
-each) and wrote their figures to runs/signoff.csv. Every own check of release
-1.3 and both hand-offs passed. Release 3.2's capture simulation failed before
-simulating, because its pattern generator could not open bank 4 on the new
-chain order. At commit 9606765, which lets a bank keep its read port idle by
-an empty queue instead, it passed on the same build with the hand-off (run
-047). The release bars (``--release``) were not run. Against releases 1.2 and
-3.1, with 1.3's and 3.2's figures from run 046:
+048, 156 min), which gave SIGNOFF PASS for both configurations (28 checks
+each) and in which every own check and both hand-offs passed. The final DEFs
+are those of run 046 at commit f699504 byte for byte, and so are the figures.
+The release bars (``--release``) were not run. Against releases 1.2 and 3.1,
+with 1.3's and 3.2's figures from run 048:
 
 =====================================  ==============  ==============  ==============  ==============
 Figure                                 Release 1.2     Release 1.3     Release 3.1     Release 3.2

@@ -77,3 +77,6 @@ run,date,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 046,2026-12-26,f699504 clean checkout make signoff --record,final 1.3,16.4,0,7.9,0,0,15625,SIGNOFF PASS 28 checks; own checks 8 of 8 and hand-off pass; final DEF 49560936; 146 min for both releases
 046,2026-12-26,f699504 clean checkout make signoff --record,final 3.2,13.6,0,9.4,0,0,15640,SIGNOFF PASS 28 checks; own checks 7 of 8 (compact_capture_sim_final could not build its X pattern: bank 4 clearing and read_stage adjacent); hand-off pass; final DEF 5957645a
 047,2026-12-26,9606765 on run 046's build make compact_capture_sim_final compact_capture_handoff,final netlist of 3.2,,,,,,,X pattern keeps bank 4's read port idle by an empty queue; capture simulation passes with all 1152 listed flops unknown; hand-off passes
+048,2026-12-27,a26e5d9 clean checkout make signoff --record,final 1.3,16.4,0,7.9,0,0,15625,SIGNOFF PASS 28 checks; own checks 8 of 8 and hand-off pass; final DEF 49560936 as run 046; 156 min for both releases
+048,2026-12-27,a26e5d9 clean checkout make signoff --record,final 3.2,13.6,0,9.4,0,0,15640,SIGNOFF PASS 28 checks; own checks 8 of 8 and hand-off pass; final DEF 5957645a as run 046
+049,2026-12-26,7dbd6a2 make loop_gear checks_test + tools/proofs/mutant0.sh formal,RTL unit bench and proof,,,,,,,loop gear bench 20852 updates at the quiet limit pass; 5 of 5 mutants fail; mutant 0 loop task 3-step inductive with lemmas (14 s) and phase and step pass

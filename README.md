@@ -43,39 +43,35 @@ layout is [doc/layout_1.3.png](doc/layout_1.3.png).
 
 ## Status
 
-**Releases 1.3 and 3.2 pass sign-off; release 3.2's capture simulation
-passed only after the run.** Both were built from commit f699504 by one
-`make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty build
-folder (run 046, 146 min), which gave SIGNOFF PASS for
+**Releases 1.3 and 3.2 are signed off.** Both were built from commit a26e5d9
+by one `make signoff SIGNOFF_ARGS=--record` from a clean checkout with an
+empty build folder (run 048, 156 min), which gave SIGNOFF PASS for
 signoff/vistula_cdr_capture.toml (28 checks) and
 signoff/vistula_cdr_compact_capture.toml (28 checks) in func, shift and
-capture and wrote their figures to runs/signoff.csv. Every own check of
-release 1.3 and both hand-offs passed in that call. Release 3.2's capture
-simulation failed there before simulating: its pattern generator could not
-build the pattern that opens every bank, because bank 4's `clearing` sits
-just ahead of its `read_stage` on the new chain order. Commit 9606765 lets a
-bank fall back on an empty queue to keep its read port idle, and at that
-commit, on the same build, release 3.2's capture simulation and hand-off
-passed (run 047) and release 1.3's patterns came out byte for byte the same.
-So no single run has yet passed every own check of both releases at one
-commit. The release bars (`--release`) were not run. signoff/pending is
-empty.
+capture, and in which every own check and both hand-offs passed. Its final
+DEFs are byte for byte those of run 046 (commit f699504), and its figures,
+which runs/signoff.csv holds, are the same. The release bars (`--release`) were not run.
+signoff/pending is empty. The later commits add the loop gear's unit bench
+and the lemmas of mutant 0's proof (run 049) and documents, and change no
+RTL, constraint, layout script or sign-off configuration.
 
 The loop bound, the tracking gear and the reset change are specified in
 doc/plan.rst (Phase detector and loop filter, Reset sequence) and
 doc/interface.rst (Resets). The testbench plays two records that never lock
 without the bound (`pull_in` and `relock`), which fail on the RTL without it
-(run 040), and `short_ramps`, on which it forms the decision at every
-reported instant from the samples and checks it against the waveform's symbol
-from the lock word on; on the RTL without the gear that check fails on five
-instants from word 2,075 (run 044). It writes a COMMIT with `presetn` falling
-at nine offsets around it, which fails on an earlier form of the reset change
-whose clk end entered reset before the APB side (run 039). The reset-cone
-check (`make reset_cones`, in CI and in each release's own checks) found 525
-register pins reached by a reset that does not reset them before the change
-and none after. The last fixes of the layout flow time capture as well as
-func and shift and repair slew and capacitance, since `scan_en` is a constant
-in the other two modes (run 045). Neither layout takes a capture ECO.
+(run 040), and `short_ramps`, on which it forms the decision at every reported
+instant from the samples and checks it against the waveform's symbol from the
+lock word on; on the RTL without the gear that check fails on five instants
+from word 2,075 (run 044). It writes a COMMIT with `presetn` falling at nine
+offsets around it, which fails on an earlier form of the reset change whose
+clk end entered reset before the APB side (run 039). A unit bench of the loop
+filter (`make loop_gear`) drives pair sums exactly onto the gear's quiet limit
+and fails on five mutants of the gear (run 049). The reset-cone check (`make
+reset_cones`, in CI and in each release's own checks) found 525 register pins
+reached by a reset that does not reset them before the change and none after.
+The last fixes of the layout flow time capture as well as func and shift and
+repair slew and capacitance, since `scan_en` is a constant in the other two
+modes (run 045). Neither layout takes a capture ECO.
 
 Still open, though no target is missed:
 
@@ -90,9 +86,6 @@ Still open, though no target is missed:
   at 4.7, 6.0 and 11, and 4 of 1,800 bursts did not relock against 2 before.
   An independent set of 3,600 records shows the 99th percentile of step
   relock higher at every PERIOD.
-- No record reaches a pair whose error sum is exactly 1024 for each of its
-  instants, the boundary of the gear's quiet test, so the testbench cannot
-  tell ≤ from < there (design review, M4).
 - The reset-cone check follows one combinational stage from each
   asynchronously asserted reset. That a register which the engine reset
   catches mid-cycle cannot pass a split value on before the reset overwrites
@@ -110,11 +103,15 @@ Still open, though no target is missed:
 - The edge buffer sits in the centre-west, about 100 um from the `edg_ready`
   pin. The compact part tried its output registers in the band (run 024) and
   lost margin there.
-- Mutant 0 survives the bench. A sequential proof showed it equal to the RTL
-  at every port, within limits that run 010 states, on the loop filter of
-  that run. Its premise about the loop filter's outputs did not finish on the
-  filter with the tracking gear (50 minutes, run 044), so the equivalence is
-  not shown for this RTL.
+- Mutant 0 survives the bench. A sequential proof shows it equal to the RTL
+  at every port, within limits that run 010 states. Its premise about the
+  loop filter's outputs is proved by induction on the filter with the
+  tracking gear (run 049).
+- A COMMIT loads KP, KI and LOOP_EN at the `gclk` edge at which `clk_div2`
+  rises. The zero-delay simulations give them to the loop filter's
+  `clk_div2` registers at that edge, and the timed layout one update later
+  (design review, M6, found by reading the RTL). A COMMIT during a record is
+  specified as inexact, so no stated result changes, and no bench shows it.
 - The hold-off run starts a record right after CLEAR with 64 words held off,
   which outlast the clear, so no binned hit waits in a queue for a clear in
   that run.
@@ -138,10 +135,8 @@ um, is in flow/config.mk, and release 3.2's, a die of 194.670 x 123.120 um
 and a core of 3525 sites by 440 rows, in flow/config_compact.mk. The locked
 limits hold each die area as a goal.
 
-The figures of releases 1.3 and 3.2 come from run 046 (commit f699504),
-from the sign-off command unless the source says otherwise, and those of
-release 3.2's capture simulation from run 047 (commit 9606765) on the same
-build.
+The figures of releases 1.3 and 3.2 come from run 048 (commit a26e5d9),
+from the sign-off command unless the source says otherwise.
 
 | target | limit | release 1.3 | release 3.2 | source |
 |---|---|---|---|---|
@@ -180,7 +175,7 @@ build.
 | scan chains | every flop shifts | 16 chains, 0 wrong bits, longest 1,117 flops | 16 chains, 0 wrong bits, longest 1,117 flops | own scan flush |
 | control outputs after reset | never unknown | known on RTL and netlist | known on RTL and netlist | own four-state run |
 | registers reached by an asynchronously asserted reset | every one reset by it | all reset | all reset | own reset cones |
-| capture mask list (macro read data) | every flop that can capture an unknown, none reached from an unloaded flop | 1,152 flops, 96 a bank; none reached from the 9 unloaded flops; no unknown outside the list in 5 patterns | 1,152 flops, 96 a bank; none reached from the 9 unloaded flops; no unknown outside the list in 5 patterns (run 047) | own capture simulation |
+| capture mask list (macro read data) | every flop that can capture an unknown, none reached from an unloaded flop | 1,152 flops, 96 a bank; none reached from the 9 unloaded flops; no unknown outside the list in 5 patterns | 1,152 flops, 96 a bank; none reached from the 9 unloaded flops; no unknown outside the list in 5 patterns | own capture simulation |
 
 The clock reports read sign-off's extracted parasitics at SS and FF, one
 corner a session. Figures on paths through the macros rest on their
@@ -210,7 +205,8 @@ The test command is
 which runs the model tests, the testbench with coverage and mutants on
 release 1.3's configuration (`signoff run --only
 lock,design,bench,coverage,mutants`), `signoff run --only lock,design,bench`
-on release 3.2's, and the loop latency probe on the patched RTL. The layout
+on release 3.2's, the loop latency probe on the patched RTL, and the unit
+bench of the loop filter's tracking gear (`make loop_gear`). The layout
 part runs on the compact part: the flow through placement, the placed-layout
 checks (constraints that match nothing, unconstrained endpoints, macros,
 supplies, floorplan and scan targets, with the compact core, start bound and
