@@ -80,3 +80,4 @@ run,date,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 048,2026-12-27,a26e5d9 clean checkout make signoff --record,final 1.3,16.4,0,7.9,0,0,15625,SIGNOFF PASS 28 checks; own checks 8 of 8 and hand-off pass; final DEF 49560936 as run 046; 156 min for both releases
 048,2026-12-27,a26e5d9 clean checkout make signoff --record,final 3.2,13.6,0,9.4,0,0,15640,SIGNOFF PASS 28 checks; own checks 8 of 8 and hand-off pass; final DEF 5957645a as run 046
 049,2026-12-26,7dbd6a2 make loop_gear checks_test + tools/proofs/mutant0.sh formal,RTL unit bench and proof,,,,,,,loop gear bench 20852 updates at the quiet limit pass; 5 of 5 mutants fail; mutant 0 loop task 3-step inductive with lemmas (14 s) and phase and step pass
+050,2026-12-27,scratch model variants of the gear's quiet test on run 044's step burst and tracking records (seed 7),model,,,,,,,gear released exactly at each event still leaves step relock p99 at 6.0 to 15.5 as slow as the gear (587 against 417 at 8.0); windowed tests change nothing or bring the swing back (2 of 40 wrong); gear kept

@@ -85,7 +85,9 @@ Still open, though no target is missed:
   15.5 samples a UI (at 8.0 from 534 to 1,820 words), the worst burst relock
   at 4.7, 6.0 and 11, and 4 of 1,800 bursts did not relock against 2 before.
   An independent set of 3,600 records shows the 99th percentile of step
-  relock higher at every PERIOD.
+  relock higher at every PERIOD. Releasing the gear exactly at each step or
+  burst leaves the tails at 6 to 15.5 samples a UI as slow (run 050), so a
+  better test for loud updates cannot restore them.
 - The reset-cone check follows one combinational stage from each
   asynchronously asserted reset. That a register which the engine reset
   catches mid-cycle cannot pass a split value on before the reset overwrites
@@ -214,8 +216,8 @@ pin spacing), `signoff run --early` with release 3.2's configuration on the
 placed DEF, the equivalence of the placed netlist with the RTL and the reset
 cones of the placed netlist. The bad-input tests of the project's own checks
 run as well. `.ci/run` installs what it needs and calls it. With an empty
-HOME it took 17 min on a clean checkout of commit f699504, beside a sign-off
-run, and 19 min alone on one of commit f969bc4.
+HOME it took 20 min on a clean checkout of commit 7dbd6a2, beside a sign-off
+run, and 21 min on one of commit 8219e6a, beside model runs.
 
 `make signoff` builds both layouts from a clean checkout to GDS, runs the
 sign-off command on signoff/vistula_cdr_capture.toml (release 1.3) and
