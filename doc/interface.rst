@@ -200,8 +200,10 @@ Bank b = 0 to 11 holds the types 0>1, 0>2, 0>3, 1>0, 1>2, 1>3, 2>0, 2>1, 2>3,
 3>0, 3>1 and 3>2 in that order. A threshold select of 0, 1 or 2 chooses T0, T1
 or T2, and 3 is read as T2. A PERIOD below 4.0 reads back as written and is
 floored to 4.0 at START. The loop's integral path shifts by KI for the first
-512 updates of a record and after a loud update, and by KI + 1 once it has been
-quiet for 512 updates (specification, Phase detector and loop filter).
+512 updates of a record and after a loud update or a jump, and by KI + 1 once
+it has been quiet for 512 updates. Its step is rounded to nearest, and the lock
+monitor can move the phase by half a UI in a jump (specification, Phase
+detector and loop filter).
 
 STATUS reaches its reset value once both resets and the self-clear are over.
 Each bit crosses to pclk through its own synchronizer, so bits that change in

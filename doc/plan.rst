@@ -207,7 +207,16 @@ end of a record never completes its pair and makes no update.
 The loop filter runs once a ``clk_div2`` cycle. With LOOP_EN set::
 
     corr_m = clamp(E_m >>> KP, -32768, 32768)
-    T_m'   = clamp(T + (E_m >>> (KI + g_m)), T_lo, T_hi)
+    T_m'   = clamp(T + ((E_m + h_m) >>> s_m), T_lo, T_hi)
+
+Here s_m = KI + g_m is the integral shift and h_m = 2^(s_m − 1) (0 for
+s_m = 0), so the integral step is E_m / 2^s_m rounded to the nearest integer,
+halves upward, in exact integer arithmetic (0 for every shift of 21 or more). Rounding matters here. A truncated step is on average half a
+unit of 2^-16 samples too low every update, so T creeps downward until the
+detector returns that half unit. On flat symbol tops the detector returns
+nothing until the instants reach the early edge of the top, so a truncating
+loop rests there, 0.1 UI or more early, and a later step toward the far side
+carries it near half a UI, where the detector has no gain.
 
 The bounds on T are set at START from T_0, the programmed PERIOD floored at
 4·2^16::
@@ -224,15 +233,18 @@ proportional path has moved the phase, and once the loop slips cycles the
 integral path drifts T further from the UI instead of back.
 
 g_m is the tracking gear, which adds one bit to the integral shift once the
-loop has been quiet for 512 updates. An update is quiet when
+loop has been quiet for 512 updates. Here, and in the lock monitor below,
+updates are the pairs made with LOOP_EN set, counted from START, so that m is
+the pair number as long as LOOP_EN stays set. An update is quiet when
 ``|E_m| <= 1024·n_m``, where n_m is the number of instants in words 2m and
-2m + 1. Update m uses KI + 1 (g_m = 1) exactly when m ≥ 512 and updates
-m − 511 to m are all quiet, and KI otherwise. The first 512 updates of a
-record, and a loud update and the 511 after it, therefore use KI, and a
-record of at most 1,025 words never reaches the gear. In the RTL a count of
-quiet updates, saturating at 512, is cleared at START and by a loud update.
-COMMIT leaves it as it is, and a pair made with LOOP_EN clear is no update and
-leaves it alone.
+2m + 1. Update m uses KI + 1 (g_m = 1) exactly when m ≥ 512, updates
+m − 511 to m are all quiet and none of updates m − 512 to m − 1 is a jump
+(below), and KI otherwise. The first 512 updates of a record, and a loud
+update and the 511 after it, therefore use KI, and a record of at most 1,025
+words never reaches the gear. In the RTL a count of quiet updates, saturating
+at 512, is cleared at START, set to 1 by a loud update and to 0 by a jump
+update, loud or not. COMMIT leaves it as it is, and a pair made with LOOP_EN clear is no
+update and leaves it alone.
 
 The gear is there for symbols with flat tops. With transitions of about half a
 UI, an instant anywhere on the flat middle of a symbol gives no error, so the
@@ -243,13 +255,58 @@ before the proportional path has pulled it back. T swings between its bounds,
 and a swing can end with instants 0.3 UI or more from the symbol centre, where
 they decide wrong after thousands of right words. At KI + 1 the swing dies
 out. The same shift from the 512th update on, whatever the errors, narrowed
-the pull-in range to 0.10% at 8 samples a UI and to none at 11 in the loop
-study below, so the gear returns to KI whenever the errors grow, as they do
-while the loop slips cycles. The quiet limit grows with the instants of the
-pair because the error sum does. The
-committed ``short_ramps`` record (PERIOD 0x40083, equal to the UI, ramps of
-0.53 UI) decides every instant right from word 1 to its end. Without the
-gear, five instants in words 2,075 to 2,083 decide wrong.
+the pull-in range, so the gear returns to KI whenever the errors grow. The
+quiet limit grows with the instants of the pair because the error sum does.
+The committed ``short_ramps`` record (PERIOD 0x40083, equal to the UI, ramps
+of 0.53 UI) decides every instant right from word 1 to its end. Without the
+gear, instants from word 2,097 on decide wrong.
+
+Marginal instants and the lock monitor
+""""""""""""""""""""""""""""""""""""""
+
+The Mueller-Muller detector has a false lock. Its average error crosses zero
+with a restoring slope about 0.4 UI from the symbol centres (0.39 UI at 6
+samples a UI with ramps of 0.94 UI), where a third or more of the decisions
+are wrong and the detector holds the instants rather than pulling them back to
+the centre. A step or a burst that leaves the loop there can hold it there for
+a thousand words or more. The lock monitor finds this state from the decided
+levels and moves the phase by half a UI, which from either false lock lands
+within about 0.2 UI of the centre.
+
+An instant is marginal when its level lies close to a threshold, that is when
+``|y − 64·Θ_j| < 8·(Θ_2 − Θ_0)`` for some j, with the thresholds Θ(w) of the
+instant's word. At the default thresholds (64, 128 and 192) the band is 16
+LSB on either side of each threshold, a quarter of the level spacing. In lock
+on a clean waveform no instant is marginal. Linear transitions with 0.1 UI
+rms of jitter and 2 LSB of noise at 4 samples a UI are the worst that we
+tried: single blocks of 64 instants (below) reach 45% marginal, but in 20
+records of 4,096 words no two blocks in a row both passed 29%. Near the false
+lock about half of the instants are marginal, and while the waveform carries
+no symbols about 36% are.
+
+Updates outside a jump are counted in blocks from START. A block ends with the
+update that brings its instants to 64 or more (8 updates at 4 samples a UI, 32
+at 16), and it is lost when a of its n instants are marginal with
+``8·a ≥ 3·n``. When a block is lost and the block before it was lost too, the
+next floor(T) updates are a jump, with floor(T) taken from T at the update
+that ends the second block, before that update applies (4 to 15). Every jump
+update has corr_m = 32768, half a sample, and T_m' = T, and it clears the
+quiet count of the tracking gear. After the jump a new block starts, and the
+lost block before the jump does not count again. floor(T) steps of half a
+sample move the phase by 0.40 to 0.5 UI. A jump therefore comes at the
+earliest 32 words after the loop reaches a false lock at 4 samples a UI and
+128 words after it at 16. START clears the block, the lost flag and any jump
+in progress. COMMIT leaves them, and a pair made with LOOP_EN clear neither
+counts nor ends a jump.
+
+The committed ``step_relock`` record shows both mends. Its UI is 0.1% above
+PERIOD = 8.0, its ramps are 0.676 UI long, and the waveform steps 1.982
+samples (0.248 UI) later at word 3,000. With a truncated integral step and no
+lock monitor the instants rest 0.16 UI early before the step, and after it
+they decide wrong up to word 4,054. With the rounded step they rest 0.17 UI
+late here, and every instant after the step decides right. The ``relock``
+record (step of 0.37 UI at word 1,200) ends near the false lock and relocks
+after a jump at updates 620 to 623.
 
 With LOOP_EN clear, corr_m = 0 and T is unchanged. The update from pair m
 applies from word 2m + 9 (``LOOP_WORDS``). T(w) = T_m' for w ≥ 2m + 9 until the

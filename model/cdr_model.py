@@ -16,6 +16,15 @@ BOUND_SHIFT = 9
 # instant of the pair, the integral path takes one more bit of shift.
 CALM_PAIRS = 512
 CALM_ERROR = 1024
+# An instant is marginal when its level lies within an eighth of the span from T0
+# to T2 of any threshold. Updates outside a jump are counted in blocks, each ending
+# with the update that brings its instants to BLOCK_INSTANTS or more. A block of n
+# instants, a of them marginal, is lost when 8a >= LOST_EIGHTHS * n. After
+# LOST_BLOCKS lost blocks in a row the loop moves the phase by half a UI, in
+# floor(T) updates of half a sample with T held.
+LOST_EIGHTHS = 3
+BLOCK_INSTANTS = 64
+LOST_BLOCKS = 2
 LEVEL_MAX = 16320
 COUNT_MAX = (1 << 32) - 1
 
@@ -50,6 +59,15 @@ def signed(value, bits):
     if value >> (bits - 1):
         value -= 1 << bits
     return value
+
+
+def integral_step(error, shift):
+    # rounded to nearest, halves up
+    return (error + ((1 << shift) >> 1)) >> shift
+
+
+def lost(marginal, instants):
+    return 8 * marginal >= LOST_EIGHTHS * instants
 
 
 def clamp(value, low, high):
@@ -159,6 +177,7 @@ class Result:
     trace: list = field(default_factory=list)
     updates: list = field(default_factory=list)
     transitions: list = field(default_factory=list)
+    jumps: list = field(default_factory=list)
 
 
 class Engine:
@@ -174,6 +193,11 @@ class Engine:
         self.pending = {}
         self.pair_error = 0
         self.pair_instants = 0
+        self.pair_marginal = 0
+        self.block_instants = 0
+        self.block_marginal = 0
+        self.lost_blocks = 0
+        self.jump_left = 0
 
         self.levels = [64 * level for level in config.levels]
         self.start_levels = tuple(self.levels)
@@ -243,6 +267,7 @@ class Engine:
         after = position + count * period
 
         word_error = 0
+        word_marginal = 0
         slots = []
         for instant in instants:
             p6 = instant >> 10
@@ -251,6 +276,9 @@ class Engine:
             y = 64 * window[i + 32] + f * (window[i + 33] - window[i + 32])
             d = sum(1 for t in thresholds if y >= 64 * t)
             slots.append((p6, y, d))
+            margin = 8 * (thresholds[2] - thresholds[0])
+            if any(-margin < y - 64 * t < margin for t in thresholds):
+                word_marginal += 1
 
             # transition
             if self.previous is not None and self.previous[2] != d:
@@ -303,16 +331,37 @@ class Engine:
         if w % 2 == 0:
             self.pair_error = word_error
             self.pair_instants = count
+            self.pair_marginal = word_marginal
         else:
             pair = w // 2
             pair_error = signed(self.pair_error + word_error, 22)
             if config.loop_en:
-                if abs(pair_error) > CALM_ERROR * (self.pair_instants + count):
+                instants = self.pair_instants + count
+                if abs(pair_error) > CALM_ERROR * instants:
                     self.calm = 0
                 shift = config.ki + (self.calm >= CALM_PAIRS)
                 self.calm = min(self.calm + 1, CALM_PAIRS)
                 correction = clamp(pair_error >> config.kp, -CORRECTION_LIMIT, CORRECTION_LIMIT)
-                self.loop_period = clamp(self.loop_period + (pair_error >> shift), self.period_lower, self.period_upper)
+                marginal = self.pair_marginal + word_marginal
+                step = integral_step(pair_error, shift)
+                if self.jump_left:
+                    result.jumps.append(pair)
+                    self.jump_left -= 1
+                    self.calm = 0
+                    correction = CORRECTION_LIMIT
+                    step = 0
+                else:
+                    self.block_instants += instants
+                    self.block_marginal += marginal
+                    if self.block_instants >= BLOCK_INSTANTS:
+                        block_lost = lost(self.block_marginal, self.block_instants)
+                        self.lost_blocks = self.lost_blocks + 1 if block_lost else 0
+                        if self.lost_blocks == LOST_BLOCKS:
+                            self.lost_blocks = 0
+                            self.jump_left = self.loop_period >> 16
+                        self.block_instants = 0
+                        self.block_marginal = 0
+                self.loop_period = clamp(self.loop_period + step, self.period_lower, self.period_upper)
             else:
                 correction = 0
             self.pending[2 * pair + LOOP_WORDS] = (correction, self.loop_period)
@@ -346,6 +395,7 @@ class Engine:
             "instants": count,
             "thresholds": thresholds,
             "error": word_error,
+            "marginal": word_marginal,
             "slip": slip,
             "slots": slots,
         })

@@ -167,12 +167,13 @@ def measure(record):
     # A tracking record counts only when it locked before TRACKING_SPLIT. It then
     # fails on any wrong decision after that word.
     if record.kind == "tracking":
-        if settled(word_index, wrong, 0, TRACKING_SPLIT) is None:
+        lock = settled(word_index, wrong, 0, TRACKING_SPLIT)
+        if lock is None:
             return record, None, f"not locked before word {TRACKING_SPLIT}", final_period
         late = np.flatnonzero(wrong & (word_index >= TRACKING_SPLIT))
         if len(late):
             return record, None, f"decided wrong at word {word_index[late[0]]} after locking", final_period
-        return record, 0, "", final_period
+        return record, lock, "", final_period
 
     # A step or a burst counts only on a record that was locked before it.
     if settled(word_index, wrong, 0, record.event_word) is None:
@@ -196,10 +197,12 @@ def main():
     parser.add_argument("--bursts", type=int, default=300, help="burst records per PERIOD")
     parser.add_argument("--tracking", type=int, default=50, help="tracking records per PERIOD and offset")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--periods", type=float, nargs="+", default=PERIODS, help="PERIODs to measure, of those above")
     arguments = parser.parse_args()
+    rows = [row for row, period in enumerate(PERIODS) if period in arguments.periods]
 
     records = []
-    for row in range(len(PERIODS)):
+    for row in rows:
         for column in range(len(OFFSETS)):
             records += [make_record("acquisition", row, column, i, arguments.seed) for i in range(arguments.records)]
         records += [make_record("step", row, 0, i, arguments.seed) for i in range(arguments.steps)]
@@ -214,7 +217,7 @@ def main():
     with Pool(arguments.processes) as pool:
         for record, words, failure, final_period in pool.imap_unordered(measure, records, chunksize=4):
             if record.kind == "tracking":
-                tracking.setdefault(record.row, []).append(failure)
+                tracking.setdefault(record.row, []).append((words, failure))
             elif words is None and "before" in failure:
                 unlocked[record.row] += 1
             else:
@@ -226,33 +229,37 @@ def main():
     # one row a PERIOD
     header = ["PERIOD"] + [f"{offset:.2f}%" for offset in OFFSETS] + [
         "pull-in", "lock median", "lock worst", "step median", "step worst", "steps lost",
-        "burst median", "burst worst", "bursts lost", "unlocked before", "wrong after lock", "tracking unlocked"]
-    rows = []
-    for row, period in enumerate(PERIODS):
-        locked = [outcomes[("acquisition", row, column)] for column in range(len(OFFSETS))]
+        "burst median", "burst worst", "bursts lost", "unlocked before", "tracking lock worst", "wrong after lock",
+        "tracking unlocked"]
+    lines = []
+    for row in rows:
+        period = PERIODS[row]
+        locked = [outcomes.get(("acquisition", row, column), []) for column in range(len(OFFSETS))]
         counts = [sum(words is not None for words in column) for column in locked]
         within = 0
-        while within < len(OFFSETS) and counts[within] == arguments.records:
+        while arguments.records and within < len(OFFSETS) and counts[within] == arguments.records:
             within += 1
         pull_in = f"{OFFSETS[within - 1]:.2f}%" if within else "none"
         times = [words for column in locked[:max(within, 1)] for words in column if words is not None]
         steps = outcomes.get(("step", row, 0), [])
         bursts = outcomes.get(("burst", row, 0), [])
-        rows.append([f"{period:.1f}"] + [str(count) for count in counts] + [pull_in, *spread(times)]
-                    + [*spread([words for words in steps if words is not None]), str(steps.count(None))]
-                    + [*spread([words for words in bursts if words is not None]), str(bursts.count(None)),
-                       str(unlocked[row])]
-                    + [str(sum("wrong" in failure for failure in tracking.get(row, []))),
-                       str(sum("not locked" in failure for failure in tracking.get(row, [])))])
+        tracked = tracking.get(row, [])
+        lines.append([f"{period:.1f}"] + [str(count) for count in counts] + [pull_in, *spread(times)]
+                     + [*spread([words for words in steps if words is not None]), str(steps.count(None))]
+                     + [*spread([words for words in bursts if words is not None]), str(bursts.count(None)),
+                        str(unlocked[row])]
+                     + [spread([words for words, _ in tracked if words is not None])[1],
+                        str(sum("wrong" in failure for _, failure in tracked)),
+                        str(sum("not locked" in failure for _, failure in tracked))])
 
-    widths = [max(len(line[j]) for line in [header] + rows) for j in range(len(header))]
+    widths = [max(len(line[j]) for line in [header] + lines) for j in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     print()
     print(f"{arguments.records} acquisition records per offset, {arguments.steps} steps and "
           f"{arguments.bursts} bursts per PERIOD, lock in words from START, relock in words after the event, "
           f"{arguments.tracking} tracking records of {TRACKING_WORDS} words per PERIOD and offset")
     print(rule)
-    for line in [header] + rows:
+    for line in [header] + lines:
         print("  ".join(text.ljust(width) for text, width in zip(line, widths)).rstrip())
         if line is header:
             print(rule)

@@ -34,6 +34,14 @@ LEVEL_PAIRS = ((0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3))
 PULL_IN_PERIOD = 0x4B388
 RELOCK_PERIOD = 0x4A0E8
 SHORT_RAMPS_PERIOD = 0x40083
+STEP_RELOCK_PERIOD = 0x80000
+STEP_RELOCK_UI = 8.008
+
+# Relock after a phase step at PERIOD = 8.0 that the specification stated before the tracking
+# gear, in words after the step
+STEP_RELOCK_LIMIT = 534
+
+TRUTH_CASES = ("short_ramps", "step_relock")
 
 
 @dataclass
@@ -181,14 +189,22 @@ CASES = [
                                        shape="cosine", ramp=0.60, noise=1.0, step_word=1200, step=1.73),
          {"period": RELOCK_PERIOD}),
 
-    # PERIOD equal to the UI, 0.05% above the floor of 4.0, with raised-cosine ramps 0.53 UI long.
-    # The instants sit on flat symbol tops where the detector sees little of the phase. Without
-    # the tracking gear T swings between its bounds, and from word 2075 on some instants land
-    # 0.32 UI from the symbol centre and decide wrong.
-    Case("short_ramps", 4096, 106, Waveform(ui=SHORT_RAMPS_PERIOD / model.ONE,
-                                            start=14.62 - SHORT_RAMPS_PERIOD / model.ONE / 2, jitter=0.0,
-                                            shape="cosine", ramp=0.53, noise=1.0),
+    # PERIOD equal to the UI, 0.05% above the floor of 4.0, with raised-cosine ramps 0.57 UI long
+    # and the first boundary at sample 10.70. The instants sit on flat symbol tops where the
+    # detector sees little of the phase. Without the tracking gear T swings across the tops, and
+    # in words 1689 to 1694 some instants land far enough from the symbol centre to decide wrong.
+    Case("short_ramps", 4096, 6, Waveform(ui=SHORT_RAMPS_PERIOD / model.ONE,
+                                          start=10.70 - SHORT_RAMPS_PERIOD / model.ONE / 2, jitter=0.0,
+                                          shape="cosine", ramp=0.57, noise=1.0),
          {"period": SHORT_RAMPS_PERIOD}),
+
+    # UI 0.1% above PERIOD = 8.0, ramps 0.676 UI long, the first boundary at sample 13.32, and a
+    # step of 1.982 samples (0.248 UI) later at word 3000. With the integral step truncated the
+    # instants rest near the early edge of the flat tops, the step takes them 0.4 UI early, and
+    # instants decide wrong to the end of the record.
+    Case("step_relock", 4096, 2, Waveform(ui=STEP_RELOCK_UI, start=13.32 - STEP_RELOCK_UI / 2, jitter=0.0,
+                                          shape="cosine", ramp=0.676, noise=1.0, step_word=3000, step=1.982),
+         {"period": STEP_RELOCK_PERIOD}),
 
     # One slow wander of 4.6 samples peak to peak takes P below -5 once (a slip) and across -1
     # both ways.
@@ -289,27 +305,49 @@ def boundary_note(case, result):
 
 
 def symbol_truth(case, result):
-    # The symbol that the waveform holds at each instant, and the first word after which every
-    # instant decides it. Instants before the first symbol centre are not judged.
+    # The symbol that the waveform holds at each instant, the first word after which every instant
+    # decides it up to the step (or the end), and the first such word after the step. Instants
+    # before the first symbol centre are not judged. From the step word on, an instant at time t
+    # sees what the waveform held at t - step.
     wave = case.waveform
     count = int(16 * case.words / wave.ui) + 8
     rng = np.random.RandomState(case.seed)
     symbols = rng.randint(0, 4, count)
     centres = symbol_centres(wave, count, np.zeros(count))
+    step_word = wave.step_word if wave.step_word >= 0 else case.words
     lock = 0
+    relock = step_word
     for trace in result.trace:
         for p6, _, d in trace["slots"]:
-            index = int(np.rint((16 * trace["word"] + p6 / 64 - centres[0]) / wave.ui))
+            time = 16 * trace["word"] + p6 / 64
+            if trace["word"] >= step_word:
+                time -= wave.step
+            index = int(np.rint((time - centres[0]) / wave.ui))
             if index < 0 or symbols[index] != d:
-                lock = trace["word"] + 1
-    return lock, centres[0], symbols
+                if trace["word"] < step_word:
+                    lock = trace["word"] + 1
+                else:
+                    relock = trace["word"] + 1
+    return lock, relock, centres[0], symbols
 
 
 def write_truth(case, result, folder):
-    lock, first_centre, symbols = symbol_truth(case, result)
+    lock, relock, first_centre, symbols = symbol_truth(case, result)
+    wave = case.waveform
     assert lock <= 1024, f"{case.name}: the loop locks at word {lock}"
-    values = [lock, round(first_centre * model.ONE) & 0xFFFFFFFF, case.config["period"]] + [int(s) for s in symbols]
-    notes = ["lock word, centre of the first symbol and UI in 2^-16 samples, then one symbol a UI"]
+    stepped = wave.step_word >= 0
+    if stepped:
+        assert relock - wave.step_word <= STEP_RELOCK_LIMIT, f"{case.name}: the loop relocks at word {relock}"
+    values = [
+        lock,
+        round(first_centre * model.ONE) & 0xFFFFFFFF,
+        round(wave.ui * model.ONE),
+        wave.step_word if stepped else NONE,
+        round(wave.step * model.ONE) & 0xFFFFFFFF,
+        STEP_RELOCK_LIMIT if stepped else NONE,
+    ] + [int(s) for s in symbols]
+    notes = ["lock word, centre of the first symbol and UI in 2^-16 samples, step word, step in 2^-16 samples",
+             "(later is positive) and the relock limit in words after the step, then one symbol a UI"]
     write_hex(folder / "symbols.hex", values, 8, notes)
 
 
@@ -349,7 +387,7 @@ def write_case(case, folder):
     write_hex(folder / "beats.hex", result.beats, 16)
     write_hex(folder / "bins.hex", [count for bank in result.banks for count in bank.bins], 8)
     write_hex(folder / "counters.hex", [count for bank in result.banks for count in (bank.below, bank.above)], 8)
-    if case.name == "short_ramps":
+    if case.name in TRUTH_CASES:
         write_truth(case, result, folder)
     return meta
 

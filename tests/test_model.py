@@ -312,19 +312,38 @@ def test_period_bounds(period, lower, upper):
     assert (engine.period_lower, engine.period_upper) == (lower, upper)
 
 
+def pair_counts(result, pair):
+    words = result.trace[2 * pair], result.trace[2 * pair + 1]
+    return sum(word["instants"] for word in words), sum(word["marginal"] for word in words)
+
+
+def held(result, pair):
+    return pair in result.jumps
+
+
 def integral_shifts(config, result):
     # The shift that each update applied, found from the update's step of T. None where the
-    # bound clamped the step or where both shifts give the same step.
+    # bound clamped the step, where T was held, or where both shifts give the same step.
     engine = model.Engine(config)
     shifts = []
     previous = engine.period
-    for _, error, _, period in result.updates:
-        steps = {config.ki + extra: error >> (config.ki + extra) for extra in (0, 1)}
+    if not config.loop_en:
+        return [None] * len(result.updates)
+    for pair, error, _, period in result.updates:
+        steps = {config.ki + extra: model.integral_step(error, config.ki + extra) for extra in (0, 1)}
         inside = engine.period_lower < period < engine.period_upper
         matches = [shift for shift, step in steps.items() if previous + step == period]
-        shifts.append(matches[0] if inside and len(matches) == 1 else None)
+        shifts.append(matches[0] if inside and not held(result, pair) and len(matches) == 1 else None)
         previous = period
     return shifts
+
+
+@pytest.mark.parametrize("error, shift, step", [
+    (96, 6, 2), (95, 6, 1), (32, 6, 1), (31, 6, 0), (-32, 6, 0), (-33, 6, -1), (-96, 6, -1), (-97, 6, -2),
+    (64, 7, 1), (-64, 7, 0), (-65, 7, -1), (5, 0, 5), (-5, 0, -5), (-1, 1, 0), (1, 1, 1),
+])
+def test_integral_step_rounds_halves_up(error, shift, step):
+    assert model.integral_step(error, shift) == step
 
 
 @pytest.mark.parametrize("name", CASES)
@@ -334,11 +353,67 @@ def test_gear_follows_calm_pairs(name):
         return
     calm = 0
     for (pair, error, _, _), shift in zip(result.updates, integral_shifts(config, result)):
-        instants = result.trace[2 * pair]["instants"] + result.trace[2 * pair + 1]["instants"]
+        instants, _ = pair_counts(result, pair)
         calm = 0 if abs(error) > 1024 * instants else calm
         if shift is not None:
             assert shift == config.ki + (calm >= 512)
-        calm = min(calm + 1, 512)
+        calm = 0 if pair in result.jumps else min(calm + 1, 512)
+
+
+@pytest.mark.parametrize("name", CASES)
+def test_held_updates_leave_the_period(name):
+    config, _, result = built(name)
+    if not config.loop_en:
+        return
+    previous = model.Engine(config).period
+    for pair, _, correction, period in result.updates:
+        if held(result, pair):
+            assert period == previous
+        if pair in result.jumps:
+            assert correction == model.CORRECTION_LIMIT
+        previous = period
+
+
+@pytest.mark.parametrize("name", CASES)
+def test_jumps_follow_two_lost_blocks(name):
+    # The lock monitor counted again from the trace: blocks of at least 64 instants of updates
+    # outside jumps, and a jump of floor(T) updates after two lost blocks in a row.
+    config, _, result = built(name)
+    if not config.loop_en:
+        return
+    expected = []
+    jump_left = 0
+    block = []
+    lost_before = False
+    period = model.Engine(config).period
+    for pair, _, _, loop_period in result.updates:
+        if jump_left:
+            expected.append(pair)
+            jump_left -= 1
+        else:
+            block.append(pair_counts(result, pair))
+            instants = sum(n for n, _ in block)
+            if instants >= 64:
+                marginal = sum(a for _, a in block)
+                lost = 8 * marginal >= 3 * instants
+                if lost and lost_before:
+                    jump_left = period >> 16
+                lost_before = lost and not lost_before
+                block = []
+        period = loop_period
+    assert result.jumps == expected
+
+
+def test_no_jump_in_lock():
+    for name in ("random_t4", "short_ramps", "step_relock", "t16", "adapt", "xtable"):
+        assert built(name)[2].jumps == [], name
+
+
+def test_jump_after_the_relock_step():
+    # The step of 0.37 UI at word 1200 leaves the loop near the detector's false lock, and the
+    # monitor moves the phase half a UI, floor(T) = 4 updates, 20 updates after the step.
+    _, _, result = built("relock")
+    assert result.jumps == [620, 621, 622, 623]
 
 
 def test_gear_engages_in_long_records():
@@ -348,20 +423,22 @@ def test_gear_engages_in_long_records():
     assert config.ki + 1 in shifts[512:]
 
 
-def test_gear_waits_511_updates_after_a_loud_one():
-    # In relock the last loud update before the gear engages again is 824.
+def test_gear_waits_after_a_loud_update_and_a_jump():
+    # In relock the last loud update before update 1300 is 612, and a jump follows at 620 to 623,
+    # so the quiet count starts again after 623 and the gear can engage from update 1136 on.
     config, _, result = built("relock")
-    loud = [pair for pair, error, _, _ in result.updates
-            if abs(error) > 1024 * (result.trace[2 * pair]["instants"] + result.trace[2 * pair + 1]["instants"])]
+    loud = [pair for pair, error, _, _ in result.updates if abs(error) > 1024 * pair_counts(result, pair)[0]]
     last = max(pair for pair in loud if pair < 1300)
-    assert last == 824
+    assert last == 612
+    assert result.jumps == [620, 621, 622, 623]
+    restart = result.jumps[-1] + 1
     shifts = integral_shifts(config, result)
-    assert config.ki + 1 not in shifts[last:last + 512]
+    assert config.ki + 1 not in shifts[last:restart + 512]
     known = [(pair, shift) for pair, shift in enumerate(shifts) if shift is not None]
-    before = [pair for pair, shift in known if pair < last + 512]
-    after = [(pair, shift) for pair, shift in known if pair >= last + 512]
-    assert before[-1] >= last + 500
-    assert after[0][1] == config.ki + 1 and after[0][0] <= last + 520
+    before = [pair for pair, shift in known if pair < restart + 512]
+    after = [(pair, shift) for pair, shift in known if pair >= restart + 512]
+    assert before[-1] >= restart + 500
+    assert after[0][1] == config.ki + 1 and after[0][0] <= restart + 520
 
 
 @pytest.mark.parametrize("name", [name for name, case in CASES.items() if case.words <= 1024])
@@ -395,22 +472,45 @@ def test_phase_step_relocks(case):
 def test_short_ramps_decide_right_after_lock():
     case = CASES["short_ramps"]
     _, _, result = built("short_ramps")
-    lock, _, _ = gen_cases.symbol_truth(case, result)
-    assert 0 < lock <= 64
+    lock, _, _, _ = gen_cases.symbol_truth(case, result)
+    assert lock <= 64
     assert committed("short_ramps")["symbols"][0] == lock
 
 
 def test_short_ramps_decide_wrong_without_the_gear(monkeypatch):
-    # With the gear held off, T swings between its bounds and the instants leave the flat tops
-    # after the loop has decided right for 2,000 words.
+    # With the gear held off, T swings across the flat tops and some instants decide wrong
+    # after the loop has decided right for 1,600 words.
     monkeypatch.setattr(model, "CALM_PAIRS", 1 << 30)
     case = CASES["short_ramps"]
     _, _, result = gen_cases.build(case)
-    lock, _, _ = gen_cases.symbol_truth(case, result)
-    assert lock == 2084
     clean = clean_words(case, result)
-    assert clean[64:2075].all()
-    assert [w for w in range(2075, lock) if not clean[w]] == [2075, 2078, 2080, 2081, 2083]
+    assert clean[:1689].all()
+    assert [w for w in range(len(clean)) if not clean[w]] == [1689, 1690, 1693, 1694]
+
+
+def test_step_relock_relocks_within_the_limit():
+    case = CASES["step_relock"]
+    _, _, result = built("step_relock")
+    lock, relock, _, _ = gen_cases.symbol_truth(case, result)
+    assert lock <= 64
+    assert relock - case.waveform.step_word <= gen_cases.STEP_RELOCK_LIMIT
+    assert committed("step_relock")["symbols"][:6] == [
+        lock, committed("step_relock")["symbols"][1], round(case.waveform.ui * model.ONE),
+        case.waveform.step_word, round(case.waveform.step * model.ONE), gen_cases.STEP_RELOCK_LIMIT]
+
+
+def test_step_relock_fails_with_a_truncated_step(monkeypatch):
+    # The loop before the mend: truncated integral step and no lock monitor. The
+    # instants rest near the early edge of the flat tops, and after the step some decide wrong
+    # up to the end of the record.
+    monkeypatch.setattr(model, "integral_step", lambda error, shift: error >> shift)
+    monkeypatch.setattr(model, "BLOCK_INSTANTS", 1 << 30)
+    case = CASES["step_relock"]
+    _, _, result = gen_cases.build(case)
+    assert result.jumps == []
+    _, relock, _, _ = gen_cases.symbol_truth(case, result)
+    assert relock - case.waveform.step_word > gen_cases.STEP_RELOCK_LIMIT
+    assert relock == 4055
 
 
 # case properties
