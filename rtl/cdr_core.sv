@@ -91,6 +91,7 @@ module cdr_core (
   logic [S-1:0][1:0]      select_3;
   logic signed [19:0]     word_sum;
   logic [2:0]             word_instants_3;
+  logic [2:0]             word_marginal;
   logic [S-1:0]           slot_hit_valid;
   logic [S-1:0][3:0]      slot_hit_bank;
   logic [S-1:0][12:0]     slot_hit_tie;
@@ -160,6 +161,7 @@ module cdr_core (
     .word_sum        (word_sum),
     .word_sum_valid  (word_valid_stage[3]),
     .word_instants   (word_instants_3),
+    .word_marginal   (word_marginal),
     .kp              (kp),
     .ki              (ki),
     .loop_en         (loop_en),
@@ -207,7 +209,8 @@ module cdr_core (
     .symmetric_3   (symmetric_3),
     .rising_3      (rising_3),
     .triple_3      (triple_3),
-    .word_sum      (word_sum)
+    .word_sum      (word_sum),
+    .word_marginal (word_marginal)
   );
 
   cdr_adapt u_adapt (

@@ -7,10 +7,16 @@
 // next period plus the correction, so that the phase accumulator can prepare its
 // operands for the word that takes the correction with two-operand sums only.
 // The integral path is held to PERIOD +/- PERIOD/512 (and to [4, 16)), because
-// outside that range the detector cannot pull the loop back into lock. After 512
-// updates in a row whose pair sum stays within 1024 for each instant of the pair,
-// the integral path takes one more bit of shift (the tracking gear), so that T
-// no longer swings across the flat tops of symbols with short ramps.
+// outside that range the detector cannot pull the loop back into lock. Its step
+// is rounded to nearest, since a truncated step drifts T down and parks the phase
+// at the early edge of flat symbol tops. After 512 updates in a row whose pair sum
+// stays within 1024 for each instant of the pair, the integral path takes one more
+// bit of shift (the tracking gear), so that T no longer swings across the flat
+// tops of symbols with short ramps. The lock monitor counts marginal instants,
+// those whose level lies near a threshold, in blocks of at least 64 instants. Two
+// lost blocks in a row mean that the loop rests near the detector's false lock,
+// about 0.4 UI off, and the phase is then moved by half a UI in updates of half a
+// sample.
 module cdr_loop (
   input  logic                 gclk,
   input  logic                 clk_div2,
@@ -18,6 +24,7 @@ module cdr_loop (
   input  logic signed [19:0]   word_sum,
   input  logic                 word_sum_valid,
   input  logic [2:0]           word_instants,
+  input  logic [2:0]           word_marginal,
   input  logic [4:0]           kp,
   input  logic [4:0]           ki,
   input  logic                 loop_en,
@@ -32,6 +39,7 @@ module cdr_loop (
   localparam logic [19:0] PERIOD_MAX = 20'hF_FFFF;
   localparam int unsigned BOUND_SHIFT = 9;
   localparam logic [9:0] CALM_PAIRS = 10'd512;
+  localparam logic [6:0] BLOCK_INSTANTS = 7'd64;
   localparam logic signed [16:0] CORRECTION_MAX = 17'sh0_8000;
   localparam logic signed [16:0] CORRECTION_MIN = -17'sh0_8000;
 
@@ -41,7 +49,10 @@ module cdr_loop (
   logic signed [21:0] pair_total;
   logic               pair_total_valid;
   logic signed [21:0] proportional;
-  logic signed [21:0] integral;
+  logic signed [22:0] integral;
+  logic signed [21:0] integral_normal;
+  logic signed [21:0] integral_geared;
+  logic signed [21:0] integral_rounded;
   logic               correction_low;
   logic               correction_high;
   logic signed [16:0] correction_clamped;
@@ -77,6 +88,21 @@ module cdr_loop (
   logic [9:0]         calm_count;
   logic               calm_after;
   logic               tracking;
+  logic [2:0]         first_marginal;
+  logic [3:0]         pair_marginal;
+  logic [3:0]         marginal_step;
+  logic [3:0]         instants_step;
+  logic [6:0]         block_instants;
+  logic [6:0]         block_marginal;
+  logic [6:0]         instants_total;
+  logic [6:0]         marginal_total;
+  logic               block_lost;
+  logic               lost_before;
+  logic               jumping;
+  logic               block_end;
+  logic               jump_start;
+  logic [3:0]         jump_left;
+  logic [3:0]         jump_next;
 
   // The even word of a pair enters the sum stage at a clk_div2 edge and the odd
   // word one edge later. Every register read at a clk_div2 edge is loaded only
@@ -103,10 +129,12 @@ module cdr_loop (
     if (!pair_second) begin
       first_sum <= word_sum;
       first_instants <= word_instants;
+      first_marginal <= word_marginal;
     end
     if (pair_second) begin
       pair_total <= {{2{first_sum[19]}}, first_sum} + {{2{word_sum[19]}}, word_sum};
       pair_instants <= {1'b0, first_instants} + {1'b0, word_instants};
+      pair_marginal <= {1'b0, first_marginal} + {1'b0, word_marginal};
     end
     if (core_rst) begin
       first_valid <= 1'b0;
@@ -120,7 +148,9 @@ module cdr_loop (
 
   // Shifts and the correction clamp, a cycle ahead of the update
   assign proportional = pair_total >>> kp;
-  assign integral = pair_total >>> ki;
+
+  // The shift keeps one bit below the point, which rounds the step half up.
+  assign integral = $signed({pair_total, 1'b0}) >>> ki;
   assign correction_low = proportional[21] & (proportional[20:15] != 6'h3F);
   assign correction_high = !proportional[21] & ((proportional[20:16] != 5'd0) | (proportional[15] & (proportional[14:0] != 15'd0)));
 
@@ -136,11 +166,13 @@ module cdr_loop (
   // after the update that is applied at the same clk_div2 edge.
   assign calm_limit = {8'd0, pair_instants, 10'd0};
   assign pair_large = (pair_total > calm_limit) | (pair_total < -calm_limit);
-  assign calm_after = update ? (!step_large & (calm_count >= CALM_PAIRS - 10'd1)) : (calm_count == CALM_PAIRS);
+  assign calm_after = update ? (!jumping & !step_large & (calm_count >= CALM_PAIRS - 10'd1)) : (calm_count == CALM_PAIRS);
   assign tracking = calm_after & !pair_large;
 
   always_ff @(posedge clk_div2) begin
     if (core_rst)
+      calm_count <= '0;
+    else if (update && jumping)
       calm_count <= '0;
     else if (update && step_large)
       calm_count <= 10'd1;
@@ -148,10 +180,56 @@ module cdr_loop (
       calm_count <= calm_count + 10'd1;
   end
 
+  // Both roundings are formed before the gear's select, which waits for the
+  // calm test.
+  assign integral_normal = integral[22:1] + 22'(integral[0]);
+  assign integral_geared = {integral[22], integral[22:2]} + 22'(integral[1]);
+  assign integral_rounded = tracking ? integral_geared : integral_normal;
+
+  // Lock monitor. A block ends with the update outside a jump that brings its
+  // instants to 64 or more, and is lost when three eighths or more of them were
+  // marginal.
+  assign jumping = jump_left != 4'd0;
+  assign instants_total = block_instants + {3'd0, instants_step};
+  assign marginal_total = block_marginal + {3'd0, marginal_step};
+  assign block_end = update & !jumping & (instants_total >= BLOCK_INSTANTS);
+  assign block_lost = {marginal_total, 3'b000} >= {2'b00, instants_total, 1'b0} + {3'b000, instants_total};
+  assign jump_start = block_end & block_lost & lost_before;
+
+  always_comb begin
+    jump_next = jump_left;
+    if (jump_start)
+      jump_next = period[19:16];
+    else if (update && jumping)
+      jump_next = jump_left - 4'd1;
+  end
+
   always_ff @(posedge clk_div2) begin
-    integral_step <= tracking ? integral >>> 1 : integral;
+    if (core_rst) begin
+      block_instants <= '0;
+      block_marginal <= '0;
+      lost_before <= 1'b0;
+      jump_left <= '0;
+    end else begin
+      jump_left <= jump_next;
+      if (block_end) begin
+        block_instants <= '0;
+        block_marginal <= '0;
+        lost_before <= block_lost & !lost_before;
+      end else if (update && !jumping) begin
+        block_instants <= instants_total;
+        block_marginal <= marginal_total;
+      end
+    end
+  end
+
+  // During a jump the update moves the phase by half a sample and holds T.
+  always_ff @(posedge clk_div2) begin
+    integral_step <= jump_next != 4'd0 ? '0 : integral_rounded;
+    correction_step <= jump_next != 4'd0 ? CORRECTION_MAX : correction_clamped;
     step_large <= pair_large;
-    correction_step <= correction_clamped;
+    marginal_step <= pair_marginal;
+    instants_step <= pair_instants;
     if (core_rst)
       pair_valid <= 1'b0;
     else

@@ -3,7 +3,9 @@
 // For every symmetric transition the two interpolated levels around it are added
 // and centred on the transition's threshold in the decision cycle. The next cycle
 // weights that by 3 for a 0-3 transition, signs it by the direction and adds the
-// slots into the word's error sum, which the loop filter registers.
+// slots into the word's error sum, which the loop filter registers. Beside the
+// error, each instant whose level lies close to a threshold is counted for the
+// loop filter's lock monitor.
 module cdr_phase_detect (
   input  logic                                gclk,
   input  logic [cdr_pkg::UI_SLOTS-1:0]        instant_valid,
@@ -13,7 +15,8 @@ module cdr_phase_detect (
   input  logic [cdr_pkg::UI_SLOTS-1:0]        symmetric_3,
   input  logic [cdr_pkg::UI_SLOTS-1:0]        rising_3,
   input  logic [cdr_pkg::UI_SLOTS-1:0]        triple_3,
-  output logic signed [19:0]                  word_sum
+  output logic signed [19:0]                  word_sum,
+  output logic [2:0]                          word_marginal
 );
 
   localparam int S = cdr_pkg::UI_SLOTS;
@@ -25,6 +28,9 @@ module cdr_phase_detect (
   logic signed [16:0]       centred [S];
   logic signed [16:0]       centred_3 [S];
   logic signed [19:0]       error [S];
+  logic signed [11:0]       margin;
+  logic [S-1:0]             marginal;
+  logic [S-1:0]             marginal_3;
 
   // level before each slot
   always_comb begin
@@ -67,6 +73,33 @@ module cdr_phase_detect (
     always_ff @(posedge gclk) begin
       centred_3[k] <= centred[k];
     end
+  end
+
+  // Marginal instants. The band is an eighth of the span from T0 to T2 on each
+  // side of every threshold, that is a quarter of the level spacing at the
+  // default levels.
+  assign margin = {1'b0, thresholds[23:16], 3'b000} - {1'b0, thresholds[7:0], 3'b000};
+
+  for (genvar k = 0; k < S; k++) begin : g_margin
+    logic [2:0] near;
+
+    for (genvar t = 0; t < 3; t++) begin : g_threshold
+      logic signed [14:0] offset;
+      assign offset = {1'b0, level[k]} - {1'b0, thresholds[8*t +: 8], 6'b000000};
+      assign near[t] = (offset < 15'(margin)) && (offset > -15'(margin));
+    end
+
+    assign marginal[k] = instant_valid[k] && (near != 3'b000);
+  end
+
+  always_ff @(posedge gclk) begin
+    marginal_3 <= marginal;
+  end
+
+  always_comb begin
+    word_marginal = '0;
+    for (int k = 0; k < S; k++)
+      word_marginal = word_marginal + 3'(marginal_3[k]);
   end
 
   // weight, sign and word sum
