@@ -1941,7 +1941,11 @@ module vistula_cdr_tb;
 
   // Decision at every instant that the beats report from the lock word on,
   // formed from the samples as the specification defines it, against the symbol
-  // that the waveform holds there (symbols.hex of the case).
+  // that the waveform holds there (symbols.hex of the case). With a step, wrong
+  // instants after it set the relock word, which the case bounds.
+  localparam int TRUTH_HEADER = 6;
+  localparam logic [31:0] TRUTH_NONE = 32'hFFFF_FFFF;
+
   logic [31:0] truth_mem [MAX_WORDS * 5];
 
   function automatic int sample_at(input int word, input int index);
@@ -1954,12 +1958,24 @@ module vistula_cdr_tb;
     return int'(data[8 * index +: 8]);
   endfunction
 
+  // Fewer than three quarters of the UIs of a span of words
+  function automatic bit too_few(input int checked, input int span, input longint ui);
+    return longint'(checked) * 4 * ui < longint'(span) * 3 * 16 * 65536;
+  endfunction
+
   task automatic check_decisions(input string name);
     logic [31:0] thresh;
     longint      centre;
     longint      ui;
+    longint      step;
     longint      time16;
+    bit          stepped;
+    int          words;
+    int          symbols;
     int          lock;
+    int          step_word;
+    int          limit;
+    int          relock;
     int          word;
     int          p6;
     int          index;
@@ -1969,20 +1985,43 @@ module vistula_cdr_tb;
     int          symbol;
     int          checked;
     int          wrong;
+    int          checked_after;
+    int          wrong_after;
+    int          late;
+
     need_file({"tests/cases/", name, "/symbols.hex"});
-    for (int i = 0; i < 3; i++) begin
-      truth_mem[i] = 32'hFFFF_FFFF;
+    for (int i = 0; i < MAX_WORDS * 5; i++) begin
+      truth_mem[i] = TRUTH_NONE;
     end
     $readmemh({"tests/cases/", name, "/symbols.hex"}, truth_mem);
-    if (truth_mem[0] == 32'hFFFF_FFFF || truth_mem[2] == 32'hFFFF_FFFF) begin
+    words = int'(meta[0]);
+    stepped = truth_mem[3] != TRUTH_NONE;
+    if (truth_mem[0] == TRUTH_NONE || truth_mem[2] == TRUTH_NONE || truth_mem[2] == 0
+        || (stepped && (truth_mem[3] >= meta[0] || truth_mem[5] == TRUTH_NONE))) begin
       abort({"case ", name, ": symbols.hex is incomplete"});
+    end
+
+    // A header of another length shifts the end of the symbols by a few entries
+    symbols = int'(longint'(words) * 16 * 65536 / longint'(truth_mem[2])) + 8;
+    if (TRUTH_HEADER + symbols + 1 >= MAX_WORDS * 5 || truth_mem[TRUTH_HEADER] > 3
+        || truth_mem[TRUTH_HEADER + symbols - 2] > 3 || truth_mem[TRUTH_HEADER + symbols + 1] != TRUTH_NONE) begin
+      abort($sformatf("case %s: symbols.hex does not hold %0d symbols after its %0d header fields", name, symbols,
+                      TRUTH_HEADER));
     end
     lock = int'(truth_mem[0]);
     centre = longint'($signed(truth_mem[1]));
     ui = longint'(truth_mem[2]);
+    step_word = stepped ? int'(truth_mem[3]) : words;
+    step = longint'($signed(truth_mem[4]));
+    limit = int'(truth_mem[5]);
+    relock = step_word;
     thresh = cfg_reset[2];
     checked = 0;
     wrong = 0;
+    checked_after = 0;
+    wrong_after = 0;
+    late = 0;
+
     for (int b = 0; b < beat_next && b < MAX_WORDS; b++) begin
       word = int'(beat_seen[b][59:44]);
       if (word < lock) begin
@@ -1992,6 +2031,8 @@ module vistula_cdr_tb;
         if (!beat_seen[b][60 + k]) begin
           continue;
         end
+
+        // decision from the samples
         p6 = int'($signed(beat_seen[b][11 * k +: 11]));
         index = p6 >>> 6;
         fraction = p6 & 63;
@@ -2002,25 +2043,62 @@ module vistula_cdr_tb;
             decision = decision + 1;
           end
         end
+
+        // symbol of the waveform, moved by the step from the step word on
         time16 = longint'(word) * 16 * 65536 + longint'(p6) * 1024;
+        if (word >= step_word) begin
+          time16 = time16 - step;
+        end
         index = int'((time16 - centre + ui / 2) / ui);
-        if (time16 - centre + ui / 2 < 0 || 3 + index >= MAX_WORDS * 5) begin
+        if (time16 - centre + ui / 2 < 0 || TRUTH_HEADER + index >= MAX_WORDS * 5
+            || truth_mem[TRUTH_HEADER + index] > 3) begin
           abort($sformatf("%s: instant at word %0d slot %0d lies outside symbols.hex", name, word, k));
         end
-        symbol = int'(truth_mem[3 + index]);
-        checked = checked + 1;
-        if (decision != symbol) begin
-          wrong = wrong + 1;
-          if (wrong <= 5) begin
-            fail($sformatf("%s: word %0d slot %0d at %0.3f samples decides %0d where the waveform holds %0d",
-                           name, word, k, real'(p6) / 64.0, decision, symbol));
+        symbol = int'(truth_mem[TRUTH_HEADER + index]);
+
+        // before the step every instant counts, after it only those beyond the limit
+        if (word < step_word) begin
+          checked = checked + 1;
+          if (decision != symbol) begin
+            wrong = wrong + 1;
+            if (wrong <= 5) begin
+              fail($sformatf("%s: word %0d slot %0d at %0.3f samples decides %0d where the waveform holds %0d",
+                             name, word, k, real'(p6) / 64.0, decision, symbol));
+            end
+          end
+        end else begin
+          checked_after = checked_after + 1;
+          if (decision != symbol) begin
+            wrong_after = wrong_after + 1;
+            relock = word + 1;
+            if (word - step_word >= limit) begin
+              late = late + 1;
+              if (late <= 5) begin
+                fail($sformatf("%s: word %0d slot %0d, %0d words after the step, decides %0d where the waveform holds %0d",
+                               name, word, k, word - step_word, decision, symbol));
+              end
+            end
           end
         end
       end
     end
-    $display("%s: %0d instants from word %0d on, %0d decided wrong", name, checked, lock, wrong);
-    if (checked < 3 * (int'(meta[0]) - lock)) begin
-      fail($sformatf("%s: only %0d instants checked", name, checked));
+
+    $display("%s: %0d instants from word %0d to %0d, %0d decided wrong", name, checked, lock, step_word - 1, wrong);
+    if (too_few(checked, step_word - lock, ui)) begin
+      fail($sformatf("%s: only %0d instants checked from word %0d to %0d", name, checked, lock, step_word - 1));
+    end
+    if (!stepped) begin
+      return;
+    end
+
+    $display("%s: step at word %0d, relock at word %0d, %0d words after the step (limit %0d), %0d of %0d instants from the step on decided wrong",
+             name, step_word, relock, relock - step_word, limit, wrong_after, checked_after);
+    if (too_few(checked_after, words - step_word, ui)) begin
+      fail($sformatf("%s: only %0d instants checked from the step at word %0d", name, checked_after, step_word));
+    end
+    if (relock - step_word > limit) begin
+      fail($sformatf("%s: relock %0d words after the step at word %0d, above the limit of %0d", name,
+                     relock - step_word, step_word, limit));
     end
   endtask
 
@@ -2028,7 +2106,12 @@ module vistula_cdr_tb;
     play_case("short_ramps", FULL, FULL, 1'b0);
     check_period_bound("short_ramps");
     check_decisions("short_ramps");
-    readout("short_ramps");
+
+    // relock after a step of 0.248 UI at 8 samples a UI
+    play_case("step_relock", FULL, FULL, 1'b0);
+    check_period_bound("step_relock");
+    check_decisions("step_relock");
+    readout("short_ramps and step_relock");
   endtask
 
   task automatic test_misc();
