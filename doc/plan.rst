@@ -258,8 +258,8 @@ out. The same shift from the 512th update on, whatever the errors, narrowed
 the pull-in range, so the gear returns to KI whenever the errors grow. The
 quiet limit grows with the instants of the pair because the error sum does.
 The committed ``short_ramps`` record (PERIOD 0x40083, equal to the UI, ramps
-of 0.53 UI) decides every instant right from word 1 to its end. Without the
-gear, instants from word 2,097 on decide wrong.
+of 0.57 UI) decides every instant right from word 0 to its end. Without the
+gear, instants in words 1,689 to 1,694 decide wrong.
 
 Marginal instants and the lock monitor
 """"""""""""""""""""""""""""""""""""""
@@ -274,39 +274,50 @@ levels and moves the phase by half a UI, which from either false lock lands
 within about 0.2 UI of the centre.
 
 An instant is marginal when its level lies close to a threshold, that is when
-``|y − 64·Θ_j| < 8·(Θ_2 − Θ_0)`` for some j, with the thresholds Θ(w) of the
-instant's word. At the default thresholds (64, 128 and 192) the band is 16
-LSB on either side of each threshold, a quarter of the level spacing. In lock
-on a clean waveform no instant is marginal. Linear transitions with 0.1 UI
-rms of jitter and 2 LSB of noise at 4 samples a UI are the worst that we
-tried: single blocks of 64 instants (below) reach 45% marginal, but in 20
-records of 4,096 words no two blocks in a row both passed 29%. Near the false
-lock about half of the instants are marginal, and while the waveform carries
-no symbols about 36% are.
+``|y − 64·Θ_j| < 4·(Θ_2 − Θ_0)`` for some j, with the thresholds Θ(w) of the
+instant's word. At the default thresholds (64, 128 and 192) the band is 8 LSB
+on either side of each threshold, an eighth of the level spacing. Let a_m be
+the marginal instants in words 2m and 2m + 1. In lock on a clean waveform
+with transitions up to 1 UI long no instant is marginal. Longer transitions,
+jitter and noise make some marginal, and so do thresholds set far from the
+midpoints between the levels. Near the false lock the share depends on where
+exactly the instants sit (0 to 40% at 6 samples a UI with ramps of 0.94 UI),
+and while the waveform carries no symbols about 18% are.
 
 Updates outside a jump are counted in blocks from START. A block ends with the
 update that brings its instants to 64 or more (8 updates at 4 samples a UI, 32
 at 16), and it is lost when a of its n instants are marginal with
-``8·a ≥ 3·n``. When a block is lost and the block before it was lost too, the
+``32·a ≥ 7·n``. When a block is lost and the block before it was lost too, the
 next floor(T) updates are a jump, with floor(T) taken from T at the update
 that ends the second block, before that update applies (4 to 15). Every jump
 update has corr_m = 32768, half a sample, and T_m' = T, and it clears the
 quiet count of the tracking gear. After the jump a new block starts, and the
 lost block before the jump does not count again. floor(T) steps of half a
-sample move the phase by 0.40 to 0.5 UI. A jump therefore comes at the
-earliest 32 words after the loop reaches a false lock at 4 samples a UI and
-128 words after it at 16. START clears the block, the lost flag and any jump
+sample move the phase by 0.40 to 0.5 UI. The first half sample of a jump
+reaches the phase at the earliest 41 words after the loop reaches a false lock
+at 4 samples a UI (two blocks of 16 words and the loop's 9-word delay), and
+137 words after it at 16. START clears the block, the lost flag and any jump
 in progress. COMMIT leaves them, and a pair made with LOOP_EN clear neither
-counts nor ends a jump.
+counts nor ends a jump. Thresholds with Θ_2 ≤ Θ_0 give an empty band, and
+the monitor then never jumps.
 
-The committed ``step_relock`` record shows both mends. Its UI is 0.1% above
-PERIOD = 8.0, its ramps are 0.676 UI long, and the waveform steps 1.982
+The band and the share are set against jumps in lock. With a band of an
+eighth of the span and a share of 3/8, four records of 6,000 words with
+transitions 1.6 UI long at 4 samples a UI jumped 106 times after word 1,000,
+and four with THRESH at (48, 128, 172) and the default levels 330 times, each
+jump costing a burst of wrong decisions. With the values above the same
+records, and others with longer transitions, jitter of up to 0.15 UI rms or
+10 LSB of noise, made one jump in all after word 1,000 (run 051).
+
+The committed ``step_relock`` record shows the rounding. Its UI is 0.1%
+above PERIOD = 8.0, its ramps are 0.676 UI long, and the waveform steps 1.982
 samples (0.248 UI) later at word 3,000. With a truncated integral step and no
 lock monitor the instants rest 0.16 UI early before the step, and after it
-they decide wrong up to word 4,054. With the rounded step they rest 0.17 UI
-late here, and every instant after the step decides right. The ``relock``
-record (step of 0.37 UI at word 1,200) ends near the false lock and relocks
-after a jump at updates 620 to 623.
+they decide wrong up to word 4,054. With the rounded step they wander across
+the flat tops, here from 0.16 UI early to 0.16 UI late, and every instant
+after the step decides right. The ``relock`` record (step of 0.37 UI at word
+1,200) ends near the false lock and relocks after a jump at updates 620 to
+623, and ``offset_step`` after three jumps.
 
 With LOOP_EN clear, corr_m = 0 and T is unchanged. The update from pair m
 applies from word 2m + 9 (``LOOP_WORDS``). T(w) = T_m' for w ≥ 2m + 9 until the
@@ -491,19 +502,26 @@ Verification
 
 The reference model ``model/cdr_model.py`` gives every output of the engine
 word by word, and ``tests/gen_cases.py`` writes the cases in ``tests/cases``
-from it. The ``short_ramps`` case also holds the symbol that the waveform
-holds at every UI and the word from which the loop decides every instant
-right. For that record the testbench forms the decision at every reported
-instant from the samples, as the interpolators define it, and compares it
-with the waveform's symbol from the lock word on.
+from it. The ``short_ramps`` and ``step_relock`` cases also hold the symbol
+that the waveform holds at every UI, the word from which the loop decides
+every instant right and, for ``step_relock``, the step and a relock limit of
+534 words, the worst relock after a step at 8 samples a UI that this
+specification gave before the tracking gear. For these records the
+testbench forms the decision at every reported instant from the samples, as
+the interpolators define it, and compares it with the waveform's symbol.
+Before a step every instant from the lock word on must decide right. After
+it the testbench finds the relock word and fails when it lies more than the
+limit after the step.
 
-No record gives a pair whose sum lies exactly on the gear's quiet limit, so
-``make loop_gear`` runs the loop filter alone and drives its word sums and
-instant counts directly. It checks the period, the correction and the next
-jump against the loop law above at every clock edge, over the count of quiet
-updates, the limit itself (E = ±1024·n quiet, ±(1024·n + 1) loud, for n = 0
-to 8), START, LOOP_EN clear, a lone word and both clamps. ``make
-checks_test`` runs it on five mutants of the filter and requires each to fail.
+No record gives a pair whose sum lies exactly on the gear's quiet limit, or a
+block exactly on the lock monitor's 3/8, so ``make loop_gear`` runs the loop
+filter alone and drives its word sums, instant counts and marginal counts
+directly. It checks the period, the correction and the next jump against the
+loop law above at every clock edge, over the count of quiet updates, the
+limit itself (E = ±1024·n quiet, ±(1024·n + 1) loud, for n = 0 to 8), the
+rounding at exact halves, block ends and lost blocks at their edges, jumps at
+several T, START, LOOP_EN clear, a lone word and both clamps. ``make
+checks_test`` runs it on 30 mutants of the filter and requires each to fail.
 
 Sizes and margins
 -----------------

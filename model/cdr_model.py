@@ -16,13 +16,13 @@ BOUND_SHIFT = 9
 # instant of the pair, the integral path takes one more bit of shift.
 CALM_PAIRS = 512
 CALM_ERROR = 1024
-# An instant is marginal when its level lies within an eighth of the span from T0
-# to T2 of any threshold. Updates outside a jump are counted in blocks, each ending
+# An instant is marginal when its level lies within a sixteenth of the span from
+# T0 to T2 of any threshold. Updates outside a jump are counted in blocks, each ending
 # with the update that brings its instants to BLOCK_INSTANTS or more. A block of n
-# instants, a of them marginal, is lost when 8a >= LOST_EIGHTHS * n. After
+# instants, a of them marginal, is lost when 32a >= LOST_32NDS * n. After
 # LOST_BLOCKS lost blocks in a row the loop moves the phase by half a UI, in
 # floor(T) updates of half a sample with T held.
-LOST_EIGHTHS = 3
+LOST_32NDS = 7
 BLOCK_INSTANTS = 64
 LOST_BLOCKS = 2
 LEVEL_MAX = 16320
@@ -67,7 +67,7 @@ def integral_step(error, shift):
 
 
 def lost(marginal, instants):
-    return 8 * marginal >= LOST_EIGHTHS * instants
+    return 32 * marginal >= LOST_32NDS * instants
 
 
 def clamp(value, low, high):
@@ -276,7 +276,7 @@ class Engine:
             y = 64 * window[i + 32] + f * (window[i + 33] - window[i + 32])
             d = sum(1 for t in thresholds if y >= 64 * t)
             slots.append((p6, y, d))
-            margin = 8 * (thresholds[2] - thresholds[0])
+            margin = 4 * (thresholds[2] - thresholds[0])
             if any(-margin < y - 64 * t < margin for t in thresholds):
                 word_marginal += 1
 

@@ -395,7 +395,7 @@ def test_jumps_follow_two_lost_blocks(name):
             instants = sum(n for n, _ in block)
             if instants >= 64:
                 marginal = sum(a for _, a in block)
-                lost = 8 * marginal >= 3 * instants
+                lost = 32 * marginal >= 7 * instants
                 if lost and lost_before:
                     jump_left = period >> 16
                 lost_before = lost and not lost_before
