@@ -187,13 +187,13 @@ module cdr_loop (
   assign integral_rounded = tracking ? integral_geared : integral_normal;
 
   // Lock monitor. A block ends with the update outside a jump that brings its
-  // instants to 64 or more, and is lost when three eighths or more of them were
+  // instants to 64 or more, and is lost when 7/32 or more of them were
   // marginal.
   assign jumping = jump_left != 4'd0;
   assign instants_total = block_instants + {3'd0, instants_step};
   assign marginal_total = block_marginal + {3'd0, marginal_step};
   assign block_end = update & !jumping & (instants_total >= BLOCK_INSTANTS);
-  assign block_lost = {marginal_total, 3'b000} >= {2'b00, instants_total, 1'b0} + {3'b000, instants_total};
+  assign block_lost = {marginal_total, 5'b00000} >= {2'b00, instants_total, 3'b000} - {5'b00000, instants_total};
   assign jump_start = block_end & block_lost & lost_before;
 
   always_comb begin

@@ -75,10 +75,10 @@ module cdr_phase_detect (
     end
   end
 
-  // Marginal instants. The band is an eighth of the span from T0 to T2 on each
-  // side of every threshold, that is a quarter of the level spacing at the
-  // default levels.
-  assign margin = {1'b0, thresholds[23:16], 3'b000} - {1'b0, thresholds[7:0], 3'b000};
+  // Marginal instants. The band is a sixteenth of the span from T0 to T2 on
+  // each side of every threshold, an eighth of the level spacing at the default
+  // levels.
+  assign margin = {2'b00, thresholds[23:16], 2'b00} - {2'b00, thresholds[7:0], 2'b00};
 
   for (genvar k = 0; k < S; k++) begin : g_margin
     logic [2:0] near;
