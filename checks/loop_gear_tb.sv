@@ -135,7 +135,7 @@ module loop_gear_tb;
 
   // Shares of marginal instants in random pairs. Half of them never lose two
   // blocks in a row, so that the gear is reached between jumps.
-  int     random_shares [8] = '{0, 0, 20, 20, 35, 38, 45, 100};
+  int     random_shares [8] = '{0, 0, 10, 10, 20, 22, 26, 100};
 
   task automatic fail(input string reason);
     $error("LOOP GEAR FAIL: %s", reason);
@@ -332,7 +332,7 @@ module loop_gear_tb;
       block_marginal += marginal;
       if (block_instants >= BLOCK_INSTANTS) begin
         last_block_end = 1'b1;
-        last_block_lost = 8 * block_marginal >= 3 * block_instants;
+        last_block_lost = 32 * block_marginal >= 7 * block_instants;
         if (last_block_lost)
           case_lost++;
         last_jump_start = last_block_lost && lost_before;
@@ -818,30 +818,35 @@ module loop_gear_tb;
     // Block ends and the lost test
     begin_case("blocks");
     start(EIGHT_HALF_PERIOD, 2, 6);
-    send_block(64, 8, 24, 1'b1, 1'b0, 2000, "64 instants with 24 marginal");
-    send_block(64, 8, 24, 1'b1, 1'b1, 2000, "a second block of 64 instants with 24 marginal");
+    send_block(64, 8, 14, 1'b1, 1'b0, 2000, "64 instants with 14 marginal");
+    send_block(64, 8, 14, 1'b1, 1'b1, 2000, "a second block of 64 instants with 14 marginal");
     run_jump(8, 1'b0, "two blocks of 64 instants");
 
     // A block that reaches 63 goes on to 64
-    send_block(64, 1, 24, 1'b1, 1'b0, 2000, "63 and then 64 instants with 24 marginal");
-    send_block(64, 1, 24, 1'b1, 1'b1, 2000, "a second block of 63 and then 64 instants");
+    send_block(64, 1, 14, 1'b1, 1'b0, 2000, "63 and then 64 instants with 14 marginal");
+    send_block(64, 1, 14, 1'b1, 1'b1, 2000, "a second block of 63 and then 64 instants");
     run_jump(8, 1'b0, "two blocks that end on their 64th instant");
 
-    // Blocks that pass 64 within their last update, and the lost test one eighth short
-    send_block(68, 8, 26, 1'b1, 1'b0, 2000, "60 and then 68 instants with 26 marginal");
-    send_block(67, 8, 25, 1'b0, 1'b0, 2000, "59 and then 67 instants with 25 marginal");
-    send_block(64, 8, 23, 1'b0, 1'b0, 2000, "64 instants with 23 marginal");
-    send_block(64, 8, 24, 1'b1, 1'b0, 2000, "a lost block after a good one");
-    send_block(71, 8, 26, 1'b0, 1'b0, 2000, "63 and then 71 instants with 26 marginal");
-    send_block(71, 8, 27, 1'b1, 1'b0, 2000, "63 and then 71 instants with 27 marginal");
-    send_block(67, 8, 26, 1'b1, 1'b1, 2000, "59 and then 67 instants with 26 marginal after a lost block");
+    // Blocks that pass 64 within their last update, and the lost test one
+    // marginal instant short. At 69 instants 15 marginal give 480 against 483,
+    // the closest that a block can come to the limit without being lost.
+    send_block(68, 8, 15, 1'b1, 1'b0, 2000, "60 and then 68 instants with 15 marginal");
+    send_block(67, 8, 14, 1'b0, 1'b0, 2000, "59 and then 67 instants with 14 marginal");
+    send_block(64, 8, 13, 1'b0, 1'b0, 2000, "64 instants with 13 marginal");
+    send_block(69, 8, 15, 1'b0, 1'b0, 2000, "61 and then 69 instants with 15 marginal");
+    send_block(69, 8, 16, 1'b1, 1'b0, 2000, "61 and then 69 instants with 16 marginal");
+    send_block(65, 8, 14, 1'b0, 1'b0, 2000, "57 and then 65 instants with 14 marginal");
+    send_block(64, 8, 14, 1'b1, 1'b0, 2000, "a lost block after a good one");
+    send_block(71, 8, 15, 1'b0, 1'b0, 2000, "63 and then 71 instants with 15 marginal");
+    send_block(71, 8, 16, 1'b1, 1'b0, 2000, "63 and then 71 instants with 16 marginal");
+    send_block(67, 8, 15, 1'b1, 1'b1, 2000, "59 and then 67 instants with 15 marginal after a lost block");
     run_jump(8, 1'b0, "two blocks that passed 64");
 
     // Marginal instants at both ends of the block
     send_block(64, 8, 8, 1'b0, 1'b0, 0, "a good block");
     for (int k = 0; k < 2; k++) begin
       for (int pair = 0; pair < 7; pair++) begin
-        send_pair(toward_middle(pick(0, 2000)), 8, 1'b1, pair < 2 ? 8 : 0);
+        send_pair(toward_middle(pick(0, 2000)), 8, 1'b1, pair < 2 ? 3 : 0);
         expect_block(1'b0, 1'b0, 1'b0, "a pair inside a late-marked block");
       end
       send_pair(toward_middle(pick(0, 2000)), 8, 1'b1, 8);
@@ -852,7 +857,7 @@ module loop_gear_tb;
     // Blocks of pairs without instants
     for (int k = 0; k < 2; k++) begin
       send_pair(toward_middle(pick(0, 2000)), 0, 1'b1, 0);
-      send_block(64, 4, 24, 1'b1, k == 1, 2000, "64 instants among pairs of none");
+      send_block(64, 4, 14, 1'b1, k == 1, 2000, "64 instants among pairs of none");
       send_pair(toward_middle(pick(0, 2000)), 0, 1'b1, 0);
       expect_block(1'b0, 1'b0, 1'b0, "a pair without instants after a block");
       if (k == 1)
@@ -921,8 +926,8 @@ module loop_gear_tb;
     start(EIGHT_HALF_PERIOD, 2, 6);
     for (int k = 0; k < 2; k++) begin
       for (int pair = 0; pair < 8; pair++) begin
-        send_pair(toward_middle(pick(0, 2000)), 8, 1'b1, 3);
-        expect_block(pair == 7, pair == 7, pair == 7 && k == 1, "pairs of 3 marginal among pairs with LOOP_EN clear");
+        send_pair(toward_middle(pick(0, 2000)), 8, 1'b1, pair % 4 == 0 ? 1 : 2);
+        expect_block(pair == 7, pair == 7, pair == 7 && k == 1, "pairs of 1 or 2 marginal among pairs with LOOP_EN clear");
         if (pair % 3 == 1) begin
           send_pair(toward_middle(pick(0, 2000)), 8, 1'b0, 0);
           send_pair(toward_middle(pick(0, 2000)), 8, 1'b0, 8);
@@ -937,8 +942,8 @@ module loop_gear_tb;
       send_pair(toward_middle(pick(0, 2000)), 8, 1'b1, 0);
     end
     expect_block(1'b1, 1'b0, 1'b0, "a good block among marked pairs with LOOP_EN clear");
-    send_block(64, 8, 24, 1'b1, 1'b0, 2000, "a lost block after a good one");
-    send_block(64, 8, 24, 1'b1, 1'b1, 2000, "a second lost block after a good one");
+    send_block(64, 8, 14, 1'b1, 1'b0, 2000, "a lost block after a good one");
+    send_block(64, 8, 14, 1'b1, 1'b1, 2000, "a second lost block after a good one");
     run_jump(8, 1'b0, "two lost blocks after marked pairs with LOOP_EN clear");
     end_case();
 
@@ -967,8 +972,8 @@ module loop_gear_tb;
     repeat (5) send_pair(toward_middle(pick(0, 2000)), 8, 1'b1, 8);
     start(EIGHT_HALF_PERIOD, 2, 6);
     send_block(64, 8, 0, 1'b0, 1'b0, 2000, "a good block after a START in a marked block");
-    send_block(64, 8, 24, 1'b1, 1'b0, 2000, "a lost block after a START in a marked block");
-    send_block(64, 8, 24, 1'b1, 1'b1, 2000, "a second lost block after a START in a marked block");
+    send_block(64, 8, 14, 1'b1, 1'b0, 2000, "a lost block after a START in a marked block");
+    send_block(64, 8, 14, 1'b1, 1'b1, 2000, "a second lost block after a START in a marked block");
     run_jump(8, 1'b0, "lost blocks after a START in a marked block");
     end_case();
 
