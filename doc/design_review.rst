@@ -29,7 +29,12 @@ offsets of ``presetn`` and under ``rst_n``, and the minimum reset lengths
 sufficient. Rows M1 to M6 are the cases of a review of the loop's tracking
 gear, read against the requirements, the plan, the loop and core RTL, the
 model and its tests, with a unit simulation of the loop filter over 15,527
-updates against the plan's rule, which it followed exactly. Runs are the
+updates against the plan's rule, which it followed exactly. Rows N1 to N4
+are the cases of a review of the rounded integral step and the lock monitor,
+read against the requirements, the plan, the loop filter, phase detector and
+core RTL and the model, with the model on records of its own, 200,000 random
+vectors through the marginal test and the loop filter's unit bench, which
+the RTL matched at every edge that the review listed. Runs are the
 testbench's ``+test`` names.
 
 .. csv-table::
@@ -376,6 +381,38 @@ testbench's ``+test`` names.
    simulations and the layout differ by one update after such a COMMIT.
    This was found by reading the RTL and was not simulated.", "Documents
    only"
+   N1, "With a band of an eighth of the span and lost blocks at 3/8, the
+   monitor jumped in lock: transitions 1.6 UI long at 4 samples a UI (21 to
+   36 jumps in each of four records of 6,000 words, 674 to 1,073 words
+   decided wrong after word 1,000 against 93 to 106 without the monitor),
+   THRESH at (48, 128, 172) with the default levels (55 jumps), and linear
+   transitions with 0.15 UI rms of jitter.", "serious", "The band is a
+   sixteenth of the span and a block is lost at 7/32. The same kinds of
+   record made one jump in all after word 1,000. No register to turn the
+   monitor off or to count its jumps was added.", "False-jump records and
+   the loop study (run 051)"
+   N2, "The new logic lies on the pair sum to ``integral_step`` path and in
+   the decision stage, and a mapping of the modules alone without wires put
+   the band's subtraction and 24 comparators at 646 ps and the rounded
+   integral step at 710 ps at SS.", "moderate", "None in the RTL. Both
+   layouts were built and timed; the least setup margin stays on the update
+   path from ``integral_step`` to ``next_jump``, which the change does not
+   touch, and the loop latency stays 10 cycles.", "Sign-off slack and
+   ``latency`` (runs 051 and 052)"
+   N3, "The specification's loop study and the paragraphs around it
+   described the loop before the change (pull-in 0.14% and 0.05%, late
+   locks at 8 samples a UI and more, slower recoveries with the gear).",
+   "moderate", "The study was run again on the changed model and the table
+   and text replaced.", "Loop study (run 051)"
+   N4, "The plan gave ``short_ramps`` wrong decisions from word 2,097 and
+   ramps of 0.53 UI, said that ``step_relock`` shows both mends and that its
+   instants rest 0.17 UI late, and left the loop's 9-word delay out of the
+   earliest jump.", "low", "Stated as words 1,689 to 1,694 and 0.57 UI, the
+   rounding alone, instants that wander from 0.16 UI early to 0.16 UI late,
+   and 41 words. The step stays at word 3,000, where the truncated loop
+   fails the relock check; jumps are shown by ``relock`` and
+   ``offset_step`` and by the unit bench.", "Model tests and the
+   ``phase_step`` run"
 
 Status
 ------
