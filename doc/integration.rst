@@ -632,10 +632,11 @@ Estimates and limitations
 * The loop's pull-in range, lock, relock and tracking figures come from a
   study of the reference model (specification, Phase detector and loop
   filter), not from the RTL or the netlist, which the testbench compares with
-  the model on its records (one 0.1% off, ``pull_in``, ``relock`` and
-  ``short_ramps``). Records at 8 samples a UI and more near the edge of the
-  range can lock late or not at all, and the tracking gear makes the slowest
-  recoveries from steps and bursts slower.
+  the model on its records (one 0.1% off, ``pull_in``, ``relock``,
+  ``short_ramps`` and ``step_relock``). The lock monitor can move the phase
+  by half a UI in lock when most of the eye is close to the thresholds, as
+  with thresholds set far from the midpoints of the levels. THRESH should
+  therefore follow the levels, or adaptation be enabled.
 * The estimate was about 50,000 placed cells. Synthesis gave 72,134 cells and
   placement 79,720 with taps, clock trees and repair. Most of them are in the
   twelve banks with their queues and counters (about 3,000 cells each) and in

@@ -336,7 +336,7 @@ lock takes longer.
 
 We measured the loop at the reset configuration with ``python3
 model/loop_study.py`` (its default options, 10,200 records on the reference
-model, 38 minutes on three processes). The records hold random PAM4 symbols
+model, 27 minutes on four processes). The records hold random PAM4 symbols
 at the default levels, with raised-cosine transitions, a random phase and
 1 LSB rms of noise. Acquisition, step and burst records have 12,000 words and
 transitions 0.5 to 1.0 UI long. For acquisition the UI is 0 to 0.19% off
@@ -360,48 +360,42 @@ tracking record counts when it locked before word 12,000, and fails if it
 decides any instant wrong after that word. The pull-in range is the largest
 offset up to which every acquisition record locked within its record.
 
-======  ========================  =======  =========  ===========  ============  ==========  ======  ========
-PERIOD  Locked at 0, 0.05, 0.10,  Pull-in  Lock       Step relock  Burst relock  Bursts not  Not     Tracking
-        0.14 and 0.19% (of 200)            (median,   (median,     (median,      relocked    locked  records
-                                           worst)     worst)       worst)                    before  wrong
-======  ========================  =======  =========  ===========  ============  ==========  ======  ========
-4.0     200, 200, 200, 200, 200   0.19%    0, 1,086   31, 423      0, 301        0           0       0 of 100
-4.7     200, 200, 200, 200, 200   0.19%    0, 2,894   8, 821       0, 2,609      0           0       0 of 100
-6.0     200, 200, 200, 200, 200   0.19%    0, 7,724   0, 854       0, 3,603      0           0       0 of 100
-8.0     200, 200, 200, 200, 187   0.14%    0, 5,704   0, 1,820     0, 2,729      0           1       0 of 100
-11.0    200, 200, 199, 199, 116   0.05%    0, 6,660   0, 2,265     0, 4,833      3           7       0 of 100
-15.5    200, 199, 200, 193, 85    0.00%    0, 9,891   0, 81        0, 4,111      1           38      0 of 99
-======  ========================  =======  =========  ===========  ============  ==========  ======  ========
+======  ========================  =======  ==========  ===========  ============  ==========  ========  ========
+PERIOD  Locked at 0, 0.05, 0.10,  Pull-in  Lock        Step relock  Burst relock  Bursts not  Tracking  Tracking
+        0.14 and 0.19% (of 200)            (median,    (median,     (median,      relocked    lock      records
+                                           worst)      worst)       worst)                    worst     wrong
+======  ========================  =======  ==========  ===========  ============  ==========  ========  ========
+4.0     200, 200, 200, 200, 200   0.19%    0, 352      29, 326      0, 167        0           236       0 of 100
+4.7     200, 200, 200, 200, 200   0.19%    0, 1,804    10, 367      13, 569       0           238       0 of 100
+6.0     200, 200, 200, 200, 200   0.19%    0, 2,199    0, 252       0, 1,247      0           323       0 of 100
+8.0     200, 200, 200, 200, 200   0.19%    0, 3,694    0, 285       0, 1,488      0           431       0 of 100
+11.0    200, 200, 200, 200, 200   0.19%    97, 4,090   0, 58        0, 1,194      0           765       0 of 100
+15.5    200, 200, 200, 200, 200   0.19%    149, 9,681  0, 111       0, 1,767      0           1,452     0 of 100
+======  ========================  =======  ==========  ===========  ============  ==========  ========  ========
 
-The median lock time is 0 because in most records the starting phase already
-decides every symbol right. Every step record that was locked before its step
-locked again. The column of records not locked before counts the step and
-burst records, out of 600, that had not locked by word 5,000, and they are
-left out of the relock figures. One tracking record at 15.5 had not locked by
-word 12,000. Longer acquisition records of 24,000 words at PERIOD = 4.0 and
-0.05% all locked, the latest at word 313. The offset record of the
-``phase_step`` run is 0.1% off.
+The median lock time is 0 at 4 to 8 samples a UI because in most records the
+starting phase already decides every symbol right. Every step and burst
+record was locked before its event and locked again after it. The pull-in
+range is therefore 0.19% of the record's UI from 4 to 15.5 samples a UI, the
+largest offset measured, and PERIOD must be programmed within it.
 
-Between two measured PERIODs the smaller of their offsets holds, so the
-pull-in range is 0.14% of the record's UI up to 8 samples a UI and 0.05% above
-8 up to 11, and no range is established above 11 samples a UI. PERIOD must be
-programmed within it. At 15.5 one record in 200 did not lock within its record
-even at 0.05%.
-
-The tracking gear slows the recovery from some steps and bursts. A step or a
-burst whose errors stay under the quiet limit is recovered at KI + 1, and a
-slow recovery can engage the gear again before it ends. On 3,600 further step
-and burst records, relock after a step took longer in the 99th percentile at
-every PERIOD (for example 259 against 197 words at 4.0, and 587 against 417
-at 8.0), and 3 of 1,800 bursts did not relock within their records, against
-none without the gear.
-
-Records at 8 samples a UI and more, with PERIOD near the edge of the pull-in
-range, lock late or not at all. They make the failures at 0.19% for
-PERIOD = 8.0 and at 0.05% and 0.14% for 15.5. In the records that we traced,
-the loop settles with T at the UI and the phase about 0.4 UI from the symbol
-centre, where the detector's average error is near zero, and then decides some
-symbols wrong near their boundaries for the rest of the record.
+Before the tracking gear (run 040) the worst relock after a step was 311,
+865, 809 and 534 words at 4.0, 4.7, 6.0 and 8.0 samples a UI, and after a
+burst 305, 980, 2,799 and 4,182 words, with two bursts at 11 not relocked.
+Against those figures, and the lock and pull-in figures of that loop, two
+figures here are higher: the worst step relock at 4.0 (326 words, one record)
+and at 15.5 (111 words, where that loop relocked every record it had locked
+at once but left 22 of 300 unlocked before the step). Every other worst
+figure is lower, and the pull-in range is wider at 8 samples a UI and above.
+The median lock times at 11 and 15.5 samples a UI (97 and 149 words,
+against 0) are taken over offsets up to 0.19%, and that loop's within its
+narrower pull-in ranges (0.05% and none).
+On
+4,800 further step records and 2,400 further burst records at 4.0 to 8.0
+samples a UI, drawn the same way (run 051), the 90th and 99th percentiles
+and the worst relock are lower than those of the loop before the gear at
+every PERIOD, for example 103, 200 and 248 words against 110, 232 and 468
+after a step at 4.0.
 
 Threshold adaptation
 ~~~~~~~~~~~~~~~~~~~~

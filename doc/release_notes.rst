@@ -4,14 +4,15 @@ Vistula-CDR release notes
 Releases 1.3 and 3.2
 --------------------
 
-Releases 1.3 and 3.2 carry three repairs of the RTL that every earlier
+Releases 1.3 and 3.2 carry four repairs of the RTL that every earlier
 release shares, and are fresh layouts of it: 1.3 on release 1.0's outline and
 pins (the full-size part, in place of 1.0 to 1.2) and 3.2 on release 3.0's
 (the compact part, in place of 3.0 and 3.1). Both are timed and signed off in
 func, shift and capture, with the function, ports, registers, clocks and
 targets of releases 1.2 and 3.1 otherwise unchanged. Release 2.0, the speed
 grade, has no repaired release. The layouts of 1.3 and 3.2 built at commit
-19aefe7 (run 042) have the first two repairs only, and these replace them.
+19aefe7 (run 042) have the first two repairs only, and those built at commit
+a26e5d9 (run 048) the first three. These replace them.
 
 The loop filter bounds the loop's period T to PERIOD ± PERIOD/512 (and to
 [4, 16) as before). Without the bound, the integral path could carry T out of
@@ -24,9 +25,21 @@ shifts by KI + 1, and a larger error returns it to KI. At 4 samples a UI with
 transitions of about half a UI, the integral path used to swing T between its
 bounds across the flat symbol tops, and the loop then decided symbols wrong
 after thousands of right words. A record of up to 1,025 words is not changed
-by the gear. The gear slows the slowest recoveries from steps and bursts. The
-specification (Phase detector and loop filter) gives the pull-in range, lock,
-relock and tracking figures for PERIOD from 4 to 15.5 samples a UI.
+by the gear.
+
+The loop filter rounds its integral step to nearest and has a lock monitor.
+The truncated step let T creep down until the instants rested at the early
+edge of flat symbol tops, 0.1 UI or more from the centre, and with the gear a
+phase step toward the far side then left them near half a UI for a thousand
+words or more. The phase detector now counts the instants whose level lies
+within an eighth of the level spacing of a threshold, and two blocks of 64
+instants in a row with 7/32 or more of them marginal mean that the loop sits
+in the Mueller-Muller detector's false lock, about 0.4 UI from the centre.
+The loop then moves the phase by half a UI in floor(T) updates of half a
+sample, with T held. The beats and histograms of a record with LOOP_EN set
+change with these repairs, since the loop's instants do. The specification (Phase detector and loop
+filter) gives the pull-in range, lock, relock and tracking figures for PERIOD
+from 4 to 15.5 samples a UI.
 
 The copies of ``presetn`` and of the engine reset that gate the loads of
 registers they do not reset now act on clock edges only. ``presetn`` passes a
