@@ -379,6 +379,16 @@ record was locked before its event and locked again after it. The pull-in
 range is therefore 0.19% of the record's UI from 4 to 15.5 samples a UI, the
 largest offset measured, and PERIOD must be programmed within it.
 
+The table's worst lock at 4 samples a UI holds for its own records only.
+Tracking records drawn with another seed (``--seed 2 --periods 4.0
+--tracking 700``, 1,400 records of 60,000 words with transitions 0.5 to
+0.6 UI long, half at the UI and half 0.05% above it) all locked and none
+decided wrong after locking, but 12 of the 700 at 0.05% locked later than
+word 352, three of them after word 1,086 and the latest at word 1,457. In
+these records the loop swings across the flat tops until the tracking gear
+engages from update 512 on. Over such records the worst lock at 4 samples a
+UI is therefore about 1,500 words.
+
 Before the tracking gear (run 040) the worst relock after a step was 311,
 865, 809 and 534 words at 4.0, 4.7, 6.0 and 8.0 samples a UI, and after a
 burst 305, 980, 2,799 and 4,182 words, with two bursts at 11 not relocked.

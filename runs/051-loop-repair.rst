@@ -150,6 +150,16 @@ burst 6.0   362, 938, 2,445       164, 488, 906
 burst 8.0   390, 1,622, 3,543     159, 538, 712
 ==========  ====================  ====================
 
+Tracking records drawn with seed 2 at 4.0 samples a UI (``loop_study.py
+--seed 2 --periods 4.0 --records 0 --steps 0 --bursts 0 --tracking 700``,
+1,476 s) all locked and none decided wrong after locking. The 700 at the UI
+locked by word 316 (counted on the scratch copy, which gives the same
+outcomes), but of the 700 with the UI 0.05% above PERIOD 12 locked after
+word 352, the study's worst, and three after word 1,086 (1,353, 1,378 and
+1,457). The loop swings across the flat tops in these records until
+the gear engages, which neither change touches, so the specification states
+about 1,500 words for them.
+
 Tests
 -----
 

@@ -16,21 +16,24 @@ functional, scan shift and scan capture mode:
 - Release 3.2, the compact part: release 3.0's outline and pins (die
   194.670 x 123.120 um, 23,967.8 um²), 81,738 placed cells.
 
-Both carry three repairs of the RTL that every earlier release shares. The
+Both carry four repairs of the RTL that every earlier release shares. The
 loop filter bounds the loop's period to PERIOD ± PERIOD/512, so that its
 integral path can no longer run away and leave the loop unlocked. Once the
 loop has been quiet for 512 updates, its integral path takes one more bit of
 shift (the tracking gear), so that T no longer swings across the flat tops of
 symbols whose transitions last about half a UI and the loop stays on the
-symbol centres. Every copy of `presetn` and the engine reset that gates the
+symbol centres. The integral step is rounded to nearest rather than
+truncated, so that the loop no longer rests at the early edge of flat symbol
+tops, and a lock monitor moves the phase by half a UI when the decided levels
+show the loop in the phase detector's false lock, about 0.4 UI off. Every copy of `presetn` and the engine reset that gates the
 loads of registers it does not reset now acts on clock edges only, so that a
 reset falling inside a clock cycle cannot load part of a command or leave an
 engine-side read hanging. Releases 1.0, 1.1, 1.2, 2.0, 3.0 and 3.1 do not
 carry these repairs. They are built and signed off at commit 7f049c0, whose
 README gives their figures; 1.3 takes the place of 1.0 to 1.2 and 3.2 that of
 3.0 and 3.1. The 1.2 GHz speed grade, release 2.0, has no repaired release.
-The layouts of 1.3 and 3.2 that commit 19aefe7 built (run 042) lack the
-tracking gear and are replaced by these.
+The layouts of 1.3 and 3.2 that commits 19aefe7 (run 042) and a26e5d9 (run
+048) built lack the later loop repairs and are replaced by these.
 
 ![routed layout of release 3.2](doc/layout_3.2.png)
 
@@ -55,39 +58,46 @@ signoff/pending is empty. The later commits add the loop gear's unit bench
 and the lemmas of mutant 0's proof (run 049) and documents, and change no
 RTL, constraint, layout script or sign-off configuration.
 
-The loop bound, the tracking gear and the reset change are specified in
-doc/plan.rst (Phase detector and loop filter, Reset sequence) and
-doc/interface.rst (Resets). The testbench plays two records that never lock
-without the bound (`pull_in` and `relock`), which fail on the RTL without it
-(run 040), and `short_ramps`, on which it forms the decision at every reported
-instant from the samples and checks it against the waveform's symbol from the
-lock word on; on the RTL without the gear that check fails on five instants
-from word 2,075 (run 044). It writes a COMMIT with `presetn` falling at nine
-offsets around it, which fails on an earlier form of the reset change whose
-clk end entered reset before the APB side (run 039). A unit bench of the loop
-filter (`make loop_gear`) drives pair sums exactly onto the gear's quiet limit
-and fails on five mutants of the gear (run 049). The reset-cone check (`make
-reset_cones`, in CI and in each release's own checks) found 525 register pins
-reached by a reset that does not reset them before the change and none after.
-The last fixes of the layout flow time capture as well as func and shift and
-repair slew and capacitance, since `scan_en` is a constant in the other two
-modes (run 045). Neither layout takes a capture ECO.
+The loop bound, the tracking gear, the rounded integral step, the lock
+monitor and the reset change are specified in doc/plan.rst (Phase detector
+and loop filter, Reset sequence) and doc/interface.rst (Resets). The
+testbench plays two records that never lock without the bound (`pull_in` and
+`relock`), which fail on the RTL without it (run 040), and `short_ramps` and
+`step_relock`, on which it forms the decision at every reported instant from
+the samples and checks it against the waveform's symbol. On `step_relock`
+(a step of 0.248 UI at 8 samples a UI) it also requires a relock within 534
+words of the step, which the RTL before the rounding fails with 1,055 words
+(run 051). It writes a COMMIT with `presetn` falling at nine offsets around
+it, which fails on an earlier form of the reset change whose clk end entered
+reset before the APB side (run 039). A unit bench of the loop filter (`make
+loop_gear`) drives pair sums exactly onto the gear's quiet limit and the
+monitor's blocks onto their limits, and fails on 30 mutants of the filter
+(runs 049 and 051). The reset-cone check (`make reset_cones`, in CI and in
+each release's own checks) found 525 register pins reached by a reset that
+does not reset them before the change and none after. The last fixes of the
+layout flow time capture as well as func and shift and repair slew and
+capacitance, since `scan_en` is a constant in the other two modes (run 045).
+Neither layout takes a capture ECO.
 
 Still open, though no target is missed:
 
-- Records at 8 samples a UI and more near the edge of the pull-in range
-  lock late or not at all, settling with the phase about 0.4 UI off the
-  symbol centre (specification, Phase detector and loop filter). The pull-in
-  range is 0.14% up to 8 samples a UI, 0.05% above 8 up to 11, and none is
-  established above 11.
-- The tracking gear makes the slowest recoveries from steps and bursts slower.
-  In the loop study (run 044) the worst step relock rose at 4.0, 6.0, 8.0 and
-  15.5 samples a UI (at 8.0 from 534 to 1,820 words), the worst burst relock
-  at 4.7, 6.0 and 11, and 4 of 1,800 bursts did not relock against 2 before.
-  An independent set of 3,600 records shows the 99th percentile of step
-  relock higher at every PERIOD. Releasing the gear exactly at each step or
-  burst leaves the tails at 6 to 15.5 samples a UI as slow (run 050), so a
-  better test for loud updates cannot restore them.
+- Two relock figures of the loop study are higher than those that the
+  specification gave before the tracking gear: the worst step relock at 4.0
+  samples a UI (326 against 311 words, one record of 300) and at 15.5 (111
+  against 0). Every other lock, relock and pull-in figure is lower or wider,
+  and on 7,200 further records at 4.0 to 8.0 the 90th and 99th percentiles
+  and the worst relock after steps and bursts are lower at every PERIOD
+  (run 051).
+- The study's worst lock at 4 samples a UI (352 words) does not hold beyond
+  its records: of 700 further records at PERIOD 0x40000 with the UI 0.05%
+  above and transitions of 0.5 to 0.6 UI, 12 locked later, the latest at word
+  1,457, because the loop swings across the flat tops until the tracking gear
+  engages (run 051). The specification states about 1,500 words for such
+  records.
+- The lock monitor can move the phase by half a UI in lock when much of the
+  eye lies close to the thresholds: four records with THRESH at (48, 128,
+  172) and the default levels made one jump in all (run 051). No register
+  turns the monitor off or counts its jumps.
 - The reset-cone check follows one combinational stage from each
   asynchronously asserted reset. That a register which the engine reset
   catches mid-cycle cannot pass a split value on before the reset overwrites
@@ -107,8 +117,9 @@ Still open, though no target is missed:
   lost margin there.
 - Mutant 0 survives the bench. A sequential proof shows it equal to the RTL
   at every port, within limits that run 010 states. Its premise about the
-  loop filter's outputs is proved by induction on the filter with the
-  tracking gear (run 049).
+  loop filter's outputs is proved by induction on the filter, and the proof
+  passed again on the filter with the lock monitor (loop 22 s, phase 3 s,
+  step 864 s; run 052).
 - A COMMIT loads KP, KI and LOOP_EN at the `gclk` edge at which `clk_div2`
   rises. The zero-delay simulations give them to the loop filter's
   `clk_div2` registers at that edge, and the timed layout one update later
@@ -131,7 +142,7 @@ Still open, though no target is missed:
 
 RTL freeze: the RTL of commit a785dd1 (core restaged for timing) was frozen,
 and the releases change it through eco/holdoff.patch (the histogram hold-off
-of release 1.1) and the three repairs above, which sit in rtl/ itself. Release
+of release 1.1) and the four repairs above, which sit in rtl/ itself. Release
 1.3's outline, a die of 209.196 x 131.760 um and a core of 204.876 x 127.440
 um, is in flow/config.mk, and release 3.2's, a die of 194.670 x 123.120 um
 and a core of 3525 sites by 440 rows, in flow/config_compact.mk. The locked
@@ -208,7 +219,7 @@ which runs the model tests, the testbench with coverage and mutants on
 release 1.3's configuration (`signoff run --only
 lock,design,bench,coverage,mutants`), `signoff run --only lock,design,bench`
 on release 3.2's, the loop latency probe on the patched RTL, and the unit
-bench of the loop filter's tracking gear (`make loop_gear`). The layout
+bench of the loop filter (`make loop_gear`). The layout
 part runs on the compact part: the flow through placement, the placed-layout
 checks (constraints that match nothing, unconstrained endpoints, macros,
 supplies, floorplan and scan targets, with the compact core, start bound and
@@ -216,8 +227,8 @@ pin spacing), `signoff run --early` with release 3.2's configuration on the
 placed DEF, the equivalence of the placed netlist with the RTL and the reset
 cones of the placed netlist. The bad-input tests of the project's own checks
 run as well. `.ci/run` installs what it needs and calls it. With an empty
-HOME it took 20 min on a clean checkout of commit 7dbd6a2, beside a sign-off
-run, and 21 min on one of commit 8219e6a, beside model runs.
+HOME it took 26 min on a clean checkout of commit 746d282, beside a sign-off
+run.
 
 `make signoff` builds both layouts from a clean checkout to GDS, runs the
 sign-off command on signoff/vistula_cdr_capture.toml (release 1.3) and
