@@ -45,7 +45,7 @@ early: $(PLACE_DB)
 # denser layout. The testbench runs on the configurations of releases 1.3 and
 # 3.2, and the capture constraints are held to their limits on the compact
 # placement, which is release 3.2's own layout up to its ECO.
-ci: model_test bench compact_capture_bench compact_latency loop_gear \
+ci: model_test bench compact_capture_bench compact_latency loop_gear marginal \
     compact_place compact_check_place compact_check_floorplan compact_check_floorplan_test check_abstract_test \
     compact_capture_early compact_equiv compact_reset_cones checks_test
 

@@ -11,7 +11,7 @@ CHECK_PERIOD_NS ?= 0.88889
 CHECK_STAGE ?= place
 NETLIST ?= $(FLOW_BUILD)/$(CHECK_STAGE)/vistula_cdr.v
 
-.PHONY: equiv scan_flush xcheck latency loop_gear clock_reports checks_test
+.PHONY: equiv scan_flush xcheck latency loop_gear marginal clock_reports checks_test
 
 # Netlist of a layout stage
 $(FLOW_BUILD)/%/vistula_cdr.v: $(FLOW_BUILD)/%/vistula_cdr.odb
@@ -95,6 +95,19 @@ loop_gear:
 	    if [ $$status -ne 0 ] || ! grep -q '^LOOP GEAR PASS$$' $(LOOP_GEAR_DIR)/sim.log; then \
 	        echo "loop_gear: failed, see $(LOOP_GEAR_DIR)/sim.log"; exit 1; fi
 
+# Marginal count of the phase detector, on the detector alone, so that levels
+# can sit exactly on the band edges
+MARGINAL_DIR = $(CHECKS_BUILD)/marginal
+MARGINAL_RTL = $(filter %/cdr_pkg.sv %/cdr_phase_detect.sv,$(RTL_FILES))
+
+marginal:
+	@mkdir -p $(MARGINAL_DIR)
+	printf '%s\n' $(MARGINAL_RTL) checks/marginal_tb.sv > $(MARGINAL_DIR)/files.f
+	@$(SIMULATE) $(MARGINAL_DIR)/files.f --top marginal_tb > $(MARGINAL_DIR)/sim.log 2>&1; \
+	    status=$$?; grep -E 'words checked|MARGINAL (PASS|FAIL)' $(MARGINAL_DIR)/sim.log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^MARGINAL PASS$$' $(MARGINAL_DIR)/sim.log; then \
+	        echo "marginal: failed, see $(MARGINAL_DIR)/sim.log"; exit 1; fi
+
 # Clock reports of the newest layout with clock trees, one session a corner
 CLOCK_DEF ?= $(firstword $(wildcard $(FLOW_BUILD)/final/vistula_cdr.def $(FLOW_BUILD)/route/vistula_cdr.def \
     $(FLOW_BUILD)/cts/vistula_cdr.def))
@@ -148,6 +161,9 @@ endef
 # Mutants of the loop filter that the gear bench must fail, one sed expression each
 LOOP_GEAR_MUTANTS = $(shell sed -n 's/^\([a-z0-9_]*\) .*/\1/p' tests/cases/checks/loop_gear_mutants.txt)
 
+# Mutants of the phase detector that the marginal bench must fail
+MARGINAL_MUTANTS = $(shell sed -n 's/^\([a-z0-9_]*\) .*/\1/p' tests/cases/checks/marginal_mutants.txt)
+
 checks_test: $(CELL_MODEL_FILE)
 	python3 checks/tests/test_checks.py
 	@mkdir -p $(TEST_DIR)
@@ -176,6 +192,21 @@ checks_test: $(CELL_MODEL_FILE)
 	    grep -q 'LOOP GEAR FAIL' $(TEST_DIR)/loop_gear_$$mutant/sim.log || \
 	        { echo "checks_test: loop_gear_tb failed mutant $$mutant without a verdict"; exit 1; }; \
 	    echo "checks_test: loop_gear_tb fails on mutant $$mutant: $$(grep -m1 -o 'LOOP GEAR FAIL.*' $(TEST_DIR)/loop_gear_$$mutant/sim.log)"; \
+	done
+	@test -n "$(MARGINAL_MUTANTS)" || { echo "checks_test: no marginal mutants in tests/cases/checks/marginal_mutants.txt"; exit 1; }
+	@for mutant in $(MARGINAL_MUTANTS); do \
+	    mkdir -p $(TEST_DIR)/marginal_$$mutant; \
+	    sed "$$(sed -n "s/^$$mutant //p" tests/cases/checks/marginal_mutants.txt)" $(filter %/cdr_phase_detect.sv,$(MARGINAL_RTL)) \
+	        > $(TEST_DIR)/marginal_$$mutant/cdr_phase_detect.sv; \
+	    if cmp -s $(filter %/cdr_phase_detect.sv,$(MARGINAL_RTL)) $(TEST_DIR)/marginal_$$mutant/cdr_phase_detect.sv; then \
+	        echo "checks_test: marginal mutant $$mutant changes nothing"; exit 1; fi; \
+	    printf '%s\n' $(filter %/cdr_pkg.sv,$(MARGINAL_RTL)) $(TEST_DIR)/marginal_$$mutant/cdr_phase_detect.sv \
+	        checks/marginal_tb.sv > $(TEST_DIR)/marginal_$$mutant/files.f; \
+	    if $(SIMULATE) $(TEST_DIR)/marginal_$$mutant/files.f --top marginal_tb > $(TEST_DIR)/marginal_$$mutant/sim.log 2>&1; then \
+	        echo "checks_test: marginal_tb passed mutant $$mutant"; exit 1; fi; \
+	    grep -q 'MARGINAL FAIL' $(TEST_DIR)/marginal_$$mutant/sim.log || \
+	        { echo "checks_test: marginal_tb failed mutant $$mutant without a verdict"; exit 1; }; \
+	    echo "checks_test: marginal_tb fails on mutant $$mutant: $$(grep -m1 -o 'MARGINAL FAIL.*' $(TEST_DIR)/marginal_$$mutant/sim.log)"; \
 	done
 
 # Capture mask list: the scan flops that take macro read data in the capture
