@@ -60,38 +60,39 @@ two modes. On the compact layout they resized an inverter of the ``scan_en``
 tree that drove 14 enable pins at 389 ps of slew and gave bank 6's enable pin
 its capture hold (run 045). Neither layout takes a capture ECO.
 
-Both releases were built from commit a26e5d9 by one ``make signoff
+Both releases were built from commit e017fdc by one ``make signoff
 SIGNOFF_ARGS=--record`` from a clean checkout with an empty build folder (run
-048, 156 min), which gave SIGNOFF PASS for both configurations (28 checks
-each) and in which every own check and both hand-offs passed. The final DEFs
-are those of run 046 at commit f699504 byte for byte, and so are the figures.
-The release bars (``--release``) were not run. Against releases 1.2 and 3.1,
-with 1.3's and 3.2's figures from run 048:
+052), which gave SIGNOFF PASS for both configurations (28 checks each) and in
+which every own check and both hand-offs passed. The release bars
+(``--release``) were not run. Against releases 1.2 and 3.1, with 1.3's and
+3.2's figures from run 052:
 
 =====================================  ==============  ==============  ==============  ==============
 Figure                                 Release 1.2     Release 1.3     Release 3.1     Release 3.2
 =====================================  ==============  ==============  ==============  ==============
-func setup SS                          +24.4 ps        +16.4 ps        +17.6 ps        +13.6 ps
-func hold FF                           +4.0 ps         +7.9 ps         +7.7 ps         +9.4 ps
-shift hold FF                          +6.1 ps         +7.9 ps         +7.0 ps         +9.4 ps
-Capture setup, SS / FF                 +3.34 / +4.06   +3.37 / +4.03   +3.13 / +3.93   +3.55 / +4.11
+func setup SS                          +24.4 ps        +22.5 ps        +17.6 ps        +14.9 ps
+func hold FF                           +4.0 ps         +6.8 ps         +7.7 ps         +8.7 ps
+shift hold FF                          +6.1 ps         +6.8 ps         +7.0 ps         +9.6 ps
+Capture setup, SS / FF                 +3.34 / +4.06   +3.05 / +3.90   +3.13 / +3.93   +3.23 / +3.99
                                        ns              ns              ns              ns
-Capture hold, SS / FF                  +21.2 / +6.1    +22.9 / +7.9    +25.7 / +7.0    +26.5 / +9.4
+Capture hold, SS / FF                  +21.2 / +6.1    +22.1 / +6.8    +25.7 / +7.0    +23.5 / +9.6
                                        ps              ps              ps              ps
-Placed cells                           80,624          81,632          81,920          81,738
+Placed cells                           80,624          82,815          81,920          82,802
 Static drop, VDD                       0.98%           0.98%           1.14%           1.13%
-Power on the workload, TT              33.1 mW         33.0 mW         33.1 mW         32.9 mW
+Power on the workload, TT              33.1 mW         33.3 mW         33.1 mW         33.1 mW
 Cells added by a capture ECO           4               none            3               none
 Mask list                              1,152 flops     1,152 flops     1,152 flops     1,152 flops
 =====================================  ==============  ==============  ==============  ==============
 
 Known limitations added by 1.3 and 3.2:
 
-* Records at 8 samples a UI and more near the edge of the pull-in range can
-  lock late or not at all (specification, Phase detector and loop filter).
-* The tracking gear makes the slowest relocks after steps and bursts slower.
-  In the loop study 4 of 1,800 bursts did not relock within their records,
-  against 2 without the gear.
+* The worst step relock of the loop study is 326 words at 4 samples a UI
+  and 111 at 15.5, against 311 and 0 before the tracking gear, and at 4
+  samples a UI with transitions of 0.5 to 0.6 UI a lock can take about 1,500
+  words (specification, Phase detector and loop filter).
+* The lock monitor can move the phase by half a UI in lock when much of the
+  eye lies close to the thresholds, as with thresholds far from the midpoints
+  of the levels.
 * The reset-cone check follows one combinational stage from each source.
 
 Release 3.1

@@ -82,3 +82,5 @@ run,date,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 049,2026-12-26,7dbd6a2 make loop_gear checks_test + tools/proofs/mutant0.sh formal,RTL unit bench and proof,,,,,,,loop gear bench 20852 updates at the quiet limit pass; 5 of 5 mutants fail; mutant 0 loop task 3-step inductive with lemmas (14 s) and phase and step pass
 050,2026-12-27,scratch model variants of the gear's quiet test on run 044's step burst and tracking records (seed 7),model,,,,,,,gear released exactly at each event still leaves step relock p99 at 6.0 to 15.5 as slow as the gear (587 against 417 at 8.0); windowed tests change nothing or bring the swing back (2 of 40 wrong); gear kept
 051,2026-12-27,ca9908e model/loop_study.py default options + scratch model variants (seeds 1 and 7) + false-jump records,model,,,,,,,rounded integral step and lock monitor (band 1/16 of the span; two blocks of 64 instants lost at 7/32; half-UI jump): pull-in 0.19% at every PERIOD; step relock worst 326 367 252 285 58 111 and burst 167 569 1247 1488 1194 1767 words at 4.0 to 15.5; no burst lost; no tracking record wrong; one jump in lock over 28 records; step_relock fails on the RTL before (relock 1055) and passes after (0)
+052,2026-12-27,e017fdc clean checkout make signoff --record,final 1.3,22.5,0,6.8,0,0,15720,SIGNOFF PASS 28 checks; own checks 8 of 8 and hand-off pass; final DEF 748dfd2f; rounded integral step and lock monitor; mutants 28 of 30 (mutant 14 of the marginal band survives); 186 min for both releases
+052,2026-12-27,e017fdc clean checkout make signoff --record,final 3.2,14.9,0,8.7,0,0,15681,SIGNOFF PASS 28 checks; own checks 8 of 8 and hand-off pass; final DEF 037dc184

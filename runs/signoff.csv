@@ -34,19 +34,19 @@ vistula_cdr_1200,wire_length_um,439494
 vistula_cdr_capture,bench_loop_latency_cycles,10
 vistula_cdr_capture,bench_queue_stop_cycles,0
 vistula_cdr_capture,bench_ui_per_cycle,4
-vistula_cdr_capture,cell_area_um2,12140.9
+vistula_cdr_capture,cell_area_um2,12336.3
 vistula_cdr_capture,core_area_um2,26109.4
 vistula_cdr_capture,die_area_um2,27563.7
 vistula_cdr_capture,excepted_endpoints,650
 vistula_cdr_capture,exceptions,11
-vistula_cdr_capture,hold_slack_ns,0.007888
+vistula_cdr_capture,hold_slack_ns,0.006822
 vistula_cdr_capture,max_delays_ns,0.88889
 vistula_cdr_capture,period_ns,0.88889
-vistula_cdr_capture,power_mw,33.0251
-vistula_cdr_capture,setup_slack_ns,0.016417
-vistula_cdr_capture,synth_cells,73894
-vistula_cdr_capture,timed_endpoints,109981
-vistula_cdr_capture,wire_length_um,447157
+vistula_cdr_capture,power_mw,33.2515
+vistula_cdr_capture,setup_slack_ns,0.022548
+vistula_cdr_capture,synth_cells,73964
+vistula_cdr_capture,timed_endpoints,110247
+vistula_cdr_capture,wire_length_um,449715
 vistula_cdr_compact,bench_loop_latency_cycles,10
 vistula_cdr_compact,bench_queue_stop_cycles,0
 vistula_cdr_compact,bench_ui_per_cycle,4
@@ -66,19 +66,19 @@ vistula_cdr_compact,wire_length_um,420453
 vistula_cdr_compact_capture,bench_loop_latency_cycles,10
 vistula_cdr_compact_capture,bench_queue_stop_cycles,0
 vistula_cdr_compact_capture,bench_ui_per_cycle,4
-vistula_cdr_compact_capture,cell_area_um2,12163.2
+vistula_cdr_compact_capture,cell_area_um2,12316
 vistula_cdr_compact_capture,core_area_um2,22613.6
 vistula_cdr_compact_capture,die_area_um2,23967.8
 vistula_cdr_compact_capture,excepted_endpoints,650
 vistula_cdr_compact_capture,exceptions,11
-vistula_cdr_compact_capture,hold_slack_ns,0.009382
+vistula_cdr_compact_capture,hold_slack_ns,0.008732
 vistula_cdr_compact_capture,max_delays_ns,0.88889
 vistula_cdr_compact_capture,period_ns,0.88889
-vistula_cdr_compact_capture,power_mw,32.8567
-vistula_cdr_compact_capture,setup_slack_ns,0.013564
-vistula_cdr_compact_capture,synth_cells,73894
-vistula_cdr_compact_capture,timed_endpoints,109981
-vistula_cdr_compact_capture,wire_length_um,432414
+vistula_cdr_compact_capture,power_mw,33.1483
+vistula_cdr_compact_capture,setup_slack_ns,0.014865
+vistula_cdr_compact_capture,synth_cells,73964
+vistula_cdr_compact_capture,timed_endpoints,110247
+vistula_cdr_compact_capture,wire_length_um,430040
 vistula_cdr_holdoff,bench_loop_latency_cycles,10
 vistula_cdr_holdoff,bench_queue_stop_cycles,0
 vistula_cdr_holdoff,bench_ui_per_cycle,4

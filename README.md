@@ -12,9 +12,9 @@ This tree builds two releases, both fresh layouts of the same RTL, timed in
 functional, scan shift and scan capture mode:
 
 - Release 1.3, the full-size part: release 1.0's outline and pins (die
-  209.196 x 131.760 um), 81,632 placed cells.
+  209.196 x 131.760 um), 82,815 placed cells.
 - Release 3.2, the compact part: release 3.0's outline and pins (die
-  194.670 x 123.120 um, 23,967.8 um²), 81,738 placed cells.
+  194.670 x 123.120 um, 23,967.8 um²), 82,802 placed cells.
 
 Both carry four repairs of the RTL that every earlier release shares. The
 loop filter bounds the loop's period to PERIOD ± PERIOD/512, so that its
@@ -46,17 +46,16 @@ layout is [doc/layout_1.3.png](doc/layout_1.3.png).
 
 ## Status
 
-**Releases 1.3 and 3.2 are signed off.** Both were built from commit a26e5d9
+**Releases 1.3 and 3.2 are signed off.** Both were built from commit e017fdc
 by one `make signoff SIGNOFF_ARGS=--record` from a clean checkout with an
-empty build folder (run 048, 156 min), which gave SIGNOFF PASS for
+empty build folder (run 052), which gave SIGNOFF PASS for
 signoff/vistula_cdr_capture.toml (28 checks) and
 signoff/vistula_cdr_compact_capture.toml (28 checks) in func, shift and
-capture, and in which every own check and both hand-offs passed. Its final
-DEFs are byte for byte those of run 046 (commit f699504), and its figures,
-which runs/signoff.csv holds, are the same. The release bars (`--release`) were not run.
-signoff/pending is empty. The later commits add the loop gear's unit bench
-and the lemmas of mutant 0's proof (run 049) and documents, and change no
-RTL, constraint, layout script or sign-off configuration.
+capture, and in which every own check and both hand-offs passed. Its figures
+are in runs/signoff.csv. The release bars (`--release`) were not run.
+signoff/pending is empty. The later commits add the marginal count's unit
+bench and documents, and change no RTL, constraint, layout script or
+sign-off configuration.
 
 The loop bound, the tracking gear, the rounded integral step, the lock
 monitor and the reset change are specified in doc/plan.rst (Phase detector
@@ -72,7 +71,8 @@ it, which fails on an earlier form of the reset change whose clk end entered
 reset before the APB side (run 039). A unit bench of the loop filter (`make
 loop_gear`) drives pair sums exactly onto the gear's quiet limit and the
 monitor's blocks onto their limits, and fails on 30 mutants of the filter
-(runs 049 and 051). The reset-cone check (`make reset_cones`, in CI and in
+(runs 049 and 051). A unit bench of the phase detector's marginal count
+(`make marginal`) fails on 11 mutants of the count (run 052). The reset-cone check (`make reset_cones`, in CI and in
 each release's own checks) found 525 register pins reached by a reset that
 does not reset them before the change and none after. The last fixes of the
 layout flow time capture as well as func and shift and repair slew and
@@ -103,18 +103,23 @@ Still open, though no target is missed:
   catches mid-cycle cannot pass a split value on before the reset overwrites
   it rests on every such register being reset within three edges (run 039).
 - Both releases' least setup margin lies in the loop filter, which has no
-  spare stage (`upper_gap` to `next_jump`, +16.4 ps on 1.3 and +13.6 ps on
-  3.2 at SS).
-- Sign-off's RTL check rests 44 of 15,271 compare points on random cycles,
-  not on a proof, in both releases.
-- Release 1.3's worst clock-tree pin (`clkbuf_0__016044_/A`) sees 58.5 ps
-  of slew at SS, against the 60 ps to which the own clock reports hold every
-  pin of the trees (3.2: 55.8 ps).
-- The least hold slack is +7.9 ps (1.3) and +9.4 ps (3.2) at FF, on scan
-  inputs within the adaptation and bank 5.
+  spare stage (its update path from `integral_step` to `next_jump`, +22.5 ps
+  on 1.3 and +14.9 ps on 3.2 at SS).
+- Sign-off's RTL check rests 48 (1.3) and 49 (3.2) of 15,309 registers'
+  next states on random cycles, not on a proof.
+- Release 1.3's worst clock-tree pin (the output of bank 9's macro clock
+  driver) sees 59.2 ps of slew at SS, against the 60 ps to which the own
+  clock reports hold every pin of the trees (3.2: 55.6 ps).
+- The least hold slack is +6.8 ps (1.3) and +8.7 ps (3.2) at FF, on a scan
+  input of the adaptation (1.3) and on an APB data input (3.2).
 - The edge buffer sits in the centre-west, about 100 um from the `edg_ready`
   pin. The compact part tried its output registers in the band (run 024) and
   lost margin there.
+- Sign-off's mutant 14, the marginal band's bit 7 forced in one slot's upper
+  compare, survives the testbench, because no record lets a marginal count
+  change an output. The marginal count's unit bench fails on that kind of
+  mutant (run 052), but the sign-off command's mutation test runs the
+  testbench only.
 - Mutant 0 survives the bench. A sequential proof shows it equal to the RTL
   at every port, within limits that run 010 states. Its premise about the
   loop filter's outputs is proved by induction on the filter, and the proof
@@ -148,7 +153,7 @@ um, is in flow/config.mk, and release 3.2's, a die of 194.670 x 123.120 um
 and a core of 3525 sites by 440 rows, in flow/config_compact.mk. The locked
 limits hold each die area as a goal.
 
-The figures of releases 1.3 and 3.2 come from run 048 (commit a26e5d9),
+The figures of releases 1.3 and 3.2 come from run 052 (commit e017fdc),
 from the sign-off command unless the source says otherwise.
 
 | target | limit | release 1.3 | release 3.2 | source |
@@ -156,36 +161,36 @@ from the sign-off command unless the source says otherwise.
 | throughput, UI per clk cycle (random PAM4) | at least 3.99 | 4.00 | 4.00 | bench +test=workload |
 | loop latency from the port register | at most 10 cycles | 10 | 10 | bench +test=phase_step |
 | loop latency at the registers, first / second word of a pair | at most 10 cycles | 10 / 9 | 10 / 9 | own latency probe (RTL), full rate and under stalls |
-| setup at SS with 5% OCV, func / shift | slack 0 or more | +16.4 ps / +3.55 ns | +13.6 ps / +3.56 ns | slack |
-| hold at SS and FF, func / shift | slack 0 or more | +7.9 / +7.9 ps (FF) | +9.4 / +9.4 ps (FF) | slack |
-| setup in capture, SS / FF | slack 0 or more | +3.37 / +4.03 ns | +3.55 / +4.11 ns | slack |
-| hold in capture, SS / FF | slack 0 or more | +22.9 / +7.9 ps | +26.5 / +9.4 ps | slack |
-| port registers against the mean clk arrival, SS / FF | within 5% of the period (44.4 ps) | 13.9 / 11.2 ps | 8.6 / 8.5 ps | clocks |
-| clock slew | at most 60 ps | 33.2 ps | 33.3 ps | clocks |
-| clock slew at every clock-tree pin, SS / FF, func and shift | at most 60 ps | 58.5 / 46.6 ps | 55.8 / 42.2 ps | own clock reports |
+| setup at SS with 5% OCV, func / shift | slack 0 or more | +22.5 ps / +3.52 ns | +14.9 ps / +3.68 ns | slack |
+| hold at SS and FF, func / shift | slack 0 or more | +6.8 / +6.8 ps (FF) | +8.7 / +9.6 ps (FF) | slack |
+| setup in capture, SS / FF | slack 0 or more | +3.05 / +3.90 ns | +3.23 / +3.99 ns | slack |
+| hold in capture, SS / FF | slack 0 or more | +22.1 / +6.8 ps | +23.5 / +9.6 ps | slack |
+| port registers against the mean clk arrival, SS / FF | within 5% of the period (44.4 ps) | 9.3 / 8.1 ps | 15.2 / 11.9 ps | clocks |
+| clock slew | at most 60 ps | 33.5 ps | 33.2 ps | clocks |
+| clock slew at every clock-tree pin, SS / FF, func and shift | at most 60 ps | 59.2 / 39.2 ps | 55.6 / 39.0 ps | own clock reports |
 | static IR drop per rail (2.0 mW a macro) | at most 3% | 0.98% VDD, 0.93% VSS | 1.13% VDD, 1.12% VSS | ir |
-| power on the workload, TT |  | 33.0 mW | 32.9 mW | power |
+| power on the workload, TT |  | 33.3 mW | 33.1 mW | power |
 | DRC | no class beyond a stock block's | 0 violations | 0 violations | drc |
 | LVS | clean | 7 of 7 | 7 of 7 | lvs |
 | routing on M1 to M7 | no violation, open or short | 0 | 0 | routing |
 | electrical (slew, capacitance, fanout) | kit and SDC limits | 19 of 19 (three modes) | 19 of 19 (three modes) | electrical |
 | gate-level simulation | every run passes | 24 of 24 | 24 of 24 | gatesim |
-| mutants (all / control) | 85% / 70% | 29 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | mutants |
-| coverage, lines and branches | 90% | 98.8% / 98.2% | 98.8% / 98.2% | coverage |
-| skew within clk, SS / FF | at most 80 ps | 31.4 / 24.3 ps | 26.8 / 21.1 ps | own clock reports |
-| skew within pclk, clk_div2, clk_div4, SS | at most 80 ps | 4.6, 3.6, 1.4 ps | 3.1, 5.9, 3.7 ps | own clock reports |
+| mutants (all / control) | 85% / 70% | 28 of 30 / 20 of 20 | 28 of 30 / 20 of 20 | mutants |
+| coverage, lines and branches | 90% | 98.9% / 98.2% | 98.9% / 98.2% | coverage |
+| skew within clk, SS / FF | at most 80 ps | 31.8 / 22.2 ps | 32.4 / 25.8 ps | own clock reports |
+| skew within pclk, clk_div2, clk_div4, SS | at most 80 ps | 3.5, 3.3, 1.6 ps | 3.5, 3.9, 1.9 ps | own clock reports |
 | divider flops, clocked early to start the divided trees | no timed path to another register | none | none | own clock reports |
-| skew clk to clk_div2 at crossing flops, SS / FF | at most 80 ps | 24.8 / 13.5 ps | 42.3 / 17.0 ps | own clock reports |
-| skew clk to clk_div4 at crossing flops, SS / FF | at most 80 ps | 17.5 / 13.4 ps | 30.4 / 8.2 ps | own clock reports |
-| port registers against the mean clk arrival (tree target), SS / FF | within 40 ps | +10.2 / +11.2 ps | +7.8 / -7.8 ps | own clock reports |
-| insertion delay of clk, SS | at most 350 ps | 278.4 ps | 287.5 ps | own clock reports |
-| insertion delay of clk_div2 / clk_div4, SS | at most 420 ps | 287.3 / 279.1 ps | 310.8 / 298.9 ps | own clock reports |
+| skew clk to clk_div2 at crossing flops, SS / FF | at most 80 ps | 31.7 / 16.7 ps | 39.7 / 19.6 ps | own clock reports |
+| skew clk to clk_div4 at crossing flops, SS / FF | at most 80 ps | 9.9 / 9.3 ps | 15.2 / 15.4 ps | own clock reports |
+| port registers against the mean clk arrival (tree target), SS / FF | within 40 ps | +9.3 / +8.1 ps | +15.2 / +11.9 ps | own clock reports |
+| insertion delay of clk, SS | at most 350 ps | 289.8 ps | 290.6 ps | own clock reports |
+| insertion delay of clk_div2 / clk_div4, SS | at most 420 ps | 303.2 / 279.0 ps | 298.3 / 273.6 ps | own clock reports |
 | paths between clk, clk_div2 and clk_div4 | no false path, multicycle only with an RTL enable | all timed, none multicycle | all timed, none multicycle | own clock reports |
-| SLVT share of cells | at most 32% | 5.8% | 7.0% | own clock reports |
+| SLVT share of cells | at most 32% | 5.9% | 6.1% | own clock reports |
 | die area | at most 27,563.7 um2 (3.2: at most 24,000 um2) | 27,563.66 um2 | 23,967.8 um2 (23,968 in sign-off) | goals |
-| starting utilization, outline | 52%, 1.6:1 (1.3: at most 56%; 3.2: at most 62%, on their outlines) | 52.72%, 1.608 | 60.87%, 1.602 | floorplan check |
+| starting utilization, outline | 52%, 1.6:1 (1.3: at most 56%; 3.2: at most 62%, on their outlines) | 52.98%, 1.608 | 61.17%, 1.602 | floorplan check |
 | M7 corridors (a third of the tracks) | nothing routed in them | clear | clear | floorplan check on the final DEF |
-| scan chains | every flop shifts | 16 chains, 0 wrong bits, longest 1,117 flops | 16 chains, 0 wrong bits, longest 1,117 flops | own scan flush |
+| scan chains | every flop shifts | 16 chains, 0 wrong bits, longest 1,118 flops | 16 chains, 0 wrong bits, longest 1,118 flops | own scan flush |
 | control outputs after reset | never unknown | known on RTL and netlist | known on RTL and netlist | own four-state run |
 | registers reached by an asynchronously asserted reset | every one reset by it | all reset | all reset | own reset cones |
 | capture mask list (macro read data) | every flop that can capture an unknown, none reached from an unloaded flop | 1,152 flops, 96 a bank; none reached from the 9 unloaded flops; no unknown outside the list in 5 patterns | 1,152 flops, 96 a bank; none reached from the 9 unloaded flops; no unknown outside the list in 5 patterns | own capture simulation |
@@ -219,7 +224,8 @@ which runs the model tests, the testbench with coverage and mutants on
 release 1.3's configuration (`signoff run --only
 lock,design,bench,coverage,mutants`), `signoff run --only lock,design,bench`
 on release 3.2's, the loop latency probe on the patched RTL, and the unit
-bench of the loop filter (`make loop_gear`). The layout
+bench of the loop filter (`make loop_gear`) and of the phase detector's
+marginal count (`make marginal`). The layout
 part runs on the compact part: the flow through placement, the placed-layout
 checks (constraints that match nothing, unconstrained endpoints, macros,
 supplies, floorplan and scan targets, with the compact core, start bound and
@@ -227,7 +233,7 @@ pin spacing), `signoff run --early` with release 3.2's configuration on the
 placed DEF, the equivalence of the placed netlist with the RTL and the reset
 cones of the placed netlist. The bad-input tests of the project's own checks
 run as well. `.ci/run` installs what it needs and calls it. With an empty
-HOME it took 26 min on a clean checkout of commit 746d282, beside a sign-off
+HOME it took 23 min on a clean checkout of commit aca6887, beside a sign-off
 run.
 
 `make signoff` builds both layouts from a clean checkout to GDS, runs the
